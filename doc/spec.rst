@@ -1,0 +1,338 @@
+.. ===========================================================================
+.. spec.rst -- micro-architecture of the upstream grant scheduler
+.. ===========================================================================
+
+==========================================================
+Upstream Grant Scheduler: Design Specification
+==========================================================
+
+1 Design
+========
+
+``grant_scheduler`` is one flat block on ``clk_core`` (1.111 ns) with a
+register port on ``clk_reg`` (10 ns). What is seen at its ports is given in the
+Interface Specification. This document gives the tables, the pipeline and the
+rules that the RTL implements, and the floorplan and clocking that the layout
+implements.
+
+An allocation is a job. A pick takes a pending Alloc-ID and debits its grant
+size. The job then reads its ONU's tuning entry, chooses a window of the ring,
+reads two bitmap rows on every channel, and runs the three-cycle loop: search
+(L1), channel select (L2), and update (L3). L3 writes the grant into the
+bitmap and the tuning table and hands the grant word to the channel's queue.
+
+2 Memories
+==========
+
+2.1 Instances
+-------------
+
+The twelve SRAMs are the ASAP7 platform's fakeram macros. Each has one
+read/write port, a one-cycle read and no bit mask. The instances are listed below.
+
+========================  ================  ==================================
+Instance                  Macro             Content
+========================  ================  ==================================
+``u_alloc_even``          fakeram_256x64    even Alloc-ID words
+``u_alloc_odd``           fakeram_256x64    odd Alloc-ID words
+``u_tune_even``           fakeram7_256x34   even ONU words
+``u_tune_odd``            fakeram7_256x34   odd ONU words
+``u_bitmap_c<c>_even``    fakeram7_64x256   even rows of channel c
+``u_bitmap_c<c>_odd``     fakeram7_64x256   odd rows of channel c
+========================  ================  ==================================
+
+A bank's word address is the index without its bank bit. A ring row is
+r = {frame, row} (7 bits); row r lies in bank r[0] at word r[6:1]. Bit i of a
+bitmap word is slot i of the row, and 1 means busy.
+
+2.2 Alloc-ID word
+-----------------
+
+The Alloc-ID word is listed below.
+
+============  =======  ==============================================
+Field         Bits     Meaning
+============  =======  ==============================================
+onu_id        [8:0]    owning ONU
+max_m1        [14:9]   maximum grant minus 1
+enable        [15]     Alloc-ID takes part in picks
+backlog       [31:16]  slots still to be granted
+outstanding   [47:32]  slots granted and not closed by feedback
+reserved      [63:48]  0
+============  =======  ==============================================
+
+2.3 Tuning word
+---------------
+
+The tuning word is listed below.
+
+============  =======  ==============================================
+Field         Bits     Meaning
+============  =======  ==============================================
+allowed       [3:0]    channels the ONU may use
+tune_time     [13:4]   retune gap in slots
+end_valid     [14]     last end is valid
+last_end      [29:15]  last slot of the last grant
+last_ch       [31:30]  channel of the last grant
+ch_valid      [32]     last channel is valid
+reserved      [33]     0
+============  =======  ==============================================
+
+A stored end is taken as valid only while end_valid is 1 and its frame is open.
+
+3 Pipeline
+==========
+
+3.1 Slot phase
+--------------
+
+A free-running counter in ``frame_control`` divides time into slots of three
+cycles. Its value ``phase`` (0, 1, 2) names the edge that ends the current
+cycle. Every SRAM has a fixed use for each phase, listed below.
+
+==================  =============================  ===================================
+SRAM                Edge phase                     Use
+==================  =============================  ===================================
+Alloc-ID bank       2                              pick read
+                    0                              pick write (debit)
+                    1, even slot                   update read (DBRu, credit, feedback, configuration)
+                    1, odd slot                    update write
+Tuning bank         0                              job read (T)
+                    1                              job write (one edge after L3)
+                    2                              maintenance read or write (sweep, drop, configuration)
+Bitmap bank         2                              job read (B)
+                    0                              write-through (L3)
+                    1                              row clearing, initialization
+==================  =============================  ===================================
+
+During the initialization sweep every SRAM writes zeros at every edge, one word
+per cycle, and nothing else runs.
+
+3.2 Job stages
+--------------
+
+A job's stages fall on fixed edges. Each edge and its action are listed below,
+with E0 the edge where the DBRu transfers, for a DBRu that finds the block idle.
+
+=====  ======  =====  ==================================================================
+Edge   Phase   Stage  Action
+=====  ======  =====  ==================================================================
+E0     any            DBRu registered in the request register
+E1-E3  2       P      Alloc-ID bank read, at the first phase-2 edge after E0 (wait 0 to 2)
+P+1    0       T      debit write; tuning bank read, address from the Alloc-ID word
+P+2    1       W      window row chosen and registered
+P+3    2       B      bitmap banks read (rows r and r+1, every channel)
+P+4    0       M      row registers loaded, forwarding the grant in L3
+P+5    1       L1     masked window, run detection, result for each group of 8 starts
+P+6    2       L2     first group of each channel, channel select
+P+7    0       L3     bitmap write-through; grant word into its queue, which is the
+                      output register when the queue is empty; next job's mask
+P+8    1              tuning write
+=====  ======  =====  ==================================================================
+
+``gnt<c>_valid`` rises at P+7, so the latency from E0 is 8 to 10 cycles (the
+limit is 10).
+A new job starts every slot, so up to three jobs are in flight between T and L3.
+
+3.3 Loop budget
+---------------
+
+Each loop stage holds about 20 LVT levels. At SS with OCV and aging a level is
+about 41 ps, and a stage has 1,111 ps less 30 ps uncertainty, about 90 ps of
+clock-to-output and 25 ps of setup, or 966 ps. The stages are listed below.
+
+=====  ===============================================================  ======
+Stage  Logic                                                            Levels
+=====  ===============================================================  ======
+L1     free = ~row AND mask; busy smear by S-1 in six steps; start       19
+       ok; OR of each group of 8 and its 3-bit offset
+L2     first of 32 groups on each channel; compare four starts;          20
+       tie break; register channel, start and no-fit
+L3     grant mask decode; row write data; grant word; next job's         20
+       earliest starts from the bypassed tuning entry; mask compare
+=====  ===============================================================  ======
+
+The busy smear turns the busy vector B into B | B>>1 | ... | B>>(S-1) with one
+step for each bit of S-1, where step k ORs in the vector shifted by 2^k. A start
+i is ok when bit i of the smeared vector is 0.
+
+3.4 Windows
+-----------
+
+``WINDOW_SLOTS`` (128 to 256) candidate starts form a window. Windows restart
+at each row, so a row holds one window at 256 and two at 128; a size between
+leaves a short last window. A run may reach up to 63 slots into the next row,
+never past its frame's end, so a window and its runs lie in rows r and r+1,
+one from each bank. The search vector of a channel holds the window's starts
+and the 63 slots after them.
+
+The first window is found in W from the earliest start of the job's entry as
+known then (section 5.2). A window that finds no run is retried with the next
+window in the next free slot, as a job that skips P and T. The front end is held
+for that slot. The next window is the next one in ring order whose row lies in
+an allocatable frame and is not full on every allowed channel. A job stops
+after ``search_limit`` windows and credits its size back.
+
+The full bits (one for each row of each channel, 512 flops) are set at L3 when
+a written row has no free slot, and cleared when the row's frame closes.
+
+4 Hazards
+=========
+
+Jobs overlap, so each of the cases below has a rule. The testbench covers each.
+
+4.1 Bitmap rows
+---------------
+
+The next job reads its rows at B, one edge before the job ahead writes its grant
+at L3. At M the row registers take the SRAM data ORed with the grant mask of the
+job in L3 when that job wrote the same row on the same channel. The job two
+ahead wrote at its L3, which is before this job's B. Write-through writes only
+the rows that the grant touches.
+
+4.2 Tuning entries
+------------------
+
+A job reads its tuning entry at T. The two jobs ahead of it write theirs after
+that edge. Every job in flight snoops every tuning write (job and maintenance)
+for its ONU and updates its copy. The mask of a job is built in its M cycle,
+which is the L3 cycle of the job ahead, from its copy with the result of the job
+in L3 bypassed. A same-ONU job ahead can push the earliest start out of the
+chosen window, which costs one further window (section 3.4).
+
+4.3 Alloc-ID words
+------------------
+
+A pick reads at phase 2 and writes its debit at phase 0. An update reads at
+phase 1 of an even slot and writes at phase 1 of the next slot, and its holding
+register snoops every write to its address in between, so it applies its change
+to the newest word. The pick's read in between sees memory that the update has
+not changed yet, and the update then applies its change on top of the pick's
+debit. Nothing is lost and each change is applied once.
+
+4.4 Frame close
+---------------
+
+A pulse for frame f makes f clearing at once, so masks built after it exclude f,
+and its full bits clear. Row clearing starts at the first phase-1 edge at least
+four cycles later, when no job that built its mask before the pulse is left.
+L3 also drops a grant whose frame is no longer allocatable, credits it and
+counts it as dropped. The tuning sweep marks every end in frame f invalid; the
+frame reopens only when both clearing and the sweep have finished, and an end in
+a frame that is not open counts as invalid from the pulse on. A sweep write is
+applied on the newest word, as in 4.3.
+
+4.5 Configuration
+-----------------
+
+An ALLOC_CFG write is an update (4.3). A TUNE_CFG write holds new picks,
+waits until no job is in flight, does its read and write in the maintenance
+phase, and then lets picks go on; it is acknowledged after its write.
+
+5 Units
+=======
+
+5.1 Hierarchy
+-------------
+
+The units and their instances in the top are listed below. One module lives in
+each file of ``rtl/``.
+
+==================  =======================================  =========================================
+Module              Instance                                 Function
+==================  =======================================  =========================================
+``reset_sync``      ``u_reset_core``, ``u_reset_reg``        two-flop reset synchronizer
+``cfg_bridge``      ``u_cfg_bridge``                         register port and four-phase crossing
+``core_regs``       ``u_core_regs``                          registers, counters, table access
+``request_unit``    ``u_request``                            DBRu intake, pick, Alloc-ID tables
+``feedback_unit``   ``u_feedback``                           burst feedback registers and queues
+``tuning_table``    ``u_tuning``                             ONU tables, job entries, bypass, sweep
+``window_fetch``    ``u_fetch``                              window choice, row addresses, full bits
+``bitmap_bank``     ``u_bitmap_c<c>_<even|odd>``             bitmap SRAM, row register, merge
+``search_engine``   ``u_search_c<c>``                        L1 for one channel
+``channel_select``  ``u_select``                             L2
+``grant_update``    ``u_update``                             L3, masks, grant words, retries
+``grant_unit``      ``u_grant``                              grant queues and streams, drops
+``frame_control``   ``u_frame``                              slot phase, frames, clearing, sweep, init
+``sram_*``          ``u_alloc_*``, ``u_tune_*``, ``u_sram``  SRAM wrappers
+``clock_gate``                                               ICG wrapper
+``sync_2ff``                                                 two-flop data synchronizer
+==================  =======================================  =========================================
+
+5.2 Earliest start
+------------------
+
+For an entry with a valid end e (end_valid and its frame open) and tuning time T,
+the earliest position on channel c is pos(e) + 1 when c equals a valid last
+channel, and pos(e) + 1 + T otherwise, but never before the first slot of the
+allocatable frames. Without a valid end it is that first slot.
+
+5.3 Request unit
+----------------
+
+The request register takes one DBRu when it is empty (``req_ready`` is the
+register's empty flag, gated by reset). Update requests come from
+configuration, search-failure credits, drop credits, feedback and the request
+register, in that priority, one per bank every two slots. When the block is
+idle and nothing is pending, a DBRu that makes its Alloc-ID pending is read by
+the pick port at the next phase-2 edge and its update folds into the debit
+write, which gives the latency of section 3.2.
+
+The pending vector (512 flops) holds enable AND backlog > 0 for each Alloc-ID.
+The round-robin pick is registered at phase 1 for the read at phase 2 and
+starts after the last Alloc-ID picked. A pick that reads a backlog of 0 makes
+no job. Picks stop while the loop holds the front end, a grant queue lacks room
+for the jobs in flight, the failure credit queue lacks room, scheduling is
+disabled, or initialization runs.
+
+5.4 Grant unit
+--------------
+
+Each channel has an eight-entry queue and an output register. L3 writes at most
+one word a slot. A frame close voids the queued words of its frame; the drop
+sequencer removes them one a cycle, credits each to the request unit, counts it,
+sends its ONU to the tuning table to clear the last channel, and sets the retune
+flag of any later word of that ONU in the same queue. A voided offered word is
+credited at the pulse and stays offered until it transfers.
+
+5.5 Feedback unit
+-----------------
+
+Each channel has an input register and a four-entry queue. A word that finds
+its queue full is lost and counted. The queues feed the request unit in round
+robin. Feedback is dropped while the core is in reset or initialization.
+
+5.6 Register port
+-----------------
+
+On ``clk_reg`` the bridge captures a request, raises a request level toward the
+core, waits for the synchronized done level, raises ``cfg_ack``, waits for
+``cfg_req`` to fall, drops the request level and waits for done to fall before
+it drops ``cfg_ack``. The core captures address and data when the synchronized
+request level rises; their source flops have no reset. After a ``clk_reg`` reset
+the bridge takes no new request until the synchronized done level is 0, so an
+access that was in progress finishes unseen.
+
+6 Clocks, resets and test
+=========================
+
+Each reset is released through ``reset_sync`` (two flops with an asynchronous
+clear, kept out of the scan chains). Its output is the synchronous reset of
+every other flop in its domain, and it gates ``req_ready``, every
+``gnt<c>_valid`` and ``cfg_ack``. In test mode the reset port drives the reset
+directly.
+
+Clock gates are ``clock_gate`` instances (the ASAP7 ICG) at the leaf level, one
+for each row register group and queue group. Every enable is forced on during
+reset, and ``test_mode`` drives each gate's test enable.
+
+Scan uses nine chains: eight on ``clk_core``, one on ``clk_reg``. The RTL ties
+``scan_out`` low; the chains are stitched in the layout.
+
+7 Performance
+=============
+
+The grant interval is 3 cycles when every first window fits, because one job
+starts every slot. The alloc bank has one update every two slots, so DBRus at
+one per six cycles on one bank keep up. The uncontended latency is 8 to 10 cycles
+by the phase at which the DBRu arrives.
