@@ -1,0 +1,39 @@
+# ==============================================================================
+# pdn.tcl : rails, M5 straps and an M8/M9 mesh
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+# M6 and M7 carry no straps, so the M5 straps reach the mesh through stacked
+# vias. The M9 straps are the block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M8 -width 1.6  -spacing 1.6   -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6  -spacing 1.6   -pitch 21.6 -offset 2.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# The V6 cuts of pdngen's default arrays stand closer than the kit's spacing
+# rule, and so do the V8 cuts, so both stacks get an explicit cut pitch.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------------------------
+# SRAM grid
+# ------------------------------------------------------------------------------
+# The core's M5 straps cross the SRAMs and tap their M4 supply stripes.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_connect -grid sram -layers {M4 M5}
