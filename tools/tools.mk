@@ -1,0 +1,26 @@
+# ==============================================================================
+# tools.mk : tool commands for synthesis, layout and equivalence
+# ==============================================================================
+
+SYNTH_TOOL   := gatesyn
+PNR_EXE      := /usr/local/bin/laypnr
+EQCHECK_TOOL := eqcheck
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+SYNTH_CMD = $(SYNTH_TOOL) tools/synth/synth.tcl
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+# The stock flow runs every stage on the router with the project's hooks.
+ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr
+PNR_BATCH      = $(PNR_EXE) -no_init -exit
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+REFERENCE_CMD = $(SYNTH_TOOL) ref
+EQCHECK_CMD   = $(EQCHECK_TOOL) --config
+EQUIVALENCE_CMD = tools/eqcheck/eqcheck.sh
