@@ -1,0 +1,170 @@
+// ============================================================================
+// feedback_unit.sv
+// Burst feedback registers, queues and round robin
+// ============================================================================
+
+module feedback_unit (
+  input  logic            clk,
+  input  logic            reset,
+  input  logic            init_busy,
+
+  input  logic [3:0]      burst_valid,
+  input  logic [3:0][15:0] burst_data,
+
+  output logic            fb_valid,
+  output logic [8:0]      fb_alloc_id,
+  output logic [5:0]      fb_size_m1,
+  output logic            fb_missed,
+  input  logic            fb_ready,
+
+  output logic            lost_count_inc
+);
+
+  localparam int DEPTH = 4;
+
+  // --------------------------------------------------------------------------
+  // Input registers
+  // --------------------------------------------------------------------------
+
+  logic [3:0]       in_valid;
+  logic [3:0][15:0] in_data;
+
+  // Words are dropped during reset and the initialization sweep
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_valid <= '0;
+    end else begin
+      in_valid <= burst_valid & {4{~init_busy}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data <= burst_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Queues
+  // --------------------------------------------------------------------------
+
+  logic [3:0][DEPTH-1:0][15:0] entry;
+  logic [3:0][1:0]             write_pointer;
+  logic [3:0][1:0]             read_pointer;
+  logic [3:0][2:0]             count;
+  logic [3:0]                  nonempty;
+  logic [3:0]                  push;
+  logic [3:0]                  pop;
+  logic [3:0]                  lost;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      nonempty[c] = count[c] != 3'd0;
+      push[c] = in_valid[c] & (count[c] != 3'(DEPTH));
+      lost[c] = in_valid[c] & (count[c] == 3'(DEPTH));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (push[c]) begin
+          write_pointer[c] <= write_pointer[c] + 2'd1;
+        end
+        if (pop[c]) begin
+          read_pointer[c] <= read_pointer[c] + 2'd1;
+        end
+        count[c] <= count[c] + {2'd0, push[c]} - {2'd0, pop[c]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (push[c]) begin
+        entry[c][write_pointer[c]] <= in_data[c];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Round robin to the request unit
+  // --------------------------------------------------------------------------
+
+  logic [1:0]  last_channel;
+  logic [1:0]  chosen;
+  logic        any_nonempty;
+  logic        load;
+  logic [15:0] chosen_word;
+
+  always_comb begin
+    chosen = last_channel;
+    any_nonempty = 1'b0;
+    for (int step = 4; step >= 1; step--) begin
+      if (nonempty[2'(last_channel + 2'(step))]) begin
+        chosen = 2'(last_channel + 2'(step));
+        any_nonempty = 1'b1;
+      end
+    end
+  end
+
+  assign load = any_nonempty & (~fb_valid | fb_ready);
+  assign chosen_word = entry[chosen][read_pointer[chosen]];
+
+  always_comb begin
+    pop = '0;
+    pop[chosen] = load;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fb_valid <= 1'b0;
+      last_channel <= 2'd3;
+    end else if (load) begin
+      fb_valid <= 1'b1;
+      last_channel <= chosen;
+    end else if (fb_ready) begin
+      fb_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fb_alloc_id <= '0;
+      fb_size_m1 <= '0;
+      fb_missed <= 1'b0;
+    end else if (load) begin
+      fb_alloc_id <= chosen_word[8:0];
+      fb_size_m1 <= chosen_word[14:9];
+      fb_missed <= chosen_word[15];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Lost words
+  // --------------------------------------------------------------------------
+
+  // Up to four words are lost in one cycle and the counter takes one a cycle,
+  // so losses wait here; the count saturates at 15 waiting.
+  logic [3:0] lost_waiting;
+  logic [2:0] lost_now;
+  logic [4:0] lost_sum;
+
+  assign lost_now = 3'(lost[0]) + 3'(lost[1]) + 3'(lost[2]) + 3'(lost[3]);
+  assign lost_sum = {1'b0, lost_waiting} + {2'd0, lost_now} - {4'd0, lost_count_inc};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lost_waiting <= '0;
+    end else if (lost_sum > 5'd15) begin
+      lost_waiting <= 4'd15;
+    end else begin
+      lost_waiting <= lost_sum[3:0];
+    end
+  end
+
+  assign lost_count_inc = lost_waiting != 4'd0;
+
+endmodule

@@ -1,0 +1,22 @@
+// ============================================================================
+// sync_2ff.sv
+// Two-flop synchronizer for one level
+// ============================================================================
+
+module sync_2ff (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+  logic stable;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    stable <= meta;
+  end
+
+  assign q = stable;
+
+endmodule
