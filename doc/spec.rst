@@ -144,17 +144,24 @@ clock-to-output and 25 ps of setup, or 966 ps. The stages are listed below.
 =====  ===============================================================  ======
 Stage  Logic                                                            Levels
 =====  ===============================================================  ======
-L1     free = ~row AND mask; busy smear by S-1 in six steps; start       19
-       ok; OR of each group of 8 and its 3-bit offset
+L1     busy smear by S-1 in six steps; start ok against the           19
+       earliest start; OR of each group of 8 and its 3-bit offset
 L2     first of 32 groups on each channel; compare four starts;          20
        tie break; register channel, start and no-fit
-L3     grant mask decode; row write data; grant word; next job's         20
-       earliest starts from the bypassed tuning entry; mask compare
+L3     grant mask decode; row write data; grant word; full             20
+       detection; the next job's earliest starts, bypassed in M
 =====  ===============================================================  ======
 
-The busy smear turns the busy vector B into B | B>>1 | ... | B>>(S-1) with one
-step for each bit of S-1, where step k ORs in the vector shifted by 2^k. A start
-i is ok when bit i of the smeared vector is 0.
+The busy smear builds, for each start j, the OR of the busy bits j to j + S - 1
+in six steps, one for each bit k of S - 1. A span vector holds the OR over 2^k
+slots from each position, and the reach vector grows by the span that starts
+right after it when bit k is set::
+
+    span(k+1)  = span(k)  | span(k) >> 2^k
+    reach(k+1) = reach(k) | (bit k of S-1) & (span(k) | reach(k) >> 2^k)
+
+A start j is ok when reach(6) is 0 at j, j is at or after the channel's
+earliest start in the window, and the channel is enabled for the job.
 
 3.4 Windows
 -----------
@@ -167,14 +174,22 @@ one from each bank. The search vector of a channel holds the window's starts
 and the 63 slots after them.
 
 The first window is found in W from the earliest start of the job's entry as
-known then (section 5.2). A window that finds no run is retried with the next
-window in the next free slot, as a job that skips P and T. The front end is held
-for that slot. The next window is the next one in ring order whose row lies in
-an allocatable frame and is not full on every allowed channel. A job stops
-after ``search_limit`` windows and credits its size back.
+known then (section 5.2). W registers the earliest start and a vector of
+candidate rows (128 bits, in ring order); B chooses the row and drives both bank
+addresses. A window that finds no run is known at the L2 edge, too late to hold
+the next pick, so the job re-enters W four edges after its L3, in the slot three
+after its own, and ``loop_hold`` stops the pick of that slot. Each further window
+therefore adds 9 cycles of latency and takes one slot of throughput. The next
+window is the next one in ring order whose row lies in an allocatable frame and
+is not full on every allowed channel. The first window counts as 1; a job fails
+when its count reaches ``search_limit`` (0 acts as 1), and a job with no
+usable row fails at once. A failed job credits its size back one cycle after
+L3.
 
-The full bits (one for each row of each channel, 512 flops) are set at L3 when
-a written row has no free slot, and cleared when the row's frame closes.
+The full bits (one for each row of each channel, 512 flops) are kept in ring
+order. They are set at L3 when a written row has no free slot, shift down one
+frame at a pulse for the next frame, and all clear at a pulse out of order.
+Rows 0 to 3 of the first frame that opens after a reset are set full.
 
 4 Hazards
 =========
@@ -195,10 +210,11 @@ the rows that the grant touches.
 
 A job reads its tuning entry at T. The two jobs ahead of it write theirs after
 that edge. Every job in flight snoops every tuning write (job and maintenance)
-for its ONU and updates its copy. The mask of a job is built in its M cycle,
-which is the L3 cycle of the job ahead, from its copy with the result of the job
-in L3 bypassed. A same-ONU job ahead can push the earliest start out of the
-chosen window, which costs one further window (section 3.4).
+for its ONU and updates its copy. Each engine holds a 9-bit earliest start and an enable for its channel, not a
+slot mask; the compare runs in L1 beside the smear. They are loaded in the job's
+M cycle, which is the L3 cycle of the job ahead, from the job's copy with the
+result of the job in L3 bypassed. A same-ONU job ahead can push the earliest
+start out of the chosen window, which costs one further window (section 3.4).
 
 4.3 Alloc-ID words
 ------------------
@@ -213,21 +229,27 @@ debit. Nothing is lost and each change is applied once.
 4.4 Frame close
 ---------------
 
-A pulse for frame f makes f clearing at once, so masks built after it exclude f,
-and its full bits clear. Row clearing starts at the first phase-1 edge at least
-four cycles later, when no job that built its mask before the pulse is left.
-L3 also drops a grant whose frame is no longer allocatable, credits it and
-counts it as dropped. The tuning sweep marks every end in frame f invalid; the
-frame reopens only when both clearing and the sweep have finished, and an end in
-a frame that is not open counts as invalid from the pulse on. A sweep write is
-applied on the newest word, as in 4.3.
+A pulse for frame f makes f clearing at once, so starts computed after it
+exclude f. Row clearing starts at the first phase-1 edge at least four cycles
+later, when no job that computed its starts before the pulse is left. L3 also
+drops a grant whose frame is no longer allocatable; it credits it through the
+failure credit, counts it as dropped, and gives it no sequence number. The
+tuning sweep marks every end in frame f invalid. The frame reopens only when
+both clearing and the sweep have finished, and an end in a frame that is not
+open counts as invalid from the pulse on. Tuning maintenance is one
+read-modify-write every two slots, in the order configuration, drop, sweep,
+and its write is applied on the newest word, as in 4.3. A sweep takes about
+1,540 cycles plus about 6 for each drop, so a frame reopens about 1,600 cycles
+after its pulse, within the pulse spacing of 2,048 cycles.
 
 4.5 Configuration
 -----------------
 
 An ALLOC_CFG write is an update (4.3). A TUNE_CFG write holds new picks,
-waits until no job is in flight, does its read and write in the maintenance
-phase, and then lets picks go on; it is acknowledged after its write.
+waits until every job and retry has finished, does its read and write in the
+maintenance phase, and then lets picks go on; it is acknowledged after its
+write. A read of TUNE_CFG returns end_valid already ANDed with its frame being
+open.
 
 5 Units
 =======
