@@ -141,16 +141,16 @@ Each loop stage holds about 20 LVT levels. At SS with OCV and aging a level is
 about 41 ps, and a stage has 1,111 ps less 30 ps uncertainty, about 90 ps of
 clock-to-output and 25 ps of setup, or 966 ps. The stages are listed below.
 
-=====  ===============================================================  ======
-Stage  Logic                                                            Levels
-=====  ===============================================================  ======
-L1     busy smear by S-1 in six steps; start ok against the           19
-       earliest start; OR of each group of 8 and its 3-bit offset
-L2     first of 32 groups on each channel; compare four starts;          20
-       tie break; register channel, start and no-fit
-L3     grant mask decode; row write data; grant word; full             20
-       detection; the next job's earliest starts, bypassed in M
-=====  ===============================================================  ======
+=====  =======================================================  ======
+Stage  Logic                                                    Levels
+=====  =======================================================  ======
+L1     busy smear by S-1 in six steps; start ok against the
+       earliest start; OR of each group of 8 and its offset     19
+L2     first of 32 groups on each channel; compare four
+       starts; tie break; register channel, start, no-fit       20
+L3     grant mask decode; row write data; grant word; full
+       detection; the next job's earliest starts                20
+=====  =======================================================  ======
 
 The busy smear builds, for each start j, the OR of the busy bits j to j + S - 1
 in six steps, one for each bit k of S - 1. A span vector holds the OR over 2^k
