@@ -146,25 +146,27 @@ module feedback_unit (
   // Lost words
   // --------------------------------------------------------------------------
 
-  // Up to four words are lost in one cycle and the counter takes one a cycle,
-  // so losses wait here; the count saturates at 15 waiting.
-  logic [3:0] lost_waiting;
-  logic [2:0] lost_now;
-  logic [4:0] lost_sum;
+  // Up to four words are lost in one cycle and the counter takes one a
+  // cycle, so losses wait here; the count saturates at 4,095 waiting.
+  localparam int WAITING_MAX = 4095;
+
+  logic [11:0] lost_waiting;
+  logic [2:0]  lost_now;
+  logic [12:0] lost_sum;
 
   assign lost_now = 3'(lost[0]) + 3'(lost[1]) + 3'(lost[2]) + 3'(lost[3]);
-  assign lost_sum = {1'b0, lost_waiting} + {2'd0, lost_now} - {4'd0, lost_count_inc};
+  assign lost_sum = {1'b0, lost_waiting} + {10'd0, lost_now} - {12'd0, lost_count_inc};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       lost_waiting <= '0;
-    end else if (lost_sum > 5'd15) begin
-      lost_waiting <= 4'd15;
+    end else if (lost_sum > 13'(WAITING_MAX)) begin
+      lost_waiting <= 12'(WAITING_MAX);
     end else begin
-      lost_waiting <= lost_sum[3:0];
+      lost_waiting <= lost_sum[11:0];
     end
   end
 
-  assign lost_count_inc = lost_waiting != 4'd0;
+  assign lost_count_inc = lost_waiting != 12'd0;
 
 endmodule

@@ -446,9 +446,9 @@ module request_unit (
   assign pick_allowed = sched_enable & ~loop_hold & gq_room & fail_room & ~init_busy & ~reset;
   assign pick_go = edge_pick_read & pick_allowed & pick_valid;
 
-  // A DBRu folds only when no update of its own word is in flight, so that
-  // it never overtakes feedback already read for that Alloc-ID
-  assign fold_safe = ~(update_valid[request_alloc_id[0]] & (update_addr[request_alloc_id[0]] == request_alloc_id[8:1]));
+  // A DBRu folds only when no update of its own word is in flight or held,
+  // because a DBRu applied ahead of earlier feedback under-grants its slots
+  assign fold_safe = ~(update_valid[request_alloc_id[0]] & (update_addr[request_alloc_id[0]] == request_alloc_id[8:1])) & ~(fb_held & (fb_held_alloc_id == request_alloc_id));
   assign fold_go = edge_pick_read & pick_allowed & ~pick_valid & request_full & fold_safe;
   assign request_to_pick = fold_go;
   assign read_alloc_id = pick_valid ? pick_alloc_id : request_alloc_id;
