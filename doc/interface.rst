@@ -258,7 +258,8 @@ registers; bits [1:0] are ignored.
 ----------------
 
 The registers are listed below. An unmapped address reads 0 and ignores a
-write, and is acknowledged.
+write, and is acknowledged. A write to a read-only register is acknowledged
+and ignored.
 
 =============  ============  ===  ==============================================
 Address        Name          Acc  Fields

@@ -292,37 +292,55 @@ allocatable frames. Without a valid end it is that first slot.
 5.3 Request unit
 ----------------
 
-The request register takes one DBRu when it is empty (``req_ready`` is the
-register's empty flag, gated by reset). Update requests come from
-configuration, search-failure credits, drop credits, feedback and the request
-register, in that priority, one per bank every two slots. When the block is
-idle and nothing is pending, a DBRu that makes its Alloc-ID pending is read by
-the pick port at the next phase-2 edge and its update folds into the debit
-write, which gives the latency of section 3.2.
+The request register takes one DBRu when it is empty. ``req_ready`` is the
+register's empty flag, low in reset and during the initialization sweep.
+Update requests come from configuration, search-failure credits, drop credits,
+feedback and the request register, in that priority, and are arbitrated at the
+phase-0 edge of each even slot; both banks share one slot parity, so each bank
+takes one update every two slots.
 
-The pending vector (512 flops) holds enable AND backlog > 0 for each Alloc-ID.
-The round-robin pick is registered at phase 1 for the read at phase 2 and
-starts after the last Alloc-ID picked. A pick that reads a backlog of 0 makes
-no job. Picks stop while the loop holds the front end, a grant queue lacks room
-for the jobs in flight, the failure credit queue lacks room, scheduling is
-disabled, or initialization runs.
+A DBRu folds into a pick when the round robin finds nothing pending, picks are
+allowed, and no update or held feedback for its Alloc-ID exists. It is then read
+by the pick port at the next phase-2 edge and its update folds into the debit
+write, which gives the latency of section 3.2. Otherwise the DBRu may take the
+update path from its first phase-2 edge on.
+
+The pending vector (512 flops) holds enable AND backlog > 0 for each Alloc-ID. A
+pick's pending bit is written at the phase-1 edge after its debit, and an
+update's at the phase-2 edge after its write, so a stale bit can cost one pick
+with no job. The round-robin pick keeps its pointer decoded in flops, is
+registered at phase 1 for the read at phase 2, and starts after the last
+Alloc-ID picked. A pick that reads a backlog of 0 makes no job. Picks stop
+while the loop holds the front end, a grant queue lacks room for the jobs in
+flight, more than four of the eight failure credit entries are in use,
+scheduling is disabled, or initialization runs.
+
+Feedback keeps its order with DBRus only once it reaches the request unit's
+input register. A DBRu that overtakes its burst's feedback inside the feedback
+unit grants that burst's size too little until the next report.
 
 5.4 Grant unit
 --------------
 
 Each channel has an eight-entry queue and an output register. L3 writes at most
-one word a slot. A frame close voids the queued words of its frame; the drop
-sequencer removes them one a cycle, credits each to the request unit, counts it,
-sends its ONU to the tuning table to clear the last channel, and sets the retune
-flag of any later word of that ONU in the same queue. A voided offered word is
+one word a slot, straight into the output register when the queue is empty. A
+frame close voids the queued words of its frame, and a word arriving from L3 in
+the close cycle for that frame is voided too. The drop sequencer removes one
+voided word a cycle over all channels, offered words first. For each it sends a
+credit to the request unit, counts it, sends its ONU to the tuning table to
+clear the last channel, and sets the retune flag of any later word of that ONU
+in the same queue. A channel with drops waiting loads nothing into its output
+register, so its stream pauses briefly after a close. A voided offered word is
 credited at the pulse and stays offered until it transfers.
 
 5.5 Feedback unit
 -----------------
 
 Each channel has an input register and a four-entry queue. A word that finds
-its queue full is lost and counted. The queues feed the request unit in round
-robin. Feedback is dropped while the core is in reset or initialization.
+its queue full is lost. Up to four words can be lost in one cycle, so the losses
+wait in a count that saturates at 4,095 and enter LOST_COUNT one a cycle. The
+queues feed the request unit in round robin. Feedback is dropped while the core
+is in reset or initialization.
 
 5.6 Register port
 -----------------
@@ -331,9 +349,12 @@ On ``clk_reg`` the bridge captures a request, raises a request level toward the
 core, waits for the synchronized done level, raises ``cfg_ack``, waits for
 ``cfg_req`` to fall, drops the request level and waits for done to fall before
 it drops ``cfg_ack``. The core captures address and data when the synchronized
-request level rises; their source flops have no reset. After a ``clk_reg`` reset
-the bridge takes no new request until the synchronized done level is 0, so an
-access that was in progress finishes unseen.
+request level rises; their source flops have no reset. Two levels cross back to
+``clk_reg``: done, and an active level that the core holds for the whole access.
+After a ``clk_reg`` reset the bridge takes no new request until both are 0, so an
+access that was in progress finishes unseen. After a ``clk_core`` reset with the
+request level still up, the core captures the access again and runs it after
+the sweep; every access gives the same result when run twice.
 
 6 Clocks, resets and test
 =========================
