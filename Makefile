@@ -16,12 +16,13 @@ DESIGN_JSON  ?= design.json
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["inc"] or []))' 2>/dev/null)
 THREADS      ?= 8
+FIRST_CPU    ?= 0
 
-BUILD        := build/flow
-PIN          := taskset -c 0-$(shell echo $$(($(THREADS) - 1)))
+BUILD        ?= build/flow
+PIN          := taskset -c $(FIRST_CPU)-$(shell echo $$(($(FIRST_CPU) + $(THREADS) - 1)))
 SYNTH_DIR    := $(BUILD)/synth
 NETLIST      := $(SYNTH_DIR)/$(DESIGN_TOP).v
-GRADE_SDC    := $(BUILD)/grade.sdc
+GRADE_SDC    := build/flow/grade.sdc
 
 # ------------------------------------------------------------------------------
 # Kit
@@ -41,6 +42,9 @@ MACRO_LIBS   := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 MACRO_LEFS   := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 SLOW_LIBS    := $(call kit_libs,SS) $(MACRO_LIBS)
 FAST_LIBS    := $(call kit_libs,FF) $(MACRO_LIBS)
+KIT_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
+KIT_FILES    := $(sort $(SLOW_LIBS) $(FAST_LIBS) $(KIT_LEFS) $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl)
 
 # DFFHQx4 has no scan twin, and the platform bars the smallest drive strengths.
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
@@ -52,15 +56,29 @@ export SYNTH_SDC     = constraints/flow.sdc
 export GRADE_SDC
 export DONT_USE_CELLS = $(DONT_USE)
 
-.PHONY: all grade synth floorplan place ci-flow equivalence early check-floorplan clean-flow
-all: place
+.PHONY: all grade synth cell-area floorplan place cts route final ci-flow equivalence early \
+        check-floorplan timing clock-skew clock-layers clean-flow FORCE
+all: final
+
+# ------------------------------------------------------------------------------
+# Stamps
+# ------------------------------------------------------------------------------
+# Each stage waits on a stamp that holds the hash of its inputs and settings.
+# The stamp is rewritten only when that hash changes, so a stage reruns when
+# the content of its inputs changes, whatever their dates, and a new checkout
+# rebuilds every result.
+STAMPS := $(BUILD)/stamps
+stamp   = scripts/stamp.sh $(STAMPS)/$(1) $(2) -- $(3)
 
 # ------------------------------------------------------------------------------
 # Grade
 # ------------------------------------------------------------------------------
 grade: $(GRADE_SDC)
 
-$(GRADE_SDC): constraints/grade.tcl
+build/flow/stamps/grade: FORCE
+	@$(call stamp,grade,constraints/grade.tcl $(SLOW_LIBS) $(FAST_LIBS))
+
+$(GRADE_SDC): build/flow/stamps/grade
 	@mkdir -p $(@D)
 	tclsh constraints/grade.tcl $@ $(SLOW_LIBS) $(FAST_LIBS)
 
@@ -69,10 +87,21 @@ $(GRADE_SDC): constraints/grade.tcl
 # ------------------------------------------------------------------------------
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) constraints/func.sdc constraints/flow.sdc $(GRADE_SDC) tools/synth/synth.tcl
+SYNTH_INPUTS := $(RTL_FILES) $(foreach folder,$(RTL_INCLUDES),$(wildcard $(folder)/*)) \
+                constraints/func.sdc constraints/flow.sdc $(GRADE_SDC) \
+                tools/synth/synth.tcl tools/tools.mk $(SLOW_LIBS)
+
+$(STAMPS)/synth: $(GRADE_SDC) FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL: $(DESIGN_JSON) lists no files"; exit 1; }
+	@$(call stamp,synth,$(SYNTH_INPUTS),"top $(DESIGN_TOP)" "dont_use $(DONT_USE)" \
+	    "parameters $(SYNTH_PARAMETERS)" "tool $(SYNTH_VERSION)")
+
+$(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(SYNTH_DIR)
 	$(PIN) $(SYNTH_CMD) $(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+cell-area: $(NETLIST)
+	tclsh scripts/cell_area.tcl $(NETLIST) $(SLOW_LIBS) | tee $(SYNTH_DIR)/cell_area.rpt
 
 # ------------------------------------------------------------------------------
 # Layout
@@ -81,45 +110,136 @@ CI_SDC    ?= constraints/flow.sdc
 ORFS_WORK := $(BUILD)/orfs
 RESULTS   := $(ORFS_WORK)/results/asap7/$(DESIGN_TOP)/base
 LOGS      := $(ORFS_WORK)/logs/asap7/$(DESIGN_TOP)/base
-FLOW_TCL  := $(addprefix flow/,outline.tcl geometry.tcl pins.tcl post_floorplan.tcl keepout.tcl scan_swap.tcl macros.tcl pdn.tcl)
+REPORTS   := $(ORFS_WORK)/reports/asap7/$(DESIGN_TOP)/base
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
+         SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
          NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" $(ORFS_TOOL_ARGS)
+
+LAYOUT_TOOL := "router $(PNR_VERSION)" "flow $(FLOW_HOME)"
+ROUTE_GATE_SLACK := $(shell sed -n 's/^export ROUTE_GATE_SLACK *= *//p' flow/route.mk)
 
 # A stage's DEF sits beside its database.
 define write_def
 	ODB=$(1) DEF=$(2) $(PNR_BATCH) tools/pnr/write_def.tcl > $(2).log
 endef
 
+# Floorplan: outline, pins, macros, taps, power grid and scan swap
 floorplan: $(RESULTS)/2_floorplan.def
 
-$(RESULTS)/1_synth.odb: $(NETLIST) $(GRADE_SDC) constraints/flow.sdc constraints/func.sdc flow/config.mk
+FLOORPLAN_INPUTS := $(GRADE_SDC) constraints/flow.sdc constraints/func.sdc flow/config.mk \
+                    $(addprefix flow/,outline.tcl geometry.tcl pins.tcl post_floorplan.tcl keepout.tcl \
+                                     scan_swap.tcl macros.tcl pdn.tcl) \
+                    tools/tools.mk $(KIT_FILES)
+
+$(STAMPS)/floorplan: $(GRADE_SDC) FORCE
+	@$(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(LAYOUT_TOOL))
+
+$(RESULTS)/2_floorplan.def: $(NETLIST) $(STAMPS)/floorplan
 	@mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(PIN) $(ORFS) do-1_synth
-
-$(RESULTS)/2_floorplan.def: $(RESULTS)/1_synth.odb $(FLOW_TCL)
 	$(PIN) $(ORFS) do-floorplan
 	$(call write_def,$(RESULTS)/2_floorplan.odb,$@)
 
+# Placement: global placement, scan stitch, repair and detailed placement
 place: $(RESULTS)/3_place.def
 
-$(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.def flow/scan_stitch.tcl
+$(STAMPS)/place: FORCE
+	@$(call stamp,place,flow/place.mk flow/scan_stitch.tcl,$(LAYOUT_TOOL))
+
+$(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.def $(STAMPS)/place
 	$(PIN) $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call write_def,$(RESULTS)/3_3_place_gp.odb,$(RESULTS)/3_3_place_gp.def)
 	$(PIN) $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call write_def,$(RESULTS)/3_place.odb,$@)
 
+# Clock tree, then timing repair against the propagated clocks
+cts: $(RESULTS)/4_cts.def
+
+$(STAMPS)/cts: FORCE
+	@$(call stamp,cts,flow/cts.mk flow/clock_nets.tcl flow/post_cts.tcl constraints/flow.sdc,$(LAYOUT_TOOL))
+
+$(RESULTS)/4_cts.def: $(RESULTS)/3_place.def $(STAMPS)/cts
+	$(PIN) $(ORFS) do-cts
+	$(call write_def,$(RESULTS)/4_cts.odb,$@)
+
+# Global route, a gate on overflow and slack, then detailed route
+route: $(RESULTS)/5_route.def
+
+$(STAMPS)/route: FORCE
+	@$(call stamp,route,flow/route.mk flow/pre_route.tcl flow/clock_nets.tcl flow/layer_rc.tcl scripts/route_gate.tcl,$(LAYOUT_TOOL))
+
+$(RESULTS)/5_1_grt.def: $(RESULTS)/4_cts.def $(STAMPS)/route
+	$(PIN) $(ORFS) do-5_1_grt
+	$(call write_def,$(RESULTS)/5_1_grt.odb,$@)
+
+$(RESULTS)/5_route.def: $(RESULTS)/5_1_grt.def
+	ODB=$(RESULTS)/5_1_grt.odb CONGESTION=$(REPORTS)/congestion.rpt GRT_LOG=$(LOGS)/5_1_grt.log \
+	SLOW_LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/func.sdc \
+	ROUTE_GATE_SLACK=$(ROUTE_GATE_SLACK) \
+	$(PIN) $(PNR_BATCH) -threads $(THREADS) scripts/route_gate.tcl 2>&1 | tee $(RESULTS)/route_gate.log
+	$(PIN) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,$(RESULTS)/5_route.odb,$@)
+
+# Metal fill, final report and GDS
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.def
+	$(PIN) $(ORFS) do-finish
+	$(PIN) $(ORFS) do-gds
+
 clean-flow:
-	rm -rf $(ORFS_WORK) $(SYNTH_DIR) $(GRADE_SDC)
+	rm -rf $(ORFS_WORK) $(SYNTH_DIR) $(STAMPS) $(GRADE_SDC) build/flow/stamps/grade
+
+# ------------------------------------------------------------------------------
+# Timing of the placed layout
+# ------------------------------------------------------------------------------
+TIMING_ODB        ?= $(RESULTS)/3_place.odb
+TIMING_PARASITICS ?= placement
+TIMING_PROPAGATED ?= 0
+
+# Setup and hold at SS with aging, then hold at FF without it, each corner in
+# a session of its own.
+timing: $(if $(filter $(RESULTS)/%,$(TIMING_ODB)),$(RESULTS)/3_place.def)
+	ODB=$(TIMING_ODB) SDC=constraints/func.sdc CORNER=slow LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	PARASITICS=$(TIMING_PARASITICS) PROPAGATED=$(TIMING_PROPAGATED) REPORT=$(TIMING_ODB:.odb=.slow.rpt) \
+	$(PIN) $(PNR_BATCH) -threads $(THREADS) scripts/placed_timing.tcl > $(TIMING_ODB:.odb=.slow.log) 2>&1
+	ODB=$(TIMING_ODB) SDC=constraints/func.sdc CORNER=fast LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	PARASITICS=$(TIMING_PARASITICS) PROPAGATED=$(TIMING_PROPAGATED) REPORT=$(TIMING_ODB:.odb=.fast.rpt) SIGNOFF_ROLE=fast \
+	$(PIN) $(PNR_BATCH) -threads $(THREADS) scripts/placed_timing.tcl > $(TIMING_ODB:.odb=.fast.log) 2>&1
+	cat $(TIMING_ODB:.odb=.slow.rpt) $(TIMING_ODB:.odb=.fast.rpt)
+
+# ------------------------------------------------------------------------------
+# Clock tree checks
+# ------------------------------------------------------------------------------
+SKEW_ODB        ?= $(RESULTS)/4_cts.odb
+SKEW_PARASITICS ?= placement
+LAYERS_ODB      ?= $(RESULTS)/5_route.odb
+
+# Skew, port-register arrival and clock transition at SS, then at FF.
+clock-skew: $(if $(filter $(RESULTS)/%,$(SKEW_ODB)),$(RESULTS)/4_cts.def)
+	ODB=$(SKEW_ODB) SDC=constraints/func.sdc CORNER=slow LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_DIR=flow PARASITICS=$(SKEW_PARASITICS) \
+	$(PIN) $(PNR_BATCH) -threads $(THREADS) scripts/clock_skew.tcl 2>&1 | tee $(SKEW_ODB:.odb=.skew_slow.log)
+	ODB=$(SKEW_ODB) SDC=constraints/func.sdc CORNER=fast LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_DIR=flow PARASITICS=$(SKEW_PARASITICS) SIGNOFF_ROLE=fast \
+	$(PIN) $(PNR_BATCH) -threads $(THREADS) scripts/clock_skew.tcl 2>&1 | tee $(SKEW_ODB:.odb=.skew_fast.log)
+
+# Every clock net above the leaf-driving cells on M6 and M7.
+clock-layers: $(if $(filter $(RESULTS)/%,$(LAYERS_ODB)),$(RESULTS)/5_route.def)
+	ODB=$(LAYERS_ODB) FLOW_DIR=flow \
+	$(PIN) $(PNR_BATCH) scripts/clock_layers.tcl 2>&1 | tee $(LAYERS_ODB:.odb=.clock_layers.log)
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-ci-flow: $(RESULTS)/3_place.def
-	ODB=$(RESULTS)/3_place.odb SDC=$(CI_SDC) REPORT=$(RESULTS)/ci_timing.rpt \
+CI_ODB ?= $(RESULTS)/3_place.odb
+
+ci-flow: $(if $(filter $(RESULTS)/%,$(CI_ODB)),$(RESULTS)/3_place.def)
+	ODB=$(CI_ODB) SDC=$(CI_SDC) REPORT=$(RESULTS)/ci_timing.rpt \
 	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \
 	$(PIN) $(PNR_BATCH) -threads $(THREADS) flow/ci_checks.tcl 2>&1 | tee $(RESULTS)/ci_checks.log
 
@@ -135,8 +255,6 @@ early: $(RESULTS)/3_place.def $(GRADE_SDC)
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets on the placed layout
 # ------------------------------------------------------------------------------
-KIT_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-                  $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 CHECK_DEF      ?= $(RESULTS)/3_place.def
 CHECK_SETTINGS ?= flow/config.mk
 

@@ -52,8 +52,8 @@ if {[string trim $text] ne ""} {
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
-# Every macro is fixed, R0 or MY, on the site grid, inside the die and off the
-# notch, and overlaps no other macro.
+# Every macro is fixed, R0 or MY, on the site grid with its M4 pins on the
+# tracks, inside the die and off the notch, and overlaps no other macro.
 source $::env(FLOW_DIR)/geometry.tcl
 lassign [l_outline] width height notch_x notch_y
 set macros {}
@@ -65,6 +65,7 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { fail "macro $name is [$inst getPlacementStatus], not fixed" }
     if {[$inst getOrient] ni {R0 MY}} { fail "macro $name is turned [$inst getOrient]" }
     if {[$box xMin] % round(0.054 * $dbu) || ([$box yMin] % round(0.27 * $dbu))} { fail "macro $name is off the site grid" }
+    if {[$box yMin] % round(0.048 * $dbu)} { fail "macro $name has its M4 pins off the tracks" }
     if {$x0 < 0 || $y0 < 0 || $x1 > $width || $y1 > $height} { fail "macro $name lies outside the die" }
     if {$x1 > $notch_x && $y1 > $notch_y} { fail "macro $name reaches into the notch" }
     foreach other $macros {

@@ -12,7 +12,7 @@ export FLOW_DIR        = $(PROJECT_DIR)/flow
 # ------------------------------------------------------------------------------
 # Inputs
 # ------------------------------------------------------------------------------
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/synth/$(DESIGN_NAME).v
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/flow/synth/$(DESIGN_NAME).v
 export SDC_FILE            = $(PROJECT_DIR)/constraints/flow.sdc
 
 export SRAMS           = fakeram_256x64 fakeram7_256x34 fakeram7_64x256
@@ -32,13 +32,21 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# Cell area after scan, from the estimate until the first synthesis measures it.
-export FLOORPLAN_CELL_AREA   = 6500
-export FLOORPLAN_UTILIZATION = 0.47
-export FLOORPLAN_ASPECT      = 1.6
-export FLOORPLAN_NOTCH_WIDTH = 0.35
-export FLOORPLAN_NOTCH_DEPTH = 0.40
-export FLOORPLAN_MARGIN      = 1.08
+# Standard-cell area after the scan swap, from `make cell-area` on the
+# netlist at WINDOW_SLOTS = 256. The outline step adds the macros' area from
+# their LEF and sizes the L-shaped core for the utilization below.
+#   netlist standard cells           7370.1 um2
+#   scan swap of 8430 flops          +614.5 um2
+#   cells after the scan swap        7984.6 um2
+#   twelve macros                   14603.7 um2
+#   L-shaped core at 47%            48060 um2
+export FLOORPLAN_NETLIST_AREA = 7370.1
+export FLOORPLAN_SCAN_AREA    = 614.5
+export FLOORPLAN_UTILIZATION  = 0.47
+export FLOORPLAN_ASPECT       = 1.6
+export FLOORPLAN_NOTCH_WIDTH  = 0.35
+export FLOORPLAN_NOTCH_DEPTH  = 0.40
+export FLOORPLAN_MARGIN       = 1.08
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
@@ -49,6 +57,11 @@ export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
+# The M5 straps run in VSS and VDD pairs at this pitch, the first centred at
+# this offset from the core's left edge. Macro placement reads them too.
+export PDN_STRAP_PITCH  = 5.4
+export PDN_STRAP_OFFSET = 0.30
+
 # ------------------------------------------------------------------------------
 # Routing layers
 # ------------------------------------------------------------------------------
@@ -57,13 +70,8 @@ export MIN_CLK_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER     = M7
 
 # ------------------------------------------------------------------------------
-# Placement
+# Later stages
 # ------------------------------------------------------------------------------
-export PLACE_DENSITY         = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-
-# ------------------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------------------
-export HOLD_SLACK_MARGIN  = 20
-export SETUP_SLACK_MARGIN = 0
+include $(FLOW_DIR)/place.mk
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

@@ -25,12 +25,24 @@ proc macro_size {inst} {
 }
 
 # R0 keeps the pins on the left edge and MY turns them to the right. The lower
-# left corner snaps down onto the row and site grid.
+# left corner snaps down onto the site grid and the M3 tracks in x, and onto
+# the rows and the M4 tracks in y (2.16 um), because the pins lie on M4 at
+# the track offset from the macro's origin and are otherwise not reached.
 proc put_macro {inst x y orientation} {
-    set x [expr {floor($x / 0.054 + 1e-6) * 0.054}]
-    set y [expr {floor($y / 0.27 + 1e-6) * 0.27}]
+    set x [expr {floor($x / 0.108 + 1e-6) * 0.108}]
+    set y [expr {floor($y / 2.16 + 1e-6) * 2.16}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
+}
+
+# Moves a macro right until a VSS and VDD strap pair lies half a micron inside
+# its left supply pins. The narrow tuning and Alloc-ID banks then take two
+# whole pairs, where a free position can leave one net a single strap.
+proc on_strap_pair {x} {
+    set pitch  $::env(PDN_STRAP_PITCH)
+    set first  [expr {$::env(FLOORPLAN_MARGIN) + $::env(PDN_STRAP_OFFSET) - 0.06}]
+    set target [expr {$first - ($x + 0.048 + 0.5)}]
+    expr {$x + ($target - floor($target / $pitch) * $pitch)}
 }
 
 # ------------------------------------------------------------------------------
@@ -40,7 +52,7 @@ source $::env(FLOW_DIR)/geometry.tcl
 lassign [l_outline] width height notch_x notch_y
 set margin   $::env(FLOORPLAN_MARGIN)
 set left     $margin
-set bottom   $margin
+set bottom   [expr {ceil($margin / 2.16 - 1e-6) * 2.16}]
 set right    [expr {$width - $margin}]
 set top      [expr {$height - $margin}]
 set arm_top  [expr {$notch_y - $margin}]
@@ -82,16 +94,17 @@ set pair_gap      2.16
 set alloc_even [find_macro fakeram_256x64 *alloc_even*]
 set alloc_odd  [find_macro fakeram_256x64 *alloc_odd*]
 lassign [macro_size $alloc_even] alloc_width alloc_height
-set alloc_x [expr {$left + $request_width}]
-put_macro $alloc_even $alloc_x                        [expr {$top - $alloc_height}] R0
-put_macro $alloc_odd  [expr {$alloc_x + $alloc_width + $pair_gap}] [expr {$top - $alloc_height}] MY
+set alloc_x [on_strap_pair [expr {$left + $request_width}]]
+put_macro $alloc_even $alloc_x [expr {$top - $alloc_height}] R0
+put_macro $alloc_odd  [on_strap_pair [expr {$alloc_x + $alloc_width + $pair_gap}]] [expr {$top - $alloc_height}] MY
 
 set tune_even [find_macro fakeram7_256x34 *tune_even*]
 set tune_odd  [find_macro fakeram7_256x34 *tune_odd*]
 lassign [macro_size $tune_even] tune_width tune_height
 set centre_x [expr {(([dict get $column_x 1] + $bitmap_width) + [dict get $column_x 2]) / 2.0}]
-put_macro $tune_even [expr {$centre_x - $tune_width - $pair_gap / 2}] [expr {$top - $tune_height}] R0
-put_macro $tune_odd  [expr {$centre_x + $pair_gap / 2}]               [expr {$top - $tune_height}] MY
+set tune_x [on_strap_pair [expr {$centre_x - $tune_width - $pair_gap / 2}]]
+put_macro $tune_even $tune_x [expr {$top - $tune_height}] R0
+put_macro $tune_odd  [on_strap_pair [expr {$tune_x + $tune_width + $pair_gap}]] [expr {$top - $tune_height}] MY
 
 # ------------------------------------------------------------------------------
 # Report

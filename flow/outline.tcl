@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-set cell_area   $::env(FLOORPLAN_CELL_AREA)
+set cell_area   [expr {$::env(FLOORPLAN_NETLIST_AREA) + $::env(FLOORPLAN_SCAN_AREA)}]
 set utilization $::env(FLOORPLAN_UTILIZATION)
 set aspect      $::env(FLOORPLAN_ASPECT)
 set notch_width $::env(FLOORPLAN_NOTCH_WIDTH)

@@ -20,7 +20,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_STRAP_PITCH) -offset $::env(PDN_STRAP_OFFSET)
 add_pdn_stripe -grid core -layer M8 -width 1.6  -spacing 1.6   -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6  -spacing 1.6   -pitch 21.6 -offset 2.0
 

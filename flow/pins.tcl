@@ -24,25 +24,33 @@ proc ports_matching {patterns} {
     lmap entry [lsort -integer -index 1 [lsort -index 0 $keyed]] { lindex $entry 2 }
 }
 
-# Spreads pins evenly on the layer's tracks along one stretch of an edge. A pin
-# on an edge of the notch is drawn inside the die, against that edge.
+# Spreads pins evenly on the layer's tracks along one stretch of an edge. Each
+# pin is one track wide, the only width of the layer's width table that fits,
+# and 0.192 um deep, which meets the minimum area and lets the router reach a
+# pin near the notch by a via clear of the notch's blockage. The router counts
+# the notch as one wide blockage, so a pin on one of its edges stands two track
+# pitches inside the die, which the spacing to wide metal (72 nm) needs, and
+# the neighbour's wire crosses that gap.
 proc spread_pins {names layer edge position from to} {
     set count [llength $names]
     set step  [expr {($to - $from) / double($count)}]
     set pitch 0.048
     set offset 0.012
-    set depth 0.048
+    set width 0.024
+    set depth 0.192
+    set inset [expr {$depth / 2.0}]
+    set recess [expr {[string match notch_* $edge] ? 0.096 : 0.0}]
     set index 0
     foreach name $names {
         set along [expr {$from + ($index + 0.5) * $step}]
         set along [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
         switch $edge {
-            left         { set location [list [expr {$position + $depth}] $along] }
-            bottom       { set location [list $along [expr {$position + $depth}]] }
-            notch_left   { set location [list [expr {$position - $depth}] $along] }
-            notch_bottom { set location [list $along [expr {$position - $depth}]] }
+            left         { set location [list [expr {$position + $inset}] $along]; set size [list $depth $width] }
+            bottom       { set location [list $along [expr {$position + $inset}]]; set size [list $width $depth] }
+            notch_left   { set location [list [expr {$position - $recess - $inset}] $along]; set size [list $depth $width] }
+            notch_bottom { set location [list $along [expr {$position - $recess - $inset}]]; set size [list $width $depth] }
         }
-        place_pin -pin_name $name -layer $layer -location $location -pin_size {0.096 0.096}
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size
         incr index
     }
 }

@@ -295,7 +295,7 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} continue
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
-    while {[set opcode [$decoder next]] ne "END_DECODE"} {
+    while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
         set layer [$decoder getLayer]
         if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} { fail "layers: [$net getName] is routed on [$layer getName]"; break }
     }
