@@ -6,6 +6,10 @@ SYNTH_TOOL   := gatesyn
 PNR_EXE      := /usr/local/bin/laypnr
 EQCHECK_TOOL := eqcheck
 
+# Versions go into the stage stamps, so that a new tool rebuilds its stages.
+SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1)
+PNR_VERSION   := $(shell $(PNR_EXE) -version 2>/dev/null | head -1)
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------

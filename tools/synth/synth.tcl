@@ -4,8 +4,8 @@
 #
 # gatesyn tools/synth/synth.tcl OUT_DIR
 # Environment: DESIGN_TOP, RTL_FILES, RTL_INCLUDES, SYNTH_LIBS (slow corner,
-# standard cells first, macros last), SYNTH_SDC, GRADE_SDC, SYNTH_THREADS and
-# DONT_USE_CELLS.
+# standard cells first, macros last), SYNTH_SDC, GRADE_SDC, SYNTH_THREADS,
+# DONT_USE_CELLS and, for trials only, SYNTH_PARAMETERS (NAME=VALUE of the top).
 
 set out_dir [lindex $argv 0]
 file mkdir $out_dir
@@ -22,9 +22,12 @@ set_port_buffer BUFx2_ASAP7_75t_L
 # ------------------------------------------------------------------------------
 # Sources
 # ------------------------------------------------------------------------------
-set include_args {}
-foreach folder $::env(RTL_INCLUDES) { lappend include_args -include $folder }
-read_rtl -top $::env(DESIGN_TOP) -unit_per_file -ignore_assertions {*}$include_args {*}$::env(RTL_FILES)
+set source_args {}
+foreach folder $::env(RTL_INCLUDES) { lappend source_args -include $folder }
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach setting $::env(SYNTH_PARAMETERS) { lappend source_args -parameter $setting }
+}
+read_rtl -top $::env(DESIGN_TOP) -unit_per_file -ignore_assertions {*}$source_args {*}$::env(RTL_FILES)
 
 # ------------------------------------------------------------------------------
 # Registers
