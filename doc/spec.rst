@@ -362,8 +362,9 @@ the sweep; every access gives the same result when run twice.
 Each reset is released through ``reset_sync`` (two flops with an asynchronous
 clear, kept out of the scan chains). Its output is the synchronous reset of
 every other flop in its domain, and it gates ``req_ready``, every
-``gnt<c>_valid`` and ``cfg_ack``. In test mode the reset port drives the reset
-directly.
+``gnt<c>_valid`` and ``cfg_ack``. The synchronizer has no test-mode bypass, so
+the raw reset reaches nothing but the synchronizer flops; in test the reset
+ports still clear them directly, which keeps every reset controllable.
 
 Clock gates are ``clock_gate`` instances (the ASAP7 ICG) at the leaf level, one
 for each row register group and queue group. Every enable is forced on during
