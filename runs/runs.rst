@@ -1,0 +1,47 @@
+.. ===========================================================================
+.. runs.rst -- table of implementation runs
+.. ===========================================================================
+
+==========================================================
+Upstream Grant Scheduler: Runs
+==========================================================
+
+1 Table
+=======
+
+Each run that decided something is listed below, with the stage it reached.
+Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, the 6% aging
+derate and 30 ps uncertainty; hold is the worse of SS and FF. Register-path
+slack leaves out paths from ``rst_core_n``, which the record explains. Area is
+the cell area of the synthesized netlist plus the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - RTL
+     - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01
+     - 2c4a958
+     - WINDOW_SLOTS 256
+     - global route
+     - -44.8 registers, -421.2 with the reset
+     - -456,787
+     - +10.8
+     - 726 tracks
+     - not run
+     - 21,974 (7,370 cells, 14,604 macros)
+
+2 Records
+=========
+
+.. toctree::
+
+   r01_trial_256
