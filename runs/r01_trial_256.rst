@@ -30,7 +30,7 @@ Search engines (4)                        22,000   20,363   11,739
 Bitmap banks (8, with wrappers)           11,000   18,088   18,320
 Request unit                              3,500    8,573    8,537
 Tuning table and window fetch             5,000    5,992    6,048
-Grant, feedback, frame, select, update   3,000    9,331    8,788
+Grant, feedback, frame, select, update    3,000    9,331    8,788
 Register port                             1,500    1,440    1,450
 Top level                                 --       1,691    1,803
 Total (hierarchy kept)                    46,000   65,415   56,807

@@ -42,6 +42,6 @@ the cell area of the synthesized netlist plus the macros.
 2 Records
 =========
 
-.. toctree::
+The records are listed below.
 
-   r01_trial_256
+* r01, first full-size synthesis and layout: ``r01_trial_256.rst``
