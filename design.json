@@ -57,7 +57,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=resets",
+      "+test=backpressure",
+      "+test=feedback",
+      "+test=frame_close",
+      "+test=search_limit",
+      "+test=overload",
+      "+test=config",
+      "+test=same_onu",
+      "+test=idle_onu",
+      "+test=hazard"
     ]
   },
   "spec": "doc/spec.rst",

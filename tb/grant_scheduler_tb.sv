@@ -1,0 +1,1933 @@
+// ============================================================================
+// grant_scheduler_tb.sv -- self-checking testbench of the grant scheduler
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module grant_scheduler_tb;
+  import grant_model_pkg::*;
+
+  // ==========================================================================
+  // Reference values
+  // ==========================================================================
+  localparam int     WINDOW_SLOTS    = 256;
+  localparam int     PULSE_SPACING   = 2048;
+  localparam int     PULSE_PERIOD    = 2080;
+  localparam int     INIT_MIN_CYCLES = 256;
+  localparam int     LATENCY_LIMIT   = 10;
+  localparam int     LATENCY_MIN     = 8;
+  localparam int     SLOT_CYCLES     = 28;
+  localparam int     CONFIG_SETTLE   = 40;
+  localparam longint WATCHDOG_CYCLES = 150000;
+  localparam logic [31:0] ID_VALUE   = 32'h4753_0100;
+
+  localparam int ADDR_ID      = 'h0000;
+  localparam int ADDR_CONTROL = 'h0004;
+  localparam int ADDR_STATUS  = 'h0008;
+  localparam int ADDR_GRANTS  = 'h0010;
+  localparam int ADDR_FAILS   = 'h0014;
+  localparam int ADDR_DROPS   = 'h0018;
+  localparam int ADDR_LOST    = 'h001C;
+  localparam int ADDR_DBRUS   = 'h0020;
+
+  function automatic int alloc_cfg_addr(int alloc_id);
+    return 'h1000 + 8 * alloc_id;
+  endfunction
+
+  function automatic int tune_cfg_addr(int onu_id);
+    return 'h2000 + 8 * onu_id;
+  endfunction
+
+  // ==========================================================================
+  // Clocks, resets and the design
+  // ==========================================================================
+  real period_ns;
+  logic clk_core = 1'b0;
+  logic clk_reg  = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_reg_n  = 1'b1;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  always #5 clk_reg = ~clk_reg;
+
+  logic        req_valid = 1'b0;
+  logic [63:0] req_data  = '0;
+  wire         req_ready;
+  wire  [3:0]  gnt_valid;
+  wire  [47:0] gnt_data[4];
+  logic [3:0]  gnt_ready = '0;
+  logic        gnt_frame_start = 1'b0;
+  logic [2:0]  gnt_frame_index = '0;
+  logic [3:0]  burst_valid = '0;
+  logic [15:0] burst_data[4];
+  logic        cfg_req   = 1'b0;
+  logic        cfg_write = 1'b0;
+  logic [15:0] cfg_addr  = '0;
+  logic [31:0] cfg_wdata = '0;
+  wire         cfg_ack;
+  wire  [31:0] cfg_rdata;
+  wire  [8:0]  scan_out;
+
+  initial for (int c = 0; c < 4; c++) burst_data[c] = '0;
+
+  grant_scheduler dut (
+    .clk_core        (clk_core),
+    .clk_reg         (clk_reg),
+    .rst_core_n      (rst_core_n),
+    .rst_reg_n       (rst_reg_n),
+    .req_valid       (req_valid),
+    .req_data        (req_data),
+    .req_ready       (req_ready),
+    .gnt0_valid      (gnt_valid[0]),
+    .gnt0_data       (gnt_data[0]),
+    .gnt0_ready      (gnt_ready[0]),
+    .gnt1_valid      (gnt_valid[1]),
+    .gnt1_data       (gnt_data[1]),
+    .gnt1_ready      (gnt_ready[1]),
+    .gnt2_valid      (gnt_valid[2]),
+    .gnt2_data       (gnt_data[2]),
+    .gnt2_ready      (gnt_ready[2]),
+    .gnt3_valid      (gnt_valid[3]),
+    .gnt3_data       (gnt_data[3]),
+    .gnt3_ready      (gnt_ready[3]),
+    .gnt_frame_start (gnt_frame_start),
+    .gnt_frame_index (gnt_frame_index),
+    .burst0_valid    (burst_valid[0]),
+    .burst0_data     (burst_data[0]),
+    .burst1_valid    (burst_valid[1]),
+    .burst1_data     (burst_data[1]),
+    .burst2_valid    (burst_valid[2]),
+    .burst2_data     (burst_data[2]),
+    .burst3_valid    (burst_valid[3]),
+    .burst3_data     (burst_data[3]),
+    .cfg_req         (cfg_req),
+    .cfg_write       (cfg_write),
+    .cfg_addr        (cfg_addr),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_ack         (cfg_ack),
+    .cfg_rdata       (cfg_rdata),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (9'b0),
+    .scan_out        (scan_out)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+  string  test_name;
+  int     seed;
+  int     errors = 0;
+  longint cycle  = 0;
+  grant_model model;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40) $display("[cycle %0d] MISMATCH %s", cycle, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("[cycle %0d] %s", cycle, text);
+  endfunction
+
+  always @(posedge clk_core) cycle <= cycle + 1;
+
+  // Reset and initialization
+  bit     init_done         = 1'b0;
+  longint core_release_cycle = 0;
+  longint init_done_cycle   = 0;
+
+  // Requests, feedback and grants seen at the ports
+  int     dbru_transfers   = 0;
+  int     req_stall_cycles = 0;
+  longint req_accept_total = 0;
+  bit     req_fired        = 1'b0;
+  longint offer_cycle_of[ALLOC_COUNT];
+  longint last_dbru_cycle[ALLOC_COUNT];
+  int     backlog_before_dbru[ALLOC_COUNT];
+  longint dbru_transfer_cycle;
+  bit     feedback_apply   = 1'b1;
+  int     feedback_unapplied[ALLOC_COUNT];
+  int     occupancy[ALLOC_COUNT];
+  bit     alloc_used[ALLOC_COUNT];
+  bit     onu_used[ONU_COUNT];
+
+  // Configuration changes that jobs in flight may not have seen
+  longint alloc_cfg_start[ALLOC_COUNT];
+  longint alloc_cfg_ack[ALLOC_COUNT];
+  alloc_entry_t alloc_old[ALLOC_COUNT];
+  longint tune_cfg_start[ONU_COUNT];
+  longint tune_cfg_ack[ONU_COUNT];
+  onu_entry_t onu_old[ONU_COUNT];
+  longint onu_unsure_until[ONU_COUNT];
+  bit     onu_force_retune[ONU_COUNT];
+
+  // Frames and the framer
+  int     framer_next_index = 0;
+  longint framer_abs        = 0;
+  longint last_pulse_cycle  = -100000;
+  int     last_pulse_frame  = 0;
+  int     pulse_count       = 0;
+  int     stall_pulses[4];
+  int     idle_cycles[4];
+  bit     verbose = 1'b0;
+  int     limit_old = 128;
+  longint limit_start = -1000;
+  longint limit_ack = -1000;
+  bit     offered_void[4];
+
+  // Grant streams
+  typedef struct {
+    logic [47:0] data;
+    int          channel;
+    longint      offered;
+    longint      transferred;
+    longint      abs_frame;
+    bit          void_word;
+    bit          stale;
+    int          stall_back;
+  } observed_t;
+
+  longint model_pulse_log[$];
+  longint pulse_history[$];
+
+  function automatic longint pulse_before(longint at);
+    longint found;
+    found = -1;
+    foreach (pulse_history[i]) if (pulse_history[i] <= at) found = pulse_history[i];
+    return found;
+  endfunction
+
+  observed_t pool[int];
+  int     expected_sequence = 0;
+  int     grants_checked    = 0;
+  int     void_grants       = 0;
+  int     unseen_drops      = 0;
+  int     extra_windows     = 0;
+  int     prior_onu[2]      = '{-1, -1};
+  bit     was_valid[4];
+  bit     was_transfer[4];
+  logic [47:0] was_data[4];
+  longint offered_cycle[4];
+  longint last_grant_cycle  = 0;
+  int     transfers_on[4];
+
+  // Framer record of bursts in absolute slot time
+  typedef struct {
+    longint first;
+    longint last;
+    int     channel;
+    int     onu;
+  } burst_t;
+
+  burst_t bursts[$];
+
+  // Grant log for figures
+  longint grant_offered_log[$];
+  int     grant_alloc_log[$];
+  int     grant_windows_log[$];
+
+  // ==========================================================================
+  // Port monitor
+  // ==========================================================================
+  always @(posedge clk_core) begin
+    logic [47:0] data;
+
+    // Resets
+    if (!rst_core_n) begin
+      if (req_ready !== 1'b0) fail("req_ready is not 0 in reset");
+      if (gnt_valid !== 4'b0) fail($sformatf("gnt_valid %b in reset", gnt_valid));
+    end else if (!init_done) begin
+      if (req_ready === 1'b1) begin
+        init_done = 1'b1;
+        init_done_cycle = cycle;
+        if (cycle - core_release_cycle < INIT_MIN_CYCLES)
+          fail($sformatf("req_ready rose %0d cycles after reset, before the sweep could clear 256 words",
+                         cycle - core_release_cycle));
+      end
+      if (gnt_valid !== 4'b0) fail($sformatf("gnt_valid %b during initialization", gnt_valid));
+    end
+
+    // Request stream
+    if (req_valid && req_ready === 1'b1 && rst_core_n) begin
+      int alloc_id;
+      int occupancy_value;
+      alloc_id = int'(req_data[8:0]);
+      occupancy_value = int'(req_data[31:16]);
+      backlog_before_dbru[alloc_id] = model.alloc[alloc_id].backlog;
+      last_dbru_cycle[alloc_id] = cycle;
+      dbru_transfer_cycle = cycle;
+      model.dbru(alloc_id, occupancy_value);
+      dbru_transfers++;
+      req_accept_total++;
+      req_fired = 1'b1;
+    end else if (req_valid && rst_core_n) begin
+      req_stall_cycles++;
+    end
+
+    // Feedback buses
+    for (int c = 0; c < 4; c++) begin
+      if (burst_valid[c] && rst_core_n && init_done) begin
+        int alloc_id;
+        int size;
+        alloc_id = int'(burst_data[c][8:0]);
+        size = int'(burst_data[c][14:9]) + 1;
+        if (feedback_apply) model.feedback(alloc_id, size, burst_data[c][15]);
+        else feedback_unapplied[alloc_id] += size;
+      end
+    end
+
+    // Grant streams
+    for (int c = 0; c < 4; c++) begin
+      if (!rst_core_n) begin
+        was_valid[c] = 1'b0;
+        continue;
+      end
+      if (gnt_valid[c] === 1'b1) begin
+        if (!was_valid[c] || was_transfer[c]) begin
+          offered_cycle[c] = cycle;
+          offer_cycle_of[int'(gnt_data[c][8:0])] = cycle;
+        end
+        else if (gnt_data[c] !== was_data[c])
+          fail($sformatf("grant word on channel %0d changed while offered: %h to %h", c, was_data[c], gnt_data[c]));
+      end else if (gnt_valid[c] !== 1'b0) begin
+        fail($sformatf("gnt%0d_valid is %b", c, gnt_valid[c]));
+      end else if (was_valid[c] && !was_transfer[c]) begin
+        fail($sformatf("grant word on channel %0d withdrawn before it transferred", c));
+      end
+      was_valid[c] = gnt_valid[c] === 1'b1;
+      was_transfer[c] = was_valid[c] && gnt_ready[c];
+      was_data[c] = gnt_data[c];
+      if (!was_valid[c]) begin
+        stall_pulses[c] = 0;
+        idle_cycles[c]++;
+      end else begin
+        idle_cycles[c] = 0;
+      end
+
+      if (was_transfer[c]) begin
+        observed_t entry;
+        int sequence_value;
+        int key;
+        data = gnt_data[c];
+        entry.data        = data;
+        entry.channel     = c;
+        entry.offered     = offered_cycle[c];
+        entry.transferred = cycle;
+        entry.abs_frame   = framer_abs + ((int'(data[23:21]) - framer_next_index + 8) % 8);
+        entry.void_word   = offered_void[c];
+        entry.stale       = 1'b0;
+        entry.stall_back  = stall_pulses[c];
+        offered_void[c]   = 1'b0;
+        sequence_value    = int'(data[47:40]);
+        key = expected_sequence + ((sequence_value - expected_sequence) & 255);
+        if (pool.exists(key)) fail($sformatf("sequence %0d seen twice", sequence_value));
+        pool[key] = entry;
+        transfers_on[c]++;
+        last_grant_cycle = cycle;
+      end
+    end
+    process_pool();
+    while (pool.num() > 0 && !pool.exists(expected_sequence) && gap_closed()) resolve_gap();
+
+    // Frame pulse, after the transfers of the same edge, which are in time
+    if (gnt_frame_start && rst_core_n) begin
+      for (int c = 0; c < 4; c++) begin
+        if (was_valid[c]) stall_pulses[c]++;
+        if (was_valid[c] && !was_transfer[c] && int'(gnt_data[c][23:21]) == int'(gnt_frame_index))
+          offered_void[c] = 1'b1;
+      end
+    end
+    if (gnt_frame_start) begin
+      if (cycle - last_pulse_cycle < PULSE_SPACING) fail("bench sent pulses closer than 2,048 cycles");
+      last_pulse_cycle = cycle;
+      pulse_history.push_back(cycle);
+      last_pulse_frame = int'(gnt_frame_index);
+      pulse_count++;
+      framer_abs++;
+      framer_next_index = (int'(gnt_frame_index) + 1) % 8;
+      if (rst_core_n && init_done) begin
+        model.frame_pulse(int'(gnt_frame_index));
+        model_pulse_log.push_front(cycle);
+        if (model_pulse_log.size() > 8) void'(model_pulse_log.pop_back());
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Grant checks, in sequence order
+  // ==========================================================================
+  function automatic void process_pool();
+    while (pool.exists(expected_sequence)) begin
+      check_grant(pool[expected_sequence]);
+      pool.delete(expected_sequence);
+      expected_sequence++;
+    end
+  endfunction
+
+  // Queues are in issue order, so a missing sequence number can no longer
+  // arrive once every stream has been empty for a few cycles or offers a
+  // later word that it has not yet handed over.
+  function automatic bit gap_closed();
+    int key;
+    for (int c = 0; c < 4; c++) begin
+      if (idle_cycles[c] >= 4) continue;
+      if (!was_valid[c] || was_transfer[c]) return 1'b0;
+      key = expected_sequence + ((int'(was_data[c][47:40]) - expected_sequence) & 255);
+      if (key <= expected_sequence) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // A sequence number that never arrives belongs to a dropped grant. Its ONU
+  // is not known here, so every ONU's last channel is taken as unsure for a
+  // while.
+  function automatic void resolve_gap();
+    note($sformatf("sequence %0d never arrived, taken as dropped", expected_sequence & 255));
+    unseen_drops++;
+    for (int u = 0; u < ONU_COUNT; u++) onu_unsure_until[u] = cycle + 2 * PULSE_PERIOD;
+    expected_sequence++;
+    process_pool();
+  endfunction
+
+  // Round robin: Alloc-IDs between two picks that the model holds pending,
+  // with no report in flight, were passed over
+  int last_picked = -1;
+  int rr_skips    = 0;
+
+  function automatic void count_skips(int alloc_id);
+    if (last_picked >= 0)
+      for (int x = (last_picked + 1) % ALLOC_COUNT; x != alloc_id; x = (x + 1) % ALLOC_COUNT)
+        if (model.pending(x) && cycle - last_dbru_cycle[x] > CONFIG_SETTLE) begin
+          if (rr_skips < 3)
+            note($sformatf("pick of Alloc-ID %0d after %0d passed over Alloc-ID %0d with backlog %0d",
+                           alloc_id, last_picked, x, model.alloc[x].backlog));
+          rr_skips++;
+        end
+    last_picked = alloc_id;
+  endfunction
+
+  function automatic string describe(int u);
+    return $sformatf("next frame to close %0d, open %b, ONU end %h valid %0d, last channel %0d valid %0d, tuning %0d, allowed %b",
+                     model.next_close, model.open, model.onu[u].last_end, model.onu[u].end_valid,
+                     model.onu[u].last_ch, model.onu[u].ch_valid, model.onu[u].tune, model.onu[u].allowed);
+  endfunction
+
+  // A word offered before a write's acknowledge settled may carry old values
+  function automatic bit recent(longint start_cycle, longint ack_cycle, longint seen);
+    return start_cycle > 0 && seen <= ack_cycle + CONFIG_SETTLE;
+  endfunction
+
+  function automatic void check_grant(observed_t entry);
+    grant_word_t word;
+    pick_t       pick;
+    pick_t       base_pick;
+    view_t       view;
+    int          alloc_id;
+    int          u;
+    int          exact_size;
+    int          bound;
+    bit          relaxed;
+    bit          matched;
+    int          pulses_after;
+    int          back_first;
+    int          back_last;
+    int          matched_back;
+    bit          may_closed;
+    bit          may_unsure;
+    bit          may_old;
+    int          allowance;
+    int          matched_tune;
+
+    word     = decode_grant(entry.data);
+    alloc_id = word.alloc_id;
+    u        = model.alloc[alloc_id].onu;
+    grants_checked++;
+    if (verbose)
+      note($sformatf("grant seq %0d Alloc-ID %0d ONU %0d channel %0d start %h size %0d retune %0d offered %0d%s%s",
+                     word.sequence_number, alloc_id, word.onu, entry.channel, word.start, word.size, word.retune,
+                     entry.offered, entry.void_word ? " void" : "", entry.stale ? " stale" : ""));
+
+    // Pulses since the word was offered; it was issued before it was offered,
+    // and before every pulse that its stream stayed busy through
+    pulses_after = 0;
+    foreach (model_pulse_log[i]) if (model_pulse_log[i] >= entry.offered) pulses_after++;
+    back_first = pulses_after;
+    back_last  = pulses_after + 1 + entry.stall_back;
+    if (back_last > 3) back_last = 3;
+    if (back_first > 3) entry.stale = 1'b1;
+
+    // Owner and configuration
+    may_old = recent(alloc_cfg_start[alloc_id], alloc_cfg_ack[alloc_id], entry.offered);
+    if (!model.alloc[alloc_id].enable && !(may_old && alloc_old[alloc_id].enable) &&
+        back_first == 0 && entry.stall_back == 0)
+      fail($sformatf("grant for Alloc-ID %0d, which is not enabled", alloc_id));
+    if (word.onu != u && !(may_old && word.onu == alloc_old[alloc_id].onu))
+      fail($sformatf("grant for Alloc-ID %0d names ONU %0d, configured %0d", alloc_id, word.onu, u));
+
+    // Size. Retries can issue one Alloc-ID's grants out of pick order, which
+    // moves the remainder of its backlog to an earlier grant.
+    exact_size = model.grant_size(alloc_id);
+    if (model.alloc[alloc_id].backlog > exact_size && word.size == model.alloc[alloc_id].backlog % exact_size)
+      exact_size = word.size;
+    relaxed = entry.offered - last_dbru_cycle[alloc_id] < CONFIG_SETTLE || may_old;
+    bound = exact_size;
+    if (relaxed) begin
+      int earlier;
+      earlier = backlog_before_dbru[alloc_id];
+      if (earlier > model.alloc[alloc_id].max_m1 + 1) earlier = model.alloc[alloc_id].max_m1 + 1;
+      if (earlier > bound) bound = earlier;
+      if (may_old && alloc_old[alloc_id].max_m1 + 1 > bound) bound = alloc_old[alloc_id].max_m1 + 1;
+    end
+    if (!(word.size == exact_size || (relaxed && word.size <= bound && word.size > 0)))
+      fail($sformatf("grant seq %0d Alloc-ID %0d size %0d, expected %0d (backlog %0d, maximum %0d)",
+                     word.sequence_number, alloc_id, word.size, exact_size,
+                     model.alloc[alloc_id].backlog, model.alloc[alloc_id].max_m1 + 1));
+
+    // Frame bound
+    if (frame_of(word.start) != frame_of(word.start + word.size - 1))
+      fail($sformatf("grant seq %0d crosses a frame end: start %h size %0d", word.sequence_number, word.start, word.size));
+
+    // Start, channel and retune flag, against every view that the block's
+    // timing allows
+    may_closed = entry.offered - last_pulse_cycle < PULSE_SPACING;
+    may_unsure = entry.offered <= onu_unsure_until[u];
+    may_old    = recent(tune_cfg_start[u], tune_cfg_ack[u], entry.offered);
+
+    base_pick = model.search(word.size, model.prior_view(alloc_id, back_first));
+    matched = 1'b0;
+    matched_back = back_first;
+    if (entry.void_word || entry.stale) begin
+      matched = 1'b1;
+      base_pick.windows = 1;
+    end
+    matched_tune = model.onu[u].tune;
+    for (int back = back_first; back <= back_last && !matched; back++)
+      for (int variant = 0; variant < 8 && !matched; variant++) begin
+        if (variant[0] && !(may_closed && back == 0)) continue;
+        if (variant[1] && !may_unsure) continue;
+        if (variant[2] && !may_old) continue;
+        view = model.prior_view(alloc_id, back);
+        if (variant[0]) view.open[last_pulse_frame] = 1'b0;
+        if (variant[1]) view.onu.ch_valid = 1'b0;
+        if (variant[2]) begin
+          view.onu.allowed = onu_old[u].allowed;
+          view.onu.tune    = onu_old[u].tune;
+        end
+        pick = (variant == 0 && back == back_first) ? base_pick : model.search(word.size, view);
+        if (pick.found && pick.channel == entry.channel && pick.start == word.start &&
+            (pick.retune == word.retune || (word.retune && (onu_force_retune[u] || may_unsure)))) begin
+          matched = 1'b1;
+          base_pick = pick;
+          matched_tune = view.onu.tune;
+          matched_back = back;
+        end
+      end
+    if (!matched) begin
+      if (base_pick.found)
+        fail($sformatf("grant seq %0d Alloc-ID %0d ONU %0d size %0d: seen channel %0d start %h retune %0d, expected channel %0d start %h retune %0d (%s)",
+                       word.sequence_number, alloc_id, u, word.size, entry.channel, word.start, word.retune,
+                       base_pick.channel, base_pick.start, base_pick.retune, describe(u)));
+      else
+        fail($sformatf("grant seq %0d Alloc-ID %0d ONU %0d size %0d: seen channel %0d start %h, expected no grant, the search fails (%s)",
+                       word.sequence_number, alloc_id, u, word.size, entry.channel, word.start, describe(u)));
+    end else begin
+      allowance = (prior_onu[0] == u || prior_onu[1] == u) ? 1 : 0;
+      if (base_pick.windows > model.effective_limit() + allowance && !may_old &&
+          !(recent(limit_start, limit_ack, entry.offered) && base_pick.windows <= limit_old + allowance))
+        fail($sformatf("grant seq %0d needed %0d windows, over the search limit %0d",
+                       word.sequence_number, base_pick.windows, model.effective_limit()));
+      if (base_pick.windows > 1) extra_windows++;
+    end
+
+    // Apply, then the framer's view. A void word was issued before the pulse
+    // that cleared its rows and its ONU's end, so it leaves only its channel.
+    if (entry.void_word) begin
+      model.onu[u].last_end  = word.start + word.size - 1;
+      model.onu[u].last_ch   = entry.channel;
+      model.onu[u].end_valid = 1'b0;
+      model.onu[u].ch_valid  = 1'b0;
+      onu_force_retune[u] = 1'b1;
+      void_grants++;
+    end else begin
+      model.issue(alloc_id, entry.channel, word.start, word.size);
+      place_burst(entry, word, u, matched_tune);
+      // Issued before a pulse that closed its frame or dropped its ONU's
+      // earlier grant: the sweep and the drop came after this write
+      if (model.closed_since(word.start, matched_back)) model.onu[u].end_valid = 1'b0;
+      if (onu_force_retune[u] && (matched_back > 0 || entry.stale)) model.onu[u].ch_valid = 1'b0;
+      else onu_force_retune[u] = 1'b0;
+    end
+    prior_onu[1] = prior_onu[0];
+    prior_onu[0] = u;
+    count_skips(alloc_id);
+
+    grant_offered_log.push_back(entry.offered);
+    grant_alloc_log.push_back(alloc_id);
+    grant_windows_log.push_back(matched ? base_pick.windows : 0);
+    on_grant(entry, word);
+  endfunction
+
+  // Bursts in absolute time: none overlap on a channel, and an ONU's bursts on
+  // two channels keep its tuning time apart
+  function automatic void place_burst(observed_t entry, grant_word_t word, int u, int tune);
+    burst_t item;
+    int     before_index;
+    int     after_index;
+    item.first   = entry.abs_frame * FRAME_SLOTS + (word.start & (FRAME_SLOTS - 1));
+    item.last    = item.first + word.size - 1;
+    item.channel = entry.channel;
+    item.onu     = u;
+    while (bursts.size() > 0 && bursts[0].last < (framer_abs - 2) * FRAME_SLOTS) void'(bursts.pop_front());
+    before_index = -1;
+    after_index = -1;
+    foreach (bursts[i]) begin
+      if (bursts[i].channel == item.channel && bursts[i].first <= item.last && item.first <= bursts[i].last)
+        fail($sformatf("grant seq %0d overlaps an earlier burst on channel %0d (slots %0d to %0d against %0d to %0d)",
+                       word.sequence_number, item.channel, item.first, item.last, bursts[i].first, bursts[i].last));
+      if (bursts[i].onu != u) continue;
+      if (bursts[i].first <= item.last && item.first <= bursts[i].last)
+        fail($sformatf("grant seq %0d ONU %0d on channel %0d overlaps its own burst on channel %0d",
+                       word.sequence_number, u, item.channel, bursts[i].channel));
+      else if (bursts[i].last < item.first && (before_index < 0 || bursts[i].last > bursts[before_index].last))
+        before_index = i;
+      else if (bursts[i].first > item.last && (after_index < 0 || bursts[i].first < bursts[after_index].first))
+        after_index = i;
+    end
+    // The ONU retunes only between bursts next to each other in time
+    if (before_index >= 0 && bursts[before_index].channel != item.channel &&
+        item.first - bursts[before_index].last - 1 < tune)
+      fail($sformatf("grant seq %0d ONU %0d on channel %0d starts %0d slots after its burst on channel %0d, tuning time %0d",
+                     word.sequence_number, u, item.channel, item.first - bursts[before_index].last - 1,
+                     bursts[before_index].channel, tune));
+    if (after_index >= 0 && bursts[after_index].channel != item.channel &&
+        bursts[after_index].first - item.last - 1 < tune)
+      fail($sformatf("grant seq %0d ONU %0d on channel %0d ends %0d slots before its burst on channel %0d, tuning time %0d",
+                     word.sequence_number, u, item.channel, bursts[after_index].first - item.last - 1,
+                     bursts[after_index].channel, tune));
+    bursts.push_back(item);
+  endfunction
+
+  // ==========================================================================
+  // Responses to grants
+  // ==========================================================================
+  typedef struct {
+    longint due;
+    int     channel;
+    int     alloc_id;
+    int     size;
+    bit     missed;
+  } delivery_t;
+
+  delivery_t deliveries[$];
+  bit        deliver_grants = 1'b0;
+  int        deliver_delay  = 200;
+  int        miss_percent   = 0;
+
+  function automatic void on_grant(observed_t entry, grant_word_t word);
+    delivery_t item;
+    if (!deliver_grants || entry.void_word) return;
+    item.due      = cycle + deliver_delay;
+    item.channel  = entry.channel;
+    item.alloc_id = word.alloc_id;
+    item.size     = word.size;
+    item.missed   = ($urandom % 100) < miss_percent;
+    deliveries.push_back(item);
+  endfunction
+
+  // One feedback word a slot on each channel, the fastest that bursts of one
+  // slot can end. Occupancy drops a few cycles after the word, so the next
+  // report never overtakes it.
+  initial begin
+    longint channel_free[4];
+    for (int c = 0; c < 4; c++) channel_free[c] = 0;
+    forever begin
+      @(posedge clk_core);
+      for (int i = 0; i < deliveries.size(); i++) begin
+        delivery_t item;
+        item = deliveries[i];
+        if (item.due > cycle) break;
+        if (feedback_queue[item.channel].size() > 0 || channel_free[item.channel] > cycle) continue;
+        drive_feedback(item.channel, item.alloc_id, item.size, item.missed);
+        channel_free[item.channel] = cycle + SLOT_CYCLES;
+        if (!item.missed) settle_occupancy(item.alloc_id, item.size);
+        deliveries.delete(i);
+        break;
+      end
+    end
+  end
+
+  task automatic settle_occupancy(int alloc_id, int size);
+    fork
+      begin
+        repeat (4) @(posedge clk_core);
+        occupancy[alloc_id] -= size;
+      end
+    join_none
+  endtask
+
+  task automatic drive_feedback(int c, int alloc_id, int size, bit missed);
+    feedback_queue[c].push_back(feedback_word(alloc_id, size, missed));
+  endtask
+
+  // ==========================================================================
+  // Input drivers
+  // ==========================================================================
+  // Every input changes on the falling edge, half a cycle clear of the edge
+  // that samples it.
+  logic [63:0] req_queue[$];
+  longint      req_pushed = 0;
+  logic [15:0] feedback_queue[4][$];
+  int          ready_percent[4] = '{100, 100, 100, 100};
+  bit          ready_manual     = 1'b0;
+
+  always @(negedge clk_core) begin
+    if (req_valid && req_fired) req_valid = 1'b0;
+    req_fired = 1'b0;
+    if (!req_valid && req_queue.size() > 0) begin
+      req_data  = req_queue.pop_front();
+      req_valid = 1'b1;
+    end
+
+    for (int c = 0; c < 4; c++) begin
+      burst_valid[c] = 1'b0;
+      if (feedback_queue[c].size() > 0) begin
+        burst_data[c]  = feedback_queue[c].pop_front();
+        burst_valid[c] = 1'b1;
+      end
+      if (!ready_manual) gnt_ready[c] = ($urandom % 100) < ready_percent[c];
+    end
+  end
+
+  // ==========================================================================
+  // Stimulus tasks
+  // ==========================================================================
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_cycle_mod(int modulus, int residue);
+    while (cycle % modulus != residue) @(posedge clk_core);
+  endtask
+
+  // Offer one DBRu and wait until the monitor sees it transfer
+  task automatic dbru(int alloc_id, int occupancy_value);
+    longint ticket;
+    longint start;
+    alloc_used[alloc_id] = 1'b1;
+    ticket = req_pushed;
+    req_pushed++;
+    start = cycle;
+    req_queue.push_back(dbru_word(alloc_id, occupancy_value));
+    while (req_accept_total <= ticket) begin
+      @(posedge clk_core);
+      if (cycle - start > 20000 && rst_core_n) begin
+        logic [31:0] fails;
+        logic [31:0] dbrus;
+        fail($sformatf("DBRu for Alloc-ID %0d offered from cycle %0d is not accepted after 20,000 cycles",
+                       alloc_id, start));
+        reg_read(ADDR_FAILS, fails);
+        reg_read(ADDR_DBRUS, dbrus);
+        note($sformatf("FAIL_COUNT %0d, DBRU_COUNT %0d", fails, dbrus));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Report new data for an Alloc-ID
+  task automatic report(int alloc_id, int added);
+    occupancy[alloc_id] += added;
+    dbru(alloc_id, occupancy[alloc_id]);
+  endtask
+
+  task automatic pulse_now();
+    while (cycle - last_pulse_cycle < PULSE_SPACING + 2) @(posedge clk_core);
+    @(negedge clk_core);
+    gnt_frame_index = framer_next_index[2:0];
+    gnt_frame_start = 1'b1;
+    @(negedge clk_core);
+    gnt_frame_start = 1'b0;
+  endtask
+
+  bit pulses_running   = 1'b0;
+  int pulse_generation = 0;
+
+  task automatic start_pulses();
+    int generation;
+    pulse_generation++;
+    generation = pulse_generation;
+    pulses_running = 1'b1;
+    fork
+      forever begin
+        while (pulses_running && generation == pulse_generation && cycle - last_pulse_cycle < PULSE_PERIOD)
+          @(posedge clk_core);
+        if (!pulses_running || generation != pulse_generation) break;
+        pulse_now();
+      end
+    join_none
+  endtask
+
+  task automatic stop_pulses();
+    pulses_running = 1'b0;
+    pulse_generation++;
+  endtask
+
+  task automatic open_frames(int count);
+    repeat (count) pulse_now();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register port
+  // --------------------------------------------------------------------------
+  bit     reg_busy = 1'b0;
+  longint reg_ack_cycle;
+
+  task automatic reg_access(bit write, int addr, logic [31:0] wdata, output logic [31:0] rdata);
+    int waited;
+    while (reg_busy) @(posedge clk_reg);
+    reg_busy = 1'b1;
+    @(negedge clk_reg);
+    cfg_req   = 1'b1;
+    cfg_write = write;
+    cfg_addr  = addr[15:0];
+    cfg_wdata = wdata;
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      waited++;
+    end while (cfg_ack !== 1'b1 && waited < 2000);
+    if (waited >= 2000) fail($sformatf("register access to %h not acknowledged", addr));
+    rdata = cfg_rdata;
+    reg_ack_cycle = cycle;
+    @(negedge clk_reg);
+    cfg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      waited++;
+    end while (cfg_ack !== 1'b0 && waited < 2000);
+    if (waited >= 2000) fail($sformatf("cfg_ack for %h never fell", addr));
+    reg_busy = 1'b0;
+  endtask
+
+  task automatic reg_write(int addr, logic [31:0] wdata);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, wdata, unused);
+  endtask
+
+  task automatic reg_read(int addr, output logic [31:0] rdata);
+    reg_access(1'b0, addr, '0, rdata);
+  endtask
+
+  task automatic config_alloc(int alloc_id, int onu_id, int max_size, bit enable);
+    logic [31:0] data;
+    data = '0;
+    data[8:0]  = onu_id[8:0];
+    data[14:9] = 6'(max_size - 1);
+    data[15]   = enable;
+    alloc_used[alloc_id] = 1'b1;
+    alloc_old[alloc_id] = model.alloc[alloc_id];
+    alloc_cfg_start[alloc_id] = cycle;
+    alloc_cfg_ack[alloc_id] = 64'h7fff_ffff_ffff;
+    model.write_alloc_cfg(alloc_id, data);
+    reg_write(alloc_cfg_addr(alloc_id), data);
+    alloc_cfg_ack[alloc_id] = reg_ack_cycle;
+  endtask
+
+  task automatic config_onu(int onu_id, bit [3:0] allowed, int tune);
+    logic [31:0] data;
+    data = '0;
+    data[3:0]  = allowed;
+    data[13:4] = 10'(tune);
+    onu_used[onu_id] = 1'b1;
+    onu_old[onu_id] = model.onu[onu_id];
+    tune_cfg_start[onu_id] = cycle;
+    tune_cfg_ack[onu_id] = 64'h7fff_ffff_ffff;
+    model.write_tune_cfg(onu_id, data);
+    reg_write(tune_cfg_addr(onu_id), data);
+    tune_cfg_ack[onu_id] = reg_ack_cycle;
+  endtask
+
+  task automatic config_control(bit enable, int limit);
+    logic [31:0] data;
+    data = '0;
+    data[0]    = enable;
+    data[15:8] = 8'(limit);
+    limit_old = model.effective_limit();
+    limit_start = cycle;
+    limit_ack = 64'h7fff_ffff_ffff;
+    model.write_control(data);
+    reg_write(ADDR_CONTROL, data);
+    limit_ack = reg_ack_cycle;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+  task automatic release_core_reset();
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    @(posedge clk_core);
+    core_release_cycle = cycle;
+  endtask
+
+  task automatic enter_core_reset();
+    rst_core_n = 1'b0;
+    init_done = 1'b0;
+    model.core_reset();
+    for (int a = 0; a < ALLOC_COUNT; a++) begin
+      alloc_cfg_start[a] = 0;
+      alloc_cfg_ack[a] = -1000;
+    end
+    for (int u = 0; u < ONU_COUNT; u++) begin
+      tune_cfg_start[u] = 0;
+      tune_cfg_ack[u] = -1000;
+      onu_force_retune[u] = 1'b0;
+    end
+    deliveries.delete();
+    pool.delete();
+    model_pulse_log.delete();
+    expected_sequence = 0;
+    dbru_transfers = 0;
+    void_grants = 0;
+    unseen_drops = 0;
+    lost_expected = 0;
+    prior_onu = '{-1, -1};
+    for (int c = 0; c < 4; c++) offered_void[c] = 1'b0;
+  endtask
+
+  task automatic wait_init();
+    longint start;
+    start = cycle;
+    while (!init_done) begin
+      if (cycle - start > 5000) begin
+        fail("initialization did not end within 5,000 cycles");
+        finish_run();
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Waiting for the block
+  // --------------------------------------------------------------------------
+  function automatic int pending_count();
+    int count;
+    count = 0;
+    for (int a = 0; a < ALLOC_COUNT; a++) if (model.pending(a)) count++;
+    return count;
+  endfunction
+
+  // Wait until no grant has moved for a while and nothing is left to grant
+  task automatic wait_quiet(int idle_cycles, int limit_cycles);
+    longint start;
+    start = cycle;
+    forever begin
+      @(posedge clk_core);
+      if (cycle - last_grant_cycle >= idle_cycles && gnt_valid == 4'b0 && pool.num() == 0) break;
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("block not quiet after %0d cycles (%0d Alloc-IDs pending in the model)",
+                       limit_cycles, pending_count()));
+        break;
+      end
+    end
+  endtask
+
+  // A pending Alloc-ID that still has a run within the search limit, or -1
+  function automatic int starving(output pick_t pick);
+    for (int a = 0; a < ALLOC_COUNT; a++) begin
+      if (!model.pending(a)) continue;
+      pick = model.search(model.grant_size(a), model.current_view(a));
+      if (pick.found && pick.windows <= model.effective_limit()) return a;
+    end
+    return -1;
+  endfunction
+
+  // Wait until every pending Alloc-ID has run out of room
+  task automatic wait_filled(string label, int limit_cycles);
+    longint start;
+    pick_t  pick;
+    int     alloc_id;
+    start = cycle;
+    do begin
+      wait_quiet(300, limit_cycles);
+      alloc_id = starving(pick);
+    end while (alloc_id >= 0 && cycle - start < limit_cycles);
+    if (alloc_id >= 0)
+      fail($sformatf("%s: Alloc-ID %0d (backlog %0d) has a run at %h on channel %0d, yet no grant came",
+                     label, alloc_id, model.alloc[alloc_id].backlog, pick.start, pick.channel));
+  endtask
+
+  // Wait until the block is idle: nothing pending, no grant offered
+  task automatic wait_idle();
+    longint start;
+    start = cycle;
+    do begin
+      wait_quiet(30, 5000);
+    end while (pending_count() != 0 && cycle - start < 5000);
+    if (pending_count() != 0) begin
+      string names;
+      names = "";
+      for (int a = 0; a < ALLOC_COUNT; a++)
+        if (model.pending(a)) names = {names, $sformatf(" %0d (backlog %0d)", a, model.alloc[a].backlog)};
+      fail($sformatf("Alloc-IDs still pending in the model:%s", names));
+    end
+  endtask
+
+  // Latency from the DBRu's transfer edge to the edge that raises valid
+  int latency_max = 0;
+
+  task automatic measure_latency(int alloc_id, int occupancy_value, string label, output int latency);
+    longint sent;
+    offer_cycle_of[alloc_id] = -1;
+    dbru(alloc_id, occupancy_value);
+    sent = dbru_transfer_cycle;
+    latency = -1;
+    for (int i = 0; i < 4000 && offer_cycle_of[alloc_id] < 0; i++) @(posedge clk_core);
+    @(posedge clk_core);
+    if (offer_cycle_of[alloc_id] < 0) fail($sformatf("%s: no grant within 4,000 cycles", label));
+    else begin
+      latency = int'(offer_cycle_of[alloc_id] - sent) - 1;
+      note($sformatf("%s: latency %0d cycles (DBRu at cycle %0d, residue %0d)",
+                     label, latency, sent, sent % 3));
+      if (latency > LATENCY_LIMIT) fail($sformatf("%s: latency %0d over %0d", label, latency, LATENCY_LIMIT));
+      if (latency < LATENCY_MIN) fail($sformatf("%s: latency %0d under %0d", label, latency, LATENCY_MIN));
+    end
+  endtask
+
+  // ==========================================================================
+  // End of a run: counters and tables against the model
+  // ==========================================================================
+  int lost_expected = 0;
+
+  task automatic check_counters(int expect_fails_min, int expect_fails_max, int expect_drops_max);
+    logic [31:0] value;
+    logic [31:0] fails;
+    logic [31:0] drops;
+    reg_read(ADDR_ID, value);
+    if (value !== ID_VALUE) fail($sformatf("ID reads %h", value));
+    reg_read(ADDR_DBRUS, value);
+    if (value !== 32'(dbru_transfers)) fail($sformatf("DBRU_COUNT %0d, DBRus accepted %0d", value, dbru_transfers));
+    reg_read(ADDR_GRANTS, value);
+    if (int'(value) < expected_sequence || int'(value) > expected_sequence + 64)
+      fail($sformatf("GRANT_COUNT %0d, sequence numbers used %0d", value, expected_sequence));
+    reg_read(ADDR_DROPS, drops);
+    if (int'(drops) < void_grants + unseen_drops || int'(drops) > expect_drops_max)
+      fail($sformatf("DROP_COUNT %0d, expected %0d to %0d", drops, void_grants + unseen_drops, expect_drops_max));
+    reg_read(ADDR_FAILS, fails);
+    if (int'(fails) < expect_fails_min || int'(fails) > expect_fails_max)
+      fail($sformatf("FAIL_COUNT %0d, expected %0d to %0d", fails, expect_fails_min, expect_fails_max));
+    reg_read(ADDR_LOST, value);
+    if (int'(value) != lost_expected) fail($sformatf("LOST_COUNT %0d, expected %0d", value, lost_expected));
+    reg_read(ADDR_STATUS, value);
+    if (value[0] !== 1'b0 || value[19] !== model.pulse_seen || (model.pulse_seen && int'(value[18:16]) != model.next_close))
+      fail($sformatf("STATUS reads %h: initialization %0d, pulse seen %0d, next frame %0d; model %0d, %0d",
+                     value, value[0], value[19], value[18:16], model.pulse_seen, model.next_close));
+    note($sformatf("counters: DBRus %0d, grants %0d checked (%0d needed a second window), %0d void, %0d unseen drops, FAIL_COUNT %0d, DROP_COUNT %0d",
+                   dbru_transfers, grants_checked, extra_windows, void_grants, unseen_drops, fails, drops));
+  endtask
+
+  task automatic check_tables();
+    logic [31:0] value;
+    logic [31:0] expected;
+    for (int a = 0; a < ALLOC_COUNT; a++) begin
+      if (!alloc_used[a]) continue;
+      reg_read(alloc_cfg_addr(a), value);
+      expected = model.read_alloc_cfg(a);
+      if (value !== expected)
+        fail($sformatf("ALLOC_CFG %0d reads %h (backlog %0d), model %h (backlog %0d)",
+                       a, value, value[31:16], expected, expected[31:16]));
+      reg_read(alloc_cfg_addr(a) + 4, value);
+      if (value[15:0] !== 16'(model.alloc[a].outstanding))
+        fail($sformatf("ALLOC_OUT %0d reads %0d, model %0d", a, value[15:0], model.alloc[a].outstanding));
+    end
+    for (int u = 0; u < ONU_COUNT; u++) begin
+      if (!onu_used[u]) continue;
+      reg_read(tune_cfg_addr(u), value);
+      expected = model.read_tune_cfg(u);
+      if (value[13:0] !== expected[13:0])
+        fail($sformatf("TUNE_CFG %0d reads %h, model %h", u, value, expected));
+      if (cycle > onu_unsure_until[u]) begin
+        if (value[17] !== expected[17] || (expected[17] && value[16:15] !== expected[16:15]))
+          fail($sformatf("TUNE_CFG %0d last channel reads %h, model %h", u, value, expected));
+        if (value[14] !== expected[14])
+          fail($sformatf("TUNE_CFG %0d end valid reads %0d, model %0d", u, value[14], expected[14]));
+        if (expected[14]) begin
+          reg_read(tune_cfg_addr(u) + 4, value);
+          if (int'(value[14:0]) != model.onu[u].last_end)
+            fail($sformatf("TUNE_END %0d reads %h, model %h", u, value[14:0], model.onu[u].last_end));
+        end
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL (%0d mismatches)", errors);
+      $error("bench failed");
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Common start
+  // ==========================================================================
+  // Both resets fall after time zero, so their asynchronous clears see an edge
+  task automatic start_block();
+    #0.2;
+    enter_core_reset();
+    rst_reg_n = 1'b0;
+    repeat (4) @(posedge clk_reg);
+    @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    repeat (2) @(posedge clk_reg);
+    release_core_reset();
+    wait_init();
+  endtask
+
+  // Each ONU allowed on one channel, several Alloc-IDs each
+  task automatic setup_alloc_range(int first, int count, int stride, int onus, int onu_base, int max_size);
+    for (int i = 0; i < count; i++) config_alloc(first + i * stride, onu_base + i % onus, max_size, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Background traffic
+  // ==========================================================================
+  bit  traffic_on       = 1'b0;
+  int  traffic_first    = 0;
+  int  traffic_count    = 1;
+  int  traffic_stride   = 1;
+  int  traffic_amount   = 32;
+  int  traffic_gap      = 8;
+  int  traffic_jitter   = 0;
+  longint reg_cycle     = 0;
+
+  always @(posedge clk_reg) reg_cycle <= reg_cycle + 1;
+
+  // Random reports over a range of Alloc-IDs
+  task automatic start_traffic(int first, int count, int stride, int amount, int gap, int jitter);
+    traffic_first  = first;
+    traffic_count  = count;
+    traffic_stride = stride;
+    traffic_amount = amount;
+    traffic_gap    = gap;
+    traffic_jitter = jitter;
+    traffic_on     = 1'b1;
+    fork
+      while (traffic_on) begin
+        int alloc_id;
+        alloc_id = traffic_first + traffic_stride * int'($urandom % traffic_count);
+        report(alloc_id, traffic_amount);
+        if (traffic_gap > 1) cycles(traffic_gap - 1 + (traffic_jitter > 0 ? int'($urandom % traffic_jitter) : 0));
+      end
+    join_none
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 1'b0;
+    cycles(30);
+  endtask
+
+  task automatic wait_pulses(int count);
+    while (pulse_count < count) @(posedge clk_core);
+  endtask
+
+  // A pulsed frame opens once its rows are cleared and its ends swept, which
+  // the interface leaves untimed; one pulse period is taken as enough
+  task automatic wait_reopened();
+    while (cycle - last_pulse_cycle < PULSE_PERIOD) @(posedge clk_core);
+  endtask
+
+  task automatic final_checks(int fails_min, int fails_max, int drops_max);
+    stop_traffic();
+    stop_pulses();
+    deliver_grants = 1'b0;
+    wait_quiet(200, 40000);
+    cycles(100);
+    check_counters(fails_min, fails_max, drops_max);
+    check_tables();
+  endtask
+
+  // ==========================================================================
+  // workload: sustained allocation, every first window fits
+  // ==========================================================================
+  // Each ONU may use one channel only, so its next run starts right behind its
+  // own last grant and the first window always holds it.
+  task automatic workload_phase(string label, int first, int stride, int count, int length, output real interval);
+    longint steady_start;
+    longint steady_end;
+    longint first_seen;
+    longint last_seen;
+    int     seen;
+    int     beyond;
+    int     slow;
+    int     log_start;
+
+    // Every Alloc-ID gets its first eight grants' worth before picks start,
+    // so none runs dry and the round robin never brings one ONU back early
+    config_control(1'b0, 128);
+    for (int i = 0; i < count; i++) report(first + i * stride, 128);
+    config_control(1'b1, 128);
+    log_start = grant_offered_log.size();
+    rr_skips = 0;
+    steady_start = cycle + 200;
+    for (longint t = cycle; cycle - t < length; ) begin
+      for (int i = 0; i < count && cycle - t < length; i++) begin
+        report(first + i * stride, 32);
+        cycles(5);
+      end
+    end
+    steady_end = cycle;
+    wait_idle();
+
+    seen = 0;
+    beyond = 0;
+    slow = 0;
+    for (int i = log_start; i < grant_offered_log.size(); i++) begin
+      if (grant_offered_log[i] < steady_start || grant_offered_log[i] > steady_end) continue;
+      if (seen == 0) first_seen = grant_offered_log[i];
+      else if (grant_offered_log[i] - last_seen > 3) begin
+        if (slow < 8)
+          note($sformatf("%s: %0d cycles from the grant at cycle %0d to the next (last pulse at cycle %0d)", label,
+                         grant_offered_log[i] - last_seen, last_seen, pulse_before(last_seen)));
+        slow++;
+      end
+      last_seen = grant_offered_log[i];
+      seen++;
+      if (grant_windows_log[i] > 1) beyond++;
+    end
+    if (seen < 100) begin
+      fail($sformatf("%s: only %0d grants in the steady part", label, seen));
+      interval = 99.0;
+    end else begin
+      interval = real'(last_seen - first_seen) / real'(seen - 1);
+    end
+    note($sformatf("%s: %0d grants from cycle %0d to %0d, %0.3f cycles apart, %0d needed a second window, %0d pending Alloc-IDs passed over",
+                   label, seen, first_seen, last_seen, interval, beyond, rr_skips));
+  endtask
+
+  task automatic test_workload();
+    real interval_a;
+    real interval_b;
+    start_block();
+    start_pulses();
+    for (int u = 0; u < 4; u++) config_onu(u, 4'b1 << u, 16);
+    setup_alloc_range(0, 32, 1, 4, 0, 16);
+    setup_alloc_range(256, 32, 2, 4, 0, 16);
+    wait_pulses(3);
+
+    // Pulses pause while the rate is measured, so the figure is the rate
+    // between frame closes
+    stop_pulses();
+    workload_phase("both banks", 0, 1, 32, 2500, interval_a);
+    start_pulses();
+    wait_pulses(pulse_count + 1);
+    stop_pulses();
+    workload_phase("even bank", 256, 2, 32, 2500, interval_b);
+    $display("FIGURE grant_interval_cycles %0.3f", interval_a > interval_b ? interval_a : interval_b);
+    if (interval_a > 3.0 || interval_b > 3.0) fail("grant interval over 3 cycles");
+    final_checks(0, 0, 0);
+  endtask
+
+  // ==========================================================================
+  // latency: idle block at each slot phase, frame end, DBRu spacing, row ends
+  // ==========================================================================
+  task automatic latency_probe(int alloc_id, int size, string label);
+    int latency;
+    wait_idle();
+    cycles(int'($urandom % 3));
+    occupancy[alloc_id] += size;
+    measure_latency(alloc_id, occupancy[alloc_id], label, latency);
+    if (latency > latency_max) latency_max = latency;
+  endtask
+
+  // Put the ONU's next earliest start at the given row offset on its channel
+  task automatic place_end(int filler, int offset);
+    pick_t pick;
+    int    total;
+    pick = model.search(1, model.current_view(filler));
+    total = (offset - (pick.start & 255) + 256) % 256;
+    if (total > 0) begin
+      report(filler, total);
+      wait_idle();
+    end
+  endtask
+
+  task automatic test_latency();
+    start_block();
+    start_pulses();
+    config_onu(1, 4'b0001, 0);
+    config_onu(3, 4'b0010, 0);
+    config_onu(4, 4'b0100, 0);
+    config_onu(5, 4'b1000, 0);
+    config_onu(6, 4'b1111, 10);
+    config_onu(7, 4'b1111, 10);
+    config_onu(8, 4'b0001, 0);
+    for (int k = 0; k < 3; k++) config_alloc(10 + k, 1, 16, 1'b1);
+    for (int k = 0; k < 3; k++) begin
+      config_alloc(20 + 3 * k, 3 + k, 64, 1'b1);
+      config_alloc(21 + 3 * k, 3 + k, 28, 1'b1);
+      config_alloc(22 + 3 * k, 3 + k, 64, 1'b1);
+    end
+    config_alloc(30, 6, 16, 1'b1);
+    config_alloc(31, 7, 16, 1'b1);
+    config_alloc(32, 6, 16, 1'b1);
+    config_alloc(40, 8, 64, 1'b1);
+    config_alloc(41, 8, 20, 1'b1);
+    config_alloc(42, 8, 64, 1'b1);
+    wait_pulses(2);
+    wait_reopened();
+
+    // Earliest start 36 slots before the frame end, so a grant of 64 belongs
+    // in the next frame's first window
+    for (int k = 0; k < 3; k++) report(20 + 3 * k, 3008);
+    wait_idle();
+    for (int k = 0; k < 3; k++) report(21 + 3 * k, 28);
+    wait_idle();
+    for (int k = 0; k < 3; k++) begin
+      wait_idle();
+      wait_cycle_mod(3, k);
+      latency_probe(22 + 3 * k, 64, $sformatf("frame end, channel %0d", k + 1));
+    end
+
+    // Uncontended, one per slot phase
+    for (int k = 0; k < 3; k++) begin
+      wait_idle();
+      wait_cycle_mod(3, k);
+      occupancy[10 + k] += 16;
+      begin
+        int latency;
+        measure_latency(10 + k, occupancy[10 + k], $sformatf("phase %0d", k), latency);
+        if (latency > latency_max) latency_max = latency;
+      end
+    end
+    $display("FIGURE grant_latency_cycles %0d", latency_max);
+
+    // DBRus 1 to 5 cycles apart, different ONUs and then one ONU
+    for (int pair = 0; pair < 2; pair++)
+      for (int gap = 1; gap <= 5; gap++) begin
+        wait_idle();
+        report(30, 16);
+        if (gap > 1) cycles(gap - 1);
+        report(pair == 0 ? 31 : 32, 16);
+      end
+    wait_idle();
+
+    // Runs across a row end, and a start in the last slot of a row
+    place_end(40, 250);
+    latency_probe(41, 20, "start at row offset 250");
+    place_end(40, 255);
+    latency_probe(42, 64, "start at row offset 255");
+    final_checks(0, 0, 0);
+  endtask
+
+  // ==========================================================================
+  // resets: each reset alone in mid-traffic
+  // ==========================================================================
+  task automatic setup_traffic_tables();
+    for (int u = 0; u < 8; u++) config_onu(u, 4'b1111, 16 + 8 * u);
+    for (int a = 0; a < 16; a++) config_alloc(a, a % 8, 32, 1'b1);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [31:0] expected;
+    longint start;
+    int ack_edges;
+    bit found;
+
+    // No feedback for grants here: after the core reset every pick fails until
+    // a frame reopens, and the failure credits take the update port ahead of
+    // feedback, so its queues overflow by design
+    start_block();
+    start_pulses();
+    setup_traffic_tables();
+    wait_pulses(2);
+    start_traffic(0, 16, 1, 32, 8, 8);
+    wait_pulses(4);
+    cycles(500);
+
+    // Core reset on an edge with a DBRu and a grant handshake
+    traffic_gap = 1;
+    found = 1'b0;
+    start = cycle;
+    while (!found && cycle - start < 4000) begin
+      @(negedge clk_core);
+      found = req_valid && req_ready === 1'b1 && (gnt_valid & gnt_ready) != 4'b0;
+    end
+    if (!found) fail("no edge with both handshakes found for the core reset");
+    note("core reset asserted before an edge with a DBRu and a grant handshake");
+    stop_pulses();
+    enter_core_reset();
+    traffic_gap = 8;
+    cycles(20);
+
+    // Feedback during reset and initialization is dropped
+    drive_feedback(0, 100, 16, 1'b1);
+    release_core_reset();
+    fork
+      begin
+        reg_read(alloc_cfg_addr(100), value);
+        if (reg_ack_cycle < init_done_cycle || !init_done)
+          fail("register access acknowledged before initialization ended");
+        if (value !== 32'h0) fail($sformatf("ALLOC_CFG 100 reads %h after the reset", value));
+      end
+    join_none
+    cycles(40);
+    drive_feedback(1, 100, 16, 1'b1);
+    wait_init();
+    alloc_used[100] = 1'b1;
+    start_pulses();
+    setup_traffic_tables();
+    wait_pulses(pulse_count + 3);
+
+    // Register port reset: measure the acknowledge edge, then reset on it
+    start = reg_cycle;
+    reg_read(ADDR_ID, value);
+    ack_edges = int'(reg_cycle - start);
+    note($sformatf("register read takes %0d clk_reg edges", ack_edges));
+    for (int round = 0; round < 3; round++) begin
+      int alloc_id;
+      logic [31:0] data;
+      alloc_id = 5 + round;
+      data = '0;
+      data[8:0]  = 9'(alloc_id % 8);
+      data[14:9] = 6'(15 + round);
+      data[15]   = 1'b1;
+      wait (!reg_busy);
+      reg_busy = 1'b1;
+      @(negedge clk_reg);
+      if (round < 2) begin
+        cfg_req   = 1'b1;
+        cfg_write = 1'b1;
+        cfg_addr  = 16'(alloc_cfg_addr(alloc_id));
+        cfg_wdata = data;
+        alloc_old[alloc_id] = model.alloc[alloc_id];
+        model.write_alloc_cfg(alloc_id, data);
+        alloc_cfg_start[alloc_id] = cycle;
+        alloc_cfg_ack[alloc_id] = 64'h7fff_ffff_ffff;
+        repeat (ack_edges - 1 - round) @(posedge clk_reg);
+        #9;
+      end else begin
+        // Request and reset before the same edge: the request is not taken
+        @(posedge clk_reg);
+        #9;
+        cfg_req   = 1'b1;
+        cfg_write = 1'b1;
+        cfg_addr  = 16'(alloc_cfg_addr(alloc_id));
+        cfg_wdata = data;
+      end
+      rst_reg_n = 1'b0;
+      repeat (3) begin
+        @(negedge clk_reg);
+        if (cfg_ack !== 1'b0) fail("cfg_ack is not 0 in the register port reset");
+      end
+      cfg_req = 1'b0;
+      @(negedge clk_reg);
+      if (cfg_ack !== 1'b0) fail("cfg_ack is not 0 in the register port reset");
+      rst_reg_n = 1'b1;
+      reg_busy = 1'b0;
+      reg_read(alloc_cfg_addr(alloc_id), value);
+      if (round < 2) alloc_cfg_ack[alloc_id] = reg_ack_cycle;
+      expected = model.read_alloc_cfg(alloc_id);
+      if (value[15:0] !== expected[15:0])
+        fail($sformatf("ALLOC_CFG %0d reads %h after the register port reset, expected %h",
+                       alloc_id, value[15:0], expected[15:0]));
+      cycles(200);
+    end
+    if (transfers_on[0] + transfers_on[1] + transfers_on[2] + transfers_on[3] == 0)
+      fail("no grants moved at all");
+    cycles(1000);
+    final_checks(0, 32'h7fff_ffff, 64);
+  endtask
+
+  // ==========================================================================
+  // backpressure: random ready, a stalled stream stops allocation everywhere
+  // ==========================================================================
+  task automatic test_backpressure();
+    int stalled_cycles;
+    int earlier[4];
+    start_block();
+    start_pulses();
+    for (int u = 0; u < 8; u++) config_onu(u, 4'b1111, 8 * (u % 4));
+    for (int a = 0; a < 24; a++) config_alloc(a, a % 8, 24, 1'b1);
+    wait_pulses(2);
+
+    // Random ready on every stream, DBRus back to back
+    for (int c = 0; c < 4; c++) ready_percent[c] = 40 + 15 * c;
+    start_traffic(0, 24, 1, 24, 1, 0);
+    stalled_cycles = req_stall_cycles;
+    cycles(1500);
+    stop_traffic();
+    stalled_cycles = req_stall_cycles - stalled_cycles;
+    note($sformatf("req_ready held a DBRu back for %0d cycles", stalled_cycles));
+    if (stalled_cycles == 0) fail("the request stream never saw backpressure");
+    for (int c = 0; c < 4; c++) ready_percent[c] = 100;
+    wait_idle();
+
+    // One stream held low between pulses
+    start_traffic(0, 24, 1, 24, 6, 0);
+    for (int c = 0; c < 4; c++) begin
+      while (cycle - last_pulse_cycle > 100) @(posedge clk_core);
+      ready_percent[c] = 0;
+      cycles(300);
+      for (int k = 0; k < 4; k++) earlier[k] = transfers_on[k];
+      cycles(400);
+      for (int k = 0; k < 4; k++)
+        if (transfers_on[k] != earlier[k])
+          fail($sformatf("channel %0d stalled, yet %0d grants moved on channel %0d after 300 cycles",
+                         c, transfers_on[k] - earlier[k], k));
+      if (gnt_valid[c] !== 1'b1) fail($sformatf("channel %0d stalled with no word offered", c));
+      ready_percent[c] = 100;
+      cycles(300);
+    end
+    final_checks(0, 0, 0);
+  endtask
+
+  // ==========================================================================
+  // feedback: one word a slot on every channel, then faster than the queues
+  // ==========================================================================
+  task automatic test_feedback();
+    logic [31:0] value;
+    int lost;
+    int excess;
+    start_block();
+    start_pulses();
+    for (int u = 0; u < 4; u++) config_onu(u, 4'b1111, 0);
+    for (int a = 0; a < 8; a++) config_alloc(a, a % 4, 32, 1'b1);
+    wait_pulses(2);
+    for (int a = 0; a < 8; a++) report(a, 32 * 24);
+    wait_idle();
+
+    // One slot apart on all four channels at once, some missed
+    for (int round = 0; round < 40; round++) begin
+      for (int c = 0; c < 4; c++) drive_feedback(c, (round % 2) ? c + 4 : c, 8, (round % 5) == 4);
+      cycles(SLOT_CYCLES);
+    end
+    wait_idle();
+    reg_read(ADDR_LOST, value);
+    if (value !== 32'h0) fail($sformatf("LOST_COUNT %0d at one word a slot", value));
+
+    // Every cycle on all channels: words are lost and counted
+    for (int a = 0; a < 4; a++) begin
+      reg_read(alloc_cfg_addr(a) + 4, value);
+      if (value[15:0] !== 16'(model.alloc[a].outstanding))
+        fail($sformatf("Alloc-ID %0d outstanding %0d before the burst of feedback, model %0d",
+                       a, value[15:0], model.alloc[a].outstanding));
+    end
+    feedback_apply = 1'b0;
+    for (int k = 0; k < 12; k++) begin
+      for (int c = 0; c < 4; c++) drive_feedback(c, c, 16, 1'b0);
+      cycles(1);
+    end
+    cycles(200);
+    feedback_apply = 1'b1;
+    reg_read(ADDR_LOST, value);
+    lost = int'(value);
+    note($sformatf("LOST_COUNT %0d after 48 words in 12 cycles", lost));
+    if (lost == 0 || lost > 48) fail($sformatf("LOST_COUNT %0d after 48 words in 12 cycles", lost));
+    excess = 0;
+    for (int a = 0; a < 4; a++) begin
+      int applied;
+      reg_read(alloc_cfg_addr(a) + 4, value);
+      applied = model.alloc[a].outstanding - int'(value[15:0]);
+      if (applied < 0 || applied > feedback_unapplied[a] || applied % 16 != 0)
+        fail($sformatf("Alloc-ID %0d: %0d slots of feedback applied, %0d sent", a, applied, feedback_unapplied[a]));
+      excess += (feedback_unapplied[a] - applied) / 16;
+      model.alloc[a].outstanding = int'(value[15:0]);
+      feedback_unapplied[a] = 0;
+    end
+    if (excess != lost) fail($sformatf("%0d words unapplied, LOST_COUNT %0d", excess, lost));
+    lost_expected = lost;
+    final_checks(0, 0, 0);
+  endtask
+
+  // ==========================================================================
+  // frame_close: queued and offered grants of a closing frame
+  // ==========================================================================
+  task automatic test_frame_close();
+    logic [31:0] value;
+    start_block();
+    config_onu(0, 4'b0100, 0);
+    config_onu(5, 4'b0010, 0);
+    config_onu(6, 4'b0010, 0);
+    config_onu(7, 4'b1000, 0);
+    config_alloc(0, 0, 16, 1'b1);
+    config_alloc(5, 5, 16, 1'b1);
+    config_alloc(6, 6, 64, 1'b1);
+    config_alloc(7, 7, 16, 1'b1);
+    open_frames(8);
+
+    // Five grants for frame 1 held on channel 2 until frame 1 closes
+    @(negedge clk_core);
+    ready_manual = 1'b1;
+    gnt_ready = 4'b1011;
+    report(0, 80);
+    cycles(100);
+    pulse_now();
+    cycles(100);
+    pulse_now();
+    cycles(50);
+    @(negedge clk_core);
+    gnt_ready[2] = 1'b1;
+    wait_quiet(100, 5000);
+
+    // Channel 1 of frame 3 filled up to its last 16 slots
+    report(6, 4080);
+    wait_idle();
+
+    // ONU 5: one grant at the end of frame 3, one at the start of frame 4,
+    // both held; ONU 7: one grant in frame 3 released on the pulse's edge
+    @(negedge clk_core);
+    gnt_ready = 4'b0101;
+    report(5, 32);
+    report(7, 16);
+    cycles(60);
+    config_alloc(5, 5, 16, 1'b0);
+    pulse_now();
+    while (cycle - last_pulse_cycle < PULSE_SPACING + 2) @(posedge clk_core);
+    @(negedge clk_core);
+    gnt_frame_index = framer_next_index[2:0];
+    gnt_frame_start = 1'b1;
+    gnt_ready[3]    = 1'b1;
+    @(negedge clk_core);
+    gnt_frame_start = 1'b0;
+    cycles(40);
+    reg_read(alloc_cfg_addr(5), value);
+    if (value[31:16] !== 16'd16) fail($sformatf("Alloc-ID 5 backlog %0d after the pulse, expected the void word's 16", value[31:16]));
+    reg_read(alloc_cfg_addr(5) + 4, value);
+    if (value[15:0] !== 16'd16) fail($sformatf("Alloc-ID 5 outstanding %0d after the pulse, expected 16", value[15:0]));
+    @(negedge clk_core);
+    gnt_ready[1] = 1'b1;
+    wait_quiet(100, 5000);
+    ready_manual = 1'b0;
+    if (void_grants != 2) fail($sformatf("%0d void words seen, expected 2", void_grants));
+    final_checks(0, 0, 6);
+  endtask
+
+  // ==========================================================================
+  // search_limit: a run three windows out, and a request that fits nowhere
+  // ==========================================================================
+  task automatic test_search_limit();
+    logic [31:0] value;
+    pick_t pick;
+    int needed;
+    longint start;
+    start_block();
+    start_pulses();
+    config_onu(10, 4'b0011, 600);
+    config_onu(11, 4'b0001, 0);
+    config_onu(12, 4'b0010, 0);
+    config_onu(13, 4'b1000, 0);
+    config_onu(14, 4'b1000, 0);
+    config_alloc(50, 10, 64, 1'b1);
+    config_alloc(51, 11, 64, 1'b1);
+    config_alloc(52, 12, 64, 1'b1);
+    config_alloc(54, 14, 64, 1'b1);
+    config_alloc(55, 13, 64, 1'b1);
+    wait_pulses(2);
+    stop_pulses();
+    wait_reopened();
+
+    // ONU 10 ends on channel 1, which is then busy for three rows, and its
+    // tuning time keeps channel 0 out of reach until the third row
+    report(51, 64);
+    wait_idle();
+    report(50, 64);
+    wait_idle();
+    report(52, 768);
+    wait_idle();
+    config_alloc(50, 10, 16, 1'b1);
+    pick = model.search(16, model.current_view(50));
+    needed = pick.windows;
+    note($sformatf("ONU 10's next run: channel %0d start %h after %0d windows", pick.channel, pick.start, needed));
+    if (needed < 3) fail("search limit case needs at least three windows");
+
+    // Limit 0 acts as 1: every pick fails and is credited back
+    config_control(1'b1, 0);
+    reg_read(ADDR_CONTROL, value);
+    if (value[15:0] !== 16'h0001) fail($sformatf("CONTROL reads %h", value));
+    report(50, 16);
+    cycles(400);
+    reg_read(ADDR_FAILS, value);
+    note($sformatf("FAIL_COUNT %0d with the limit at 0", value));
+    if (value == 0) fail("no search failure with the limit at 0");
+    // Back-to-back picks of one Alloc-ID may each spend one more window
+    config_control(1'b1, needed + 1);
+    wait_idle();
+
+    // Channel 3 filled everywhere: a request for it fails each time and keeps
+    // its backlog
+    config_control(1'b1, 128);
+    report(54, 40000);
+    wait_filled("channel 3 fill", 40000);
+    config_alloc(54, 14, 64, 1'b0);
+    wait_quiet(100, 5000);
+    reg_read(ADDR_FAILS, value);
+    start = value;
+    report(55, 64);
+    cycles(600);
+    reg_read(ADDR_FAILS, value);
+    if (value - start < 5) fail($sformatf("only %0d failures for a request that fits nowhere", value - start));
+    config_alloc(55, 13, 64, 1'b0);
+    final_checks(2, 32'h7fff_ffff, 0);
+  endtask
+
+  // ==========================================================================
+  // overload: every open frame full, then a new ONU after a frame reopens
+  // ==========================================================================
+  task automatic test_overload();
+    longint start;
+    bit granted;
+    start_block();
+    for (int u = 0; u < 16; u++) config_onu(u, 4'b1111, 0);
+    config_onu(20, 4'b1111, 0);
+    for (int a = 0; a < 16; a++) config_alloc(a, a, 64, 1'b1);
+    config_alloc(60, 20, 16, 1'b1);
+    config_control(1'b1, 16);
+    open_frames(8);
+
+    for (int a = 0; a < 16; a++) report(a, 8000);
+    wait_filled("overload fill", 60000);
+    note($sformatf("open frames full after %0d grants", grants_checked));
+
+    pulse_now();
+    cycles(20);
+    report(60, 16);
+    start = cycle;
+    granted = 1'b0;
+    while (!granted && cycle - start < 3000) begin
+      @(posedge clk_core);
+      foreach (grant_alloc_log[i]) if (grant_alloc_log[i] == 60) granted = 1'b1;
+    end
+    if (!granted) fail("new ONU not granted within 3,000 cycles of its DBRu after a frame reopened");
+    else note($sformatf("new ONU granted %0d cycles after its DBRu", cycle - start));
+    for (int a = 0; a < 16; a++) config_alloc(a, a, 64, 1'b0);
+    final_checks(1, 32'h7fff_ffff, 64);
+  endtask
+
+  // ==========================================================================
+  // config: tuning and Alloc-ID writes while jobs of that ONU run
+  // ==========================================================================
+  task automatic test_config();
+    start_block();
+    start_pulses();
+    for (int u = 0; u < 4; u++) config_onu(u, 4'b1111, 100);
+    for (int a = 0; a < 8; a++) config_alloc(a, a % 4, 32, 1'b1);
+    deliver_grants = 1'b1;
+    wait_pulses(2);
+    start_traffic(0, 8, 1, 32, 9, 4);
+    cycles(600);
+    config_onu(1, 4'b0100, 300);
+    cycles(400);
+    config_onu(2, 4'b0011, 0);
+    cycles(300);
+    config_alloc(3, 3, 8, 1'b1);
+    cycles(300);
+    config_alloc(5, 1, 32, 1'b0);
+    cycles(300);
+    config_alloc(5, 1, 32, 1'b1);
+    config_onu(1, 4'b1111, 50);
+    config_onu(3, 4'b1001, 1023);
+    cycles(600);
+    final_checks(0, 0, 64);
+  endtask
+
+  // ==========================================================================
+  // same_onu: adjacent picks for one ONU
+  // ==========================================================================
+  task automatic test_same_onu();
+    start_block();
+    start_pulses();
+    config_onu(5, 4'b1111, 20);
+    config_onu(6, 4'b1111, 40);
+    config_onu(7, 4'b0001, 0);
+    config_onu(8, 4'b1111, 5);
+    config_onu(9, 4'b0110, 60);
+    config_alloc(8, 5, 64, 1'b1);
+    config_alloc(9, 5, 16, 1'b1);
+    config_alloc(10, 5, 32, 1'b1);
+    config_alloc(11, 5, 8, 1'b1);
+    config_alloc(12, 7, 64, 1'b1);
+    config_alloc(20, 6, 64, 1'b1);
+    config_alloc(21, 8, 24, 1'b1);
+    config_alloc(22, 9, 24, 1'b1);
+    wait_pulses(2);
+
+    // Last grant on channel 0 ends, channel 0 busy behind it: the pair goes
+    // to channel 1 after the tuning time, back to back
+    report(8, 64);
+    wait_idle();
+    report(12, 384);
+    wait_idle();
+    report(8, 64);
+    report(9, 16);
+    wait_idle();
+
+    // Four Alloc-IDs of one ONU pending together
+    report(8, 256);
+    report(9, 64);
+    report(10, 128);
+    report(11, 32);
+    wait_idle();
+
+    // One Alloc-ID with a large backlog
+    report(20, 1000);
+    wait_idle();
+
+    // Mixed
+    report(20, 500);
+    report(21, 300);
+    report(8, 200);
+    report(22, 300);
+    report(11, 40);
+    wait_idle();
+    final_checks(0, 0, 0);
+  endtask
+
+  // ==========================================================================
+  // idle_onu: an ONU idle for 40 frame pulses
+  // ==========================================================================
+  task automatic test_idle_onu();
+    logic [31:0] value;
+    int latency;
+    int first_pulse;
+    start_block();
+    start_pulses();
+    config_onu(3, 4'b1111, 200);
+    config_onu(4, 4'b1111, 0);
+    config_alloc(30, 3, 32, 1'b1);
+    config_alloc(31, 4, 16, 1'b1);
+    wait_pulses(2);
+    report(30, 32);
+    wait_idle();
+    first_pulse = pulse_count;
+    while (pulse_count < first_pulse + 40) begin
+      report(31, 16);
+      wait_pulses(pulse_count + 1);
+    end
+    cycles(1500);
+    reg_read(tune_cfg_addr(3), value);
+    if (value[14] !== 1'b0) fail("ONU 3's end still valid after 40 pulses");
+    if (value[17] !== 1'b1) fail("ONU 3's last channel lost while idle");
+    wait_idle();
+    occupancy[30] += 32;
+    measure_latency(30, occupancy[30], "ONU idle for 40 pulses", latency);
+    final_checks(0, 0, 0);
+  endtask
+
+  // ==========================================================================
+  // hazard: reports, picks, credits, feedback and writes on one Alloc-ID
+  // ==========================================================================
+  task automatic test_hazard();
+    logic [31:0] value;
+    int earlier;
+    start_block();
+    start_pulses();
+    config_onu(1, 4'b1111, 0);
+    config_onu(2, 4'b1000, 0);
+    config_onu(3, 4'b1000, 0);
+    config_alloc(1, 1, 64, 1'b1);
+    config_alloc(2, 2, 64, 1'b1);
+    config_alloc(3, 3, 64, 1'b1);
+    wait_pulses(2);
+
+    // A report that counts granted data makes no new grant
+    report(1, 64);
+    wait_idle();
+    earlier = grants_checked;
+    dbru(1, 64);
+    cycles(100);
+    if (grants_checked != earlier) fail("report equal to the outstanding slots made a grant");
+    occupancy[1] = 100;
+    dbru(1, 100);
+    wait_idle();
+    if (grants_checked != earlier + 1) fail("report 36 slots above the outstanding ones did not make one grant");
+
+    // Alloc-ID 2 granted once, then its only channel filled everywhere
+    report(2, 64);
+    wait_idle();
+    stop_pulses();
+    wait_reopened();
+    report(3, 40000);
+    wait_filled("channel 3 fill", 40000);
+    config_alloc(3, 3, 64, 1'b0);
+    wait_quiet(100, 5000);
+
+    // Failing picks of Alloc-ID 2 run back to back; a write, a missed
+    // feedback word and a report land on it at shifting offsets
+    report(2, 128);
+    for (int round = 0; round < 12; round++) begin
+      fork
+        config_alloc(2, 2, (round % 2) ? 32 : 64, 1'b1);
+        begin
+          cycles(10 + round);
+          drive_feedback(3, 2, 4, 1'b1);
+          cycles(round % 3);
+          report(2, 4);
+        end
+      join
+      cycles(50 + round);
+    end
+    config_alloc(2, 2, 64, 1'b0);
+    cycles(1000);
+
+    // Every missed word must reach the Alloc-ID word; a lost one is reported
+    // once here and then taken out of the model, so the tables still compare
+    reg_read(ADDR_LOST, value);
+    if (value != 0) begin
+      fail($sformatf("%0d of 12 feedback words for Alloc-ID 2 lost while its picks failed back to back", value));
+      model.alloc[2].outstanding += 4 * int'(value);
+      model.alloc[2].backlog     -= 4 * int'(value);
+      lost_expected = int'(value);
+    end
+    final_checks(12, 32'h7fff_ffff, 0);
+  endtask
+
+  // ==========================================================================
+  // Run selection and watchdog
+  // ==========================================================================
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    model = new(WINDOW_SLOTS);
+    for (int a = 0; a < ALLOC_COUNT; a++) begin
+      last_dbru_cycle[a] = -1000;
+      offer_cycle_of[a] = -1;
+      occupancy[a] = 0;
+      feedback_unapplied[a] = 0;
+    end
+    for (int u = 0; u < ONU_COUNT; u++) onu_unsure_until[u] = -1;
+    $display("RUN test=%s seed=%0d period_ns=%0.3f window_slots=%0d", test_name, seed, period_ns, WINDOW_SLOTS);
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "resets":       test_resets();
+      "backpressure": test_backpressure();
+      "feedback":     test_feedback();
+      "frame_close":  test_frame_close();
+      "search_limit": test_search_limit();
+      "overload":     test_overload();
+      "config":       test_config();
+      "same_onu":     test_same_onu();
+      "idle_onu":     test_idle_onu();
+      "hazard":       test_hazard();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    wait (cycle == WATCHDOG_CYCLES);
+    fail($sformatf("watchdog: run still going after %0d cycles", WATCHDOG_CYCLES));
+    finish_run();
+  end
+
+endmodule
