@@ -267,3 +267,21 @@ check-floorplan: $(if $(filter $(RESULTS)/%,$(CHECK_DEF)),$(CHECK_DEF))
 # ------------------------------------------------------------------------------
 equivalence: $(RESULTS)/3_place.def
 	PNR_BATCH="$(PNR_BATCH)" $(PIN) $(EQUIVALENCE_CMD) $(BUILD)/equivalence $(RESULTS)/3_place.odb $(SYNTH_DIR)/stages
+
+# ------------------------------------------------------------------------------
+# Project checks
+# ------------------------------------------------------------------------------
+.PHONY: ci scan-flush vt-share instance-count
+
+# Every check of a landing; the README names this as the test command.
+ci:
+	scripts/ci.sh
+
+scan-flush: $(RESULTS)/3_place.def
+	python3 scripts/scan_flush.py $(RESULTS)/3_place.odb --work $(BUILD)/scan_flush
+
+vt-share: $(if $(filter $(RESULTS)/%,$(CHECK_DEF)),$(CHECK_DEF))
+	DEF=$(CHECK_DEF) LEFS="$(KIT_LEFS)" openroad -no_init -exit scripts/vt_share.tcl
+
+instance-count: $(if $(filter $(RESULTS)/%,$(CHECK_DEF)),$(CHECK_DEF))
+	DEF=$(CHECK_DEF) LEFS="$(KIT_LEFS)" openroad -no_init -exit scripts/instance_count.tcl

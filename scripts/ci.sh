@@ -1,0 +1,89 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# ci.sh : checks run on every landing
+# ==============================================================================
+# Runs the sign-off function checks beside the flow through placement, then
+# the checks on the placed layout, and prints one line per check and a count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# ------------------------------------------------------------------------------
+# Steps
+# ------------------------------------------------------------------------------
+# run NAME COMMAND...: a step passes when its command exits 0.
+run() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$out/$name.log" 2>&1; then
+        echo "PASS  $name  ($((SECONDS - start)) s)"
+        passed=$((passed + 1))
+    else
+        echo "FAIL  $name  ($((SECONDS - start)) s), log $out/$name.log"
+        tail -15 "$out/$name.log" | sed 's/^/      /'
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+}
+
+# refuse NAME COMMAND...: a step passes when its command fails, which shows a
+# check of the project's own catching its bad input.
+refuse() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$out/$name.log" 2>&1; then
+        echo "FAIL  $name  ($((SECONDS - start)) s): the bad input was accepted"
+        failed=$((failed + 1))
+        failures+=("$name")
+    else
+        echo "PASS  $name  ($((SECONDS - start)) s): the bad input was refused"
+        passed=$((passed + 1))
+    fi
+}
+
+# ------------------------------------------------------------------------------
+# Function and flow, side by side
+# ------------------------------------------------------------------------------
+signoff run signoff/grant_scheduler.toml --only lock,design,bench \
+    --out "$out/signoff" > "$out/signoff_function.log" 2>&1 &
+function_job=$!
+
+run model_selftest  tools/sim/model_selftest.sh
+run reset_xcheck    tools/sim/xcheck.sh
+run flow_to_place   make ci-flow THREADS=8 FIRST_CPU=4
+
+if wait $function_job; then
+    echo "PASS  signoff_function"
+    passed=$((passed + 1))
+else
+    echo "FAIL  signoff_function, log $out/signoff_function.log"
+    tail -25 "$out/signoff_function.log" | sed 's/^/      /'
+    failed=$((failed + 1))
+    failures+=("signoff_function")
+fi
+
+# ------------------------------------------------------------------------------
+# Placed layout
+# ------------------------------------------------------------------------------
+run equivalence      make equivalence THREADS=8 FIRST_CPU=4
+run signoff_early    make early THREADS=8 FIRST_CPU=4
+run floorplan_rules  make check-floorplan
+refuse floorplan_rules_bad_input \
+    make check-floorplan CHECK_DEF=tests/cases/floorplan_bad.def CHECK_SETTINGS=tests/cases/floorplan_bad.mk
+
+# ------------------------------------------------------------------------------
+# Count
+# ------------------------------------------------------------------------------
+if [ $failed -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
