@@ -48,3 +48,57 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and the chains stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+# Register addresses are word aligned, no register holds write data above bit
+# 15, and a DBRu word carries nothing in bits 15:9 and 63:32 (Interface
+# Specification, sections 3.1 and 7).
+[[allow]]
+what   = "unread_input"
+names  = [
+    "cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]",
+    "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]",
+    "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]",
+    "req_data[9]", "req_data[10]", "req_data[11]", "req_data[12]", "req_data[13]", "req_data[14]",
+    "req_data[15]", "req_data[32]", "req_data[33]", "req_data[34]", "req_data[35]", "req_data[36]",
+    "req_data[37]", "req_data[38]", "req_data[39]", "req_data[40]", "req_data[41]", "req_data[42]",
+    "req_data[43]", "req_data[44]", "req_data[45]", "req_data[46]", "req_data[47]", "req_data[48]",
+    "req_data[49]", "req_data[50]", "req_data[51]", "req_data[52]", "req_data[53]", "req_data[54]",
+    "req_data[55]", "req_data[56]", "req_data[57]", "req_data[58]", "req_data[59]", "req_data[60]",
+    "req_data[61]", "req_data[62]", "req_data[63]",
+]
+reason = "reserved bits of the DBRu word, the byte offset of a register address, and write data above the widest register field"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_reset_core.stage1", "u_reset_core.stage2"]
+reason = "asserted asynchronously, released through two flops with asynchronous clear"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_reg_n"]
+to     = ["u_reset_reg.stage1", "u_reset_reg.stage2"]
+reason = "asserted asynchronously, released through two flops with asynchronous clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_bridge.request_level", "u_cfg_bridge.done_level", "u_cfg_bridge.active_level"]
+reason = "four-phase handshake levels of the register port, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_bridge.hold_addr", "u_cfg_bridge.hold_wdata", "u_cfg_bridge.hold_write"]
+to     = ["u_cfg_bridge.creq_addr", "u_cfg_bridge.creq_wdata", "u_cfg_bridge.creq_write"]
+reason = "held on clk_reg while the request level is up; the core captures them when its synchronized request level rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_bridge.rdata_hold"]
+to     = ["u_cfg_bridge.cfg_rdata"]
+reason = "held on clk_core while the done level is up; the port captures it when its synchronized done level rises"
