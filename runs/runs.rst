@@ -38,10 +38,21 @@ the cell area of the synthesized netlist plus the macros.
      - 726 tracks
      - not run
      - 21,974 (7,370 cells, 14,604 macros)
+   * - r02
+     - 2c4a958 (side run)
+     - WINDOW_SLOTS 256
+     - GDS, sign-off checks
+     - -332.2 with the reset
+     - not recorded
+     - +8.0
+     - 0
+     - 245 (M6.W.2)
+     - 24,300 (9,697 placed cells, 14,604 macros)
 
 2 Records
 =========
 
 The records are listed below.
 
-* r01, first full-size synthesis and layout: ``r01_trial_256.rst``
+* r01, First Full-Size Synthesis and Layout
+* r02, Sign-off Checks on a First Routed Layout
