@@ -4,7 +4,7 @@
 // ============================================================================
 
 module channel_select #(
-  parameter int WINDOW_SLOTS = 256
+  parameter int WINDOW_SLOTS = 128
 ) (
   input  logic                                      clk,
   input  logic                                      reset,
@@ -14,13 +14,44 @@ module channel_select #(
   input  logic [3:0][(WINDOW_SLOTS+7)/8-1:0][2:0]   group_offset,
   input  logic                                      last_valid,
   input  logic [1:0]                                last_channel,
+  input  logic                                      second,
+  input  logic [5:0]                                size_m1,
 
   output logic                                      fit,
   output logic [1:0]                                channel,
-  output logic [7:0]                                start
+  output logic [7:0]                                first,
+  output logic [8:0]                                last
 );
 
-  localparam int GROUPS = (WINDOW_SLOTS + 7) / 8;
+  localparam int         GROUPS       = (WINDOW_SLOTS + 7) / 8;
+  localparam logic [7:0] SECOND_START = 8'(WINDOW_SLOTS % 256);
+
+  // Kogge-Stone sum, so that a carry takes log2 steps instead of a ripple
+  function automatic logic [16:0] prefix_sum(input logic [16:0] a, input logic [16:0] b, input logic carry_in);
+    logic [16:0] half_sum;
+    logic [16:0] generate_bits;
+    logic [16:0] propagate_bits;
+    half_sum          = a ^ b;
+    generate_bits     = a & b;
+    propagate_bits    = half_sum;
+    generate_bits[0]  = generate_bits[0] | (half_sum[0] & carry_in);
+    for (int step = 1; step < 17; step = step * 2) begin
+      for (int index = 16; index >= step; index--) begin
+        generate_bits[index]  = generate_bits[index] | (propagate_bits[index] & generate_bits[index - step]);
+        propagate_bits[index] = propagate_bits[index] & propagate_bits[index - step];
+      end
+    end
+    prefix_sum = half_sum ^ {generate_bits[15:0], carry_in};
+  endfunction
+
+  // The grant's first slot in its row and its last slot in the row pair are
+  // registered at the L2 edge, so that the row merges of L3 start from flops.
+  // Each channel's last slot is summed beside the channel compare.
+  logic [7:0] window_start;
+  logic [8:0] run_reach;
+
+  assign window_start = second ? SECOND_START : 8'd0;
+  assign run_reach    = {1'b0, window_start} + {3'd0, size_m1};
 
   // ==========================================================================
   // First group of each channel
@@ -28,16 +59,23 @@ module channel_select #(
 
   logic [3:0]      channel_found;
   logic [3:0][7:0] channel_start;
+  logic [3:0][8:0] channel_last;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
+      logic [GROUPS-1:0] below;
+      logic [GROUPS-1:0] first_group;
+      below = group_found[c] << 1;
+      for (int step = 1; step < GROUPS; step = step * 2) begin
+        below = below | (below << step);
+      end
+      first_group      = group_found[c] & ~below;
       channel_found[c] = |group_found[c];
       channel_start[c] = '0;
-      for (int g = GROUPS - 1; g >= 0; g--) begin
-        if (group_found[c][g]) begin
-          channel_start[c] = {5'(g), group_offset[c][g]};
-        end
+      for (int g = 0; g < GROUPS; g++) begin
+        channel_start[c] = channel_start[c] | ({8{first_group[g]}} & {5'(g), group_offset[c][g]});
       end
+      channel_last[c] = 9'(prefix_sum({8'd0, run_reach}, {9'd0, channel_start[c]}, 1'b0));
     end
   end
 
@@ -69,15 +107,16 @@ module channel_select #(
 
   logic [1:0] chosen;
   logic [7:0] chosen_start;
+  logic [8:0] chosen_last;
 
   always_comb begin
-    chosen       = 2'd0;
+    chosen       = '0;
     chosen_start = '0;
-    for (int c = 3; c >= 0; c--) begin
-      if (wins[c]) begin
-        chosen       = 2'(c);
-        chosen_start = channel_start[c];
-      end
+    chosen_last  = '0;
+    for (int c = 0; c < 4; c++) begin
+      chosen       = chosen       | ({2{wins[c]}} & 2'(c));
+      chosen_start = chosen_start | ({8{wins[c]}} & channel_start[c]);
+      chosen_last  = chosen_last  | ({9{wins[c]}} & channel_last[c]);
     end
   end
 
@@ -89,11 +128,13 @@ module channel_select #(
     if (reset) begin
       fit     <= 1'b0;
       channel <= '0;
-      start   <= '0;
+      first   <= '0;
+      last    <= '0;
     end else if (load) begin
       fit     <= |channel_found;
       channel <= chosen;
-      start   <= chosen_start;
+      first   <= window_start + chosen_start;
+      last    <= chosen_last;
     end
   end
 

@@ -97,6 +97,8 @@ module core_regs (
   // A limit of 0 acts as 1
   assign search_limit = {limit_field[7:1], limit_field[0] | (limit_field == 8'd0)};
 
+  // Each increment pulse only enables its counter, so the carry chain runs
+  // from the counter's own flops
   always_ff @(posedge clk) begin
     if (reset) begin
       grant_count <= '0;
@@ -105,11 +107,21 @@ module core_regs (
       lost_count <= '0;
       dbru_count <= '0;
     end else begin
-      grant_count <= grant_count + {31'd0, grant_count_inc};
-      fail_count <= fail_count + {31'd0, fail_count_inc};
-      drop_count <= drop_count + {31'd0, drop_count_inc};
-      lost_count <= lost_count + {31'd0, lost_count_inc};
-      dbru_count <= dbru_count + {31'd0, dbru_count_inc};
+      if (grant_count_inc) begin
+        grant_count <= grant_count + 32'd1;
+      end
+      if (fail_count_inc) begin
+        fail_count <= fail_count + 32'd1;
+      end
+      if (drop_count_inc) begin
+        drop_count <= drop_count + 32'd1;
+      end
+      if (lost_count_inc) begin
+        lost_count <= lost_count + 32'd1;
+      end
+      if (dbru_count_inc) begin
+        dbru_count <= dbru_count + 32'd1;
+      end
     end
   end
 

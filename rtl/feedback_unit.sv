@@ -147,26 +147,28 @@ module feedback_unit (
   // --------------------------------------------------------------------------
 
   // Up to four words are lost in one cycle and the counter takes one a
-  // cycle, so losses wait here; the count saturates at 4,095 waiting.
+  // cycle, so losses wait here; the count saturates at 4,095 waiting. The
+  // losses of a cycle join the count one cycle later and the take pulse is
+  // a flop, so the counter's enable starts at a register.
   localparam int WAITING_MAX = 4095;
 
+  logic [2:0]  lost_pending;
   logic [11:0] lost_waiting;
-  logic [2:0]  lost_now;
   logic [12:0] lost_sum;
 
-  assign lost_now = 3'(lost[0]) + 3'(lost[1]) + 3'(lost[2]) + 3'(lost[3]);
-  assign lost_sum = {1'b0, lost_waiting} + {10'd0, lost_now} - {12'd0, lost_count_inc};
+  assign lost_sum = {1'b0, lost_waiting} + {10'd0, lost_pending} - {12'd0, lost_count_inc};
 
+  // lost_count_inc is 1 exactly when lost_waiting is not 0
   always_ff @(posedge clk) begin
     if (reset) begin
-      lost_waiting <= '0;
-    end else if (lost_sum > 13'(WAITING_MAX)) begin
-      lost_waiting <= 12'(WAITING_MAX);
+      lost_pending   <= '0;
+      lost_waiting   <= '0;
+      lost_count_inc <= 1'b0;
     end else begin
-      lost_waiting <= lost_sum[11:0];
+      lost_pending   <= 3'(lost[0]) + 3'(lost[1]) + 3'(lost[2]) + 3'(lost[3]);
+      lost_waiting   <= (lost_sum > 13'(WAITING_MAX)) ? 12'(WAITING_MAX) : lost_sum[11:0];
+      lost_count_inc <= (lost_pending != 3'd0) | (lost_waiting[11:1] != 11'd0);
     end
   end
-
-  assign lost_count_inc = lost_waiting != 12'd0;
 
 endmodule

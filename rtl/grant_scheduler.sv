@@ -4,7 +4,7 @@
 // ============================================================================
 
 module grant_scheduler #(
-  parameter int WINDOW_SLOTS = 256
+  parameter int WINDOW_SLOTS = 128
 ) (
   input  logic        clk_core,
   input  logic        clk_reg,
@@ -67,17 +67,15 @@ module grant_scheduler #(
   logic reg_reset;
 
   reset_sync u_reset_core (
-    .clk       (clk_core),
-    .rst_n     (rst_core_n),
-    .test_mode (test_mode),
-    .reset     (reset)
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .reset (reset)
   );
 
   reset_sync u_reset_reg (
-    .clk       (clk_reg),
-    .rst_n     (rst_reg_n),
-    .test_mode (test_mode),
-    .reset     (reg_reset)
+    .clk   (clk_reg),
+    .rst_n (rst_reg_n),
+    .reset (reg_reset)
   );
 
   // ==========================================================================
@@ -308,6 +306,7 @@ module grant_scheduler #(
   logic [5:0]  m_size_m1;
   logic [32:0] m_entry;
   logic        l2_valid;
+  logic [5:0]  l2_size_m1;
   logic        l2_last_valid;
   logic [1:0]  l2_last_channel;
   logic        l3_valid;
@@ -323,7 +322,8 @@ module grant_scheduler #(
   logic [14:0] l3_retry_slot;
   logic        select_fit;
   logic [1:0]  select_channel;
-  logic [7:0]  select_start;
+  logic [7:0]  select_first;
+  logic [8:0]  select_last;
 
   tuning_table u_tuning (
     .clk               (clk_core),
@@ -348,6 +348,7 @@ module grant_scheduler #(
     .m_size_m1         (m_size_m1),
     .m_entry           (m_entry),
     .l2_valid          (l2_valid),
+    .l2_size_m1        (l2_size_m1),
     .l2_last_valid     (l2_last_valid),
     .l2_last_channel   (l2_last_channel),
     .l3_valid          (l3_valid),
@@ -388,6 +389,7 @@ module grant_scheduler #(
   logic [14:0]     m_base;
   logic [2:0]      m_next;
   logic [2:0]      l2_frame;
+  logic            l2_second;
   logic            l3_found;
   logic            l3_second;
   logic [6:0]      l3_row;
@@ -422,6 +424,7 @@ module grant_scheduler #(
     .m_base          (m_base),
     .m_next          (m_next),
     .l2_frame        (l2_frame),
+    .l2_second       (l2_second),
     .l3_found        (l3_found),
     .l3_second       (l3_second),
     .l3_row          (l3_row),
@@ -695,9 +698,12 @@ module grant_scheduler #(
     .group_offset (group_offset),
     .last_valid   (l2_last_valid),
     .last_channel (l2_last_channel),
+    .second       (l2_second),
+    .size_m1      (l2_size_m1),
     .fit          (select_fit),
     .channel      (select_channel),
-    .start        (select_start)
+    .first        (select_first),
+    .last         (select_last)
   );
 
   logic        gu_valid;
@@ -736,7 +742,8 @@ module grant_scheduler #(
     .l3_position_row  (l3_position_row),
     .fit              (select_fit),
     .channel          (select_channel),
-    .start            (select_start),
+    .first            (select_first),
+    .last             (select_last),
     .l3_grant         (l3_grant),
     .l3_end           (l3_end),
     .l3_retry         (l3_retry),

@@ -159,6 +159,7 @@ module grant_unit (
   // --------------------------------------------------------------------------
 
   logic [3:0][3:0] count_next;
+  logic [3:0]      room_next;
 
   for (genvar c = 0; c < 4; c++) begin : g_channel
 
@@ -262,6 +263,12 @@ module grant_unit (
 
     assign count_next[c] = count[c] + {3'd0, push} - {3'd0, remove};
 
+    // Room means at most four words after this edge, decoded from the count
+    // so that the stream's ready skips the adder
+    assign room_next[c] = (count[c] <= 4'd3)
+                        | ((count[c] == 4'd4) & ~(push & ~remove))
+                        | ((count[c] == 4'd5) & remove & ~push);
+
     always_ff @(posedge clk) begin
       if (reset) begin
         count[c] <= '0;
@@ -350,7 +357,7 @@ module grant_unit (
     if (reset) begin
       gq_room <= 1'b0;
     end else begin
-      gq_room <= (count_next[0] <= 4'd4) & (count_next[1] <= 4'd4) & (count_next[2] <= 4'd4) & (count_next[3] <= 4'd4);
+      gq_room <= &room_next;
     end
   end
 

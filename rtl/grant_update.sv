@@ -4,7 +4,7 @@
 // ============================================================================
 
 module grant_update #(
-  parameter int WINDOW_SLOTS = 256
+  parameter int WINDOW_SLOTS = 128
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -37,7 +37,8 @@ module grant_update #(
   input  logic [6:0]       l3_position_row,
   input  logic             fit,
   input  logic [1:0]       channel,
-  input  logic [7:0]       start,
+  input  logic [7:0]       first,
+  input  logic [8:0]       last,
 
   output logic             l3_grant,
   output logic [14:0]      l3_end,
@@ -69,8 +70,6 @@ module grant_update #(
   // L3: grant of the job ahead
   // ==========================================================================
 
-  logic [7:0]  slot_in_row;
-  logic [8:0]  end_in_pair;
   logic [14:0] start_slot;
   logic        frame_allocatable;
   logic        granted;
@@ -78,10 +77,8 @@ module grant_update #(
   logic        missed;
   logic        retune;
 
-  assign slot_in_row       = (l3_second ? SECOND_START : 8'd0) + start;
-  assign end_in_pair       = {1'b0, slot_in_row} + {3'd0, l3_size_m1};
-  assign start_slot        = {l3_row, slot_in_row};
-  assign l3_end            = {l3_row, 8'd0} + {6'd0, end_in_pair};
+  assign start_slot = {l3_row, first};
+  assign l3_end     = {l3_row, 8'd0} + {6'd0, last};
 
   // The frame check of L3 is taken from the state after the L2 edge
   always_ff @(posedge clk) begin
@@ -107,8 +104,8 @@ module grant_update #(
   end
 
   assign write_low_odd = l3_row[0];
-  assign write_start   = slot_in_row;
-  assign write_end     = end_in_pair;
+  assign write_start   = first;
+  assign write_end     = last;
 
   // ==========================================================================
   // Grant word
@@ -212,19 +209,55 @@ module grant_update #(
   logic        bypass_stale;
   logic [2:0]  end_frame;
   logic        end_ok;
-  logic [16:0] end_next;
-  logic [16:0] grant_next;
+  logic [16:0] end_position;
+  logic [16:0] grant_position;
+  logic [16:0] grant_carry;
   logic [16:0] tune_time;
-  logic [16:0] base;
+  logic [16:0] base_negated;
 
-  assign bypass       = granted & (l3_onu_id == m_onu_id);
-  assign bypass_stale = bypass & (l3_next != m_next);
-  assign end_frame    = m_entry[29:27];
-  assign end_ok       = m_entry[14] & frame_open[end_frame];
-  assign end_next     = {2'd0, end_frame - m_next, m_entry[26:15]} + 17'd1;
-  assign grant_next   = {2'd0, l3_position_row, slot_in_row} + {11'd0, l3_size_m1} + 17'd1;
-  assign tune_time    = {7'd0, m_entry[13:4]};
-  assign base         = {2'd0, m_base};
+  assign bypass         = granted & (l3_onu_id == m_onu_id);
+  assign bypass_stale   = bypass & (l3_next != m_next);
+  assign end_frame      = m_entry[29:27];
+  assign end_ok         = m_entry[14] & frame_open[end_frame];
+  assign end_position   = {2'd0, end_frame - m_next, m_entry[26:15]};
+  assign grant_position = {2'd0, l3_position_row, last[7:0]};
+  assign grant_carry    = {8'd0, last[8], 8'd0};
+  assign tune_time      = {7'd0, m_entry[13:4]};
+  assign base_negated   = ~{2'd0, m_base};
+
+  // Kogge-Stone sum, so that a carry takes log2 steps instead of a ripple
+  function automatic logic [16:0] prefix_sum(input logic [16:0] a, input logic [16:0] b, input logic carry_in);
+    logic [16:0] half_sum;
+    logic [16:0] generate_bits;
+    logic [16:0] propagate_bits;
+    half_sum          = a ^ b;
+    generate_bits     = a & b;
+    propagate_bits    = half_sum;
+    generate_bits[0]  = generate_bits[0] | (half_sum[0] & carry_in);
+    for (int step = 1; step < 17; step = step * 2) begin
+      for (int index = 16; index >= step; index--) begin
+        generate_bits[index]  = generate_bits[index] | (propagate_bits[index] & generate_bits[index - step]);
+        propagate_bits[index] = propagate_bits[index] & propagate_bits[index - step];
+      end
+    end
+    prefix_sum = half_sum ^ {generate_bits[15:0], carry_in};
+  endfunction
+
+  // Slot after a position, relative to the window base: position + 1 - base
+  // is position + ~base + 2. The operands are summed in carry-save form, so
+  // that one adder follows the flops.
+  function automatic logic [33:0] carry_save(input logic [16:0] a, input logic [16:0] b, input logic [16:0] c);
+    carry_save = {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  function automatic logic [16:0] after_base(input logic [16:0] position, input logic [16:0] extra,
+                                             input logic [16:0] gap, input logic [16:0] negated);
+    logic [33:0] first_level;
+    logic [33:0] second_level;
+    first_level  = carry_save(position, extra, gap);
+    second_level = carry_save(first_level[16:0], first_level[33:17], negated);
+    after_base   = prefix_sum(second_level[16:0], second_level[33:17] | 17'd1, 1'b1);
+  endfunction
 
   function automatic logic [8:0] clamped(input logic [16:0] value);
     if (value[16]) begin
@@ -241,10 +274,10 @@ module grant_update #(
   logic [8:0] grant_same;
   logic [8:0] grant_other;
 
-  assign end_same    = clamped(end_next - base);
-  assign end_other   = clamped(end_next + tune_time - base);
-  assign grant_same  = clamped(grant_next - base);
-  assign grant_other = clamped(grant_next + tune_time - base);
+  assign end_same    = clamped(after_base(end_position, '0, '0, base_negated));
+  assign end_other   = clamped(after_base(end_position, '0, tune_time, base_negated));
+  assign grant_same  = clamped(after_base(grant_position, grant_carry, '0, base_negated));
+  assign grant_other = clamped(after_base(grant_position, grant_carry, tune_time, base_negated));
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin

@@ -6,7 +6,6 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_n,
-  input  logic test_mode,
   output logic reset
 );
 
@@ -23,7 +22,6 @@ module reset_sync (
     end
   end
 
-  // Test mode takes the reset port straight through so scan controls it
-  assign reset = test_mode ? ~rst_n : ~stage2;
+  assign reset = ~stage2;
 
 endmodule

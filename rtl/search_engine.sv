@@ -4,7 +4,7 @@
 // ============================================================================
 
 module search_engine #(
-  parameter int WINDOW_SLOTS = 256
+  parameter int WINDOW_SLOTS = 128
 ) (
   input  logic                                     clk,
   input  logic                                     reset,
@@ -71,24 +71,26 @@ module search_engine #(
   // Search vector
   // ==========================================================================
 
-  // Rows r and r+1 in slot order; a row past the frame end counts as busy
-  logic [511:0] pair;
+  // Rows r and r+1 in slot order, as far as the second window's runs reach;
+  // a row past the frame end counts as busy
+  localparam int PAIR = 2 * WINDOW_SLOTS + 63;
+  localparam int HIGH = (PAIR - 256 < 256) ? PAIR - 256 : 256;
 
-  assign pair[255:0]   = low_odd ? row_odd : row_even;
-  assign pair[511:256] = last_row ? '1 : (low_odd ? row_even : row_odd);
+  logic [255:0]    low_row;
+  logic [HIGH-1:0] high_row;
+  logic [PAIR-1:0] pair;
+  logic [SPAN-1:0] busy;
 
-  localparam int EXTENDED = (2 * WINDOW_SLOTS + 63 > 512) ? 2 * WINDOW_SLOTS + 63 : 512;
+  assign low_row  = low_odd ? row_odd : row_even;
+  assign high_row = last_row ? '1 : (low_odd ? row_even[HIGH-1:0] : row_odd[HIGH-1:0]);
 
-  logic [EXTENDED-1:0] extended;
-  logic [SPAN-1:0]     busy;
-
-  if (EXTENDED > 512) begin : g_fill
-    assign extended = {{(EXTENDED-512){1'b1}}, pair};
+  if (PAIR > 512) begin : g_fill
+    assign pair = {{(PAIR-512){1'b1}}, high_row, low_row};
   end else begin : g_plain
-    assign extended = pair;
+    assign pair = {high_row, low_row};
   end
 
-  assign busy     = second ? extended[WINDOW_SLOTS +: SPAN] : extended[SPAN-1:0];
+  assign busy = second ? pair[WINDOW_SLOTS +: SPAN] : pair[SPAN-1:0];
 
   // ==========================================================================
   // Busy smear over the run length

@@ -30,6 +30,7 @@ module tuning_table (
   output logic [32:0] m_entry,
 
   output logic        l2_valid,
+  output logic [5:0]  l2_size_m1,
   output logic        l2_last_valid,
   output logic [1:0]  l2_last_channel,
 
@@ -319,6 +320,7 @@ module tuning_table (
   assign m_entry   = stage_entry[M][32:0];
 
   assign l2_valid        = stage_valid[L2];
+  assign l2_size_m1      = stage_size_m1[L2];
   assign l2_last_valid   = stage_entry[L2][CHANNEL_VALID];
   assign l2_last_channel = stage_entry[L2][CHANNEL_LSB +: 2];
 
@@ -376,7 +378,10 @@ module tuning_table (
   logic        cfg_hold_seen;
   logic        pipeline_empty;
 
-  assign pipeline_empty = ~(|stage_valid) & ~write_valid & ~job_valid;
+  // A pick hands over its job only at a phase-0 edge, so no job is arriving
+  // when a maintenance operation starts at phase 2. Leaving job_valid out
+  // keeps the Alloc-ID read off the path to the drop handshake.
+  assign pipeline_empty = ~(|stage_valid) & ~write_valid;
 
   // Sweep pass
   logic       sweep_active;

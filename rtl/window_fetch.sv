@@ -4,7 +4,7 @@
 // ============================================================================
 
 module window_fetch #(
-  parameter int WINDOW_SLOTS = 256
+  parameter int WINDOW_SLOTS = 128
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -36,6 +36,7 @@ module window_fetch #(
   output logic [2:0]  m_next,
 
   output logic [2:0]  l2_frame,
+  output logic        l2_second,
 
   output logic        l3_found,
   output logic        l3_second,
@@ -78,58 +79,100 @@ module window_fetch #(
   // W: earliest start and candidate rows
   // ==========================================================================
 
+  // Kogge-Stone sum, so that a carry takes log2 steps instead of a ripple
+  function automatic logic [16:0] prefix_sum(input logic [16:0] a, input logic [16:0] b, input logic carry_in);
+    logic [16:0] half_sum;
+    logic [16:0] generate_bits;
+    logic [16:0] propagate_bits;
+    half_sum          = a ^ b;
+    generate_bits     = a & b;
+    propagate_bits    = half_sum;
+    generate_bits[0]  = generate_bits[0] | (half_sum[0] & carry_in);
+    for (int step = 1; step < 17; step = step * 2) begin
+      for (int index = 16; index >= step; index--) begin
+        generate_bits[index]  = generate_bits[index] | (propagate_bits[index] & generate_bits[index - step]);
+        propagate_bits[index] = propagate_bits[index] & propagate_bits[index - step];
+      end
+    end
+    prefix_sum = half_sum ^ {generate_bits[15:0], carry_in};
+  endfunction
+
+  // The earliest start is a ring row and an offset of up to 1,279 slots
+  // from its first slot. The candidate rows are the row's thermometer
+  // shifted by the offset's row part, which keeps the adder beside the
+  // decoder instead of ahead of it.
   logic [2:0]  end_frame;
   logic        end_ok;
   logic        last_allowed;
-  logic [14:0] end_position;
-  logic [15:0] earliest_of_entry;
-  logic [15:0] earliest;
+  logic [9:0]  tune_gap;
+  logic [6:0]  end_row;
+  logic [10:0] end_offset;
+  logic [6:0]  retry_row;
+  logic [6:0]  base_row;
+  logic [10:0] base_offset;
+  logic [2:0]  row_step;
+  logic [7:0]  earliest_row;
 
   assign end_frame    = w_entry[29:27];
   assign end_ok       = w_entry[14] & frame_open[end_frame];
   assign last_allowed = w_entry[32] & allowed[w_entry[31:30]];
-  assign end_position = {end_frame - next_frame, w_entry[26:15]};
-
-  assign earliest_of_entry = {1'b0, end_position} + 16'd1 + (last_allowed ? 16'd0 : {6'd0, w_entry[13:4]});
+  assign tune_gap     = last_allowed ? 10'd0 : w_entry[13:4];
+  assign end_row      = {end_frame - next_frame, w_entry[26:23]};
+  assign end_offset   = 11'(prefix_sum({9'd0, w_entry[22:15]}, {7'd0, tune_gap}, 1'b1));
+  assign retry_row    = {w_retry_slot[14:12] - next_frame, w_retry_slot[11:8]};
 
   always_comb begin
     if (w_retry) begin
-      earliest = {1'b0, w_retry_slot[14:12] - next_frame, w_retry_slot[11:0]};
+      base_row    = retry_row;
+      base_offset = {3'd0, w_retry_slot[7:0]};
     end else if (end_ok) begin
-      earliest = earliest_of_entry;
+      base_row    = end_row;
+      base_offset = end_offset;
     end else begin
-      earliest = '0;
+      base_row    = '0;
+      base_offset = '0;
     end
   end
 
-  // A run that starts in the last row of a frame must end inside it
-  logic         no_fit_in_row;
-  logic [127:0] candidate;
+  assign row_step     = base_offset[10:8];
+  assign earliest_row = 8'(prefix_sum({10'd0, base_row}, {14'd0, row_step}, 1'b0));
 
-  assign no_fit_in_row = (earliest[11:8] == 4'd15) & (({1'b0, earliest[7:0]} + {3'd0, w_size_m1}) > 9'd255);
+  logic [127:0] from_base;
+  logic [127:0] from_earliest;
+  logic [127:0] candidate;
 
   always_comb begin
     for (int position = 0; position < 128; position++) begin
-      candidate[position] = usable[position] & ~earliest[15]
-                          & ((7'(position) > earliest[14:8])
-                           | ((7'(position) == earliest[14:8]) & ~no_fit_in_row));
+      from_base[position] = 7'(position) >= base_row;
     end
   end
+
+  assign from_earliest = from_base << row_step;
+  assign candidate     = usable & from_earliest;
 
   logic         b_valid;
   logic [127:0] b_candidate;
   logic [2:0]   b_next;
+  logic [7:0]   b_earliest_row;
+  logic [7:0]   b_earliest_offset;
+  logic [5:0]   b_size_m1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      b_valid     <= 1'b0;
-      b_candidate <= '0;
-      b_next      <= '0;
+      b_valid           <= 1'b0;
+      b_candidate       <= '0;
+      b_next            <= '0;
+      b_earliest_row    <= '0;
+      b_earliest_offset <= '0;
+      b_size_m1         <= '0;
     end else begin
       b_valid <= w_valid;
       if (w_valid) begin
-        b_candidate <= candidate;
-        b_next      <= next_frame;
+        b_candidate       <= candidate;
+        b_next            <= next_frame;
+        b_earliest_row    <= earliest_row;
+        b_earliest_offset <= base_offset[7:0];
+        b_size_m1         <= w_size_m1;
       end
     end
   end
@@ -138,48 +181,129 @@ module window_fetch #(
   // B: first candidate row and bank addresses
   // ==========================================================================
 
-  logic       found;
-  logic [6:0] position_row;
+  // The earliest row is a candidate unless a run from the earliest start
+  // cannot end inside its frame, which happens only in the last row of a
+  // frame. Only those eight bits wait for the fit test; every other bit
+  // enters the search straight from its flop.
+  logic         no_fit_in_row;
+  logic [7:0]   frame_of_earliest;
+  logic [127:0] rows;
+
+  assign no_fit_in_row = (b_earliest_row[3:0] == 4'd15)
+                       & (9'(prefix_sum({9'd0, b_earliest_offset}, {11'd0, b_size_m1}, 1'b0)) >= 9'd256);
 
   always_comb begin
-    found        = |b_candidate;
-    position_row = '0;
-    for (int position = 127; position >= 0; position--) begin
-      if (b_candidate[position]) begin
-        position_row = 7'(position);
-      end
+    rows = b_candidate;
+    for (int frame = 0; frame < 8; frame++) begin
+      frame_of_earliest[frame] = ~b_earliest_row[7] & (b_earliest_row[6:4] == 3'(frame));
+      rows[frame*16 + 15]      = b_candidate[frame*16 + 15] & ~(no_fit_in_row & frame_of_earliest[frame]);
     end
   end
 
-  logic       second;
+  // First row of each frame and the first frame, each by a prefix OR
+  function automatic logic [15:0] first_of_16(input logic [15:0] bits);
+    logic [15:0] below;
+    below = bits << 1;
+    for (int step = 1; step < 16; step = step * 2) begin
+      below = below | (below << step);
+    end
+    first_of_16 = bits & ~below;
+  endfunction
+
+  function automatic logic [7:0] first_of_8(input logic [7:0] bits);
+    logic [7:0] below;
+    below = bits << 1;
+    for (int step = 1; step < 8; step = step * 2) begin
+      below = below | (below << step);
+    end
+    first_of_8 = bits & ~below;
+  endfunction
+
+  logic [7:0]       frame_any;
+  logic [7:0]       frame_first;
+  logic [7:0][3:0]  frame_row;
+  logic [7:0][2:0]  odd_word_row;
+  logic [7:0][2:0]  even_word_row;
+  logic [7:0]       even_carry;
+
+  always_comb begin
+    for (int frame = 0; frame < 8; frame++) begin
+      logic [15:0] first_row;
+      first_row          = first_of_16(rows[frame*16 +: 16]);
+      frame_any[frame]   = |rows[frame*16 +: 16];
+      frame_row[frame]   = '0;
+      for (int index = 0; index < 16; index++) begin
+        frame_row[frame] = frame_row[frame] | ({4{first_row[index]}} & 4'(index));
+      end
+      odd_word_row[frame]  = frame_row[frame][3:1];
+      even_word_row[frame] = frame_row[frame][3:1] + {2'd0, frame_row[frame][0]};
+      even_carry[frame]    = frame_row[frame][0] & (frame_row[frame][3:1] == 3'd7);
+    end
+  end
+
+  assign frame_first = first_of_8(frame_any);
+
+  // Ring frame of each position frame, and the one after it
+  logic [7:0][2:0] ring_frame;
+  logic [7:0][2:0] ring_frame_after;
+
+  always_comb begin
+    for (int frame = 0; frame < 8; frame++) begin
+      ring_frame[frame]       = 3'(frame) + b_next;
+      ring_frame_after[frame] = 3'(frame) + b_next + 3'd1;
+    end
+  end
+
+  // Row and bank words of the first candidate
+  logic [2:0] chosen_frame;
+  logic [3:0] chosen_row;
+  logic [2:0] chosen_ring_frame;
+  logic [5:0] chosen_odd_word;
+  logic [5:0] chosen_even_word;
+
+  always_comb begin
+    chosen_frame      = '0;
+    chosen_row        = '0;
+    chosen_ring_frame = '0;
+    chosen_odd_word   = '0;
+    chosen_even_word  = '0;
+    for (int frame = 0; frame < 8; frame++) begin
+      chosen_frame      = chosen_frame      | ({3{frame_first[frame]}} & 3'(frame));
+      chosen_row        = chosen_row        | ({4{frame_first[frame]}} & frame_row[frame]);
+      chosen_ring_frame = chosen_ring_frame | ({3{frame_first[frame]}} & ring_frame[frame]);
+      chosen_odd_word   = chosen_odd_word   | ({6{frame_first[frame]}} & {ring_frame[frame], odd_word_row[frame]});
+      chosen_even_word  = chosen_even_word  | ({6{frame_first[frame]}}
+                                            & (even_carry[frame] ? {ring_frame_after[frame], 3'd0}
+                                                                 : {ring_frame[frame], even_word_row[frame]}));
+    end
+  end
+
+  logic       found;
+  logic [6:0] position_row;
   logic [6:0] row;
 
+  assign found        = |frame_any;
+  assign position_row = {chosen_frame, chosen_row};
+  assign row          = {chosen_ring_frame, chosen_row};
+
   // The second window of a row is taken only in the row of the earliest start
+  logic second;
+
   if (TWO_WINDOWS) begin : g_two
-    logic [6:0] earliest_row;
-    logic       earliest_second;
+    logic take_earliest;
+    logic earliest_second;
 
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        earliest_row    <= '0;
-        earliest_second <= 1'b0;
-      end else if (w_valid) begin
-        earliest_row    <= earliest[14:8];
-        earliest_second <= earliest[7:0] >= SECOND_START;
-      end
-    end
-
-    assign second = (position_row == earliest_row) & earliest_second;
+    assign take_earliest   = ~b_earliest_row[7] & b_candidate[b_earliest_row[6:0]] & ~no_fit_in_row;
+    assign earliest_second = b_earliest_offset >= SECOND_START;
+    assign second          = take_earliest & earliest_second;
   end else begin : g_one
     assign second = 1'b0;
   end
 
-  assign row = {position_row[6:4] + b_next, position_row[3:0]};
-
   // Row r sits in bank r[0]; the other bank holds row r+1
   assign read_valid     = b_valid & found & (phase == 2'd2);
-  assign read_odd_word  = row[6:1];
-  assign read_even_word = row[6:1] + {5'd0, row[0]};
+  assign read_odd_word  = chosen_odd_word;
+  assign read_even_word = chosen_even_word;
 
   // ==========================================================================
   // Window of each later stage
@@ -192,7 +316,6 @@ module window_fetch #(
   logic [6:0]  l1_position_row;
   logic [6:0]  m_position_row;
   logic        l2_found;
-  logic        l2_second;
   logic [6:0]  l2_row;
   logic [6:0]  l2_position_row;
   logic        after_valid;
