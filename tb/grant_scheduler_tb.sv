@@ -10,7 +10,7 @@ module grant_scheduler_tb;
   // ==========================================================================
   // Reference values
   // ==========================================================================
-  localparam int     WINDOW_SLOTS    = 256;
+  localparam int     WINDOW_SLOTS    = 128;
   localparam int     PULSE_SPACING   = 2048;
   localparam int     PULSE_PERIOD    = 2080;
   localparam int     INIT_MIN_CYCLES = 256;
@@ -149,7 +149,9 @@ module grant_scheduler_tb;
   longint offer_cycle_of[ALLOC_COUNT];
   longint last_dbru_cycle[ALLOC_COUNT];
   int     backlog_before_dbru[ALLOC_COUNT];
-  longint dbru_transfer_cycle;
+  longint dbru_transfer_cycle = -1000;
+  longint dbru_previous_cycle = -1000;
+  longint reset_first_dbru    = 0;
   bit     feedback_apply   = 1'b1;
   int     feedback_unapplied[ALLOC_COUNT];
   int     occupancy[ALLOC_COUNT];
@@ -165,6 +167,8 @@ module grant_scheduler_tb;
   onu_entry_t onu_old[ONU_COUNT];
   longint onu_unsure_until[ONU_COUNT];
   bit     onu_force_retune[ONU_COUNT];
+  bit     onu_after_drop[ONU_COUNT];
+  int     void_channel[ONU_COUNT];
 
   // Frames and the framer
   int     framer_next_index = 0;
@@ -229,6 +233,8 @@ module grant_scheduler_tb;
   // Grant log for figures
   longint grant_offered_log[$];
   int     grant_alloc_log[$];
+  logic [47:0] grant_data_log[$];
+  int     grant_channel_log[$];
   int     grant_windows_log[$];
 
   // ==========================================================================
@@ -260,7 +266,9 @@ module grant_scheduler_tb;
       occupancy_value = int'(req_data[31:16]);
       backlog_before_dbru[alloc_id] = model.alloc[alloc_id].backlog;
       last_dbru_cycle[alloc_id] = cycle;
+      dbru_previous_cycle = dbru_transfer_cycle;
       dbru_transfer_cycle = cycle;
+      if (reset_first_dbru < 0) reset_first_dbru = cycle;
       model.dbru(alloc_id, occupancy_value);
       dbru_transfers++;
       req_accept_total++;
@@ -552,15 +560,25 @@ module grant_scheduler_tb;
       model.onu[u].end_valid = 1'b0;
       model.onu[u].ch_valid  = 1'b0;
       onu_force_retune[u] = 1'b1;
+      onu_after_drop[u]   = 1'b1;
+      void_channel[u]     = entry.channel;
       void_grants++;
     end else begin
+      // S3: the ONU's first grant after a dropped one carries the retune
+      // flag, whether it was queued behind the dropped word or issued later
+      if (onu_after_drop[u] && !word.retune)
+        fail($sformatf("grant seq %0d ONU %0d is its first grant after a dropped one, without the retune flag",
+                       word.sequence_number, u));
       model.issue(alloc_id, entry.channel, word.start, word.size);
       place_burst(entry, word, u, matched_tune);
       // Issued before a pulse that closed its frame or dropped its ONU's
       // earlier grant: the sweep and the drop came after this write
       if (model.closed_since(word.start, matched_back)) model.onu[u].end_valid = 1'b0;
-      if (onu_force_retune[u] && (matched_back > 0 || entry.stale)) model.onu[u].ch_valid = 1'b0;
+      if (onu_force_retune[u] && (matched_back > 0 || entry.stale ||
+                                  (onu_after_drop[u] && entry.stall_back > 0 && entry.channel == void_channel[u])))
+        model.onu[u].ch_valid = 1'b0;
       else onu_force_retune[u] = 1'b0;
+      onu_after_drop[u] = 1'b0;
     end
     prior_onu[1] = prior_onu[0];
     prior_onu[0] = u;
@@ -568,6 +586,8 @@ module grant_scheduler_tb;
 
     grant_offered_log.push_back(entry.offered);
     grant_alloc_log.push_back(alloc_id);
+    grant_data_log.push_back(entry.data);
+    grant_channel_log.push_back(entry.channel);
     grant_windows_log.push_back(matched ? base_pick.windows : 0);
     on_grant(entry, word);
   endfunction
@@ -680,6 +700,7 @@ module grant_scheduler_tb;
   // Every input changes on the falling edge, half a cycle clear of the edge
   // that samples it.
   logic [63:0] req_queue[$];
+  int          req_spacing[$];
   longint      req_pushed = 0;
   logic [15:0] feedback_queue[4][$];
   int          ready_percent[4] = '{100, 100, 100, 100};
@@ -688,8 +709,9 @@ module grant_scheduler_tb;
   always @(negedge clk_core) begin
     if (req_valid && req_fired) req_valid = 1'b0;
     req_fired = 1'b0;
-    if (!req_valid && req_queue.size() > 0) begin
+    if (!req_valid && req_queue.size() > 0 && cycle - dbru_transfer_cycle >= req_spacing[0]) begin
       req_data  = req_queue.pop_front();
+      void'(req_spacing.pop_front());
       req_valid = 1'b1;
     end
 
@@ -716,6 +738,12 @@ module grant_scheduler_tb;
 
   // Offer one DBRu and wait until the monitor sees it transfer
   task automatic dbru(int alloc_id, int occupancy_value);
+    dbru_spaced(alloc_id, occupancy_value, 0);
+  endtask
+
+  // Offer a DBRu no sooner than the given number of cycles after the previous
+  // transfer, and wait until it transfers
+  task automatic dbru_spaced(int alloc_id, int occupancy_value, int spacing);
     longint ticket;
     longint start;
     alloc_used[alloc_id] = 1'b1;
@@ -723,6 +751,7 @@ module grant_scheduler_tb;
     req_pushed++;
     start = cycle;
     req_queue.push_back(dbru_word(alloc_id, occupancy_value));
+    req_spacing.push_back(spacing);
     while (req_accept_total <= ticket) begin
       @(posedge clk_core);
       if (cycle - start > 20000 && rst_core_n) begin
@@ -742,6 +771,30 @@ module grant_scheduler_tb;
   task automatic report(int alloc_id, int added);
     occupancy[alloc_id] += added;
     dbru(alloc_id, occupancy[alloc_id]);
+  endtask
+
+  // Two reports queued together, the second offered the given number of
+  // cycles after the first transfers; returns the spacing seen at the port
+  task automatic report_pair(int first_id, int second_id, int added, int spacing, output int seen);
+    longint ticket;
+    longint start;
+    ticket = req_pushed;
+    req_pushed += 2;
+    alloc_used[first_id] = 1'b1;
+    alloc_used[second_id] = 1'b1;
+    occupancy[first_id] += added;
+    req_queue.push_back(dbru_word(first_id, occupancy[first_id]));
+    req_spacing.push_back(0);
+    occupancy[second_id] += added;
+    req_queue.push_back(dbru_word(second_id, occupancy[second_id]));
+    req_spacing.push_back(spacing);
+    start = cycle;
+    while (req_accept_total <= ticket + 1 && cycle - start < 1000) @(posedge clk_core);
+    if (req_accept_total <= ticket + 1) begin
+      fail($sformatf("DBRu pair %0d, %0d not accepted within 1,000 cycles", first_id, second_id));
+      finish_run();
+    end
+    seen = int'(dbru_transfer_cycle - dbru_previous_cycle);
   endtask
 
   task automatic pulse_now();
@@ -785,6 +838,7 @@ module grant_scheduler_tb;
   // --------------------------------------------------------------------------
   bit     reg_busy = 1'b0;
   longint reg_ack_cycle;
+  int     reg_ack_edges;
 
   task automatic reg_access(bit write, int addr, logic [31:0] wdata, output logic [31:0] rdata);
     int waited;
@@ -801,6 +855,7 @@ module grant_scheduler_tb;
       waited++;
     end while (cfg_ack !== 1'b1 && waited < 2000);
     if (waited >= 2000) fail($sformatf("register access to %h not acknowledged", addr));
+    reg_ack_edges = waited;
     rdata = cfg_rdata;
     reg_ack_cycle = cycle;
     @(negedge clk_reg);
@@ -887,7 +942,9 @@ module grant_scheduler_tb;
       tune_cfg_start[u] = 0;
       tune_cfg_ack[u] = -1000;
       onu_force_retune[u] = 1'b0;
+      onu_after_drop[u] = 1'b0;
     end
+    reset_first_dbru = -1;
     deliveries.delete();
     pool.delete();
     model_pulse_log.delete();
@@ -978,6 +1035,16 @@ module grant_scheduler_tb;
     end
   endtask
 
+  // Wait until one Alloc-ID has no backlog left in the model
+  task automatic wait_drained(int alloc_id, int limit_cycles);
+    longint start;
+    start = cycle;
+    while (model.pending(alloc_id) && cycle - start < limit_cycles) wait_quiet(100, limit_cycles);
+    if (model.pending(alloc_id))
+      fail($sformatf("Alloc-ID %0d still has backlog %0d after %0d cycles", alloc_id, model.alloc[alloc_id].backlog,
+                     limit_cycles));
+  endtask
+
   // Latency from the DBRu's transfer edge to the edge that raises valid
   int latency_max = 0;
 
@@ -1008,6 +1075,7 @@ module grant_scheduler_tb;
     logic [31:0] value;
     logic [31:0] fails;
     logic [31:0] drops;
+    logic [7:0]  open_seen;
     reg_read(ADDR_ID, value);
     if (value !== ID_VALUE) fail($sformatf("ID reads %h", value));
     reg_read(ADDR_DBRUS, value);
@@ -1023,10 +1091,16 @@ module grant_scheduler_tb;
       fail($sformatf("FAIL_COUNT %0d, expected %0d to %0d", fails, expect_fails_min, expect_fails_max));
     reg_read(ADDR_LOST, value);
     if (int'(value) != lost_expected) fail($sformatf("LOST_COUNT %0d, expected %0d", value, lost_expected));
+    // The model reopens a frame at its pulse; the block reopens it after
+    // clearing and the sweep, within one pulse period
     reg_read(ADDR_STATUS, value);
-    if (value[0] !== 1'b0 || value[19] !== model.pulse_seen || (model.pulse_seen && int'(value[18:16]) != model.next_close))
-      fail($sformatf("STATUS reads %h: initialization %0d, pulse seen %0d, next frame %0d; model %0d, %0d",
-                     value, value[0], value[19], value[18:16], model.pulse_seen, model.next_close));
+    open_seen = value[15:8];
+    if (cycle - last_pulse_cycle < PULSE_PERIOD) open_seen[last_pulse_frame] = model.open[last_pulse_frame];
+    if (value[0] !== 1'b0 || value[19] !== model.pulse_seen || open_seen !== model.open ||
+        (model.pulse_seen && int'(value[18:16]) != model.next_close))
+      fail($sformatf("STATUS reads %h: initialization %0d, pulse seen %0d, next frame %0d, open %b; model %0d, %0d, %b; last pulse %0d cycles ago",
+                     value, value[0], value[19], value[18:16], value[15:8], model.pulse_seen, model.next_close, model.open,
+                     cycle - last_pulse_cycle));
     note($sformatf("counters: DBRus %0d, grants %0d checked (%0d needed a second window), %0d void, %0d unseen drops, FAIL_COUNT %0d, DROP_COUNT %0d",
                    dbru_transfers, grants_checked, extra_windows, void_grants, unseen_drops, fails, drops));
   endtask
@@ -1055,7 +1129,7 @@ module grant_scheduler_tb;
         if (value[17] !== expected[17] || (expected[17] && value[16:15] !== expected[16:15]))
           fail($sformatf("TUNE_CFG %0d last channel reads %h, model %h", u, value, expected));
         if (value[14] !== expected[14])
-          fail($sformatf("TUNE_CFG %0d end valid reads %0d, model %0d", u, value[14], expected[14]));
+          fail($sformatf("TUNE_CFG %0d end valid reads %0d, model %0d (%s)", u, value[14], expected[14], describe(u)));
         if (expected[14]) begin
           reg_read(tune_cfg_addr(u) + 4, value);
           if (int'(value[14:0]) != model.onu[u].last_end)
@@ -1148,6 +1222,10 @@ module grant_scheduler_tb;
     stop_pulses();
     deliver_grants = 1'b0;
     wait_quiet(200, 40000);
+    for (int i = 0; i < 20000 && deliveries.size() + feedback_queue[0].size() + feedback_queue[1].size() +
+                                 feedback_queue[2].size() + feedback_queue[3].size() > 0; i++)
+      @(posedge clk_core);
+    if (deliveries.size() > 0) fail($sformatf("%0d feedback words still waiting at the end", deliveries.size()));
     cycles(100);
     check_counters(fails_min, fails_max, drops_max);
     check_tables();
@@ -1156,8 +1234,10 @@ module grant_scheduler_tb;
   // ==========================================================================
   // workload: sustained allocation, every first window fits
   // ==========================================================================
-  // Each ONU may use one channel only, so its next run starts right behind its
-  // own last grant and the first window always holds it.
+  // R2: DBRus at one per six cycles over both Alloc-ID banks, then on the
+  // even bank alone. Each ONU may use one channel only, so its next run
+  // starts right behind its own last grant and the first window always holds
+  // it. No job retries, so picks are issued in round-robin order.
   task automatic workload_phase(string label, int first, int stride, int count, int length, output real interval);
     longint steady_start;
     longint steady_end;
@@ -1209,6 +1289,7 @@ module grant_scheduler_tb;
     end
     note($sformatf("%s: %0d grants from cycle %0d to %0d, %0.3f cycles apart, %0d needed a second window, %0d pending Alloc-IDs passed over",
                    label, seen, first_seen, last_seen, interval, beyond, rr_skips));
+    if (rr_skips > 0) fail($sformatf("%s: picks passed over %0d pending Alloc-IDs", label, rr_skips));
   endtask
 
   task automatic test_workload();
@@ -1259,6 +1340,7 @@ module grant_scheduler_tb;
   endtask
 
   task automatic test_latency();
+    int spacing_seen[6] = '{0, 0, 0, 0, 0, 0};
     start_block();
     start_pulses();
     config_onu(1, 4'b0001, 0);
@@ -1283,8 +1365,8 @@ module grant_scheduler_tb;
     wait_pulses(2);
     wait_reopened();
 
-    // Earliest start 36 slots before the frame end, so a grant of 64 belongs
-    // in the next frame's first window
+    // R13: earliest start 36 slots before the frame end, so a grant of 64
+    // belongs in the next frame's first window
     for (int k = 0; k < 3; k++) report(20 + 3 * k, 3008);
     wait_idle();
     for (int k = 0; k < 3; k++) report(21 + 3 * k, 28);
@@ -1295,7 +1377,7 @@ module grant_scheduler_tb;
       latency_probe(22 + 3 * k, 64, $sformatf("frame end, channel %0d", k + 1));
     end
 
-    // Uncontended, one per slot phase
+    // R3: uncontended, one per slot phase
     for (int k = 0; k < 3; k++) begin
       wait_idle();
       wait_cycle_mod(3, k);
@@ -1308,21 +1390,55 @@ module grant_scheduler_tb;
     end
     $display("FIGURE grant_latency_cycles %0d", latency_max);
 
-    // DBRus 1 to 5 cycles apart, different ONUs and then one ONU
-    for (int pair = 0; pair < 2; pair++)
-      for (int gap = 1; gap <= 5; gap++) begin
-        wait_idle();
-        report(30, 16);
-        if (gap > 1) cycles(gap - 1);
-        report(pair == 0 ? 31 : 32, 16);
-      end
+    // R3: DBRus offered 1 to 5 cycles apart on an idle block, from each slot
+    // phase, for two ONUs, for two Alloc-IDs of one ONU and for one Alloc-ID.
+    // The request register holds one word until its pick reads it, so a word
+    // offered right behind another always waits a cycle; spacings of 2 to 5
+    // must each be seen at the port.
+    for (int kind = 0; kind < 3; kind++)
+      for (int spacing = 1; spacing <= 5; spacing++)
+        for (int phase = 0; phase < 3; phase++) begin
+          int seen;
+          wait_idle();
+          wait_cycle_mod(3, phase);
+          report_pair(30, (kind == 0) ? 31 : (kind == 1) ? 32 : 30, 16, spacing, seen);
+          if (seen < spacing) fail($sformatf("DBRus %0d cycles apart, asked for %0d", seen, spacing));
+          if (seen <= 5) spacing_seen[seen]++;
+        end
     wait_idle();
+    for (int spacing = 1; spacing <= 5; spacing++) begin
+      note($sformatf("DBRus %0d cycles apart at the port: %0d pairs", spacing, spacing_seen[spacing]));
+      if (spacing > 1 && spacing_seen[spacing] == 0) fail($sformatf("no DBRu pair transferred %0d cycles apart", spacing));
+    end
 
-    // Runs across a row end, and a start in the last slot of a row
+    // R5: at 128 slots a row holds two windows. Runs that start in the first
+    // window and reach into the second, the first start of the second
+    // window, runs across a row end from the last window of a row
+    place_end(40, 120);
+    latency_probe(41, 20, "start at row offset 120");
+    place_end(40, 127);
+    latency_probe(42, 64, "start at row offset 127");
+    place_end(40, 128);
+    latency_probe(41, 20, "start at row offset 128");
     place_end(40, 250);
     latency_probe(41, 20, "start at row offset 250");
     place_end(40, 255);
     latency_probe(42, 64, "start at row offset 255");
+
+    // R5: ONU 1 takes slots 60 to 139 right behind ONU 8, so ONU 8's next
+    // run lies in the second window of the row and its first window is empty
+    place_end(40, 60);
+    report(10, 80);
+    wait_idle();
+    begin
+      pick_t pick;
+      pick = model.search(20, model.current_view(41));
+      note($sformatf("ONU 8's next run: start %h after %0d windows", pick.start, pick.windows));
+      if (!pick.found || pick.windows != 2 || (pick.start & 255) < WINDOW_SLOTS)
+        fail("the second-window case is not set up: ONU 1 did not land right behind ONU 8");
+    end
+    report(41, 20);
+    wait_idle();
     final_checks(0, 0, 0);
   endtask
 
@@ -1339,20 +1455,40 @@ module grant_scheduler_tb;
     logic [31:0] expected;
     longint start;
     int ack_edges;
+    int write_edges;
     bit found;
+    int far_frame;
+    int first_frame;
+    int log_start;
+    int free_slots;
+    int probe_ids[4] = '{42, 41, 44, 45};
 
-    // No feedback for grants here: after the core reset every pick fails until
-    // a frame reopens, and the failure credits take the update port ahead of
-    // feedback, so its queues overflow by design
     start_block();
-    start_pulses();
     setup_traffic_tables();
-    wait_pulses(2);
-    start_traffic(0, 16, 1, 32, 8, 8);
-    wait_pulses(4);
-    cycles(500);
+    config_onu(40, 4'b0001, 0);
+    config_onu(41, 4'b0001, 0);
+    config_alloc(40, 40, 64, 1'b1);
+    config_alloc(41, 41, 32, 1'b1);
+    open_frames(8);
 
-    // Core reset on an edge with a DBRu and a grant handshake
+    // S4: channel 0 filled up to the last 32 slots of the farthest frame,
+    // which ONU 41 then takes; no pulse comes until after the core reset
+    free_slots = 0;
+    for (int r = 0; r < RING_ROWS; r++)
+      if (model.allocatable(r / FRAME_ROWS, model.current_view(40))) free_slots += $countones(~model.bitmap[0][r]);
+    far_frame = (framer_next_index + 7) % 8;
+    report(40, free_slots - 32);
+    wait_drained(40, 20000);
+    report(41, 32);
+    wait_idle();
+    if (!model.onu[41].end_valid || model.onu[41].last_end != far_frame * FRAME_SLOTS + FRAME_SLOTS - 1)
+      fail($sformatf("ONU 41 does not end at the last slot of frame %0d", far_frame));
+
+    // Traffic on the other channels, held by the framer
+    start_traffic(0, 16, 1, 32, 8, 8);
+    cycles(1200);
+
+    // R9: core reset on an edge with a DBRu and a grant handshake
     traffic_gap = 1;
     found = 1'b0;
     start = cycle;
@@ -1362,13 +1498,24 @@ module grant_scheduler_tb;
     end
     if (!found) fail("no edge with both handshakes found for the core reset");
     note("core reset asserted before an edge with a DBRu and a grant handshake");
-    stop_pulses();
     enter_core_reset();
+    traffic_on = 1'b0;
     traffic_gap = 8;
     cycles(20);
+    log_start = grant_alloc_log.size();
 
     // Feedback during reset and initialization is dropped
     drive_feedback(0, 100, 16, 1'b1);
+
+    // R9: a DBRu offered in the first cycle after the reset ends, held until
+    // the sweep is over
+    wait (req_queue.size() == 0);
+    occupancy[41] = 32;
+    fork
+      dbru(41, 32);
+    join_none
+    @(negedge clk_core);
+    if (req_valid !== 1'b1) fail("no DBRu offered when the core reset ends");
     release_core_reset();
     fork
       begin
@@ -1382,9 +1529,68 @@ module grant_scheduler_tb;
     drive_feedback(1, 100, 16, 1'b1);
     wait_init();
     alloc_used[100] = 1'b1;
+    cycles(2);
+    if (reset_first_dbru != init_done_cycle)
+      fail($sformatf("DBRu held across the sweep transferred at cycle %0d, req_ready rose at cycle %0d",
+                     reset_first_dbru, init_done_cycle));
+
+    // R6, S4: every frame stays closed until its own pulse. ONU 41 now
+    // retunes to channel 1 with the largest tuning time, and one ONU waits
+    // on each other channel; their picks fail until a frame opens.
+    config_onu(41, 4'b0010, 1023);
+    config_onu(42, 4'b0001, 0);
+    config_onu(44, 4'b0100, 0);
+    config_onu(45, 4'b1000, 0);
+    report(42, 16);
+    report(44, 16);
+    report(45, 16);
+    config_alloc(41, 41, 32, 1'b1);
+    config_alloc(42, 42, 16, 1'b1);
+    config_alloc(44, 44, 16, 1'b1);
+    config_alloc(45, 45, 16, 1'b1);
+    cycles(300);
+    reg_read(ADDR_STATUS, value);
+    if (value[15:8] !== 8'h0 || value[19] !== 1'b0)
+      fail($sformatf("STATUS reads %h after the core reset: open frames %b, pulse seen %0d", value, value[15:8], value[19]));
+    if (grant_alloc_log.size() != log_start) fail("grant issued after the core reset before any frame pulse");
+    reg_read(ADDR_FAILS, value);
+    if (value == 0) fail("no search failure while every frame is closed");
+
+    // R6: the framer's next pulse names the frame it maps next, not frame 0
+    first_frame = framer_next_index;
+    note($sformatf("first pulse after the core reset: frame %0d, ONU 41 ends at %h in frame %0d",
+                   first_frame, model.onu[41].last_end, far_frame));
+    pulse_now();
+    cycles(20);
+    reg_read(ADDR_STATUS, value);
+    if (value[19] !== 1'b1 || int'(value[18:16]) != (first_frame + 1) % 8)
+      fail($sformatf("STATUS reads %h after the pulse for frame %0d", value, first_frame));
+    wait_reopened();
+    reg_read(ADDR_STATUS, value);
+    if (value[15:8] !== model.open)
+      fail($sformatf("open frames read %b after the first pulse, expected %b", value[15:8], model.open));
+    wait_idle();
+
+    // S4: rows 0 to 3 of the reopened frame are busy on every channel, so
+    // each probe starts at row 4; ONU 41's gap to its burst before the reset
+    // is checked with the framer's bursts
+    for (int c = 0; c < 4; c++) begin
+      found = 1'b0;
+      for (int i = log_start; i < grant_alloc_log.size(); i++)
+        if (grant_alloc_log[i] == probe_ids[c]) begin
+          found = 1'b1;
+          if (grant_channel_log[i] != c || int'(grant_data_log[i][23:9]) != first_frame * FRAME_SLOTS + 4 * ROW_SLOTS)
+            fail($sformatf("first grant after the core reset on channel %0d: channel %0d start %h, expected %h",
+                           c, grant_channel_log[i], grant_data_log[i][23:9], first_frame * FRAME_SLOTS + 4 * ROW_SLOTS));
+          break;
+        end
+      if (!found) fail($sformatf("no grant on channel %0d after the first frame reopened", c));
+    end
+
     start_pulses();
     setup_traffic_tables();
-    wait_pulses(pulse_count + 3);
+    start_traffic(0, 16, 1, 32, 8, 8);
+    wait_pulses(pulse_count + 2);
 
     // Register port reset: measure the acknowledge edge, then reset on it
     start = reg_cycle;
@@ -1440,10 +1646,146 @@ module grant_scheduler_tb;
                        alloc_id, value[15:0], expected[15:0]));
       cycles(200);
     end
+
+    // S5: a clk_reg reset inside a tuning write, which waits for the loop to
+    // drain, then a write to another ONU raised in the first cycle after the
+    // reset ends. The first write is finished unseen, the second is
+    // acknowledged only when done.
+    config_onu(2, 4'b1111, 20);
+    write_edges = reg_ack_edges;
+    note($sformatf("tuning write acknowledged after %0d clk_reg edges in traffic", write_edges));
+    begin
+      logic [31:0] first_data;
+      logic [31:0] second_data;
+      int waited;
+      first_data  = '0;
+      first_data[3:0]   = 4'b0110;
+      first_data[13:4]  = 10'd300;
+      second_data = '0;
+      second_data[3:0]  = 4'b1001;
+      second_data[13:4] = 10'd70;
+      wait (!reg_busy);
+      reg_busy = 1'b1;
+      onu_old[2] = model.onu[2];
+      tune_cfg_start[2] = cycle;
+      tune_cfg_ack[2] = 64'h7fff_ffff_ffff;
+      model.write_tune_cfg(2, first_data);
+      @(negedge clk_reg);
+      cfg_req   = 1'b1;
+      cfg_write = 1'b1;
+      cfg_addr  = 16'(tune_cfg_addr(2));
+      cfg_wdata = first_data;
+      repeat ((write_edges > 4) ? write_edges / 2 : 2) @(posedge clk_reg);
+      #9;
+      if (cfg_ack !== 1'b0) fail("tuning write acknowledged before the register port reset");
+      rst_reg_n = 1'b0;
+      repeat (3) begin
+        @(negedge clk_reg);
+        if (cfg_ack !== 1'b0) fail("cfg_ack is not 0 in the register port reset");
+      end
+      cfg_req = 1'b0;
+      @(negedge clk_reg);
+      rst_reg_n = 1'b1;
+      onu_old[3] = model.onu[3];
+      tune_cfg_start[3] = cycle;
+      tune_cfg_ack[3] = 64'h7fff_ffff_ffff;
+      model.write_tune_cfg(3, second_data);
+      cfg_req   = 1'b1;
+      cfg_write = 1'b1;
+      cfg_addr  = 16'(tune_cfg_addr(3));
+      cfg_wdata = second_data;
+      waited = 0;
+      do begin
+        @(posedge clk_reg);
+        waited++;
+      end while (cfg_ack !== 1'b1 && waited < 2000);
+      if (waited >= 2000) fail("write after the register port reset not acknowledged");
+      tune_cfg_ack[2] = cycle;
+      tune_cfg_ack[3] = cycle;
+      @(negedge clk_reg);
+      cfg_req = 1'b0;
+      waited = 0;
+      do begin
+        @(posedge clk_reg);
+        waited++;
+      end while (cfg_ack !== 1'b0 && waited < 2000);
+      reg_busy = 1'b0;
+      reg_read(tune_cfg_addr(3), value);
+      if (value[13:0] !== second_data[13:0])
+        fail($sformatf("TUNE_CFG 3 reads %h right after its acknowledge, written %h", value[13:0], second_data[13:0]));
+      reg_read(tune_cfg_addr(2), value);
+      if (value[13:0] !== first_data[13:0])
+        fail($sformatf("TUNE_CFG 2 reads %h, the write cut by the register port reset was %h",
+                       value[13:0], first_data[13:0]));
+    end
+
     if (transfers_on[0] + transfers_on[1] + transfers_on[2] + transfers_on[3] == 0)
       fail("no grants moved at all");
     cycles(1000);
     final_checks(0, 32'h7fff_ffff, 64);
+  endtask
+
+  // ==========================================================================
+  // Pick order
+  // ==========================================================================
+  // Reports made while scheduling is off fill the pending vector. Picks then
+  // run round robin over Alloc-ID numbers from the one after the last
+  // Alloc-ID picked. Every member is on its own ONU, at least three stay
+  // pending in each lap and every first window fits, so no job retries and
+  // grants are issued in pick order.
+  task automatic check_pick_order();
+    int members[9] = '{33, 64, 129, 255, 330, 401, 402, 477, 511};
+    int laps[9]    = '{2, 2, 1, 2, 2, 2, 1, 2, 2};
+    int last;
+    for (int i = 0; i < 9; i++) begin
+      config_onu(16 + i, 4'b1111, 0);
+      config_alloc(members[i], 16 + i, 8, 1'b1);
+    end
+    config_onu(30, 4'b1111, 0);
+    config_alloc(400, 30, 8, 1'b1);
+    report(400, 8);
+    wait_idle();
+    last = 400;
+    for (int round = 0; round < 2; round++) begin
+      int remaining[ALLOC_COUNT];
+      int expected[$];
+      int pointer;
+      int total;
+      int log_start;
+      int count;
+      config_control(1'b0, 128);
+      total = 0;
+      for (int a = 0; a < ALLOC_COUNT; a++) remaining[a] = 0;
+      for (int i = 0; i < 9; i++) begin
+        remaining[members[i]] = laps[(i + round) % 9];
+        total += remaining[members[i]];
+        report(members[i], 8 * remaining[members[i]]);
+      end
+      cycles(60);
+      log_start = grant_alloc_log.size();
+      config_control(1'b1, 128);
+      wait_idle();
+
+      pointer = last;
+      for (int k = 0; k < total; k++) begin
+        do pointer = (pointer + 1) % ALLOC_COUNT; while (remaining[pointer] == 0);
+        remaining[pointer]--;
+        expected.push_back(pointer);
+      end
+      count = grant_alloc_log.size() - log_start;
+      if (count != total) fail($sformatf("pick order round %0d: %0d grants, expected %0d", round, count, total));
+      for (int k = 0; k < total && k < count; k++) begin
+        if (grant_windows_log[log_start + k] != 1)
+          fail($sformatf("pick order round %0d: grant %0d needed %0d windows", round, k, grant_windows_log[log_start + k]));
+        if (grant_alloc_log[log_start + k] != expected[k]) begin
+          fail($sformatf("pick order round %0d: grant %0d is for Alloc-ID %0d, round robin from %0d gives %0d",
+                         round, k, grant_alloc_log[log_start + k], last, expected[k]));
+          break;
+        end
+      end
+      last = expected[total - 1];
+    end
+    note("pick order: two rounds in round-robin order");
   endtask
 
   // ==========================================================================
@@ -1457,6 +1799,7 @@ module grant_scheduler_tb;
     for (int u = 0; u < 8; u++) config_onu(u, 4'b1111, 8 * (u % 4));
     for (int a = 0; a < 24; a++) config_alloc(a, a % 8, 24, 1'b1);
     wait_pulses(2);
+    check_pick_order();
 
     // Random ready on every stream, DBRus back to back
     for (int c = 0; c < 4; c++) ready_percent[c] = 40 + 15 * c;
@@ -1494,6 +1837,7 @@ module grant_scheduler_tb;
   // ==========================================================================
   task automatic test_feedback();
     logic [31:0] value;
+    int earlier;
     int lost;
     int excess;
     start_block();
@@ -1544,7 +1888,59 @@ module grant_scheduler_tb;
     end
     if (excess != lost) fail($sformatf("%0d words unapplied, LOST_COUNT %0d", excess, lost));
     lost_expected = lost;
+
+    // S6: a DBRu reports total occupancy, so reports made while grants are
+    // outstanding count them; a missed burst is granted again, and feedback
+    // beyond the outstanding count stops at 0
+    config_onu(9, 4'b1111, 0);
+    config_alloc(9, 9, 32, 1'b1);
+    occupancy[9] = 64;
+    dbru(9, 64);
+    wait_idle();
+    check_account(9, 0, 64, "two grants of 32");
+    earlier = grants_checked;
+    dbru(9, 64);
+    cycles(100);
+    check_account(9, 0, 64, "report equal to the outstanding slots");
+    dbru(9, 80);
+    wait_idle();
+    check_account(9, 0, 80, "report 16 above the outstanding slots");
+    dbru(9, 40);
+    cycles(100);
+    check_account(9, 0, 80, "report below the outstanding slots");
+    if (grants_checked != earlier + 1) fail($sformatf("%0d grants for three reports, expected 1", grants_checked - earlier));
+    drive_feedback(0, 9, 32, 1'b0);
+    cycles(50);
+    check_account(9, 0, 48, "received burst of 32");
+    dbru(9, 48);
+    cycles(100);
+    check_account(9, 0, 48, "report after the received burst");
+    drive_feedback(1, 9, 32, 1'b1);
+    wait_idle();
+    check_account(9, 0, 48, "missed burst of 32 granted again");
+    if (grants_checked != earlier + 2) fail("missed burst not granted again");
+    drive_feedback(2, 9, 64, 1'b0);
+    cycles(50);
+    check_account(9, 0, 0, "feedback of 64 against 48 outstanding");
+    dbru(9, 10);
+    wait_idle();
+    check_account(9, 0, 10, "report after the outstanding count saturated");
+    occupancy[9] = 10;
     final_checks(0, 0, 0);
+  endtask
+
+  // Backlog and outstanding count of one Alloc-ID, against fixed values and
+  // the model
+  task automatic check_account(int alloc_id, int backlog, int outstanding, string label);
+    logic [31:0] value;
+    reg_read(alloc_cfg_addr(alloc_id), value);
+    if (int'(value[31:16]) != backlog || model.alloc[alloc_id].backlog != backlog)
+      fail($sformatf("%s: Alloc-ID %0d backlog reads %0d, model %0d, expected %0d", label, alloc_id, value[31:16],
+                     model.alloc[alloc_id].backlog, backlog));
+    reg_read(alloc_cfg_addr(alloc_id) + 4, value);
+    if (int'(value[15:0]) != outstanding || model.alloc[alloc_id].outstanding != outstanding)
+      fail($sformatf("%s: Alloc-ID %0d outstanding reads %0d, model %0d, expected %0d", label, alloc_id, value[15:0],
+                     model.alloc[alloc_id].outstanding, outstanding));
   endtask
 
   // ==========================================================================
@@ -1552,6 +1948,10 @@ module grant_scheduler_tb;
   // ==========================================================================
   task automatic test_frame_close();
     logic [31:0] value;
+    logic [31:0] drops_before;
+    int log_start;
+    int moved;
+    bit found;
     start_block();
     config_onu(0, 4'b0100, 0);
     config_onu(5, 4'b0010, 0);
@@ -1563,7 +1963,7 @@ module grant_scheduler_tb;
     config_alloc(7, 7, 16, 1'b1);
     open_frames(8);
 
-    // Five grants for frame 1 held on channel 2 until frame 1 closes
+    // R10: five grants for frame 1 held on channel 2 until frame 1 closes
     @(negedge clk_core);
     ready_manual = 1'b1;
     gnt_ready = 4'b1011;
@@ -1581,8 +1981,9 @@ module grant_scheduler_tb;
     report(6, 4080);
     wait_idle();
 
-    // ONU 5: one grant at the end of frame 3, one at the start of frame 4,
-    // both held; ONU 7: one grant in frame 3 released on the pulse's edge
+    // S2: ONU 5 gets one grant at the end of frame 3 and one at the start of
+    // frame 4, both held; ONU 7 gets one grant in frame 3 that transfers on
+    // the pulse's own edge and is in time
     @(negedge clk_core);
     gnt_ready = 4'b0101;
     report(5, 32);
@@ -1590,14 +1991,24 @@ module grant_scheduler_tb;
     cycles(60);
     config_alloc(5, 5, 16, 1'b0);
     pulse_now();
+    reg_read(ADDR_DROPS, drops_before);
     while (cycle - last_pulse_cycle < PULSE_SPACING + 2) @(posedge clk_core);
     @(negedge clk_core);
     gnt_frame_index = framer_next_index[2:0];
     gnt_frame_start = 1'b1;
     gnt_ready[3]    = 1'b1;
+    if (gnt_valid[3] !== 1'b1 || gnt_data[3][23:21] !== gnt_frame_index)
+      fail("no word of the closing frame offered on channel 3 for the pulse's edge");
+    if (gnt_valid[1] !== 1'b1 || gnt_data[1][23:21] !== gnt_frame_index)
+      fail("no word of the closing frame held on channel 1 across the pulse");
+    moved = transfers_on[3];
     @(negedge clk_core);
     gnt_frame_start = 1'b0;
+    if (transfers_on[3] != moved + 1) fail("channel 3 did not transfer on the pulse's edge");
     cycles(40);
+    reg_read(ADDR_DROPS, value);
+    if (value - drops_before != 1)
+      fail($sformatf("DROP_COUNT rose by %0d at the pulse, expected 1 for the held word", value - drops_before));
     reg_read(alloc_cfg_addr(5), value);
     if (value[31:16] !== 16'd16) fail($sformatf("Alloc-ID 5 backlog %0d after the pulse, expected the void word's 16", value[31:16]));
     reg_read(alloc_cfg_addr(5) + 4, value);
@@ -1607,6 +2018,22 @@ module grant_scheduler_tb;
     wait_quiet(100, 5000);
     ready_manual = 1'b0;
     if (void_grants != 2) fail($sformatf("%0d void words seen, expected 2", void_grants));
+
+    // S3: ONU 5's frame 4 word queued behind the void one, and its next grant
+    // after the drop, carry the retune flag
+    found = 1'b0;
+    foreach (grant_alloc_log[i])
+      if (grant_alloc_log[i] == 5 && int'(grant_data_log[i][23:21]) == (int'(gnt_frame_index) + 1) % 8) begin
+        found = 1'b1;
+        if (!grant_data_log[i][30]) fail("ONU 5's word queued behind its dropped word has no retune flag");
+      end
+    if (!found) fail("ONU 5's word of the frame after the closed one never arrived");
+    log_start = grant_alloc_log.size();
+    config_alloc(5, 5, 16, 1'b1);
+    wait_idle();
+    if (grant_alloc_log.size() != log_start + 1 || grant_alloc_log[log_start] != 5)
+      fail("ONU 5 was not granted once after the drop");
+    else if (!grant_data_log[log_start][30]) fail("ONU 5's first grant after the drop has no retune flag");
     final_checks(0, 0, 6);
   endtask
 
@@ -1681,6 +2108,7 @@ module grant_scheduler_tb;
   // ==========================================================================
   // overload: every open frame full, then a new ONU after a frame reopens
   // ==========================================================================
+  // R8: the new ONU must be granted within a search limit of 16 windows
   task automatic test_overload();
     longint start;
     bit granted;
@@ -1715,6 +2143,9 @@ module grant_scheduler_tb;
   // config: tuning and Alloc-ID writes while jobs of that ONU run
   // ==========================================================================
   task automatic test_config();
+    int log_start;
+    int during;
+    int after;
     start_block();
     start_pulses();
     for (int u = 0; u < 4; u++) config_onu(u, 4'b1111, 100);
@@ -1735,12 +2166,46 @@ module grant_scheduler_tb;
     config_onu(1, 4'b1111, 50);
     config_onu(3, 4'b1001, 1023);
     cycles(600);
+
+    // R7: a tuning write lands while jobs of its ONU run back to back; later
+    // grants follow the new values and the last-grant fields the model
+    stop_traffic();
+    wait_quiet(100, 5000);
+    log_start = grant_alloc_log.size();
+    report(1, 2048);
+    cycles(15);
+    config_onu(1, 4'b0110, 200);
+    wait_idle();
+    during = 0;
+    after = 0;
+    for (int i = log_start; i < grant_alloc_log.size(); i++) begin
+      if (grant_alloc_log[i] != 1) continue;
+      if (grant_offered_log[i] >= tune_cfg_start[1] && grant_offered_log[i] <= tune_cfg_ack[1]) during++;
+      if (grant_offered_log[i] > tune_cfg_ack[1] + CONFIG_SETTLE) after++;
+    end
+    note($sformatf("ONU 1: %0d grants during its tuning write, %0d after", during, after));
+    if (during == 0 || after == 0) fail("the tuning write of ONU 1 did not meet its jobs in flight");
+    check_tuning(1);
     final_checks(0, 0, 64);
+  endtask
+
+  // Tuning entry and last grant against the model
+  task automatic check_tuning(int u);
+    logic [31:0] value;
+    logic [31:0] expected;
+    reg_read(tune_cfg_addr(u), value);
+    expected = model.read_tune_cfg(u);
+    if (value[17:0] !== expected[17:0]) fail($sformatf("TUNE_CFG %0d reads %h, model %h", u, value[17:0], expected[17:0]));
+    reg_read(tune_cfg_addr(u) + 4, value);
+    if (expected[14] && int'(value[14:0]) != model.onu[u].last_end)
+      fail($sformatf("TUNE_END %0d reads %h, model %h", u, value[14:0], model.onu[u].last_end));
   endtask
 
   // ==========================================================================
   // same_onu: adjacent picks for one ONU
   // ==========================================================================
+  // R1: Alloc-IDs of one ONU, and one Alloc-ID with a large backlog; the
+  // framer's bursts show every overlap and retune gap
   task automatic test_same_onu();
     start_block();
     start_pulses();
@@ -1797,14 +2262,26 @@ module grant_scheduler_tb;
     logic [31:0] value;
     int latency;
     int first_pulse;
+    int closing;
+    int old_channel;
+    int log_start;
     start_block();
     start_pulses();
     config_onu(3, 4'b1111, 200);
     config_onu(4, 4'b1111, 0);
+    config_onu(5, 4'b1111, 100);
+    config_onu(2, 4'b1111, 200);
+    config_onu(500, 4'b1111, 200);
     config_alloc(30, 3, 32, 1'b1);
     config_alloc(31, 4, 16, 1'b1);
+    config_alloc(33, 5, 16, 1'b1);
+    config_alloc(34, 2, 16, 1'b1);
+    config_alloc(35, 500, 16, 1'b1);
     wait_pulses(2);
+
+    // R4: ONUs 3 and 5 idle for 40 pulses, ONU 4 is granted in every frame
     report(30, 32);
+    report(33, 16);
     wait_idle();
     first_pulse = pulse_count;
     while (pulse_count < first_pulse + 40) begin
@@ -1818,6 +2295,48 @@ module grant_scheduler_tb;
     wait_idle();
     occupancy[30] += 32;
     measure_latency(30, occupancy[30], "ONU idle for 40 pulses", latency);
+
+    // S3: ONU 5's end has expired and its last channel is kept; with that
+    // channel no longer allowed, its next grant carries the retune flag
+    wait_idle();
+    old_channel = model.onu[5].last_ch;
+    if (model.onu[5].end_valid || !model.onu[5].ch_valid) fail("ONU 5's end has not expired with its channel kept");
+    config_onu(5, 4'b1111 & ~(4'b0001 << old_channel), 100);
+    log_start = grant_alloc_log.size();
+    report(33, 16);
+    wait_idle();
+    if (grant_alloc_log.size() != log_start + 1 || !grant_data_log[log_start][30] || grant_channel_log[log_start] == old_channel)
+      fail($sformatf("ONU 5 after expiry: expected one grant off channel %0d with the retune flag", old_channel));
+
+    // S1: ONUs 2 and 500 end in the frame that the second pulse from here
+    // closes. During that frame's sweep ONU 500 gets a job before the sweep
+    // reaches its word and ONU 2 after; both ends count as invalid from the
+    // pulse, and the new ends must survive the sweep.
+    stop_pulses();
+    wait_reopened();
+    report(34, 16);
+    report(35, 16);
+    wait_idle();
+    closing = (framer_next_index + 1) % 8;
+    if (!model.onu[2].end_valid || frame_of(model.onu[2].last_end) != closing ||
+        !model.onu[500].end_valid || frame_of(model.onu[500].last_end) != closing)
+      fail($sformatf("S1 case not set up: ONU 2 ends at %h, ONU 500 at %h, frame %0d closes second",
+                     model.onu[2].last_end, model.onu[500].last_end, closing));
+    pulse_now();
+    wait_reopened();
+    pulse_now();
+    cycles(30);
+    report(35, 16);
+    cycles(70);
+    report(34, 16);
+    wait_idle();
+    wait_reopened();
+    check_tuning(2);
+    check_tuning(500);
+    if (!model.onu[500].end_valid) fail("ONU 500's end written during the sweep is not valid in the model");
+    report(35, 16);
+    report(34, 16);
+    wait_idle();
     final_checks(0, 0, 0);
   endtask
 
