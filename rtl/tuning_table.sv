@@ -511,7 +511,9 @@ module tuning_table (
       sweep_done_frames <= '0;
     end else begin
       sweep_done <= 1'b0;
-      if (~sweep_active & ~init_busy & (|sweep_frames)) begin
+      // The frames of a finished pass leave sweep_frames only at the next
+      // edge, so wait for it or the pass runs again over a reopened frame
+      if (~sweep_active & ~sweep_done & ~init_busy & (|sweep_frames)) begin
         sweep_active <= 1'b1;
         sweep_set    <= sweep_frames;
         sweep_index  <= '0;
