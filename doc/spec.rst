@@ -146,10 +146,12 @@ Stage  Logic                                                    Levels
 =====  =======================================================  ======
 L1     busy smear by S-1 in six steps; start ok against the
        earliest start; OR of each group of 8 and its offset     19
-L2     first of 32 groups on each channel; compare four
-       starts; tie break; register channel, start, no-fit       20
-L3     grant mask decode; row write data; grant word; full
-       detection; the next job's earliest starts                20
+L2     first of 16 groups on each channel (32 at 256);
+       compare four starts; tie break; register channel,
+       first slot in the row, last slot in the pair, fit        20
+L3     grant mask decode from the registered first and last
+       slot; row write data; grant word; full detection; the
+       next job's earliest starts                               20
 =====  =======================================================  ======
 
 The busy smear builds, for each start j, the OR of the busy bits j to j + S - 1
@@ -166,7 +168,8 @@ earliest start in the window, and the channel is enabled for the job.
 3.4 Windows
 -----------
 
-``WINDOW_SLOTS`` (128 to 256) candidate starts form a window. Windows restart
+``WINDOW_SLOTS`` (128 to 256, 128 in this design) candidate starts form a
+window. Windows restart
 at each row, so a row holds one window at 256 and two at 128; a size between
 leaves a short last window. A run may reach up to 63 slots into the next row,
 never past its frame's end, so a window and its runs lie in rows r and r+1,

@@ -33,15 +33,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # ------------------------------------------------------------------------------
 # Standard-cell area after the scan swap, from `make cell-area` on the
-# netlist at WINDOW_SLOTS = 256. The outline step adds the macros' area from
+# netlist at WINDOW_SLOTS = 128. The outline step adds the macros' area from
 # their LEF and sizes the L-shaped core for the utilization below.
-#   netlist standard cells           7370.1 um2
-#   scan swap of 8430 flops          +614.5 um2
-#   cells after the scan swap        7984.6 um2
+#   netlist standard cells           6717.4 um2
+#   scan swap of 8212 flops          +598.7 um2
+#   cells after the scan swap        7316.1 um2
 #   twelve macros                   14603.7 um2
-#   L-shaped core at 47%            48060 um2
-export FLOORPLAN_NETLIST_AREA = 7370.1
-export FLOORPLAN_SCAN_AREA    = 614.5
+#   L-shaped core at 47%            46638 um2
+export FLOORPLAN_NETLIST_AREA = 6717.4
+export FLOORPLAN_SCAN_AREA    = 598.7
 export FLOORPLAN_UTILIZATION  = 0.47
 export FLOORPLAN_ASPECT       = 1.6
 export FLOORPLAN_NOTCH_WIDTH  = 0.35
