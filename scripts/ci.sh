@@ -52,7 +52,7 @@ refuse() {
 # ------------------------------------------------------------------------------
 # Function and flow, side by side
 # ------------------------------------------------------------------------------
-signoff run signoff/grant_scheduler.toml --only lock,design,bench \
+signoff run signoff/grant_scheduler.toml --only lock,design,bench,coverage \
     --out "$out/signoff" > "$out/signoff_function.log" 2>&1 &
 function_job=$!
 
