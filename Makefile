@@ -148,7 +148,7 @@ $(RESULTS)/2_floorplan.def: $(NETLIST) $(STAMPS)/floorplan
 place: $(RESULTS)/3_place.def
 
 $(STAMPS)/place: FORCE
-	@$(call stamp,place,flow/place.mk flow/scan_stitch.tcl,$(LAYOUT_TOOL))
+	@$(call stamp,place,flow/place.mk flow/post_global_place.tcl flow/scan_stitch.tcl,$(LAYOUT_TOOL))
 
 $(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.def $(STAMPS)/place
 	$(PIN) $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

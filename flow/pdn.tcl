@@ -15,13 +15,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ------------------------------------------------------------------------------
 # M6 and M7 carry no straps, so the M5 straps reach the mesh through stacked
-# vias. The M9 straps are the block's supply pins.
+# vias. The M9 straps are the block's supply pins. The M8 straps are kept at
+# 0.64 um, because each stack's M6 pad is as tall as the M8 strap is wide and
+# the kit allows M6 at most 0.64 um across its track direction.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_STRAP_PITCH) -offset $::env(PDN_STRAP_OFFSET)
-add_pdn_stripe -grid core -layer M8 -width 1.6  -spacing 1.6   -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 0.64 -spacing 0.64  -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6  -spacing 1.6   -pitch 21.6 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}

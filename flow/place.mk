@@ -2,5 +2,8 @@
 # place.mk : placement and repair settings
 # ==============================================================================
 
-export PLACE_DENSITY         = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Cells fill about a quarter of the area that the macros leave, so a low
+# target density spreads the engine regions instead of packing them against
+# the bank pins.
+export PLACE_DENSITY         = 0.45
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl

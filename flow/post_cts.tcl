@@ -19,6 +19,13 @@ read_sdc $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Test mode is a constant under case analysis, so repair leaves its net
+# alone. Lift the constant for one pass of design repair, so that the net to
+# every clock gate's test pin gets a buffer tree within the slew limit.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
