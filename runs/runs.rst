@@ -48,6 +48,26 @@ the cell area of the synthesized netlist plus the macros.
      - 0
      - 245 (M6.W.2)
      - 24,300 (9,697 placed cells, 14,604 macros)
+   * - r03a
+     - 402f531
+     - WINDOW_SLOTS 128
+     - global route
+     - +50.9
+     - not recorded
+     - not recorded
+     - 266
+     - not run
+     - 21,321 (6,717 cells, 14,604 macros)
+   * - r03b
+     - 46b967b
+     - WINDOW_SLOTS 128
+     - global route
+     - +77.4
+     - not recorded
+     - not recorded
+     - 226
+     - not run
+     - 21,321 (6,717 cells, 14,604 macros)
 
 2 Records
 =========
@@ -56,3 +76,4 @@ The records are listed below.
 
 * r01, First Full-Size Synthesis and Layout
 * r02, Sign-off Checks on a First Routed Layout
+* r03, Layout at 128 Slots to Global Route
