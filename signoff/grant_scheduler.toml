@@ -10,7 +10,8 @@ design  = "design.json"
 # ------------------------------------------------------------------------------
 [files]
 synth = "build/flow/synth/grant_scheduler.v"
-def   = "build/flow/orfs/results/asap7/grant_scheduler/base/3_place.def"
+def   = "build/flow/orfs/results/asap7/grant_scheduler/base/6_final.def"
+gds   = "build/flow/orfs/results/asap7/grant_scheduler/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
