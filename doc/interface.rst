@@ -298,6 +298,13 @@ and the jobs already in flight finish with the old values. When a DBRu, a pick,
 a credit, feedback and a configuration write meet on one Alloc-ID word, each
 is applied in full, in an order that the block chooses, and none is lost.
 
+``req_ready`` stays 0 while the DBRu ahead waits for its Alloc-ID word.
+Alloc-IDs with the same bit 0 share one update every 6 cycles. Search-failure
+credits of an Alloc-ID that fits nowhere take at most every second one of these
+updates while other updates wait, so they delay a DBRu by at most 6 cycles.
+Configuration writes, drop credits and feedback for those Alloc-IDs still go
+ahead of it.
+
 8 Resets
 ========
 

@@ -298,9 +298,17 @@ allocatable frames. Without a valid end it is that first slot.
 The request register takes one DBRu when it is empty. ``req_ready`` is the
 register's empty flag, low in reset and during the initialization sweep.
 Update requests come from configuration, search-failure credits, drop credits,
-feedback and the request register, in that priority, and are arbitrated at the
-phase-0 edge of each even slot; both banks share one slot parity, so each bank
-takes one update every two slots.
+feedback and the request register. They are arbitrated at the phase-0 edge of
+each even slot, and both banks share one slot parity, so each bank takes one
+update every two slots. Configuration goes first and the others follow in the
+order listed, except that a failure credit yields once. After a bank takes a
+failure credit, its next update goes to a drop credit, feedback or the DBRu
+when one of them waits for that bank. An Alloc-ID that fits nowhere is picked
+again as soon as its credit lands, and without this turn its credits would take
+every update of the bank and hold the DBRu indefinitely. A waiting drop credit,
+feedback word or DBRu is thus passed by at most one failure credit in a row,
+which adds at most 6 cycles, and a failure credit waits for at most one other
+update before it goes.
 
 A DBRu folds into a pick when the round robin finds nothing pending, picks are
 allowed, and no update or held feedback for its Alloc-ID exists. It is then read

@@ -286,15 +286,37 @@ module request_unit (
   logic [1:0]            choose_request;
   logic [1:0]            choose_any;
 
-  // Configuration, failure credits, drop credits, feedback, then DBRus
+  logic [1:0]            other_waiting;
+  logic [1:0]            fail_yield;
+
+  // Configuration, failure credits, drop credits, feedback, then DBRus. After
+  // a failure credit the bank's next update goes to any other waiting source,
+  // because an Alloc-ID that fits nowhere would otherwise take every update.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
+      other_waiting[b] = (drop_held & (drop_held_alloc_id[0] == b[0])) |
+                         (fb_held & (fb_held_alloc_id[0] == b[0])) |
+                         (request_full & request_late & (request_alloc_id[0] == b[0]));
       choose_cfg[b] = cfg_waiting & (acfg_alloc_id[0] == b[0]);
-      choose_fail[b] = ~choose_cfg[b] & fail_waiting & (fail_head[0] == b[0]);
+      choose_fail[b] = ~choose_cfg[b] & fail_waiting & (fail_head[0] == b[0]) & ~(fail_yield[b] & other_waiting[b]);
       choose_drop[b] = ~choose_cfg[b] & ~choose_fail[b] & drop_held & (drop_held_alloc_id[0] == b[0]);
       choose_fb[b] = ~choose_cfg[b] & ~choose_fail[b] & ~choose_drop[b] & fb_held & (fb_held_alloc_id[0] == b[0]);
       choose_request[b] = ~choose_cfg[b] & ~choose_fail[b] & ~choose_drop[b] & ~choose_fb[b] & request_full & request_late & (request_alloc_id[0] == b[0]);
       choose_any[b] = choose_cfg[b] | choose_fail[b] | choose_drop[b] | choose_fb[b] | choose_request[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fail_yield <= '0;
+    end else if (edge_arbitrate) begin
+      for (int b = 0; b < 2; b++) begin
+        if (choose_fail[b]) begin
+          fail_yield[b] <= 1'b1;
+        end else if (choose_drop[b] || choose_fb[b] || choose_request[b]) begin
+          fail_yield[b] <= 1'b0;
+        end
+      end
     end
   end
 
