@@ -12,19 +12,27 @@ Upstream Grant Scheduler: Design Review
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it: area and pin counts against the floorplan,
 timing budgets across boundaries and corners, clock and power plans, and the
-design's own hazards. A second reading of the plan added cases S1 to S6. Each
-finding below gives the failing case, its severity, the fix now in the
-specification (or the reason for none), and the test or run that covers it.
-Bench runs are named by their ``+test`` plusarg.
+design's own hazards. Findings R1 to R14 come from that review. A second
+review of the plan added cases S1 to S6. Each finding gives the failing case,
+its severity, the fix now in the design (or the reason for none), and the runs
+and checks that cover it.
+
+Bench runs are named by their ``+test`` plusarg on the self-checking bench
+(``tb/grant_scheduler_tb.sv``). The other checks are the placed-timing script
+(``scripts/placed_timing.tcl``, ``make timing``), the skew script
+(``scripts/clock_skew.tcl``, ``make clock-skew``), the instance count
+(``scripts/instance_count.tcl``, ``make instance-count``), the four-state
+reset simulation (``tb/xcheck_tb.sv``, run in CI), and the sign-off command's
+checks, named as the command names them.
 
 2 Findings
 ==========
 
-The findings are listed below.
+The findings and their coverage are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 6 30 8 32 24
 
    * - Item
      - Failing case
@@ -33,150 +41,207 @@ The findings are listed below.
      - Covered by
    * - R1
      - Two jobs of one ONU one slot apart both read the old last grant and get
-       the same time on two channels; the second write loses the first end.
+       the same time on two channels. The second write then loses the first
+       end.
      - high
-     - Jobs snoop every tuning write of their ONU, and each mask is built in
-       the L3 cycle of the job ahead with its result bypassed (Design
-       Specification, section 4.2).
-     - ``same_onu``: Alloc-IDs of one ONU and one Alloc-ID with a large
-       backlog; no ONU bursts on two channels at once, every retune gap holds.
+     - Every job in flight snoops each tuning write of its ONU. Its earliest
+       starts are loaded in the L3 cycle of the job ahead, with that job's
+       result bypassed (Design Specification, section 4.2).
+     - ``same_onu``: four Alloc-IDs of one ONU pending together and one
+       Alloc-ID with a large backlog. The framer model checks that no ONU
+       bursts on two channels at once and that every retune gap holds.
    * - R2
      - Two Alloc-IDs per word need four accesses in three cycles, so the grant
        rate falls to one per four to six cycles.
      - high
-     - One Alloc-ID per word, banked on bit 0; fixed phases give each bank a
-       pick read, a debit write and one update every two slots.
-     - ``workload``: DBRus at one per six cycles, some on one bank, with
-       ``grant_interval_cycles`` at most 3.0.
+     - One Alloc-ID per word, banked on bit 0. Fixed phases give each bank a
+       pick read, a debit write and one update every two slots, and an update
+       snoops the writes to its word (Design Specification, sections 3.1
+       and 4.3).
+     - ``workload``: DBRus at one per six cycles over both banks, then on the
+       even bank alone, with ``grant_interval_cycles`` at most 3.0 (sign-off
+       ``goals``). ``hazard`` puts reports, failing picks, writes and feedback
+       on one word. It fails on the current RTL and is listed in
+       ``tb/pending``.
    * - R3
-     - Jobs started off the three-cycle rhythm collide on single-port SRAMs.
+     - Jobs started off the three-cycle rhythm collide on the single-port
+       SRAMs.
      - medium
-     - Jobs start only on the global slot; the wait of 0 to 2 cycles is in the
-       latency budget.
-     - ``latency`` at all three phases; ``spacing``: DBRus 1 to 5 cycles apart.
+     - Jobs start only on the global slot. The wait of 0 to 2 cycles is part
+       of the latency budget.
+     - ``latency``: one probe at each slot phase, and DBRu pairs 1 to 5 cycles
+       apart from each phase. ``grant_latency_cycles`` at most 10 (sign-off
+       ``goals``).
    * - R4
      - A stored end aliases after the ring wraps, so an ONU idle for 25 to 31
        frames is granted late or nowhere.
      - medium
-     - Each frame close sweeps the tuning table and marks ends in that frame
-       invalid; an end in a frame that is not open is invalid from the pulse.
-     - ``ring``: an ONU idle for 40 pulses is granted in its first open window.
+     - Each frame close sweeps the tuning table and marks the ends in that
+       frame invalid. An end in a frame that is not open counts as invalid
+       from the pulse on.
+     - ``idle_onu``: ONUs 3 and 5 idle for 40 pulses, then ONU 3 is granted
+       in its first open window with its end invalid and its channel kept.
    * - R5
      - Window sizes that do not divide a row need three rows.
      - medium
-     - Windows restart at each row, the last one short.
-     - ``ring``: runs across row ends and in the last window of a row.
+     - Windows restart at each row, and the last one may be short.
+     - ``latency`` at ``WINDOW_SLOTS`` 128: runs that start at row offsets
+       120, 127, 128, 250 and 255, and a run that lies in the second window
+       of a row.
    * - R6
-     - After a core reset, slots that the framer still holds are granted again,
-       and the frame count restarts.
+     - After a core reset, slots that the framer still holds are granted
+       again, and the frame count restarts.
      - high
-     - ``gnt_frame_index`` comes with each pulse; after a core reset every frame
-       stays closed until its own pulse.
-     - ``reset_core``: the framer model holds grants across the reset; no new
-       grant overlaps them and indices agree.
+     - ``gnt_frame_index`` comes with each pulse. After a core reset every
+       frame stays closed until its own pulse.
+     - ``resets``: no grant until the first pulse, the framer model holds
+       grants across the reset, and the status register follows the pulse's
+       index.
    * - R7
-     - A job's tuning write puts back allowed channels that software just
+     - A job's tuning write puts back allowed channels that software has just
        changed, or a read-modify-write restores an old end.
      - high
-     - One writer path for each table word; a tuning configuration write holds
-       picks, waits for the loop to drain and is then applied.
+     - Each table word has one writer path. A tuning configuration write
+       holds picks, waits for the loop to drain, and is then applied in the
+       maintenance phase.
      - ``config``: allowed channels and tuning time written while jobs of that
-       ONU are in flight.
+       ONU run back to back. It fails on the current RTL (a grant starts at
+       0x0B00 where the earliest run after a same-ONU pick is 0x0AA8) and is
+       listed in ``tb/pending``.
    * - R8
      - In overload an ONU that becomes active needs about 96 windows to reach
        free space, so any smaller search limit starves it.
      - high
-     - A full bit for each row of each channel; rows full on every allowed
-       channel are skipped and not counted.
-     - ``overload``: the open frames fill, then a new ONU is granted within the
-       search limit.
+     - A full bit for each row of each channel. Rows that are full on every
+       allowed channel are skipped and not counted.
+     - ``overload``: the open frames fill, a frame reopens, and a new ONU is
+       granted within a search limit of 16 windows.
    * - R9
      - With synchronous resets a port stays live on the reset edge, and gated
        queues escape reset.
      - medium
      - The synchronizer output gates ``req_ready``, ``gnt<c>_valid`` and
-       ``cfg_ack``; clock-gate enables are forced on in reset; feedback is
+       ``cfg_ack``. Clock-gate enables are forced on in reset. Feedback is
        dropped in reset and initialization.
-     - ``reset_core`` and ``reset_reg``: handshakes on the reset edge and an
-       access in the first cycle after; the four-state run.
+     - ``resets``: the core reset on an edge with a DBRu and a grant
+       handshake, a DBRu offered in the first cycle after it, and register
+       port resets with and without a request on the same edge. The four-state
+       reset simulation checks that no control output is unknown after reset.
    * - R10
      - A grant held at the port past its frame's close names the reopened
        frame.
      - medium
-     - Queued grants of a closing frame are dropped, counted and credited (see
-       S2 for the offered word).
-     - ``frame_close``: one stream's ready held low across a pulse.
+     - Queued grants of a closing frame are dropped, counted and credited. The
+       offered word is covered by S2.
+     - ``frame_close``: five grants for one frame held on channel 2 until that
+       frame closes.
    * - R11
      - A single-cycle L1 with a first fit over 256 starts needs about 25
        levels, against 23 available.
      - high
-     - L1 ends at results for groups of eight starts; L2 picks the group and the
-       channel; L3 builds the next mask.
-     - Placed timing at SS with scan, clock gates, OCV, aging and uncertainty;
-       sign-off setup at SS.
+     - L1 ends at results for groups of eight starts, L2 picks the group and
+       the channel, and L3 builds the next job's starts.
+     - The placed-timing script at SS with scan flops, clock gates, OCV, aging
+       and uncertainty, and sign-off ``slack``.
    * - R12
      - The limits' planned size of 100,000 cells is twice the estimate.
      - high as reported
-     - No change: the estimate is about 50,000 and the limit is a ceiling; the
+     - No change. The estimate is about 50,000 and the limit is a ceiling. The
        size is set through ``WINDOW_SLOTS`` at the first synthesis.
-     - The first synthesis count and the placed-instance count against 50,000.
+     - Sign-off ``size`` on the synthesized netlist, and the instance count,
+       which reports placed instances against 50,000.
    * - R13
      - With the earliest slot within 63 slots of a frame end, the first window
        cannot hold the run and the latency reaches 11.
      - medium
-     - The first window is the earliest in which a run of the grant size can end
-       inside its frame.
-     - ``latency``: a request whose earliest slot lies near a frame end.
+     - The first window is the earliest in which a run of the grant size can
+       end inside its frame.
+     - ``latency``: an earliest start 36 slots before a frame end and a grant
+       of 64, on three channels.
    * - R14
      - An 80 ps skew budget can put port registers outside sign-off's window,
        and macros on the trunk arrive early.
      - medium
-     - Port registers within 40 ps of the mean at SS and FF; a leaf stage for
-       the macro clock pins matched to the flops' gate and buffer delay.
-     - The skew script after clock tree synthesis, and sign-off's clocks check.
+     - Port registers within 40 ps of the mean at SS and FF. The macro clock
+       pins are balanced with the flops (section 8.6 of the Design
+       Specification).
+     - The skew script after clock tree synthesis at SS and FF, which also
+       prints each macro's offset from the mean, and sign-off ``clocks``.
    * - S1
-     - A closed frame reopens before the last-grant sweep reaches an ONU, so a
-       stale end places a grant a lap late and the sweep then invalidates it.
+     - A closed frame reopens before the last-grant sweep ends, so a stale end
+       reads as one lap later and a sweep write can overwrite a new end.
      - high
-     - The frame reopens only after clearing and the sweep; ends in a frame
-       that is not open are invalid from the pulse; a sweep write applies to
-       the newest word.
-     - ``ring``: a job of an ONU with an end in the closing frame during the
-       sweep.
+     - The frame reopens only after clearing and the sweep. A sweep pass
+       starts only after the previous pass has left the set of frames to
+       sweep. An end in a closed or clearing frame counts as invalid, and a
+       sweep write is applied on the newest word (Design Specification,
+       section 4.4).
+     - ``idle_onu``: ONUs 2 and 500 end in the closing frame and get jobs
+       before and after the sweep reaches their words. ``overload`` and
+       ``resets`` also close frames under load.
    * - S2
      - A grant offered at the port when its frame closes either breaks
        valid/ready or is taken a lap late.
      - high
-     - The offered word stays offered but is void; the block credits it at the
-       pulse and the framer discards it; a transfer on the pulse's edge is in
-       time.
-     - ``frame_close``: an offered word held across the pulse, and a transfer on
-       the pulse's edge.
+     - The offered word stays offered until it transfers, but it is void. The
+       framer discards it, and the grant unit counts and credits it at the
+       pulse. A transfer on the pulse's own edge is in time.
+     - ``frame_close``: a word held across the pulse on channel 1, and a
+       transfer on the pulse's edge on channel 3.
    * - S3
-     - After a last grant expires or a retuning grant is dropped, the next grant
-       lacks the retune flag.
+     - After a last grant expires or a retuning grant is dropped, the next
+       grant lacks the retune flag.
      - high
-     - The last channel has its own valid bit, kept when the end expires; a
-       dropped grant clears it and flags later queued grants of that ONU.
-     - ``ring`` (expiry) and ``frame_close`` (drop).
+     - The last channel has its own valid bit, kept when the end expires, and
+       an invalid channel sets the flag. A drop clears that bit through the
+       tuning table's maintenance port, and the grant unit flags any later
+       word of that ONU queued behind the dropped one.
+     - ``idle_onu`` (expiry) and ``frame_close`` (drop). A same-channel grant
+       of that ONU that leaves L3 between the drop and the tuning write is not
+       exercised.
    * - S4
      - A core reset erases the retune history that the first reopened frame
        still needs.
      - medium
-     - Rows 0 to 3 of the first frame that opens after a core reset are marked
-       busy on every channel.
-     - ``reset_core``.
+     - Rows 0 to 3 (1,024 slots, above the largest tuning time of 1,023) of
+       the first frame that opens after a core reset are marked full on every
+       channel.
+     - ``resets``: the first grant on each channel after the reset starts at
+       row 4 of the reopened frame.
    * - S5
      - A register reset during an access corrupts that write and acknowledges
        the next one falsely.
      - medium
-     - The core captures address and data when the request arrives; after a
-       register reset the bridge waits for the core's done level to fall.
-     - ``reset_reg``: a reset during a slow tuning write, then a second write.
+     - The core captures address and data when the request arrives. Request,
+       done and active cross as levels. After a register reset the bridge
+       takes no request until done and active are both 0.
+     - ``resets``: a register reset inside a tuning write, then a second write
+       raised in the first cycle after the reset ends.
    * - S6
-     - The plan does not say whether a DBRu replaces or adds to the backlog;
-       both over-grant while grants are outstanding.
+     - The plan does not say whether a DBRu replaces or adds to the backlog,
+       and both readings over-grant while grants are outstanding.
      - medium
-     - A DBRu reports total occupancy; backlog is the report less the
-       outstanding count, which feedback retires.
-     - ``accounting``: reports while grants are outstanding, and missed bursts.
+     - A DBRu reports total occupancy. The backlog is the report less the
+       outstanding count, held in the Alloc-ID word's spare bits, which
+       feedback retires.
+     - ``feedback``: reports equal to, above and below the outstanding count,
+       a received and a missed burst, and feedback beyond the count.
+
+3 Open items
+============
+
+Two runs that cover findings fail on the current RTL and stand as pending
+misses of the bench. They are listed below.
+
+=========  ==========  ====================================================
+Run        Findings    Failure
+=========  ==========  ====================================================
+config     R7          a grant after a same-ONU pick starts 88 slots later
+                       than the model's earliest run
+hazard     R2, S6      failure credits of an unplaceable Alloc-ID hold off
+                       the DBRu updates for 20,000 cycles
+=========  ==========  ====================================================
+
+The review did not check the power grid, because the plan gave no strap
+widths or pitches. The grid is now given in section 8.5 of the Design
+Specification and is checked by sign-off ``grid`` and ``ir``.
