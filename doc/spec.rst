@@ -391,3 +391,247 @@ The grant interval is 3 cycles when every first window fits, because one job
 starts every slot. The alloc bank has one update every two slots, so DBRus at
 one per six cycles on one bank keep up. The uncontended latency is 8 to 10 cycles
 by the phase at which the DBRu arrives.
+
+8 Floorplan and Clocking
+========================
+
+8.1 Area
+--------
+
+The core is sized from the synthesized netlist at ``WINDOW_SLOTS`` 128 and the
+macros' LEF outlines, at a starting utilization of 47% of the L-shaped core.
+The budget is listed below.
+
+==================================================  ============
+Item                                                Area (um2)
+==================================================  ============
+standard cells of the netlist                            6,717.4
+scan swap of 8,212 flops to their scan twins              +598.7
+standard cells after the scan swap                       7,316.1
+eight bitmap banks, 33.25 x 46.80 um                    12,448.8
+two Alloc-ID banks, 16.72 x 42.00 um                     1,404.5
+two tuning banks, 8.93 x 42.00 um                          750.1
+cells and macros                                        21,919.5
+core area needed at 47%                                 46,637
+==================================================  ============
+
+8.2 Outline
+-----------
+
+The die is an L. Its bounding box is W by H with W = 1.6 H, and the upper-right
+notch of 0.35 W by 0.40 H is left to the neighbour's PCS. The core is the die
+less a margin of 1.08 um (four rows) on every edge. The L without its margin
+holds 1 - 0.35 x 0.40 = 0.86 of the box, which gives H = 184.1 um for the
+area of section 8.1. The margin takes about 2.2% of that area, so the height is
+raised by successive correction until the L-shaped core holds 46,637 um2, at
+H = 186.15 um. Every edge is then rounded to 0.54 um, which is two rows of
+0.27 um and ten sites of 0.054 um. The notch's inner corner lies at
+(0.65 W, 0.60 H) before rounding.
+
+The outline of flow run ``flow_a`` (commit 402f531, ``WINDOW_SLOTS`` 128) was
+read from the DEF of its floorplan (1,000 units per um). It is listed below.
+
+==================================  ==================
+Quantity                            Value
+==================================  ==================
+die width W                         298.08 um
+die height H                        186.30 um
+bounding box                        55,532.3 um2
+notch, from (193.86, 111.78) um     104.22 x 74.52 um
+notch area                          7,766.5 um2
+die area (L)                        47,765.8 um2
+core area (L)                       46,724.2 um2
+utilization, cells and macros       46.9%
+==================================  ==================
+
+The bottom arm is 111.78 um tall over the whole width, and the upper arm is
+74.52 um tall and 193.86 um wide. The die polygon keeps rows out of the notch,
+and a placement blockage with an obstruction on every routing layer keeps
+cells, wires and the power grid out of it.
+
+8.3 Regions and macros
+----------------------
+
+The bottom arm holds the loop. Its left and right groups each hold two bitmap
+columns with an engine region between them, and the centre between the groups
+holds channel select, grant update, window fetch, frame control and the grant
+unit. No fences are set. The logic of each region is drawn there by the macros
+and pins that it connects to. The right group is exactly as wide as the notch,
+so bitmap column c2 starts under the notch's left edge and column c3 lies
+against the right core edge. The left group is its mirror from the left core
+edge. The regions are listed below.
+
+====================  ====================  ========================================
+Region                x (um)                Contents
+====================  ====================  ========================================
+bitmap column c0      1.08 to 34.33         ``u_bitmap_c0_*``, pins facing right
+engine region 0/1     34.33 to 70.96        search engines 0 and 1, their row
+                                            registers and merges
+bitmap column c1      70.96 to 104.21       ``u_bitmap_c1_*``, pins facing left
+centre                104.21 to 193.86      select, update, fetch, frame control,
+                                            grant unit at the bottom edge
+bitmap column c2      193.86 to 227.11      ``u_bitmap_c2_*``, pins facing right
+engine region 2/3     227.11 to 263.74      search engines 2 and 3, their row
+                                            registers and merges
+bitmap column c3      263.74 to 296.99      ``u_bitmap_c3_*``, pins facing left
+upper arm             1.08 to 192.78        register port, crossing, request unit
+                                            and Alloc-ID banks at the left edge,
+                                            tuning table and its banks over the
+                                            centre, feedback entry of channels 0
+                                            and 1 at the notch
+====================  ====================  ========================================
+
+An engine region is 36.63 um wide, the group width less two columns. In each
+column the even bank sits at the bottom of the core and the odd bank against
+the top of the bottom arm, which leaves a gap of 13.68 um between them. The
+gap is the only place where M2 and M4 can cross a column and the banks' pins
+open onto it, so a partial placement blockage of 25% keeps the row flops from
+filling it. The backs of columns c1 and c2 face the centre.
+
+In the upper arm the Alloc-ID banks sit against the top edge beside a 36 um
+strip for the request unit at the left edge. The even bank faces the request
+logic and the odd bank faces the centre. The tuning banks sit back to back
+against the top edge over the centre of the bottom arm (x = 149.0 um). Each
+narrow bank is moved right until a VDD and VSS strap pair on M5 lies 0.5 um
+inside its left supply pins, so that it is crossed by two whole strap pairs.
+
+Macros are placed R0 (pins on the left) or MY (pins on the right), never
+rotated. Their lower left corner is rounded down to 0.108 um in x and to
+2.16 um in y, because the M4 pins are reached only on the M4 tracks at that
+offset. Every macro has a 2 um halo for rows. The placement of ``flow_a`` is
+listed below.
+
+============================  ======  =====================  =====================
+Instance                      Orient  Lower left (um)        Upper right (um)
+============================  ======  =====================  =====================
+``u_bitmap_c0_even``          MY      (1.08, 2.16)           (34.33, 48.96)
+``u_bitmap_c0_odd``           MY      (1.08, 62.64)          (34.33, 109.44)
+``u_bitmap_c1_even``          R0      (70.96, 2.16)          (104.21, 48.96)
+``u_bitmap_c1_odd``           R0      (70.96, 62.64)         (104.21, 109.44)
+``u_bitmap_c2_even``          MY      (193.86, 2.16)         (227.11, 48.96)
+``u_bitmap_c2_odd``           MY      (193.86, 62.64)        (227.11, 109.44)
+``u_bitmap_c3_even``          R0      (263.74, 2.16)         (296.99, 48.96)
+``u_bitmap_c3_odd``           R0      (263.74, 62.64)        (296.99, 109.44)
+``u_alloc_even``              R0      (38.56, 142.56)        (55.28, 184.56)
+``u_alloc_odd``               MY      (60.16, 142.56)        (76.88, 184.56)
+``u_tune_even``               R0      (141.16, 142.56)       (150.09, 184.56)
+``u_tune_odd``                MY      (157.36, 142.56)       (166.29, 184.56)
+============================  ======  =====================  =====================
+
+8.4 Pins
+--------
+
+Pins are spread evenly over their stretch of an edge, on the layer's tracks
+(0.048 um pitch). Each pin is one track wide (0.024 um) and 0.192 um deep. A
+pin on a notch edge stands 0.096 um inside the die, which keeps the spacing to
+the notch's blockage. The pin groups are listed below, from the lower end of a
+vertical edge and the left end of a horizontal one.
+
+==============  =====  ====================  ========================================  ====
+Edge            Layer  Stretch (um)          Ports, from the first                     Pins
+==============  =====  ====================  ========================================  ====
+left            M4     y 113.94 to 184.14    ``scan_out``, ``scan_en``, ``scan_in``,   173
+                                             ``test_mode``, ``req_data``,
+                                             ``req_valid``, ``req_ready``,
+                                             ``clk_core``, ``rst_core_n``,
+                                             ``clk_reg``, ``rst_reg_n``, register
+                                             port inputs, ``cfg_ack``, ``cfg_rdata``
+bottom          M5     x 105.30 to 193.86    ``gnt0_*``, ``gnt1_*``,                   204
+                                             ``gnt_frame_start``,
+                                             ``gnt_frame_index``, ``gnt2_*``,
+                                             ``gnt3_*``
+notch, left     M4     y 113.94 to 184.14    ``burst0_*``, ``burst1_*``                34
+notch, bottom   M5     x 227.11 to 264.83    ``burst2_*``, ``burst3_*``                34
+==============  =====  ====================  ========================================  ====
+
+Column c0 fills the bottom arm's left edge, so the left pins use the upper arm,
+at about 0.41 um apart. The grant pins lie under the centre, about 0.43 um
+apart. Feedback for channels 2 and 3 enters above engine region 2/3.
+
+Signals route on M1 to M7, with M1 for cell pins only. M8 and M9 carry power
+alone.
+
+8.5 Power grid
+--------------
+
+The grid has rails on M1 and M2, straps on M5 over cells and macros, and a
+mesh on M8 and M9. M6 and M7 carry no straps, because they hold the clock
+trunks and the long loop buses, so each M5 strap reaches M8 through a stacked
+via. The layers are listed below.
+
+=====  ==========  =========  ===========  =========  ==========  ===========================
+Layer  Direction   Width      Spacing      Pitch      Offset      Use
+=====  ==========  =========  ===========  =========  ==========  ===========================
+M1     rows        0.018 um                                       rails under the cell pins
+M2     rows        0.018 um                                       rails, via to M1 and M5
+M5     vertical    0.12 um    0.072 um     5.4 um     0.30 um     VDD and VSS pair, taps the
+                                                                  macros' M4 supply pins
+M8     horizontal  0.64 um    0.64 um      10.8 um    2.0 um      mesh
+M9     vertical    1.6 um     1.6 um       21.6 um    2.0 um      mesh, block supply pins
+=====  ==========  =========  ===========  =========  ==========  ===========================
+
+The M5 pitch is 100 sites, so no cell lies more than 2.7 um from a strap of
+each net. The M8 pitch is 40 rows, and the M9 pitch is twice that of M8. The
+M8 strap is held at 0.64 um, because the M6 landing pad of each stack is as
+tall as the M8 strap is wide, and the kit allows M6 at most 0.64 um across its
+track direction. The M5 to M8 stacks use a cut pitch of 0.34 by 0.08 um and
+the M8 to M9 arrays 0.114 um, because the default arrays put the V6 and V8
+cuts closer than the kit's spacing rule. A bitmap bank is crossed by at least
+six strap pairs and each narrow bank by two (section 8.3).
+
+The static drop is held within 2.5% of the rail on each of VDD and VSS. The
+rail is 0.63 V at the slow corner (SS, 100 C) at which the layout is timed, so
+the budget is 15.75 mV on each net, measured from the M9 supply pins. The block
+is one level, so the whole budget is spent in its own grid. The current is
+taken with 4 mW for each SRAM, 48 mW or 76 mA for the twelve, plus the cells'
+power on the sustained workload. Note that the sign-off drop check gives the
+drop as a share of 0.70 V (run r02 read 13.5 mV as 1.93%), so 15.75 mV appears
+there as 2.25%. The SRAM models are typical only, so every drop figure that
+rests on them is an estimate.
+
+8.6 Clock tree
+--------------
+
+``clk_core`` enters on the left edge. Its tree is built from a
+``BUFx16f_ASAP7_75t_L`` root buffer, with LVT buffers from ``BUFx4`` to
+``BUFx16f`` and sinks clustered in groups of up to 24 within 40 um. The builder
+aims at 60 ps transition and 50 ps skew, so that routing and the slow corner
+stay within the limits below. Clock gates stand at the leaf level, one for each
+row register group and queue group (section 6). The twelve macro clock pins are
+sinks of the leaf stage and are balanced with the flops. No separate macro
+stage is built, so the skew script (``scripts/clock_skew.tcl``) prints each
+macro's arrival against the flops' mean. ``clk_reg`` has its own small tree
+from the left edge under the same rules.
+
+Every clock net is a trunk net or a leaf net. A net that drives a buffer, an
+inverter or a clock gate is a trunk net, and routes on M6 and M7 only, at
+double width and double spacing. A net that drives only register and macro
+clock pins is a leaf net, and routes on M2 to M5. The layer ranges are set
+again at every routing stage.
+
+After the tree is built the constraints are read again with propagated
+clocks, so that the port budgets follow the tree's mean arrival. One repair
+pass then runs with ``test_mode`` released from its constant, so that the net
+to every clock gate's test pin gets a buffer tree within the transition limit.
+Hold is repaired to 5 ps at SS and FF.
+
+The clock limits are listed below. The skew script checks skew, port register
+arrival and clock transition at SS and FF on the built tree. The clock layer
+report (``scripts/clock_layers.tcl``) checks the trunk layers after routing,
+and sign-off ``electrical`` checks every transition.
+
+=======================================  ======  ==========================================
+Limit                                    Value   Applies to
+=======================================  ======  ==========================================
+skew                                     80 ps   all clock pins of one clock
+port register arrival                    40 ps   registers on port paths, from the mean
+                                                 arrival of the clock's flops
+transition, clock nets                   80 ps   every clock net
+transition, data nets                    120 ps  every data net
+trunk layers                             M6, M7  every clock net above the leaf-driving
+                                                 cells, apart from via stacks to pins
+=======================================  ======  ==========================================
+
+The sign-off clock check holds port registers within 5% of the period, 55.6 ps,
+of the mean arrival. The 40 ps window leaves 15.6 ps for the change from the
+built tree to the extracted layout.
