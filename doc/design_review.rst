@@ -61,8 +61,7 @@ The findings and their coverage are listed below.
      - ``workload``: DBRus at one per six cycles over both banks, then on the
        even bank alone, with ``grant_interval_cycles`` at most 3.0 (sign-off
        ``goals``). ``hazard`` puts reports, failing picks, writes and feedback
-       on one word. It fails on the current RTL and is listed in
-       ``tb/pending``.
+       on one word. It is listed in ``tb/pending`` (section 3).
    * - R3
      - Jobs started off the three-cycle rhythm collide on the single-port
        SRAMs.
@@ -230,8 +229,8 @@ The findings and their coverage are listed below.
 3 Open items
 ============
 
-Two runs that cover findings fail on the current RTL and stand as pending
-misses of the bench. They are listed below.
+Two runs that cover findings stand as pending misses of the bench. They are
+listed below with their recorded failures.
 
 =========  ==========  ====================================================
 Run        Findings    Failure
@@ -241,6 +240,11 @@ config     R7          a grant after a same-ONU pick starts 88 slots later
 hazard     R2, S6      failure credits of an unplaceable Alloc-ID hold off
                        the DBRu updates for 20,000 cycles
 =========  ==========  ====================================================
+
+Both failures were recorded before the request unit's change that gives a
+waiting DBRu, drop credit or feedback word the bank's next update after each
+failure credit (Design Specification, section 5.3), which addresses the hazard
+run. Each row stays until its run is recorded as passing.
 
 The review did not check the power grid, because the plan gave no strap
 widths or pitches. The grid is now given in section 8.5 of the Design
