@@ -216,8 +216,12 @@ that edge. Every job in flight snoops every tuning write (job and maintenance)
 for its ONU and updates its copy. Each engine holds a 9-bit earliest start and an enable for its channel, not a
 slot mask; the compare runs in L1 beside the smear. They are loaded in the job's
 M cycle, which is the L3 cycle of the job ahead, from the job's copy with the
-result of the job in L3 bypassed. A same-ONU job ahead can push the earliest
-start out of the chosen window, which costs one further window (section 3.4).
+result of the job in L3 bypassed. The bypassed grant's row is taken in this
+job's ring order. It is registered one edge earlier from the grant's ring row
+and this job's next frame to close, so a frame pulse between the two jobs adds
+no window. Only a grant whose frame has closed since disables the job's search.
+A same-ONU job ahead can push the earliest start out of the chosen window,
+which costs one further window (section 3.4).
 
 4.3 Alloc-ID words
 ------------------
@@ -486,7 +490,9 @@ column the even bank sits at the bottom of the core and the odd bank against
 the top of the bottom arm, which leaves a gap of 13.68 um between them. The
 gap is the only place where M2 and M4 can cross a column and the banks' pins
 open onto it, so a partial placement blockage of 25% keeps the row flops from
-filling it. The backs of columns c1 and c2 face the centre.
+filling it during global placement. The blockage is removed before detailed
+placement, which would treat a row end or tap inside it as outside its row.
+The backs of columns c1 and c2 face the centre.
 
 In the upper arm the Alloc-ID banks sit against the top edge beside a 36 um
 strip for the request unit at the left edge. The even bank faces the request
