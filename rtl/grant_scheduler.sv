@@ -394,6 +394,7 @@ module grant_scheduler #(
   logic            l3_second;
   logic [6:0]      l3_row;
   logic [6:0]      l3_position_row;
+  logic [6:0]      l3_bypass_row;
   logic [3:0][1:0] row_full;
 
   window_fetch #(
@@ -429,6 +430,7 @@ module grant_scheduler #(
     .l3_second       (l3_second),
     .l3_row          (l3_row),
     .l3_position_row (l3_position_row),
+    .l3_bypass_row   (l3_bypass_row),
     .row_full        (row_full)
   );
 
@@ -740,6 +742,7 @@ module grant_scheduler #(
     .l3_second        (l3_second),
     .l3_row           (l3_row),
     .l3_position_row  (l3_position_row),
+    .l3_bypass_row    (l3_bypass_row),
     .fit              (select_fit),
     .channel          (select_channel),
     .first            (select_first),

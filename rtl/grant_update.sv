@@ -35,6 +35,7 @@ module grant_update #(
   input  logic             l3_second,
   input  logic [6:0]       l3_row,
   input  logic [6:0]       l3_position_row,
+  input  logic [6:0]       l3_bypass_row,
   input  logic             fit,
   input  logic [1:0]       channel,
   input  logic [7:0]       first,
@@ -186,25 +187,11 @@ module grant_update #(
   // M: earliest start of the next job on each channel
   // ==========================================================================
 
-  // Ring position reference of the job in L3
-  logic [2:0] l1_next;
-  logic [2:0] l2_next;
-  logic [2:0] l3_next;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      l1_next <= '0;
-      l2_next <= '0;
-      l3_next <= '0;
-    end else begin
-      l1_next <= m_next;
-      l2_next <= l1_next;
-      l3_next <= l2_next;
-    end
-  end
-
   // The job in L3 writes its tuning entry after this job read it, so its
   // grant is taken here in place of the stored end when both are for one ONU.
+  // The grant's row comes in this job's ring order, so a frame pulse between
+  // the two jobs costs nothing. Only a grant whose frame has closed since
+  // disables the search, which costs the job one further window.
   logic        bypass;
   logic        bypass_stale;
   logic [2:0]  end_frame;
@@ -216,11 +203,11 @@ module grant_update #(
   logic [16:0] base_negated;
 
   assign bypass         = granted & (l3_onu_id == m_onu_id);
-  assign bypass_stale   = bypass & (l3_next != m_next);
+  assign bypass_stale   = bypass & ~frame_open[l3_row[6:4]];
   assign end_frame      = m_entry[29:27];
   assign end_ok         = m_entry[14] & frame_open[end_frame];
   assign end_position   = {2'd0, end_frame - m_next, m_entry[26:15]};
-  assign grant_position = {2'd0, l3_position_row, last[7:0]};
+  assign grant_position = {2'd0, l3_bypass_row, last[7:0]};
   assign grant_carry    = {8'd0, last[8], 8'd0};
   assign tune_time      = {7'd0, m_entry[13:4]};
   assign base_negated   = ~{2'd0, m_base};

@@ -42,6 +42,7 @@ module window_fetch #(
   output logic        l3_second,
   output logic [6:0]  l3_row,
   output logic [6:0]  l3_position_row,
+  output logic [6:0]  l3_bypass_row,
 
   input  logic [3:0][1:0] row_full
 );
@@ -345,6 +346,7 @@ module window_fetch #(
       l3_second          <= 1'b0;
       l3_row             <= '0;
       l3_position_row    <= '0;
+      l3_bypass_row      <= '0;
       after_valid        <= 1'b0;
       after_low_odd      <= 1'b0;
       after_position_row <= '0;
@@ -370,6 +372,7 @@ module window_fetch #(
       l3_second          <= l2_second;
       l3_row             <= l2_row;
       l3_position_row    <= l2_position_row;
+      l3_bypass_row      <= {l2_row[6:4] - b_next, l2_row[3:0]};
       after_valid        <= l3_found & (phase == 2'd0);
       after_low_odd      <= l3_row[0];
       after_position_row <= l3_position_row;
