@@ -285,3 +285,27 @@ vt-share: $(if $(filter $(RESULTS)/%,$(CHECK_DEF)),$(CHECK_DEF))
 
 instance-count: $(if $(filter $(RESULTS)/%,$(CHECK_DEF)),$(CHECK_DEF))
 	DEF=$(CHECK_DEF) LEFS="$(KIT_LEFS)" openroad -no_init -exit scripts/instance_count.tcl
+
+# ------------------------------------------------------------------------------
+# Full sign-off
+# ------------------------------------------------------------------------------
+# Rebuilds every stage to GDS, runs the whole sign-off command and then the
+# project's own checks on the final layout. Every check runs, and the target
+# fails when any of them fails.
+SIGNOFF_OUT ?= $(BUILD)/signoff
+FINAL_ODB   := $(RESULTS)/6_final.odb
+FINAL_DEF   := $(RESULTS)/6_final.def
+
+.PHONY: signoff
+signoff: $(RESULTS)/6_final.gds
+	@status=0; \
+	$(PIN) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	tools/sim/xcheck.sh || status=1; \
+	$(MAKE) --no-print-directory scan-flush || status=1; \
+	$(MAKE) --no-print-directory clock-skew SKEW_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory clock-layers LAYERS_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory vt-share CHECK_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory instance-count CHECK_DEF=$(FINAL_DEF) || status=1; \
+	echo "make signoff: $$([ $$status = 0 ] && echo every check passed || echo a check failed)"; \
+	exit $$status
