@@ -488,10 +488,9 @@ upper arm             1.08 to 192.78        register port, crossing, request uni
 An engine region is 36.63 um wide, the group width less two columns. In each
 column the even bank sits at the bottom of the core and the odd bank against
 the top of the bottom arm, which leaves a gap of 13.68 um between them. The
-gap is the only place where M2 and M4 can cross a column and the banks' pins
-open onto it, so a partial placement blockage of 25% keeps the row flops from
-filling it during global placement. The blockage is removed before detailed
-placement, which would treat a row end or tap inside it as outside its row.
+gap is the only place where M2 and M4 can cross a column, so it holds no
+placement rows. Cells placed in it took its tracks for their own pins, and
+with rows there global routing left overflow in the gap.
 The backs of columns c1 and c2 face the centre.
 
 In the upper arm the Alloc-ID banks sit against the top edge beside a 36 um

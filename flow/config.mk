@@ -52,6 +52,7 @@ export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/rows.tcl
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2

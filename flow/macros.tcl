@@ -82,17 +82,6 @@ foreach channel {0 1 2 3} {
     put_macro [find_macro fakeram7_64x256 *bitmap_c${channel}_odd*]  $x $odd_bottom $orientation
 }
 
-# The gap between a column's two banks is the only place where M2 and M4 can
-# cross the column, and the bank's pins open onto it. A partial blockage keeps
-# the row flops from packing the gap, so that it stays a routing channel.
-set gap_density 25.0
-foreach channel {0 1 2 3} {
-    set even_box [[find_macro fakeram7_64x256 *bitmap_c${channel}_even*] getBBox]
-    set odd_box  [[find_macro fakeram7_64x256 *bitmap_c${channel}_odd*] getBBox]
-    set gap [odb::dbBlockage_create $block [$even_box xMin] [$even_box yMax] [$odd_box xMax] [$odd_box yMin]]
-    $gap setMaxDensity $gap_density
-}
-
 # ------------------------------------------------------------------------------
 # Upper arm: Alloc-ID and tuning banks against the top edge
 # ------------------------------------------------------------------------------
