@@ -49,12 +49,26 @@ refuse() {
     fi
 }
 
+# pinned FIRST LAST COMMAND...: runs on those cores where the machine has them.
+pinned() {
+    local first=$1 last=$2
+    shift 2
+    if [ "$last" -lt "$(nproc)" ]; then
+        taskset -c "$first-$last" "$@"
+    else
+        "$@"
+    fi
+}
+
 # ------------------------------------------------------------------------------
 # Function and flow, side by side
 # ------------------------------------------------------------------------------
-signoff run signoff/grant_scheduler.toml --only lock,design,bench,coverage \
+pinned 0 3 signoff run signoff/grant_scheduler.toml --only lock,design,bench,coverage \
     --out "$out/signoff" > "$out/signoff_function.log" 2>&1 &
 function_job=$!
+pinned 12 14 signoff run signoff/grant_scheduler.toml --only mutants \
+    --out "$out/signoff_mutants" > "$out/signoff_mutants.log" 2>&1 &
+mutants_job=$!
 
 run model_selftest  tools/sim/model_selftest.sh
 run reset_xcheck    tools/sim/xcheck.sh
@@ -68,6 +82,16 @@ else
     tail -25 "$out/signoff_function.log" | sed 's/^/      /'
     failed=$((failed + 1))
     failures+=("signoff_function")
+fi
+
+if wait $mutants_job; then
+    echo "PASS  signoff_mutants"
+    passed=$((passed + 1))
+else
+    echo "FAIL  signoff_mutants, log $out/signoff_mutants.log"
+    tail -25 "$out/signoff_mutants.log" | sed 's/^/      /'
+    failed=$((failed + 1))
+    failures+=("signoff_mutants")
 fi
 
 # ------------------------------------------------------------------------------
