@@ -1,8 +1,6 @@
 # ==============================================================================
-# rows.tcl : row cuts around macros and in the bank gaps
+# rows.tcl : bank-gap row cuts, then taps and end caps
 # ==============================================================================
-
-cut_rows -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
 
 # ------------------------------------------------------------------------------
 # Bank gaps
@@ -61,3 +59,13 @@ foreach channel {0 1 2 3} {
     }
 }
 puts "rows.tcl: cut $removed rows at the bank gaps"
+
+# ------------------------------------------------------------------------------
+# Taps and end caps
+# ------------------------------------------------------------------------------
+# The tap cell serves as the end cap too. Rows are cut around the macros here.
+tapcell -distance 25 \
+        -tapcell_master $::env(TAP_CELL_NAME) \
+        -endcap_master  $::env(TAP_CELL_NAME) \
+        -halo_width_x   $::env(MACRO_ROWS_HALO_X) \
+        -halo_width_y   $::env(MACRO_ROWS_HALO_Y)
