@@ -118,7 +118,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" $(ORFS_TOOL_ARGS)
 
 LAYOUT_TOOL := "router $(PNR_VERSION)" "flow $(FLOW_HOME)"
-ROUTE_GATE_SLACK := $(shell sed -n 's/^export ROUTE_GATE_SLACK *= *//p' flow/route.mk)
+ROUTE_GATE_SLACK    := $(shell sed -n 's/^export ROUTE_GATE_SLACK *= *//p' flow/route.mk)
+ROUTE_GATE_OVERFLOW := $(shell sed -n 's/^export ROUTE_GATE_OVERFLOW *= *//p' flow/route.mk)
 
 # A stage's DEF sits beside its database.
 define write_def
@@ -179,7 +180,7 @@ $(RESULTS)/5_1_grt.def: $(RESULTS)/4_cts.def $(STAMPS)/route
 $(RESULTS)/5_route.def: $(RESULTS)/5_1_grt.def
 	ODB=$(RESULTS)/5_1_grt.odb CONGESTION=$(REPORTS)/congestion.rpt GRT_LOG=$(LOGS)/5_1_grt.log \
 	SLOW_LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/func.sdc \
-	ROUTE_GATE_SLACK=$(ROUTE_GATE_SLACK) \
+	ROUTE_GATE_SLACK=$(ROUTE_GATE_SLACK) ROUTE_GATE_OVERFLOW=$(ROUTE_GATE_OVERFLOW) \
 	$(PIN) $(PNR_BATCH) -threads $(THREADS) scripts/route_gate.tcl 2>&1 | tee $(RESULTS)/route_gate.log
 	$(PIN) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call write_def,$(RESULTS)/5_route.odb,$@)

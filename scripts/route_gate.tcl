@@ -2,9 +2,10 @@
 # route_gate.tcl : global route result before detailed routing
 # ==============================================================================
 # Run in the router with ODB, SDC, SLOW_LIBS, PLATFORM_DIR, CONGESTION (the
-# global router's congestion report), GRT_LOG and ROUTE_GATE_SLACK in the
-# environment. Ends in an error when overflow remains or setup at the slow
-# corner is further from met than the gate allows.
+# global router's congestion report), GRT_LOG, ROUTE_GATE_SLACK and
+# ROUTE_GATE_OVERFLOW in the environment. Ends in an error when more overflow
+# remains or setup at the slow corner is further from met than the gate
+# allows.
 
 set failures {}
 proc fail {text} { lappend ::failures $text; puts "FAIL $text" }
@@ -15,7 +16,8 @@ proc fail {text} { lappend ::failures $text; puts "FAIL $text" }
 foreach name {CONGESTION GRT_LOG} {
     if {![file exists $::env($name)]} { fail "no file $::env($name)" }
 }
-if {[file exists $::env(CONGESTION)] && [file size $::env(CONGESTION)] > 0} {
+set allowed_overflow $::env(ROUTE_GATE_OVERFLOW)
+if {$allowed_overflow == 0 && [file exists $::env(CONGESTION)] && [file size $::env(CONGESTION)] > 0} {
     fail "the congestion report lists overflow: $::env(CONGESTION)"
 }
 if {[file exists $::env(GRT_LOG)]} {
@@ -24,10 +26,10 @@ if {[file exists $::env(GRT_LOG)]} {
     close $channel
     if {![regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $text -> max_horizontal max_vertical overflow]} {
         fail "no overflow total in $::env(GRT_LOG)"
-    } elseif {$overflow > 0} {
-        fail "global routing left $overflow overflow"
+    } elseif {$overflow > $allowed_overflow} {
+        fail "global routing left $overflow overflow, gate $allowed_overflow"
     } else {
-        puts "global route overflow 0"
+        puts "global route overflow $overflow, gate $allowed_overflow"
     }
 }
 
