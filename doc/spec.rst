@@ -423,34 +423,33 @@ core area needed at 47%                                 46,637
 -----------
 
 The die is an L. Its bounding box is W by H with W = 1.6 H, and the upper-right
-notch of 0.35 W by 0.35 H is left to the neighbour's PCS. The core is the die
+notch of 0.35 W by 0.40 H is left to the neighbour's PCS. The core is the die
 less a margin of 1.08 um (four rows) on every edge. The L without its margin
-holds 1 - 0.35 x 0.35 = 0.8775 of the box, which gives H = 182.3 um for the
+holds 1 - 0.35 x 0.40 = 0.86 of the box, which gives H = 184.1 um for the
 area of section 8.1. The margin takes about 2.2% of that area, so the height is
 raised by successive correction until the L-shaped core holds 46,637 um2, at
-H = 184.26 um. Every edge is then rounded to 0.54 um, which is two rows of
+H = 186.15 um. Every edge is then rounded to 0.54 um, which is two rows of
 0.27 um and ten sites of 0.054 um. The notch's inner corner lies at
-(0.65 W, 0.65 H) before rounding. The notch depth sets the bottom arm's
-height and with it the gap between a column's banks (section 8.3).
+(0.65 W, 0.60 H) before rounding.
 
-The outline of run r05 (``WINDOW_SLOTS`` 128) was
+The outline of flow run ``flow_a`` (commit 402f531, ``WINDOW_SLOTS`` 128) was
 read from the DEF of its floorplan (1,000 units per um). It is listed below.
 
 ==================================  ==================
 Quantity                            Value
 ==================================  ==================
-die width W                         294.84 um
-die height H                        184.14 um
-bounding box                        54,291.8 um2
-notch, from (191.70, 119.88) um     103.14 x 64.26 um
-notch area                          6,627.8 um2
-die area (L)                        47,664.1 um2
-core area (L)                       46,634.1 um2
-utilization, cells and macros       47.0%
+die width W                         298.08 um
+die height H                        186.30 um
+bounding box                        55,532.3 um2
+notch, from (193.86, 111.78) um     104.22 x 74.52 um
+notch area                          7,766.5 um2
+die area (L)                        47,765.8 um2
+core area (L)                       46,724.2 um2
+utilization, cells and macros       46.9%
 ==================================  ==================
 
-The bottom arm is 119.88 um tall over the whole width, and the upper arm is
-64.26 um tall and 191.70 um wide. The die polygon keeps rows out of the notch,
+The bottom arm is 111.78 um tall over the whole width, and the upper arm is
+74.52 um tall and 193.86 um wide. The die polygon keeps rows out of the notch,
 and a placement blockage with an obstruction on every routing layer keeps
 cells, wires and the power grid out of it.
 
@@ -470,60 +469,58 @@ edge. The regions are listed below.
 Region                x (um)                Contents
 ====================  ====================  ========================================
 bitmap column c0      1.08 to 34.33         ``u_bitmap_c0_*``, pins facing right
-engine region 0/1     34.33 to 69.88        search engines 0 and 1, their row
+engine region 0/1     34.33 to 70.96        search engines 0 and 1, their row
                                             registers and merges
-bitmap column c1      69.88 to 103.13       ``u_bitmap_c1_*``, pins facing left
-centre                103.13 to 191.70      select, update, fetch, frame control,
+bitmap column c1      70.96 to 104.21       ``u_bitmap_c1_*``, pins facing left
+centre                104.21 to 193.86      select, update, fetch, frame control,
                                             grant unit at the bottom edge
-bitmap column c2      191.70 to 224.95      ``u_bitmap_c2_*``, pins facing right
-engine region 2/3     224.95 to 260.50      search engines 2 and 3, their row
+bitmap column c2      193.86 to 227.11      ``u_bitmap_c2_*``, pins facing right
+engine region 2/3     227.11 to 263.74      search engines 2 and 3, their row
                                             registers and merges
-bitmap column c3      260.50 to 293.75      ``u_bitmap_c3_*``, pins facing left
-upper arm             1.08 to 190.62        register port, crossing, request unit
+bitmap column c3      263.74 to 296.99      ``u_bitmap_c3_*``, pins facing left
+upper arm             1.08 to 192.78        register port, crossing, request unit
                                             and Alloc-ID banks at the left edge,
                                             tuning table and its banks over the
                                             centre, feedback entry of channels 0
                                             and 1 at the notch
 ====================  ====================  ========================================
 
-An engine region is 35.55 um wide, the group width less two columns. In each
+An engine region is 36.63 um wide, the group width less two columns. In each
 column the even bank sits at the bottom of the core and the odd bank against
-the top of the bottom arm, which leaves a gap of 22.32 um between them. The
+the top of the bottom arm, which leaves a gap of 13.68 um between them. The
 gap is the only place where M2 and M4 can cross a column, so it holds no
 placement rows. Cells placed in it took its tracks for their own pins, and
-with rows there global routing left overflow in the gap. The notch depth of
-0.35 H gives the gap its height. At 0.40 H the gap was 13.68 um, and global
-routing left 68 tracks of overflow against 40 at 0.35 H, on the same netlist.
+with rows there global routing left overflow in the gap.
 The backs of columns c1 and c2 face the centre.
 
 In the upper arm the Alloc-ID banks sit against the top edge beside a 36 um
 strip for the request unit at the left edge. The even bank faces the request
 logic and the odd bank faces the centre. The tuning banks sit back to back
-against the top edge over the centre of the bottom arm (x = 147.4 um). Each
+against the top edge over the centre of the bottom arm (x = 149.0 um). Each
 narrow bank is moved right until a VDD and VSS strap pair on M5 lies 0.5 um
 inside its left supply pins, so that it is crossed by two whole strap pairs.
 
 Macros are placed R0 (pins on the left) or MY (pins on the right), never
 rotated. Their lower left corner is rounded down to 0.108 um in x and to
 2.16 um in y, because the M4 pins are reached only on the M4 tracks at that
-offset. Every macro has a 2 um halo for rows. The placement of run r05 is
+offset. Every macro has a 2 um halo for rows. The placement of ``flow_a`` is
 listed below.
 
 ============================  ======  =====================  =====================
 Instance                      Orient  Lower left (um)        Upper right (um)
 ============================  ======  =====================  =====================
 ``u_bitmap_c0_even``          MY      (1.08, 2.16)           (34.33, 48.96)
-``u_bitmap_c0_odd``           MY      (1.08, 71.28)          (34.33, 118.08)
-``u_bitmap_c1_even``          R0      (69.88, 2.16)          (103.13, 48.96)
-``u_bitmap_c1_odd``           R0      (69.88, 71.28)         (103.13, 118.08)
-``u_bitmap_c2_even``          MY      (191.70, 2.16)         (224.95, 48.96)
-``u_bitmap_c2_odd``           MY      (191.70, 71.28)        (224.95, 118.08)
-``u_bitmap_c3_even``          R0      (260.50, 2.16)         (293.75, 48.96)
-``u_bitmap_c3_odd``           R0      (260.50, 71.28)        (293.75, 118.08)
-``u_alloc_even``              R0      (38.56, 140.40)        (55.28, 182.40)
-``u_alloc_odd``               MY      (60.16, 140.40)        (76.88, 182.40)
-``u_tune_even``               R0      (141.16, 140.40)       (150.09, 182.40)
-``u_tune_odd``                MY      (157.36, 140.40)       (166.29, 182.40)
+``u_bitmap_c0_odd``           MY      (1.08, 62.64)          (34.33, 109.44)
+``u_bitmap_c1_even``          R0      (70.96, 2.16)          (104.21, 48.96)
+``u_bitmap_c1_odd``           R0      (70.96, 62.64)         (104.21, 109.44)
+``u_bitmap_c2_even``          MY      (193.86, 2.16)         (227.11, 48.96)
+``u_bitmap_c2_odd``           MY      (193.86, 62.64)        (227.11, 109.44)
+``u_bitmap_c3_even``          R0      (263.74, 2.16)         (296.99, 48.96)
+``u_bitmap_c3_odd``           R0      (263.74, 62.64)        (296.99, 109.44)
+``u_alloc_even``              R0      (38.56, 142.56)        (55.28, 184.56)
+``u_alloc_odd``               MY      (60.16, 142.56)        (76.88, 184.56)
+``u_tune_even``               R0      (141.16, 142.56)       (150.09, 184.56)
+``u_tune_odd``                MY      (157.36, 142.56)       (166.29, 184.56)
 ============================  ======  =====================  =====================
 
 8.4 Pins
@@ -538,22 +535,22 @@ vertical edge and the left end of a horizontal one.
 ==============  =====  ====================  ========================================  ====
 Edge            Layer  Stretch (um)          Ports, from the first                     Pins
 ==============  =====  ====================  ========================================  ====
-left            M4     y 122.04 to 181.98    ``scan_out``, ``scan_en``, ``scan_in``,   173
+left            M4     y 113.94 to 184.14    ``scan_out``, ``scan_en``, ``scan_in``,   173
                                              ``test_mode``, ``req_data``,
                                              ``req_valid``, ``req_ready``,
                                              ``clk_core``, ``rst_core_n``,
                                              ``clk_reg``, ``rst_reg_n``, register
                                              port inputs, ``cfg_ack``, ``cfg_rdata``
-bottom          M5     x 104.22 to 191.70    ``gnt0_*``, ``gnt1_*``,                   204
+bottom          M5     x 105.30 to 193.86    ``gnt0_*``, ``gnt1_*``,                   204
                                              ``gnt_frame_start``,
                                              ``gnt_frame_index``, ``gnt2_*``,
                                              ``gnt3_*``
-notch, left     M4     y 122.04 to 181.98    ``burst0_*``, ``burst1_*``                34
-notch, bottom   M5     x 224.95 to 261.59    ``burst2_*``, ``burst3_*``                34
+notch, left     M4     y 113.94 to 184.14    ``burst0_*``, ``burst1_*``                34
+notch, bottom   M5     x 227.11 to 264.83    ``burst2_*``, ``burst3_*``                34
 ==============  =====  ====================  ========================================  ====
 
 Column c0 fills the bottom arm's left edge, so the left pins use the upper arm,
-at about 0.35 um apart. The grant pins lie under the centre, about 0.43 um
+at about 0.41 um apart. The grant pins lie under the centre, about 0.43 um
 apart. Feedback for channels 2 and 3 enters above engine region 2/3.
 
 Signals route on M1 to M7, with M1 for cell pins only. M8 and M9 carry power

@@ -44,11 +44,8 @@ export FLOORPLAN_NETLIST_AREA = 6717.4
 export FLOORPLAN_SCAN_AREA    = 598.7
 export FLOORPLAN_UTILIZATION  = 0.47
 export FLOORPLAN_ASPECT       = 1.6
-# The notch depth sets the bottom arm's height and so the gap between the two
-# banks of a column, through which the centre's wires cross: 22.3 um at 0.35
-# against 13.7 um at 0.40, which took global-route overflow from 68 to 40.
 export FLOORPLAN_NOTCH_WIDTH  = 0.35
-export FLOORPLAN_NOTCH_DEPTH  = 0.35
+export FLOORPLAN_NOTCH_DEPTH  = 0.40
 export FLOORPLAN_MARGIN       = 1.08
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
