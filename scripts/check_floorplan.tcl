@@ -137,9 +137,15 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        set box [$wire getBBox]
-        if {$box ne "NULL" && [in_notch [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]} {
-            fail "keep-out: wiring of [$net getName] reaches into the notch"
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+            if {$opcode != $::odb::dbWireDecoder_POINT && $opcode != $::odb::dbWireDecoder_POINT_EXT} continue
+            lassign [$decoder getPoint] x y
+            if {[in_notch [microns $x] [microns $y] [microns $x] [microns $y]]} {
+                fail "keep-out: wiring of [$net getName] reaches into the notch"
+                break
+            }
         }
     }
 }
@@ -234,9 +240,9 @@ proc next_scan_flop {net} {
         if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} { return [$iterm getInst] }
     }
     foreach iterm [$net getITerms] {
-        # Repair buffers may stand on a chain.
+        # Repair buffers and inverter pairs may stand on a chain.
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [[$inst getMaster] getName] ne "" && [string match BUF* [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
             set after [next_scan_flop [[$inst findITerm Y] getNet]]
             if {$after ne ""} { return $after }
         }
