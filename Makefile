@@ -293,14 +293,16 @@ instance-count: $(if $(filter $(RESULTS)/%,$(CHECK_DEF)),$(CHECK_DEF))
 # Rebuilds every stage to GDS, runs the whole sign-off command and then the
 # project's own checks on the final layout. Every check runs, and the target
 # fails when any of them fails.
-SIGNOFF_OUT ?= $(BUILD)/signoff
+SIGNOFF_OUT  ?= $(BUILD)/signoff
+SIGNOFF_ARGS ?=
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 FINAL_ODB   := $(RESULTS)/6_final.odb
 FINAL_DEF   := $(RESULTS)/6_final.def
 
 .PHONY: signoff
 signoff: $(RESULTS)/6_final.gds
 	@status=0; \
-	$(PIN) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(PIN) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	tools/sim/xcheck.sh || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	$(MAKE) --no-print-directory clock-skew SKEW_ODB=$(FINAL_ODB) || status=1; \
