@@ -2,9 +2,11 @@
 # instance_count.tcl : placed instances against the size estimate
 # ==============================================================================
 # openroad -no_init -exit scripts/instance_count.tcl with DEF and LEFS in the
-# environment, or the router with ODB. The ratio is only reported.
+# environment, or the router with ODB. Ends in an error when the instances
+# without fill, tap and decap cells lie outside the band about the estimate.
 
 set estimate 50000
+set band     0.20
 
 # ------------------------------------------------------------------------------
 # Design
@@ -83,3 +85,7 @@ puts [format "%-42s %8.3f" "ratio, all" [expr {double($all) / $estimate}]]
 puts [format "%-42s %8.3f" "ratio, without fill, tap and decap" [expr {double($bare) / $estimate}]]
 puts "FIGURE placed_instances $all"
 puts "FIGURE placed_instances_without_fill_tap_decap $bare"
+if {abs(double($bare) / $estimate - 1.0) > $band} {
+    error [format "instance_count: %d instances without fill, tap and decap lie outside %d +/- %.0f%%" $bare $estimate [expr {100 * $band}]]
+}
+puts "instance_count: within the band"
