@@ -68,6 +68,86 @@ the cell area of the synthesized netlist plus the macros.
      - 226
      - not run
      - 21,321 (6,717 cells, 14,604 macros)
+   * - r04
+     - 46b967b layout, 65395b0 sign-off
+     - WINDOW_SLOTS 128
+     - GDS, whole sign-off
+     - +98.7 (sign-off)
+     - not recorded
+     - +7.8 (sign-off)
+     - 226 (r03b layout)
+     - 0 (router), sign-off DRC passed
+     - 21,321 (6,717 cells, 14,604 macros)
+   * - r05a
+     - d96b1f8
+     - WINDOW_SLOTS 128, RTL 7f1f85c
+     - global route
+     - +94.2
+     - not recorded
+     - not recorded
+     - 195
+     - not run
+     - 21,321 (6,717 cells, 14,604 macros)
+   * - r05b
+     - 85bcb11 (work copy)
+     - WINDOW_SLOTS 128, RTL 7f1f85c
+     - global route
+     - +44.3
+     - not recorded
+     - not recorded
+     - 64
+     - not run
+     - 21,321 (6,717 cells, 14,604 macros)
+   * - r05c
+     - not kept
+     - WINDOW_SLOTS 128, RTL 7f1f85c
+     - global route
+     - not read
+     - not recorded
+     - not recorded
+     - 35,238
+     - not run
+     - 21,321 (6,717 cells, 14,604 macros)
+   * - r05d
+     - not kept
+     - WINDOW_SLOTS 128, RTL 7f1f85c
+     - global route
+     - not read
+     - not recorded
+     - not recorded
+     - 262,322
+     - not run
+     - 21,321 (6,717 cells, 14,604 macros)
+   * - r05e
+     - e6b1cf8 (work copy)
+     - WINDOW_SLOTS 128, RTL 7f1f85c
+     - GDS, sign-off without the bench
+     - +91.7 (+117.5 sign-off)
+     - not recorded
+     - +6.5 (sign-off)
+     - 68
+     - 0 (router); 220 ACTIVE.LUP.1 (no taps)
+     - 21,321 (6,717 cells, 14,604 macros)
+   * - r05f
+     - not kept
+     - WINDOW_SLOTS 128, RTL 7f1f85c
+     - global route
+     - +71.8
+     - not recorded
+     - not recorded
+     - 40
+     - not run
+     - 21,321 (6,717 cells, 14,604 macros)
+   * - r05g
+     - not kept
+     - WINDOW_SLOTS 128, RTL 7f1f85c
+     - global route
+     - +116.2
+     - not recorded
+     - not recorded
+     - 45
+     - not run
+     - 21,321 (6,717 cells, 14,604 macros)
 
 2 Records
 =========
@@ -77,3 +157,5 @@ The records are listed below.
 * r01, First Full-Size Synthesis and Layout
 * r02, Sign-off Checks on a First Routed Layout
 * r03, Layout at 128 Slots to Global Route
+* r04, Whole Sign-off on the Routed Layout at 128 Slots
+* r05, Bank-Gap Overflow and the Test-Mode Tree
