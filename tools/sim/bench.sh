@@ -3,6 +3,8 @@
 # bench.sh -- build the testbench in Verilator and run its runs
 # ============================================================================
 # Usage: tools/sim/bench.sh [test ...]   (from the project's root; no test runs all)
+# BENCH_OPT=-O0 builds the C++ unoptimized: about a minute instead of twenty,
+# with runs about fifteen times slower, for single runs while editing.
 
 set -u
 
@@ -27,7 +29,9 @@ module ICGx1_ASAP7_75t_L (output logic GCLK, input logic ENA, input logic SE, in
 endmodule
 CELL
 
-if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
+opt=()
+[ -n "${BENCH_OPT:-}" ] && opt=(-MAKEFLAGS "OPT_FAST=$BENCH_OPT OPT_SLOW=$BENCH_OPT")
+if ! verilator --binary --timing -j 3 "${opt[@]}" -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
        --top-module grant_scheduler_tb -Mdir "$work/obj" "${sources[@]}" "$cell" > "$work/build.log" 2>&1; then
   tail -20 "$work/build.log"
   echo "BUILD FAIL"
@@ -39,7 +43,7 @@ status=0
 for run in "${runs[@]}"; do
   log="$work/$run.log"
   start=$(date +%s.%N)
-  timeout 120 "$work/obj/Vgrant_scheduler_tb" "+test=$run" +period_ns=1.111 > "$log" 2>&1
+  timeout "${BENCH_TIMEOUT:-120}" "$work/obj/Vgrant_scheduler_tb" "+test=$run" +period_ns=1.111 > "$log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- \|^\[.*%Error\|^%Error\|^Aborting' "$log" | tail -1)
