@@ -194,10 +194,12 @@ The findings and their coverage are listed below.
      - The last channel has its own valid bit, kept when the end expires, and
        an invalid channel sets the flag. A drop clears that bit through the
        tuning table's maintenance port, and the grant unit flags any later
-       word of that ONU queued behind the dropped one.
-     - ``idle_onu`` (expiry) and ``frame_close`` (drop). A same-channel grant
-       of that ONU that leaves L3 between the drop and the tuning write is not
-       exercised.
+       word of that ONU queued behind the dropped one, and any word of that
+       ONU that leaves L3 between the drop and the tuning write (Design
+       Specification, section 5.4).
+     - ``idle_onu`` (expiry, and a same-channel grant leaving L3 between each
+       of four drops and its tuning write) and ``frame_close`` (drop, and the
+       same grant after the tuning write).
    * - S4
      - A core reset erases the retune history that the first reopened frame
        still needs.

@@ -344,7 +344,9 @@ the close cycle for that frame is voided too. The drop sequencer removes one
 voided word a cycle over all channels, offered words first. For each it sends a
 credit to the request unit, counts it, sends its ONU to the tuning table to
 clear the last channel, and sets the retune flag of any later word of that ONU
-in the same queue. A channel with drops waiting loads nothing into its output
+in the same queue. The clear reaches the tuning bank only at the next
+maintenance write, so a word of that ONU that leaves L3 from the edge after the
+drop up to that write also takes the retune flag in the grant unit. A channel with drops waiting loads nothing into its output
 register, so its stream pauses briefly after a close. A voided offered word is
 credited at the pulse and stays offered until it transfers.
 

@@ -142,6 +142,39 @@ module grant_unit (
     end
   end
 
+  // A clear that the tuning table has taken is written three edges later
+  // (the next maintenance write). Until then, a job that read the ONU's entry
+  // before the write still sees its last channel valid, so a word of that ONU
+  // that leaves L3 while a clear is waiting or in flight takes the retune flag
+  // here.
+  logic       clear_valid;
+  logic [1:0] clear_wait;
+  logic [8:0] clear_onu_id;
+  logic       clear_pending;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_valid <= 1'b0;
+      clear_wait <= '0;
+    end else if (drop_onu_valid & drop_onu_ready) begin
+      clear_valid <= 1'b1;
+      clear_wait <= 2'd2;
+    end else if (clear_wait != 2'd0) begin
+      clear_wait <= clear_wait - 2'd1;
+    end else begin
+      clear_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drop_onu_valid & drop_onu_ready) begin
+      clear_onu_id <= drop_onu_id;
+    end
+  end
+
+  assign clear_pending = (drop_onu_valid & (gu_word[39:31] == drop_onu_id))
+                       | (clear_valid & (gu_word[39:31] == clear_onu_id));
+
   always_ff @(posedge clk) begin
     if (reset) begin
       drop_alloc_id <= '0;
@@ -200,7 +233,7 @@ module grant_unit (
     assign remove = from_queue | (drop_here & ~take_record);
     assign remove_index = from_queue ? 3'd0 : drop_index;
     assign push_position = count[c] - {3'd0, remove};
-    assign push_retune = gu_word[RETUNE] | (drop_here & (gu_word[39:31] == next_onu_id));
+    assign push_retune = gu_word[RETUNE] | clear_pending | (drop_here & (gu_word[39:31] == next_onu_id));
     assign head_word = stored_word(entry[c][0], entry_retune[c][0]);
 
     always_comb begin
@@ -289,7 +322,7 @@ module grant_unit (
       if (reset) begin
         offered <= '0;
       end else begin
-        offered <= from_queue ? head_word : gu_word;
+        offered <= from_queue ? head_word : stored_word(gu_word, gu_word[RETUNE] | clear_pending);
       end
     end
 
