@@ -10,6 +10,11 @@ source $::env(FLOW_DIR)/clock_nets.tcl
 route_clock_nets
 
 # ------------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------------------
+source $::env(FLOW_DIR)/scan_reorder.tcl
+
+# ------------------------------------------------------------------------------
 # Constraints against the tree
 # ------------------------------------------------------------------------------
 # Port budgets follow the mean arrival of the built tree, so the constraints
