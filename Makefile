@@ -278,8 +278,10 @@ equivalence: $(RESULTS)/3_place.def
 ci:
 	scripts/ci.sh
 
-scan-flush: $(RESULTS)/3_place.def
-	python3 scripts/scan_flush.py $(RESULTS)/3_place.odb --work $(BUILD)/scan_flush
+SCAN_ODB ?= $(RESULTS)/3_place.odb
+
+scan-flush: $(if $(filter $(RESULTS)/%,$(SCAN_ODB)),$(SCAN_ODB:.odb=.def))
+	python3 scripts/scan_flush.py $(SCAN_ODB) --work $(BUILD)/scan_flush
 
 vt-share: $(if $(filter $(RESULTS)/%,$(CHECK_DEF)),$(CHECK_DEF))
 	DEF=$(CHECK_DEF) LEFS="$(KIT_LEFS)" openroad -no_init -exit scripts/vt_share.tcl
@@ -304,7 +306,7 @@ signoff: $(RESULTS)/6_final.gds
 	@status=0; \
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	tools/sim/xcheck.sh || status=1; \
-	$(MAKE) --no-print-directory scan-flush || status=1; \
+	$(MAKE) --no-print-directory scan-flush SCAN_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory clock-skew SKEW_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory clock-layers LAYERS_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) || status=1; \
