@@ -53,10 +53,33 @@ proc remove_dangling {net} {
     remove_dangling $input
 }
 
-# Snake through bands of five microns
-proc snake_key {x y} {
-    set band [expr {int($y / 5.0)}]
-    list $band [expr {$band % 2 ? -$x : $x}]
+# Nearest of a list of {x y inst} entries to a point, as its index
+proc nearest {entries x y} {
+    set best -1
+    set best_distance 0.0
+    set index 0
+    foreach entry $entries {
+        lassign $entry ex ey
+        set distance [expr {abs($ex - $x) + abs($ey - $y)}]
+        if {$best < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    list $best $best_distance
+}
+
+proc chain_length {flops} {
+    set total 0.0
+    lassign [location_of [lindex $flops 0]] x y
+    foreach inst [lrange $flops 1 end] {
+        lassign [location_of $inst] nx ny
+        set total [expr {$total + abs($nx - $x) + abs($ny - $y)}]
+        set x $nx
+        set y $ny
+    }
+    return $total
 }
 
 # ------------------------------------------------------------------------------
@@ -84,33 +107,37 @@ if {![llength $chains]} { error "scan_reorder.tcl: no scan_in port" }
 # New order
 # ------------------------------------------------------------------------------
 # A link between two flops of one leaf sees almost no skew, so it needs no
-# hold buffer. Each chain keeps its flops, its first and its last flop, and
-# visits its leaves in the order of their centroids, each leaf's flops in a
-# snake. Only the links between leaves remain exposed to skew.
+# hold buffer. Each chain keeps its flops, its first and its last flop. From
+# the first flop it goes on to the leaf with the nearest flop, takes every flop
+# of that leaf, each time the nearest one, and then moves to the next leaf in
+# the same way. Only the links between leaves remain exposed to skew.
 set chain    0
 set crossing 0
 foreach flops $chains {
-    set interior [lrange $flops 1 end-1]
     array unset members
-    array unset sum_x
-    array unset sum_y
-    foreach inst $interior {
-        set leaf [leaf_of $inst]
-        lassign [location_of $inst] x y
-        lappend members($leaf) [list {*}[snake_key $x $y] $inst]
-        set sum_x($leaf) [expr {[info exists sum_x($leaf)] ? $sum_x($leaf) + $x : $x}]
-        set sum_y($leaf) [expr {[info exists sum_y($leaf)] ? $sum_y($leaf) + $y : $y}]
+    foreach inst [lrange $flops 1 end-1] {
+        lappend members([leaf_of $inst]) [list {*}[location_of $inst] $inst]
     }
-    set leaves {}
-    foreach leaf [array names members] {
-        set count [llength $members($leaf)]
-        lappend leaves [list {*}[snake_key [expr {$sum_x($leaf) / $count}] [expr {$sum_y($leaf) / $count}]] $leaf]
-    }
+    set leaf_count [llength [array names members]]
     set order [list [lindex $flops 0]]
-    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $leaves]] {
-        set leaf [lindex $entry 2]
-        foreach member [lsort -integer -index 0 [lsort -real -index 1 $members($leaf)]] {
-            lappend order [lindex $member 2]
+    lassign [location_of [lindex $flops 0]] x y
+    while {[array size members]} {
+        set next_leaf ""
+        set next_distance 0.0
+        foreach leaf [array names members] {
+            lassign [nearest $members($leaf) $x $y] index distance
+            if {$next_leaf eq "" || $distance < $next_distance} {
+                set next_leaf $leaf
+                set next_distance $distance
+            }
+        }
+        set entries $members($next_leaf)
+        unset members($next_leaf)
+        while {[llength $entries]} {
+            set index [lindex [nearest $entries $x $y] 0]
+            lassign [lindex $entries $index] x y inst
+            lappend order $inst
+            set entries [lreplace $entries $index $index]
         }
     }
     lappend order [lindex $flops end]
@@ -126,7 +153,8 @@ foreach flops $chains {
         remove_dangling $old
         if {[leaf_of $inst] ne [leaf_of [lindex $order [expr {$index - 1}]]]} { incr crossing }
     }
-    puts "scan_reorder: chain $chain, [llength $order] flops over [llength $leaves] leaves"
+    puts [format "scan_reorder: chain %d, %d flops over %d leaves, %.0f um before, %.0f um after" \
+              $chain [llength $order] $leaf_count [chain_length $flops] [chain_length $order]]
     incr chain
 }
 puts "scan_reorder: $crossing links between leaves"
