@@ -191,7 +191,10 @@ L3.
 
 The full bits (one for each row of each channel, 512 flops) are kept in ring
 order. They are set at L3 when a written row has no free slot, shift down one
-frame at a pulse for the next frame, and all clear at a pulse out of order.
+frame at a pulse for the next frame, and all clear at a pulse out of order. A
+job that a pulse passes after its W edge took its row positions before the
+shift, so it moves its written row down one frame before it sets the bit, and
+sets none for a row of the closed frame or after a pulse out of order.
 Rows 0 to 3 of the first frame that opens after a reset are set full.
 
 4 Hazards
@@ -388,7 +391,13 @@ for each row register group and queue group. Every enable is forced on during
 reset, and ``test_mode`` drives each gate's test enable.
 
 Scan uses nine chains: eight on ``clk_core``, one on ``clk_reg``. The RTL ties
-``scan_out`` low; the chains are stitched in the layout.
+``scan_out`` low; the chains are stitched in the layout. After global
+placement each ``clk_core`` chain takes one eighth of the flops, in a vertical
+slice. After the clock tree each chain is regrouped by clock leaf, keeping its
+flops and its two ends, and visits the leaves and the flops of each leaf in
+nearest-neighbour order, so that only the links between leaves see skew. This
+leaves about 700 such links instead of about 3,900, and fewer hold buffers on
+the scan path, at about the chain wire length of the placement order.
 
 7 Performance
 =============

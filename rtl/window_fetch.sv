@@ -323,6 +323,25 @@ module window_fetch #(
   logic        after_low_odd;
   logic [6:0]  after_position_row;
 
+  // A frame pulse moves every position by one frame, or clears every full bit
+  // when it comes out of order. Each stage notes a pulse since its candidates
+  // were taken at W, so that its full bit lands on the row it wrote.
+  logic        b_moved;
+  logic        m_moved;
+  logic        l1_moved;
+  logic        l2_moved;
+  logic        l3_moved;
+  logic        after_moved;
+  logic        b_cleared;
+  logic        m_cleared;
+  logic        l1_cleared;
+  logic        l2_cleared;
+  logic        l3_cleared;
+  logic        after_cleared;
+  logic        sequential;
+
+  assign sequential = pulse_frame == next_frame;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       m_found            <= 1'b0;
@@ -350,6 +369,18 @@ module window_fetch #(
       after_valid        <= 1'b0;
       after_low_odd      <= 1'b0;
       after_position_row <= '0;
+      b_moved            <= 1'b0;
+      m_moved            <= 1'b0;
+      l1_moved           <= 1'b0;
+      l2_moved           <= 1'b0;
+      l3_moved           <= 1'b0;
+      after_moved        <= 1'b0;
+      b_cleared          <= 1'b0;
+      m_cleared          <= 1'b0;
+      l1_cleared         <= 1'b0;
+      l2_cleared         <= 1'b0;
+      l3_cleared         <= 1'b0;
+      after_cleared      <= 1'b0;
     end else begin
       m_found            <= b_valid & found;
       m_second           <= second;
@@ -376,6 +407,18 @@ module window_fetch #(
       after_valid        <= l3_found & (phase == 2'd0);
       after_low_odd      <= l3_row[0];
       after_position_row <= l3_position_row;
+      b_moved            <= pulse;
+      m_moved            <= b_moved | pulse;
+      l1_moved           <= m_moved | pulse;
+      l2_moved           <= l1_moved | pulse;
+      l3_moved           <= l2_moved | pulse;
+      after_moved        <= l3_moved | pulse;
+      b_cleared          <= pulse & ~sequential;
+      m_cleared          <= b_cleared | (pulse & ~sequential);
+      l1_cleared         <= m_cleared | (pulse & ~sequential);
+      l2_cleared         <= l1_cleared | (pulse & ~sequential);
+      l3_cleared         <= l2_cleared | (pulse & ~sequential);
+      after_cleared      <= l3_cleared | (pulse & ~sequential);
     end
   end
 
@@ -385,21 +428,21 @@ module window_fetch #(
   // Full bit updates
   // ==========================================================================
 
-  // A row found full in the cycle after its write is dropped when a frame
-  // close moved the rows in between.
-  logic pulse_seen_late;
+  // Position of each bank's written row now. A row of the frame that closed
+  // since, or past the last position, gets no full bit.
+  logic [1:0][7:0] written_position;
+  logic [1:0]      written_kept;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      pulse_seen_late <= 1'b0;
-    end else begin
-      pulse_seen_late <= pulse;
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      written_position[bank] = {1'b0, after_position_row} + ((bank[0] == after_low_odd) ? 8'd0 : 8'd1);
+      written_kept[bank]     = ~after_cleared & (written_position[bank] <= 8'd127)
+                             & (~after_moved | (written_position[bank] >= 8'd16));
+      if (after_moved) begin
+        written_position[bank] = written_position[bank] - 8'd16;
+      end
     end
   end
-
-  logic sequential;
-
-  assign sequential = pulse_frame == next_frame;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -415,15 +458,11 @@ module window_fetch #(
           full[c][115:112] <= 4'b1111;
         end
       end
-    end else if (after_valid & ~pulse_seen_late) begin
+    end else if (after_valid) begin
       for (int c = 0; c < 4; c++) begin
         for (int bank = 0; bank < 2; bank++) begin
-          if (row_full[c][bank]) begin
-            if (bank[0] == after_low_odd) begin
-              full[c][after_position_row] <= 1'b1;
-            end else if (after_position_row != 7'd127) begin
-              full[c][after_position_row + 7'd1] <= 1'b1;
-            end
+          if (row_full[c][bank] & written_kept[bank]) begin
+            full[c][written_position[bank][6:0]] <= 1'b1;
           end
         end
       end
