@@ -299,6 +299,10 @@ module grant_scheduler_tb;
         if (!was_valid[c] || was_transfer[c]) begin
           offered_cycle[c] = cycle;
           offer_cycle_of[int'(gnt_data[c][8:0])] = cycle;
+          // A queued word that moved up on the pulse's own edge is offered
+          // after its frame closed, so it is void as well
+          if (cycle == last_pulse_cycle + 1 && int'(gnt_data[c][23:21]) == last_pulse_frame && rst_core_n && init_done)
+            offered_void[c] = 1'b1;
         end
         else if (gnt_data[c] !== was_data[c])
           fail($sformatf("grant word on channel %0d changed while offered: %h to %h", c, was_data[c], gnt_data[c]));
@@ -1162,6 +1166,25 @@ module grant_scheduler_tb;
     repeat (2) @(posedge clk_reg);
     release_core_reset();
     wait_init();
+    check_reset_values("power-on reset", 0);
+  endtask
+
+  // Control and counters as a core reset leaves them. No frame has opened,
+  // so nothing can have been granted, dropped or failed.
+  task automatic check_reset_values(string label, int dbrus);
+    logic [31:0] value;
+    reg_read(ADDR_CONTROL, value);
+    if (value !== 32'h0000_8001) fail($sformatf("%s: CONTROL reads %h, reset value 00008001", label, value));
+    reg_read(ADDR_GRANTS, value);
+    if (value !== 32'h0) fail($sformatf("%s: GRANT_COUNT reads %0d", label, value));
+    reg_read(ADDR_FAILS, value);
+    if (value !== 32'h0) fail($sformatf("%s: FAIL_COUNT reads %0d", label, value));
+    reg_read(ADDR_DROPS, value);
+    if (value !== 32'h0) fail($sformatf("%s: DROP_COUNT reads %0d", label, value));
+    reg_read(ADDR_LOST, value);
+    if (value !== 32'h0) fail($sformatf("%s: LOST_COUNT reads %0d", label, value));
+    reg_read(ADDR_DBRUS, value);
+    if (value !== 32'(dbrus)) fail($sformatf("%s: DBRU_COUNT reads %0d, DBRus accepted %0d", label, value, dbrus));
   endtask
 
   // Each ONU allowed on one channel, several Alloc-IDs each
@@ -1439,6 +1462,22 @@ module grant_scheduler_tb;
     end
     report(41, 20);
     wait_idle();
+
+    // A DBRu folded into the pick of an idle block leaves backlog behind, so
+    // the pick itself must mark its Alloc-ID pending again
+    config_onu(9, 4'b0010, 0);
+    config_alloc(131, 9, 16, 1'b1);
+    begin
+      int log_start;
+      int count;
+      wait_idle();
+      log_start = grant_alloc_log.size();
+      report(131, 40);
+      wait_idle();
+      count = 0;
+      for (int i = log_start; i < grant_alloc_log.size(); i++) if (grant_alloc_log[i] == 131) count++;
+      if (count != 3) fail($sformatf("Alloc-ID 131 got %0d grants for 40 slots at 16 each, expected 3", count));
+    end
     final_checks(0, 0, 0);
   endtask
 
@@ -1483,6 +1522,10 @@ module grant_scheduler_tb;
     wait_idle();
     if (!model.onu[41].end_valid || model.onu[41].last_end != far_frame * FRAME_SLOTS + FRAME_SLOTS - 1)
       fail($sformatf("ONU 41 does not end at the last slot of frame %0d", far_frame));
+
+    // The last register access before the core reset writes CONTROL, whose
+    // request fields stay in the crossing through the reset
+    config_control(1'b1, 100);
 
     // Traffic on the other channels, held by the framer
     start_traffic(0, 16, 1, 32, 8, 8);
@@ -1533,6 +1576,7 @@ module grant_scheduler_tb;
     if (reset_first_dbru != init_done_cycle)
       fail($sformatf("DBRu held across the sweep transferred at cycle %0d, req_ready rose at cycle %0d",
                      reset_first_dbru, init_done_cycle));
+    check_reset_values("core reset in traffic", dbru_transfers);
 
     // R6, S4: every frame stays closed until its own pulse. ONU 41 now
     // retunes to channel 1 with the largest tuning time, and one ONU waits
@@ -1926,7 +1970,66 @@ module grant_scheduler_tb;
     wait_idle();
     check_account(9, 0, 10, "report after the outstanding count saturated");
     occupancy[9] = 10;
+
+    // Writes to read-only words are acknowledged and change nothing
+    reg_write(alloc_cfg_addr(9) + 4, 32'hFFFF_FFFF);
+    reg_write(tune_cfg_addr(9) + 4, 32'hFFFF_FFFF);
+    reg_write(ADDR_GRANTS, 32'hFFFF_FFFF);
+    check_account(9, 0, 10, "write to ALLOC_OUT");
+    check_tuning(9);
+
+    // Alloc-IDs 4 and 132 differ only in the top bit of their even-bank word
+    // address
+    config_alloc(132, 9, 16, 1'b1);
+    report(132, 48);
+    wait_idle();
+    check_account(132, 0, 48, "Alloc-ID 132 beside Alloc-ID 4");
+    check_account(4, model.alloc[4].backlog, model.alloc[4].outstanding, "Alloc-ID 4 beside Alloc-ID 132");
+
+    flood_lost_count();
     final_checks(0, 0, 0);
+  endtask
+
+  // LOST_COUNT past 4,096: missed one-slot words for four disabled Alloc-IDs
+  // on every channel in every cycle. Each word that is not lost adds one
+  // slot of backlog, so the backlogs count the words applied. The flood is
+  // kept short enough that the waiting losses stay under their 4,095 cap.
+  task automatic flood_lost_count();
+    localparam int FLOOD_CYCLES = 1300;
+    int flood_ids[4] = '{200, 201, 202, 203};
+    logic [31:0] value;
+    int lost_before;
+    int applied;
+    int lost;
+    reg_read(ADDR_LOST, value);
+    lost_before = int'(value);
+    feedback_apply = 1'b0;
+    for (int k = 0; k < FLOOD_CYCLES; k++)
+      for (int c = 0; c < 4; c++) drive_feedback(c, flood_ids[c], 1, 1'b1);
+    while (feedback_queue[0].size() + feedback_queue[1].size() + feedback_queue[2].size() +
+           feedback_queue[3].size() > 0)
+      @(posedge clk_core);
+    cycles(4500);
+    feedback_apply = 1'b1;
+    applied = 0;
+    for (int c = 0; c < 4; c++) begin
+      int a;
+      a = flood_ids[c];
+      reg_read(alloc_cfg_addr(a), value);
+      applied += int'(value[31:16]);
+      alloc_used[a] = 1'b1;
+      model.alloc[a].backlog = int'(value[31:16]);
+      model.alloc[a].outstanding = 0;
+      feedback_unapplied[a] = 0;
+    end
+    reg_read(ADDR_LOST, value);
+    lost = int'(value) - lost_before;
+    note($sformatf("flood of %0d feedback words: %0d applied, LOST_COUNT %0d to %0d", 4 * FLOOD_CYCLES, applied,
+                   lost_before, value));
+    if (lost != 4 * FLOOD_CYCLES - applied)
+      fail($sformatf("LOST_COUNT rose by %0d after %0d words of which %0d were applied", lost, 4 * FLOOD_CYCLES, applied));
+    if (value <= 32'd4096) fail($sformatf("flood left LOST_COUNT at %0d, not past 4,096", value));
+    lost_expected = int'(value);
   endtask
 
   // Backlog and outstanding count of one Alloc-ID, against fixed values and
@@ -2034,7 +2137,194 @@ module grant_scheduler_tb;
     if (grant_alloc_log.size() != log_start + 1 || grant_alloc_log[log_start] != 5)
       fail("ONU 5 was not granted once after the drop");
     else if (!grant_data_log[log_start][30]) fail("ONU 5's first grant after the drop has no retune flag");
-    final_checks(0, 0, 6);
+    check_moved_void();
+    check_drop_retune(1'b0);
+    final_checks(0, 0, 6 + 1 + 10);
+  endtask
+
+  // Channel 1 offers a word of Alloc-ID 90 with one of Alloc-ID 91 queued
+  // behind it, both in the frame that the second pulse closes, and no other
+  // stream holds a word. The first word transfers on the pulse's edge and the
+  // second moves up on that edge, so it is void and the only drop, and its
+  // credit must reach Alloc-ID 91.
+  task automatic check_moved_void();
+    int frame;
+    logic [31:0] drops_before;
+    logic [31:0] value;
+    config_onu(60, 4'b0010, 0);
+    config_onu(61, 4'b0010, 0);
+    config_alloc(90, 60, 16, 1'b1);
+    config_alloc(91, 61, 16, 1'b1);
+    wait_quiet(100, 5000);
+
+    @(negedge clk_core);
+    ready_manual = 1'b1;
+    gnt_ready = 4'b1101;
+    frame = (model.next_close + 1) % 8;
+    report(90, 16);
+    report(91, 16);
+    cycles(60);
+    if (gnt_valid[1] !== 1'b1 || int'(gnt_data[1][8:0]) != 90 || int'(gnt_data[1][23:21]) != frame)
+      fail($sformatf("moved void case not set up: channel 1 offers %h, expected a word of Alloc-ID 90 in frame %0d",
+                     gnt_data[1], frame));
+
+    // Neither word is granted again after its credit
+    config_alloc(90, 60, 16, 1'b0);
+    config_alloc(91, 61, 16, 1'b0);
+    pulse_now();
+    reg_read(ADDR_DROPS, drops_before);
+    while (cycle - last_pulse_cycle < PULSE_SPACING + 2) @(posedge clk_core);
+    @(negedge clk_core);
+    gnt_ready[1]    = 1'b1;
+    gnt_frame_index = framer_next_index[2:0];
+    gnt_frame_start = 1'b1;
+    @(negedge clk_core);
+    gnt_ready[1]    = 1'b0;
+    gnt_frame_start = 1'b0;
+    if (gnt_valid[1] !== 1'b1 || int'(gnt_data[1][8:0]) != 91)
+      fail($sformatf("channel 1 offers %h after the pulse, expected the word of Alloc-ID 91", gnt_data[1]));
+    cycles(40);
+    reg_read(ADDR_DROPS, value);
+    if (value - drops_before != 1)
+      fail($sformatf("DROP_COUNT rose by %0d at the pulse, expected 1 for the word that moved up", value - drops_before));
+    check_account(90, 0, 16, "word that transferred on the pulse's edge");
+    check_account(91, 16, 0, "word that moved up on the pulse's edge");
+    @(negedge clk_core);
+    ready_manual = 1'b0;
+    wait_quiet(100, 5000);
+  endtask
+
+  // S3: a pulse drops a queued word of ONU u[c] on each channel c, and the
+  // tuning write that clears the ONU's last channel follows one maintenance
+  // slot after the drop. A second Alloc-ID of u[c] reports after the pulse,
+  // timed so that its grant on the same channel leaves L3 either between
+  // the drop and that tuning write, or after the write while the next ONU's
+  // drop holds its word in the same bank (all these ONUs are odd). Either
+  // way it is the ONU's first grant after the dropped one and must carry the
+  // retune flag.
+  //
+  // On channel 1 the offered word transfers on the pulse's edge, and the
+  // next word moves up on that edge, so it is offered and void. Three void
+  // words stay queued behind it, the last of them u[1]'s.
+  //
+  // Drops go to the tuning table offered words first and then by channel and
+  // queue order, one every two slots, so the drops of u[c] come 21, 39, 45
+  // and 51 cycles after the pulse, each with its tuning write 9 cycles
+  // later. The reports are timed from two edges before the pulse to put each
+  // grant 4 or 13 cycles after its drop.
+  int drop_report_between[4] = '{18, 36, 42, 48};
+  int drop_report_after[4]   = '{27, 45, 51, 57};
+
+  task automatic check_drop_retune(bit between);
+    int u[4];
+    int v[4];
+    int frame;
+    int log_start;
+    longint pulse_cycle;
+    logic [31:0] drops_before;
+    logic [31:0] value;
+    for (int c = 0; c < 4; c++) begin
+      u[c] = 41 + 2 * c;
+      v[c] = 49 + 2 * c;
+      config_onu(u[c], 4'b0001 << c, 100 + c);
+      config_onu(v[c], 4'b0001 << c, 200 + c);
+      config_alloc(70 + c, u[c], 16, 1'b1);
+      config_alloc(74 + c, u[c], 16, 1'b1);
+      config_alloc(80 + c, v[c], 16, 1'b1);
+    end
+    config_alloc(85, v[1], 16, 1'b1);
+    wait_quiet(100, 5000);
+
+    // Every stream held with one word of v[c] offered and one of u[c]
+    // queued, all in the first allocatable frame, and three more words of
+    // v[1] queued ahead of u[1]'s on channel 1
+    @(negedge clk_core);
+    ready_manual = 1'b1;
+    gnt_ready = 4'b0000;
+    frame = (model.next_close + 1) % 8;
+    report(81, 16);
+    report(80, 16);
+    report(82, 16);
+    report(83, 16);
+    report(85, 48);
+    cycles(60);
+    for (int c = 0; c < 4; c++) report(70 + c, 16);
+    cycles(60);
+    for (int c = 0; c < 4; c++)
+      if (gnt_valid[c] !== 1'b1 || int'(gnt_data[c][23:21]) != frame || int'(gnt_data[c][8:0]) != 80 + c)
+        fail($sformatf("drop case not set up: channel %0d offers %h, expected a word of Alloc-ID %0d in frame %0d",
+                       c, gnt_data[c], 80 + c, frame));
+
+    // The words of v[c] are credited at the pulse, but not granted again, so
+    // that the drop leaves their last channel invalid
+    for (int c = 0; c < 4; c++) config_alloc(80 + c, v[c], 16, 1'b0);
+    config_alloc(85, v[1], 16, 1'b0);
+    pulse_now();
+    reg_read(ADDR_DROPS, drops_before);
+    log_start = grant_alloc_log.size();
+
+    // The pulse falls on the slot phase at which the first word was offered,
+    // and comes two edges after the reports start
+    while (cycle - last_pulse_cycle < PULSE_SPACING + 2 || (cycle + 1 - offer_cycle_of[81]) % 3 != 0)
+      @(posedge clk_core);
+    for (int c = 0; c < 4; c++) begin
+      automatic int channel = c;
+      fork
+        begin
+          cycles(between ? drop_report_between[channel] : drop_report_after[channel]);
+          report(74 + channel, 16);
+        end
+      join_none
+    end
+    @(negedge clk_core);
+    gnt_ready[1]    = 1'b1;
+    gnt_frame_index = framer_next_index[2:0];
+    gnt_frame_start = 1'b1;
+    @(negedge clk_core);
+    gnt_ready[1]    = 1'b0;
+    gnt_frame_start = 1'b0;
+    pulse_cycle = cycle - 1;
+    if (gnt_valid[1] !== 1'b1 || int'(gnt_data[1][8:0]) != 85 || int'(gnt_data[1][23:21]) != frame)
+      fail($sformatf("channel 1 offers %h after the pulse, expected the next word of Alloc-ID 85", gnt_data[1]));
+    cycles(200);
+    reg_read(ADDR_DROPS, value);
+    if (value - drops_before != 10)
+      fail($sformatf("DROP_COUNT rose by %0d at the pulse, expected 10", value - drops_before));
+    @(negedge clk_core);
+    ready_manual = 1'b0;
+    wait_idle();
+
+    for (int c = 0; c < 4; c++) begin
+      int first;
+      first = -1;
+      for (int i = log_start; i < grant_alloc_log.size() && first < 0; i++)
+        if ((grant_alloc_log[i] == 70 + c || grant_alloc_log[i] == 74 + c) && grant_offered_log[i] > pulse_cycle)
+          first = i;
+      if (first < 0) fail($sformatf("no grant of ONU %0d after the pulse", u[c]));
+      else begin
+        note($sformatf("ONU %0d: first grant after the pulse at cycle %0d is for Alloc-ID %0d, offered at cycle %0d, retune %0d",
+                       u[c], pulse_cycle, grant_alloc_log[first], grant_offered_log[first], grant_data_log[first][30]));
+        if (!grant_data_log[first][30])
+          fail($sformatf("ONU %0d's first grant after its dropped word on channel %0d has no retune flag", u[c], c));
+      end
+    end
+
+    // Long after the drops each ONU is back on its last channel, so its next
+    // grant needs no retune
+    log_start = grant_alloc_log.size();
+    for (int c = 0; c < 4; c++) report(74 + c, 16);
+    wait_idle();
+    for (int c = 0; c < 4; c++) begin
+      bit found;
+      found = 1'b0;
+      for (int i = log_start; i < grant_alloc_log.size(); i++)
+        if (grant_alloc_log[i] == 74 + c) begin
+          found = 1'b1;
+          if (grant_data_log[i][30])
+            fail($sformatf("ONU %0d's grant on its last channel %0d long after its drop carries the retune flag", u[c], c));
+        end
+      if (!found) fail($sformatf("no later grant of ONU %0d after its drop", u[c]));
+    end
   endtask
 
   // ==========================================================================
@@ -2088,9 +2378,12 @@ module grant_scheduler_tb;
     config_control(1'b1, needed + 1);
     wait_idle();
 
+    config_control(1'b1, 128);
+    check_row_gap();
+    check_even_row_end();
+
     // Channel 3 filled everywhere: a request for it fails each time and keeps
     // its backlog
-    config_control(1'b1, 128);
     report(54, 40000);
     wait_filled("channel 3 fill", 40000);
     config_alloc(54, 14, 64, 1'b0);
@@ -2103,6 +2396,87 @@ module grant_scheduler_tb;
     if (value - start < 5) fail($sformatf("only %0d failures for a request that fits nowhere", value - start));
     config_alloc(55, 13, 64, 1'b0);
     final_checks(2, 32'h7fff_ffff, 0);
+  endtask
+
+  // A one-slot grant late in an odd row of channel 2, placed there by a
+  // retune gap, leaves the slots before it free. The ONU's next grants on
+  // that channel start right after it, the second one running into the
+  // next row. Another ONU's runs then fill the row from its start up to the
+  // one-slot grant.
+  task automatic check_row_gap();
+    int first_end;
+    int row_start;
+    int target;
+    bit found_start;
+    bit found_last;
+    config_onu(16, 4'b1000, 0);
+    config_onu(17, 4'b0100, 0);
+    config_alloc(56, 16, 64, 1'b1);
+    config_alloc(57, 17, 64, 1'b1);
+    report(56, 16);
+    wait_idle();
+    first_end = model.onu[16].last_end;
+    row_start = (first_end & ~(ROW_SLOTS - 1)) + ((((first_end >> 8) & 1) != 0) ? 2 : 1) * ROW_SLOTS;
+    target = row_start + 230;
+    if (frame_of(target) != frame_of(first_end) || (row_start & (FRAME_SLOTS - 1)) == FRAME_SLOTS - ROW_SLOTS ||
+        target - first_end - 1 > 1023) begin
+      fail($sformatf("row gap case not set up: ONU 16 ends at %h", first_end));
+      return;
+    end
+
+    config_onu(16, 4'b0100, target - first_end - 1);
+    report(56, 1);
+    wait_idle();
+    if (model.onu[16].last_end != target)
+      fail($sformatf("row gap case not set up: ONU 16's one-slot grant ends at %h, not %h", model.onu[16].last_end, target));
+    report(56, 2);
+    wait_idle();
+    if (model.onu[16].last_end != target + 2)
+      fail($sformatf("ONU 16's grant after its one-slot grant ends at %h, expected %h", model.onu[16].last_end, target + 2));
+    report(56, 32);
+    wait_idle();
+    if (model.onu[16].last_end != target + 34)
+      fail($sformatf("ONU 16's grant across the row end ends at %h, expected %h", model.onu[16].last_end, target + 34));
+
+    report(57, 7 * 64);
+    wait_idle();
+    report(57, 38);
+    wait_idle();
+    found_start = 1'b0;
+    found_last = 1'b0;
+    foreach (grant_alloc_log[i])
+      if (grant_alloc_log[i] == 57) begin
+        if (int'(grant_data_log[i][23:9]) == row_start) found_start = 1'b1;
+        if (int'(grant_data_log[i][23:9]) == row_start + 192) found_last = 1'b1;
+      end
+    if (!found_start || !found_last)
+      fail($sformatf("ONU 17 did not fill the free slots of row %h before ONU 16's grants", row_start >> 8));
+  endtask
+
+  // ONU 18 takes channel 3 up to slot 199 of an even row, in grants of 64
+  // and a last one that ends there. A one-slot request of ONU 19, whose
+  // search starts at the first allocatable slot, must land on slot 200.
+  task automatic check_even_row_end();
+    pick_t pick;
+    int row_start;
+    config_onu(18, 4'b1000, 0);
+    config_onu(19, 4'b1000, 0);
+    config_alloc(58, 18, 64, 1'b1);
+    config_alloc(59, 19, 64, 1'b1);
+    pick = model.search(1, model.current_view(58));
+    row_start = pick.start & ~(ROW_SLOTS - 1);
+    if (!pick.found || ((pick.start >> 8) & 1) != 0 || (pick.start & (ROW_SLOTS - 1)) >= 199) begin
+      fail($sformatf("even row case not set up: ONU 18 would start at %h", pick.start));
+      return;
+    end
+    report(58, 200 - (pick.start & (ROW_SLOTS - 1)));
+    wait_idle();
+    if (model.onu[18].last_end != row_start + 199)
+      fail($sformatf("even row case not set up: ONU 18 ends at %h, not %h", model.onu[18].last_end, row_start + 199));
+    report(59, 1);
+    wait_idle();
+    if (model.onu[19].last_end != row_start + 200)
+      fail($sformatf("ONU 19's one-slot grant is at %h, the first free slot is %h", model.onu[19].last_end, row_start + 200));
   endtask
 
   // ==========================================================================
@@ -2337,7 +2711,8 @@ module grant_scheduler_tb;
     report(35, 16);
     report(34, 16);
     wait_idle();
-    final_checks(0, 0, 0);
+    check_drop_retune(1'b1);
+    final_checks(0, 0, 10);
   endtask
 
   // ==========================================================================
