@@ -231,22 +231,13 @@ The findings and their coverage are listed below.
 3 Open items
 ============
 
-Two runs that cover findings stand as pending misses of the bench. They are
-listed below with their recorded failures.
-
-=========  ==========  ====================================================
-Run        Findings    Failure
-=========  ==========  ====================================================
-config     R7          a grant after a same-ONU pick starts 88 slots later
-                       than the model's earliest run
-hazard     R2, S6      failure credits of an unplaceable Alloc-ID hold off
-                       the DBRu updates for 20,000 cycles
-=========  ==========  ====================================================
-
-Both failures were recorded before the request unit's change that gives a
+Every run that covers a finding passes in the sign-off bench check of run r06.
+The config and hazard runs failed earlier (a grant after a same-ONU pick
+started 88 slots late, and failure credits of an unplaceable Alloc-ID held off
+DBRu updates for 20,000 cycles). They pass since the grant update takes the
+bypassed grant's row in the next job's ring order and the request unit gives a
 waiting DBRu, drop credit or feedback word the bank's next update after each
-failure credit (Design Specification, section 5.3), which addresses the hazard
-run. Each row stays until its run is recorded as passing.
+failure credit (Design Specification, section 5.3).
 
 The review did not check the power grid, because the plan gave no strap
 widths or pitches. The grid is now given in section 8.5 of the Design

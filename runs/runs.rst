@@ -148,6 +148,16 @@ the cell area of the synthesized netlist plus the macros.
      - 45
      - not run
      - 21,321 (6,717 cells, 14,604 macros)
+   * - r06
+     - fa0d490 layout, c856554 sign-off
+     - WINDOW_SLOTS 128, RTL 7f1f85c
+     - GDS, whole sign-off
+     - +84.9 (sign-off)
+     - not recorded
+     - +6.0 (sign-off)
+     - 63
+     - 0 (router), sign-off DRC passed
+     - 21,321 (6,717 cells, 14,604 macros)
 
 2 Records
 =========
@@ -159,3 +169,4 @@ The records are listed below.
 * r03, Layout at 128 Slots to Global Route
 * r04, Whole Sign-off on the Routed Layout at 128 Slots
 * r05, Bank-Gap Overflow and the Test-Mode Tree
+* r06, Whole Sign-off on the Routed Layout at 128 Slots
