@@ -56,7 +56,7 @@ export SYNTH_SDC     = constraints/flow.sdc
 export GRADE_SDC
 export DONT_USE_CELLS = $(DONT_USE)
 
-.PHONY: all grade synth cell-area floorplan place cts route final ci-flow equivalence early \
+.PHONY: all grade synth cell-area floorplan place cts route final views ci-flow equivalence early \
         check-floorplan timing clock-skew clock-layers clean-flow FORCE
 all: final
 
@@ -194,6 +194,30 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.def
 
 clean-flow:
 	rm -rf $(ORFS_WORK) $(SYNTH_DIR) $(STAMPS) $(GRADE_SDC) build/flow/stamps/grade
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# GDS, abstract LEF, a timing model for each corner, the routed netlist, its
+# SPEF and the constraints of both modes, in build/views. The models are
+# written from the functional SDC without its driving cell, one corner in each
+# session.
+VIEWS := build/views
+
+views: $(RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS)/func_views.sdc
+	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=$(VIEWS)/func_views.sdc CORNER=slow \
+	LIBS="$(SLOW_LIBS)" LEF=$(VIEWS)/$(DESIGN_TOP).lef OUT=$(VIEWS) \
+	$(PIN) $(PNR_BATCH) -threads $(THREADS) scripts/write_views.tcl > $(VIEWS)/slow.log 2>&1
+	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=$(VIEWS)/func_views.sdc CORNER=fast \
+	LIBS="$(FAST_LIBS)" LEF= OUT=$(VIEWS) \
+	$(PIN) $(PNR_BATCH) -threads $(THREADS) scripts/write_views.tcl > $(VIEWS)/fast.log 2>&1
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN_TOP).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN_TOP).v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN_TOP).spef
+	cp constraints/func.sdc constraints/shift.sdc $(GRADE_SDC) $(VIEWS)/
+	@ls $(VIEWS)
 
 # ------------------------------------------------------------------------------
 # Timing of the placed layout
