@@ -18,6 +18,9 @@ module grant_scheduler_tb;
   localparam int     LATENCY_MIN     = 8;
   localparam int     SLOT_CYCLES     = 28;
   localparam int     CONFIG_SETTLE   = 40;
+  // A DBRu waits at most two Alloc-ID updates of 6 cycles for its word, and
+  // feedback reaches the request unit 2 cycles after its port
+  localparam int     FEEDBACK_OVERTAKE = 16;
   localparam longint WATCHDOG_CYCLES = 150000;
   localparam logic [31:0] ID_VALUE   = 32'h4753_0100;
 
@@ -149,6 +152,12 @@ module grant_scheduler_tb;
   longint offer_cycle_of[ALLOC_COUNT];
   longint last_dbru_cycle[ALLOC_COUNT];
   int     backlog_before_dbru[ALLOC_COUNT];
+  // Received feedback that may have reached the Alloc-ID word before the
+  // DBRu ahead of it: the backlog that the other order leaves on top of the
+  // model's, until a grant takes it or the next DBRu sets the backlog again
+  int     dbru_occupancy[ALLOC_COUNT];
+  int     dbru_outstanding[ALLOC_COUNT];
+  int     reorder_extra[ALLOC_COUNT];
   longint dbru_transfer_cycle = -1000;
   longint dbru_previous_cycle = -1000;
   longint reset_first_dbru    = 0;
@@ -265,6 +274,9 @@ module grant_scheduler_tb;
       alloc_id = int'(req_data[8:0]);
       occupancy_value = int'(req_data[31:16]);
       backlog_before_dbru[alloc_id] = model.alloc[alloc_id].backlog;
+      dbru_occupancy[alloc_id] = occupancy_value;
+      dbru_outstanding[alloc_id] = model.alloc[alloc_id].outstanding;
+      reorder_extra[alloc_id] = 0;
       last_dbru_cycle[alloc_id] = cycle;
       dbru_previous_cycle = dbru_transfer_cycle;
       dbru_transfer_cycle = cycle;
@@ -284,6 +296,17 @@ module grant_scheduler_tb;
         int size;
         alloc_id = int'(burst_data[c][8:0]);
         size = int'(burst_data[c][14:9]) + 1;
+        // The block applies a DBRu and feedback that meet on one Alloc-ID
+        // word in either order (Interface Specification, section 7.1)
+        if (feedback_apply && !burst_data[c][15] && last_dbru_cycle[alloc_id] >= 0 &&
+            cycle - last_dbru_cycle[alloc_id] <= FEEDBACK_OVERTAKE) begin
+          int other;
+          other = dbru_occupancy[alloc_id] - (dbru_outstanding[alloc_id] > size ? dbru_outstanding[alloc_id] - size : 0);
+          if (other < 0) other = 0;
+          if (other > dbru_occupancy[alloc_id] - dbru_outstanding[alloc_id] && other > 0)
+            reorder_extra[alloc_id] = other - (dbru_occupancy[alloc_id] > dbru_outstanding[alloc_id] ?
+                                               dbru_occupancy[alloc_id] - dbru_outstanding[alloc_id] : 0);
+        end
         if (feedback_apply) model.feedback(alloc_id, size, burst_data[c][15]);
         else feedback_unapplied[alloc_id] += size;
       end
@@ -484,6 +507,13 @@ module grant_scheduler_tb;
     // Size. Retries can issue one Alloc-ID's grants out of pick order, which
     // moves the remainder of its backlog to an earlier grant.
     exact_size = model.grant_size(alloc_id);
+    if (word.size != exact_size && reorder_extra[alloc_id] > 0) begin
+      note($sformatf("grant seq %0d: Alloc-ID %0d took feedback before its DBRu, %0d slots more backlog",
+                     word.sequence_number, alloc_id, reorder_extra[alloc_id]));
+      model.alloc[alloc_id].backlog += reorder_extra[alloc_id];
+      reorder_extra[alloc_id] = 0;
+      exact_size = model.grant_size(alloc_id);
+    end
     if (model.alloc[alloc_id].backlog > exact_size && word.size == model.alloc[alloc_id].backlog % exact_size)
       exact_size = word.size;
     relaxed = entry.offered - last_dbru_cycle[alloc_id] < CONFIG_SETTLE || may_old;
@@ -941,6 +971,7 @@ module grant_scheduler_tb;
     for (int a = 0; a < ALLOC_COUNT; a++) begin
       alloc_cfg_start[a] = 0;
       alloc_cfg_ack[a] = -1000;
+      reorder_extra[a] = 0;
     end
     for (int u = 0; u < ONU_COUNT; u++) begin
       tune_cfg_start[u] = 0;
