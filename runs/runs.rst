@@ -158,6 +158,86 @@ the cell area of the synthesized netlist plus the macros.
      - 63
      - 0 (router), sign-off DRC passed
      - 21,321 (6,717 cells, 14,604 macros)
+   * - r07a
+     - 59db6f7
+     - WINDOW_SLOTS 128, RTL 59db6f7
+     - GDS, sign-off slack
+     - +108.9 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 26
+     - 0 (router)
+     - not recorded
+   * - r07b
+     - not kept
+     - WINDOW_SLOTS 128, RTL 59db6f7
+     - global route
+     - not read
+     - not read
+     - not read
+     - 39
+     - not run
+     - not recorded
+   * - r07c
+     - not kept
+     - WINDOW_SLOTS 128, RTL 59db6f7
+     - global route
+     - not read
+     - not read
+     - not read
+     - 40
+     - not run
+     - not recorded
+   * - r07d
+     - not kept
+     - WINDOW_SLOTS 128, RTL 59db6f7
+     - global route
+     - not read
+     - not read
+     - not read
+     - 43
+     - not run
+     - not recorded
+   * - r07e
+     - d26094b (side run)
+     - WINDOW_SLOTS 128, RTL 59db6f7
+     - GDS, sign-off slack
+     - +40.6 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 58
+     - 0 (router)
+     - not recorded
+   * - r07f
+     - not kept
+     - WINDOW_SLOTS 128, RTL 59db6f7
+     - global route
+     - not read
+     - not read
+     - not read
+     - 49
+     - not run
+     - not recorded
+   * - r07g
+     - 530acaf (side run)
+     - WINDOW_SLOTS 128, RTL 59db6f7
+     - GDS, sign-off slack
+     - +102.7 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 37
+     - 0 (router)
+     - not recorded
+   * - r07
+     - e1f7682 layout, 4394c46 sign-off
+     - WINDOW_SLOTS 128, RTL e1f7682
+     - GDS, whole sign-off
+     - +48.5 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 40
+     - 0 (router), sign-off DRC passed
+     - 21,421 (6,817 cells, 14,604 macros)
 
 2 Records
 =========
@@ -170,3 +250,4 @@ The records are listed below.
 * r04, Whole Sign-off on the Routed Layout at 128 Slots
 * r05, Bank-Gap Overflow and the Test-Mode Tree
 * r06, Whole Sign-off on the Routed Layout at 128 Slots
+* r07, Two RTL Fixes from the Bench, Scan Chains by Clock Leaf, Whole Sign-off
