@@ -2,9 +2,9 @@
 .. r07_signoff_128.rst -- bench fixes, scan chains by leaf, whole sign-off
 .. ===========================================================================
 
-==========================================================
+============================================================
 r07: Two RTL Fixes from the Bench, Scan Chains by Clock Leaf
-==========================================================
+============================================================
 
 1 Runs
 ======
