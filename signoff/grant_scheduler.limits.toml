@@ -87,3 +87,9 @@ max = 3.0
 [[goal]]
 figure = "bench_grant_latency_cycles"
 max = 10
+
+# Outline fixed at RTL freeze: a bounding box of 298.08 um by 186.30 um
+# (55,532.3 um2) around the L-shaped die. It never grows.
+[[goal]]
+figure = "die_area_um2"
+max = 55533
