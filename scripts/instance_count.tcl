@@ -5,8 +5,10 @@
 # environment, or the router with ODB. Ends in an error when the instances
 # without fill, tap and decap cells lie outside the band about the estimate.
 
-set estimate 50000
-set band     0.20
+# The planned size of the Architecture's size section, corrected to the
+# measured design at WINDOW_SLOTS 128. The band catches growth of a tenth.
+set estimate 71000
+set band     0.10
 
 # ------------------------------------------------------------------------------
 # Design
