@@ -1,0 +1,413 @@
+.. ===========================================================================
+.. integration.rst -- placing the hard block in the chip
+.. ===========================================================================
+
+==========================================================
+Upstream Grant Scheduler: Integration Notes
+==========================================================
+
+1 Block
+=======
+
+``grant_scheduler`` is delivered as one flat hard block on ASAP7, with
+``clk_core`` at 900 MHz, ``clk_reg`` at 100 MHz and twelve SRAM macros inside.
+Its outline is an L whose upper-right notch is left to the neighbour's
+upstream burst-mode PCS. ``make views`` writes the views that the chip needs
+into ``build/views``: the GDS, an abstract LEF, timing models at SS and FF, the
+routed netlist, its SPEF and the constraints of both modes.
+
+Every figure below comes from run r07, the layout of e1f7682 signed off at
+4394c46, and the check or file that gave it is named. Figures marked "r07 DEF" or "r07
+views" were read for this document from that run's routed DEF or hand-off
+views and appear in no run record. Coordinates are in um from the lower left
+corner of the die, with the block placed R0.
+
+2 Outline
+=========
+
+2.1 Dimensions
+--------------
+
+The outline was fixed at RTL freeze and never grows. Its dimensions are listed
+below (r07 DEF).
+
+====================================  ==================================
+Quantity                              Value
+====================================  ==================================
+bounding box                          298.08 x 186.30 um (55,532.3 um2)
+notch, from (193.86, 111.78)          104.22 x 74.52 um
+die area (L)                          47,765.8 um2
+bottom arm                            298.08 x 111.78 um
+upper arm                             193.86 x 74.52 um
+core margin                           1.08 um on every edge
+row height, site width                0.27 um, 0.054 um
+====================================  ==================================
+
+The die polygon in the DEF has the six corners (0, 0), (0, 186.30),
+(193.86, 186.30), (193.86, 111.78), (298.08, 111.78) and (298.08, 0).
+
+2.2 Notch
+---------
+
+The notch holds nothing of the block. The routed DEF of r07 has no component
+and no wire or supply shape inside it. Its two inner edges carry the burst
+feedback of the PCS. Channels 0 and 1 enter on the notch's left edge (x =
+193.86) on M4, 34 pins from y 114.97 to 183.08, about 2.06 um apart. Channels
+2 and 3 enter on its bottom edge (y = 111.78) on M5, 34 pins from x 227.68 to
+264.25, about 1.1 um apart. Each pin is one track wide (0.024 um) and 0.192 um
+deep, and it stands 0.096 um inside the die edge, so the PCS wire crosses that
+gap to reach it.
+
+The nearest block metal to each notch edge is listed below by layer, as the
+distance of its centre line from the edge in um (r07 DEF). Signal wires come
+close on M2 to M7 where they reach the burst pins and run along the edge. The
+supply grid stays farther back.
+
+=====  ===============  =================  ===================================
+Layer  Notch left edge  Notch bottom edge  Nearest metal
+=====  ===============  =================  ===================================
+M1     1.08             1.08               rails at the core margin
+M2     0.21             0.08               signal wires
+M3     0.21             0.08               signal wires
+M4     0.11             0.12               signal wires and pin access
+M5     0.17             0.11               signal wires and pin access
+M6     1.72             0.15               signal and clock wires
+M7     1.72             0.15               signal and clock wires
+M8     3.23             10.22              supply mesh straps
+M9     14.78            1.00               supply pins (straps end at y 110.78)
+=====  ===============  =================  ===================================
+
+The PCS must keep its own metal a spacing rule away from both notch edges on
+every layer, apart from the wires that reach the burst pins. The feedback
+inputs are timed with 390 ps of external delay, because the PCS abuts the
+block. The PCS must deliver a burst's feedback word before the DBRu carried in
+that burst (Interface Specification, section 4).
+
+3 Ports
+=======
+
+The block has 445 signal ports and two supply ports. The signal pins are 173
+on the left edge, 204 on the bottom edge and 34 on each notch edge, none on
+the top and right edges. Vertical edges use M4 and horizontal edges M5, on the
+layer's tracks (0.048 um pitch). A pin on the left or bottom edge touches the
+die edge.
+
+The table below is generated from the routed DEF of r07 and both constraint
+files by ``python3 scripts/port_table.py``, and is not edited by hand. A bus
+takes one row while its bits share edge, layer, clock and budget, and the
+position gives the first and last pin centre along the edge. The delay is the
+external delay (``-max``) of each mode in ps, counted from the mean clock
+arrival at the block's registers, and the block takes the rest of the period.
+Every ``-min`` delay is 0. The supply rows give the span of the M9 strap
+centres (section 7).
+
+========================  ======  ==============  =====  ====  ==================  ========  ================  =================
+Port                      Dir     Edge            Layer  Pins  Position (um)       Clock     Delay, func (ps)  Delay, shift (ps)
+========================  ======  ==============  =====  ====  ==================  ========  ================  =================
+``scan_out[7:0]``         output  left            M4     8     y 114.16 to 116.99  clk_core  444.4             4000
+``scan_out[8]``           output  left            M4     1     y 117.37            clk_reg   4000              4000
+``scan_en``               input   left            M4     1     y 117.80            clk_core  444.4             4000
+``test_mode``             input   left            M4     1     y 118.19            clk_core  444.4             4000
+``scan_in[7:0]``          input   left            M4     8     y 118.62 to 121.45  clk_core  444.4             4000
+``scan_in[8]``            input   left            M4     1     y 121.84            clk_reg   4000              4000
+``req_valid``             input   left            M4     1     y 122.27            clk_core  500               4000
+``req_data[63:0]``        input   left            M4     64    y 122.65 to 148.24  clk_core  500               4000
+``req_ready``             output  left            M4     1     y 148.62            clk_core  444.4             4000
+``clk_core``              input   left            M4     1     y 149.05                      clock             clock
+``rst_core_n``            input   left            M4     1     y 149.44            clk_core  444.4             4000
+``clk_reg``               input   left            M4     1     y 149.87                      clock             clock
+``rst_reg_n``             input   left            M4     1     y 150.25            clk_reg   4000              4000
+``cfg_req``               input   left            M4     1     y 150.68            clk_reg   4500              4000
+``cfg_write``             input   left            M4     1     y 151.07            clk_reg   4500              4000
+``cfg_addr[15:0]``        input   left            M4     16    y 151.45 to 163.64  clk_reg   4500              4000
+``cfg_wdata[31:0]``       input   left            M4     32    y 151.88 to 170.56  clk_reg   4500              4000
+``cfg_ack``               output  left            M4     1     y 170.94            clk_reg   4500              4000
+``cfg_rdata[31:0]``       output  left            M4     32    y 171.37 to 183.95  clk_reg   4500              4000
+``gnt0_ready``            input   bottom          M5     1     x 105.52            clk_core  444.4             4000
+``gnt0_valid``            output  bottom          M5     1     x 105.95            clk_core  445               4000
+``gnt0_data[47:0]``       output  bottom          M5     48    x 106.38 to 126.78  clk_core  445               4000
+``gnt1_ready``            input   bottom          M5     1     x 127.21            clk_core  444.4             4000
+``gnt1_valid``            output  bottom          M5     1     x 127.64            clk_core  445               4000
+``gnt1_data[47:0]``       output  bottom          M5     48    x 128.08 to 148.48  clk_core  445               4000
+``gnt_frame_start``       input   bottom          M5     1     x 148.91            clk_core  444.4             4000
+``gnt_frame_index[2:0]``  input   bottom          M5     3     x 149.34 to 150.25  clk_core  444.4             4000
+``gnt2_ready``            input   bottom          M5     1     x 150.68            clk_core  444.4             4000
+``gnt2_valid``            output  bottom          M5     1     x 151.12            clk_core  445               4000
+``gnt2_data[47:0]``       output  bottom          M5     48    x 151.55 to 171.95  clk_core  445               4000
+``gnt3_ready``            input   bottom          M5     1     x 172.38            clk_core  444.4             4000
+``gnt3_valid``            output  bottom          M5     1     x 172.81            clk_core  445               4000
+``gnt3_data[47:0]``       output  bottom          M5     48    x 173.24 to 193.64  clk_core  445               4000
+``burst0_valid``          input   notch left      M4     1     y 114.97            clk_core  390               4000
+``burst0_data[15:0]``     input   notch left      M4     16    y 117.04 to 148.00  clk_core  390               4000
+``burst1_valid``          input   notch left      M4     1     y 150.06            clk_core  390               4000
+``burst1_data[15:0]``     input   notch left      M4     16    y 152.12 to 183.08  clk_core  390               4000
+``burst2_valid``          input   notch bottom    M5     1     x 227.68            clk_core  390               4000
+``burst2_data[15:0]``     input   notch bottom    M5     16    x 228.78 to 245.44  clk_core  390               4000
+``burst3_valid``          input   notch bottom    M5     1     x 246.54            clk_core  390               4000
+``burst3_data[15:0]``     input   notch bottom    M5     16    x 247.64 to 264.25  clk_core  390               4000
+``VDD``                   inout   over the block  M9     14    x 6.28 to 287.08              supply            supply
+``VSS``                   inout   over the block  M9     14    x 3.08 to 283.88              supply            supply
+========================  ======  ==============  =====  ====  ==================  ========  ================  =================
+
+The bits of ``cfg_addr`` and ``cfg_wdata`` alternate along the edge up to bit
+15. The delays of 500, 445, 390 and 4,500 ps are the specification's. The
+delays of 444.4 ps (``clk_core``) and 4,000 ps (``clk_reg`` and shift) are 40%
+of the period, assumed for ports whose budget the requirements do not give,
+and the chip team must confirm them. Each reset is also bounded to one period
+of its own clock from the pin to its synchronizer, and its removal is not
+checked. In the analysis every input is driven by ``BUFx2_ASAP7_75t_L`` and
+every output drives 5 fF.
+
+The worst paths of the functional mode are listed below (r07, sign-off slack
+check). Setup is timed at SS with OCV and the aging derate, and hold without
+the aging derate.
+
+=============  ======  ==========  ==========================================================
+Check          Corner  Slack (ps)  Worst path
+=============  ======  ==========  ==========================================================
+setup          SS      +48.5       ``gnt3_ready`` to ``u_grant.count[15]``
+output setup   SS      +191.3      ``u_reset_core.stage2`` to ``req_ready``
+hold           FF      +4.7        ``scan_in[8]`` to ``u_cfg_bridge.hold_wdata[3]``
+output hold    FF      +45.9       ``u_grant.g_channel[1].offered[17]`` to ``gnt1_data[17]``
+recovery       SS      +168.5      ``rst_core_n`` to ``u_reset_core.stage2``
+=============  ======  ==========  ==========================================================
+
+The grant ready inputs therefore take at most 48.5 ps more external delay than
+the assumed 444.4 ps. Because every ``-min`` delay is 0, an input that the
+chip delivers earlier than the clock edge at the block's registers breaks
+hold.
+
+4 Clocks
+========
+
+``clk_core`` and ``clk_reg`` are asynchronous to each other, and each has its
+own tree inside the block from its pin on the left edge. The port delays count
+from the mean clock arrival at the block's registers, so the chip's tree must
+bring each clock pin early by the block's insertion delay to line the block's
+registers up with its own. The insertion delays are listed below. The skew
+script column is the project's ``make clock-skew`` on the routed database with
+parasitics estimated from placement (r07, ``6_final.skew_slow.log`` and
+``6_final.skew_fast.log``). The extracted column is the mean arrival of the
+sign-off clocks check on the extracted SPEF (r07, ``clock_arrival`` figures of
+the sign-off report).
+
+=========  ======  ==================  ==================  =========  ====================
+Clock      Corner  Mean, script (ps)   Earliest to latest  Skew (ps)  Mean, extracted (ps)
+=========  ======  ==================  ==================  =========  ====================
+clk_core   SS      325.3               315.6 to 332.9      17.3       291.3
+clk_core   FF      197.5               188.2 to 209.9      21.7       171.5
+clk_reg    SS      88.7                87.8 to 89.8        2.0        77.9
+clk_reg    FF      50.1                48.4 to 51.2        2.8        44.0
+=========  ======  ==================  ==================  =========  ====================
+
+The extracted figures come from the sign-off command's own extraction. The
+timing models carry the tree's latency in their arcs, from the flow's SPEF of
+the same layout. The script's means are taken over the flops, and its earliest
+and latest include the twelve SRAM clock pins, which lie within 12.4 ps of the
+flops' mean. Both assume ``BUFx2_ASAP7_75t_L`` at the
+clock pin. Inside the block the port registers lie within 8.6 ps of the mean
+at SS and FF (limit 40 ps) and the worst clock transition is 59.2 ps at SS
+(limit 80 ps), by the skew script. The sign-off clocks check puts the port
+registers within 11.1 ps of the mean (limit 55.6 ps).
+
+5 Resets
+========
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer on its own clock. The synchronizer output resets every other flop
+of its domain synchronously, so the clock must run when its reset is released.
+The effect of each reset alone and of both together is listed below
+(Interface Specification, section 8, and Design Specification, section 6).
+
+================  ==========================================================
+Reset             Effect
+================  ==========================================================
+``rst_core_n``    Clears the core, then an initialization sweep of about 260
+alone             cycles clears every table and bitmap row. Until the sweep
+                  ends ``req_ready`` is 0, no ``gnt<c>_valid`` is 1, feedback
+                  words are dropped and register accesses to the core wait
+                  without ``cfg_ack``.
+                  Every ring frame then stays closed until its own
+                  ``gnt_frame_start`` reopens it, so no grant is issued
+                  before the framer's first pulse, and the first frame to
+                  open has its rows 0 to 3 busy. A register access that was
+                  in progress is run again after the sweep.
+``rst_reg_n``     Returns the register port to idle and holds ``cfg_ack`` at
+alone             0. An access in progress is finished by the core without
+                  an acknowledge, and a new request waits until it is done.
+                  The core keeps allocating.
+both              Both effects apply, as at power-up. The testbench releases
+                  ``rst_reg_n`` first and ``rst_core_n`` two ``clk_reg``
+                  cycles later, and the four-state simulation releases
+                  ``rst_core_n`` 20 ``clk_core`` cycles after ``rst_reg_n``
+                  (XCHECK PASS, r07). No run releases them in the other
+                  order.
+================  ==========================================================
+
+No port accepts a transfer on the edge where its domain's reset arrives, and
+``req_ready``, every ``gnt<c>_valid`` and ``cfg_ack`` are 0 while their domain
+is in reset. In test the reset pins still clear the synchronizer flops
+directly. The scan shift simulation holds both resets high.
+
+6 Scan and Test
+===============
+
+The block has full scan and clock gating. ``test_mode`` drives the test enable
+of every clock gate, and ``scan_en`` selects the scan input of every scan flop.
+The two modes are listed below.
+
+=====  ===========  =============  ==========================================
+Mode   ``scan_en``  ``test_mode``  Clocks
+=====  ===========  =============  ==========================================
+func   0            0              ``clk_core`` 1.111 ns, ``clk_reg`` 10 ns
+shift  1            1              both 10 ns (100 MHz), asynchronous
+=====  ===========  =============  ==========================================
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are listed
+below as the project's scan shift simulation traced and flushed them on the
+final netlist of r07 (SCAN PASS, read for this document from the ``make
+signoff`` log of r07). An inverted chain shows at its output the complement of
+the bits shifted in.
+
+======  ========  =====  ========
+Chain   Clock     Flops  Inverted
+======  ========  =====  ========
+0 to 6  clk_core  1,021  yes
+7       clk_core  1,016  no
+8       clk_reg   72     no
+======  ========  =====  ========
+
+The chains hold 8,235 flops. The four flops of the two reset synchronizers are
+not in them. A load of the longest chain takes 1,021 shift cycles, or 10.2 us
+at 100 MHz. The shift mode met setup with +5,381.9 ps at SS and hold with
++4.7 ps at FF (r07, sign-off slack check). The shift simulation has no
+delays, and no capture cycle, test pattern or fault coverage was produced.
+
+7 Power
+=======
+
+7.1 Supply Pins
+---------------
+
+The M9 straps of the block's grid are its supply pins. They are listed below
+(r07 DEF). Strap k of either net lies at the offset given plus 21.6 k um, for
+k from 0 to 13.
+
+=====  =====  ======  ===========  =========  ===============================
+Net    Layer  Straps  Centre x     Width      Extent in y
+=====  =====  ======  ===========  =========  ===============================
+VSS    M9     14      3.08 um      1.6 um     1.07 to 185.23 um for k 0 to 8,
+                                              1.07 to 110.78 um for k 9 to 13
+VDD    M9     14      6.28 um      1.6 um     as VSS
+=====  =====  ======  ===========  =========  ===============================
+
+The five pairs under the notch end 1.0 um below its bottom edge. Below M9 the
+grid has an M8 mesh, M5 straps over cells and macros and the M1 and M2 rails
+(Design Specification, section 8.5). The chip's grid must connect to every
+strap, because the drop analysis takes each M9 pin shape as an ideal supply.
+
+7.2 Consumption
+---------------
+
+The power of the sustained workload is listed below (r07, sign-off power
+check, TT corner, functional mode, 31,495 ns of the testbench's ``workload``
+run). The SRAM power rests on the typical-only SRAM models, and the activity
+comes from a simulation without cell delays, which leaves out glitch power,
+so every figure is an estimate.
+
+==============  ==========
+Group           Power (mW)
+==============  ==========
+SRAM macros     78.9
+sequential      4.0
+combinational   2.6
+clock tree      2.3
+total           87.7
+==============  ==========
+
+7.3 Static Drop
+---------------
+
+The static drop figures at the grade's conditions (0.63 V at SS, 100 C, 4 mW
+for each SRAM) will come from the grade analysis of run r08 and are not given
+here. The block spends the whole limit of 2.5% of the rail (15.75 mV on each
+net) between its M9 pins and its cells (Design Specification, section 8.5).
+Any drop in the chip's grid up to those pins adds to it, so the chip team must
+share the limit out between the two levels.
+
+8 Routing Layers
+================
+
+Signals and clocks of the block route on M2 to M7 (``MAX_ROUTING_LAYER`` M7),
+and M1 carries only cell pins and rails. M8 and M9 hold only the supply mesh.
+The layers are listed below with the routed length of the block's signal and
+clock nets on each (r07, sign-off routing check).
+
+=====  ==========  =================================================  ===========
+Layer  Direction   Use in the block                                   Routed (mm)
+=====  ==========  =================================================  ===========
+M1     vertical    cell pins, rails                                   0
+M2     horizontal  signals, leaf clock nets, rails                    105.1
+M3     vertical    signals, leaf clock nets                           156.9
+M4     horizontal  signals, leaf clock nets, pins on vertical edges   138.1
+M5     vertical    signals, leaf clock nets, pins on horizontal       105.4
+                   edges, supply straps (0.12 um, pitch 5.4 um)
+M6     horizontal  signals, clock trunks                              119.8
+M7     vertical    signals, clock trunks                              56.3
+M8     horizontal  supply mesh, pairs of 0.64 um straps, pitch 10.8   0
+M9     vertical    supply pins, pairs of 1.6 um straps, pitch 21.6    0
+=====  ==========  =================================================  ===========
+
+The 180 clock trunk nets route on M6 and M7 only (r07, clock layer report),
+and a chip wire above them adds coupling that the block's SPEF does not hold.
+Over the block the block's own metal leaves 8.88 um free between the strap
+pairs of every 10.8 um on M8, 16.8 um of every 21.6 um on M9, and all of the
+Pad layer (r07 DEF). The abstract LEF of r07 obstructs all of them (section 9).
+
+9 Known Weaknesses and Open Items
+=================================
+
+The weaknesses and open items that touch the chip are listed below. The first
+two were the open items of ``signoff/pending`` at r07.
+
+=============================  =========================================================
+Item                           Figure and source
+=============================  =========================================================
+placed instances               71,212 without fill, tap and decap cells against the
+                               requirements' estimate of about 50,000, with
+                               ``WINDOW_SLOTS`` at its floor of 128 (r07)
+global-route overflow          40 tracks, 37 of them in M6 over the bitmap banks,
+                               against 0. The route gate allows 80, and detailed
+                               routing ends with 0 violations (r07)
+abstract LEF                   obstructs the whole 298.08 by 186.30 um box on every
+                               layer from the wells to Pad, notch included, so a chip
+                               flow that reads it can place nothing in the notch and
+                               route nothing over the block. It marks ``clk_core`` and
+                               ``clk_reg`` as signal pins (r07 views)
+notch in the final database    only the placement blockage remains. The routing
+                               obstructions of M1 to Pad that the earlier stages carry
+                               are not in the final DEF, so an ECO route must set them
+                               again on the final database (r07 DEF)
+setup margin                   +48.5 ps at SS on the grant ready inputs with the
+                               assumed 444.4 ps. It fell by 54 ps from r07g without a
+                               traced cause (r07)
+hold margin                    +4.7 ps at FF on ``scan_in[8]`` with 0 ps of minimum
+                               external delay (r07)
+assumed budgets                40% of the period on the ready inputs, the frame pulse,
+                               ``req_ready``, the resets and the test ports (section 3)
+SRAM models                    typical only, so SRAM timing carries a 10% derate, and
+                               SRAM timing, power and drop are estimates (r07)
+timing models                  leave out the path exceptions that use ``-through`` or
+                               ``-to``, so they are tighter than the block
+static drop                    figures at the grade's conditions wait for run r08
+test                           no capture timing, test patterns or fault coverage
+                               (r07)
+antenna, DRC, LVS              antennas not checked (the kit has no antenna rules).
+                               DRC ran on 114 of 570 windows of the die. LVS traced
+                               metal and vias to the cell pins and extracted no
+                               devices, because the kit has no LVS deck (r07)
+bench                          three mutants survive: a reserved tuning bit, a guard
+                               for a frame pulse out of order while a job fills a
+                               row, and a register-region decode seen only in read
+                               data that the interface leaves undefined (r07)
+=============================  =========================================================
