@@ -211,8 +211,9 @@ The project's checks of ``make signoff`` on the same GDS gave the lines below.
 ===================  ============================================================
 Check                Result
 ===================  ============================================================
-scan flush           chains 0 to 7 of 1,019 flops, chain 8 of 72 on ``clk_reg``,
-                     each flushed on the final netlist, SCAN PASS
+scan flush           chains 0 to 6 of 1,021 flops, chain 7 of 1,016, chain 8 of
+                     72 on ``clk_reg``, each flushed on the final netlist, SCAN
+                     PASS
 clock skew, SS       ``clk_core`` 8,177 sinks, mean 325.3 ps, skew 17.3 ps; port
                      registers worst -8.6 ps from the mean; macro clock pins
                      -8.6 ps to +6.3 ps from the mean; ``clk_reg`` skew 2.0 ps
