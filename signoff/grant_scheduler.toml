@@ -103,3 +103,59 @@ scheme = "qualified"
 from   = ["u_cfg_bridge.rdata_hold"]
 to     = ["u_cfg_bridge.cfg_rdata"]
 reason = "held on clk_core while the done level is up; the port captures it when its synchronized done level rises"
+
+# ------------------------------------------------------------------------------
+# Planted faults
+# ------------------------------------------------------------------------------
+# Each entry damages the input of one project check in the copy, then runs
+# that check on the final layout as make signoff does. BUILD=build puts that
+# layout outside the results folder that make would bring up to date first,
+# because the copy lacks the layout's intermediate files. The four-state
+# check has no make target and runs as its script.
+[[fault]]
+name    = "reset_sync_no_clear"
+build   = "make -f tests/cases/faults.mk reset-sync-no-clear PLANT=yes"
+command = "tools/sim/xcheck.sh"
+says    = "XCHECK FAIL"
+
+[[fault]]
+name    = "scan_crossed_chains"
+needs   = ["build/flow/orfs/results/asap7/grant_scheduler/base/6_final.odb"]
+build   = "make -f tests/cases/faults.mk scan-crossed-chains PLANT=yes"
+command = "make scan-flush BUILD=build SCAN_ODB=build/flow/orfs/results/asap7/grant_scheduler/base/6_final.odb"
+says    = "ends at scan_out[1], not scan_out[0]"
+
+[[fault]]
+name    = "clock_late_register"
+needs   = ["build/flow/orfs/results/asap7/grant_scheduler/base/6_final.odb"]
+build   = "make -f tests/cases/faults.mk clock-late-register PLANT=yes"
+command = "make clock-skew BUILD=build THREADS=3 FIRST_CPU=12 SKEW_ODB=build/flow/orfs/results/asap7/grant_scheduler/base/6_final.odb"
+says    = "FAIL clk_core: port register u_request.request_alloc_id"
+
+[[fault]]
+name    = "clock_trunk_off_layer"
+needs   = ["build/flow/orfs/results/asap7/grant_scheduler/base/6_final.odb"]
+build   = "make -f tests/cases/faults.mk clock-trunk-off-layer PLANT=yes"
+command = "make clock-layers BUILD=build THREADS=3 FIRST_CPU=12 LAYERS_ODB=build/flow/orfs/results/asap7/grant_scheduler/base/6_final.odb"
+says    = "wires off M6 and M7, first M3"
+
+[[fault]]
+name    = "macro_turned"
+needs   = ["build/flow/orfs/results/asap7/grant_scheduler/base/6_final.def"]
+build   = "make -f tests/cases/faults.mk macro-turned PLANT=yes"
+command = "make check-floorplan BUILD=build CHECK_DEF=build/flow/orfs/results/asap7/grant_scheduler/base/6_final.def"
+says    = "macros: u_tuning.u_tune_even.u_macro is turned R90"
+
+[[fault]]
+name    = "slvt_heavy"
+needs   = ["build/flow/orfs/results/asap7/grant_scheduler/base/6_final.def"]
+build   = "make -f tests/cases/faults.mk slvt-heavy PLANT=yes"
+command = "make vt-share BUILD=build CHECK_DEF=build/flow/orfs/results/asap7/grant_scheduler/base/6_final.def"
+says    = "vt_share: SLVT cells are"
+
+[[fault]]
+name    = "count_doubled"
+needs   = ["build/flow/orfs/results/asap7/grant_scheduler/base/6_final.def"]
+build   = "make -f tests/cases/faults.mk count-doubled PLANT=yes"
+command = "make instance-count BUILD=build CHECK_DEF=build/flow/orfs/results/asap7/grant_scheduler/base/6_final.def"
+says    = "instances without fill, tap and decap lie outside"

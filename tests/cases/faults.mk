@@ -1,0 +1,54 @@
+# ==============================================================================
+# faults.mk : faults planted in a copy of the final layout
+# ==============================================================================
+# make -f tests/cases/faults.mk TARGET PLANT=yes, from the root of a
+# throw-away copy of the project and its build, such as the one that the
+# sign-off faults check makes for each fault.
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+# A target run in the project itself would overwrite its only final layout,
+# so every one refuses to start without PLANT=yes.
+ifneq ($(PLANT),yes)
+$(error faults.mk damages files in place; run it in a copy of the project with PLANT=yes)
+endif
+
+include tools/tools.mk
+
+FINAL := build/flow/orfs/results/asap7/grant_scheduler/base
+
+.PHONY: reset-sync-no-clear scan-crossed-chains clock-late-register clock-trunk-off-layer \
+        macro-turned slvt-heavy count-doubled
+
+# ------------------------------------------------------------------------------
+# RTL
+# ------------------------------------------------------------------------------
+reset-sync-no-clear:
+	patch -p1 --forward -i tests/cases/xcheck_reset_sync_no_clear.patch
+
+# ------------------------------------------------------------------------------
+# Final database
+# ------------------------------------------------------------------------------
+scan-crossed-chains:
+	ODB=$(FINAL)/6_final.odb OUT=$(FINAL)/6_final.odb $(PNR_BATCH) tests/cases/scan_crossed_final.tcl
+
+clock-late-register:
+	ODB=$(FINAL)/6_final.odb OUT=$(FINAL)/6_final.odb $(PNR_BATCH) tests/cases/ci_clock_late_register.tcl
+
+clock-trunk-off-layer:
+	ODB=$(FINAL)/6_final.odb OUT=$(FINAL)/6_final.odb FLOW_DIR=flow $(PNR_BATCH) tests/cases/ci_clock_trunk_off_layer.tcl
+
+# ------------------------------------------------------------------------------
+# Final DEF
+# ------------------------------------------------------------------------------
+macro-turned:
+	sed -i -f tests/cases/floorplan_macro_turned.sed $(FINAL)/6_final.def
+
+slvt-heavy:
+	awk -f tests/cases/vt_slvt_swap.awk $(FINAL)/6_final.def > $(FINAL)/6_final.def.new
+	mv $(FINAL)/6_final.def.new $(FINAL)/6_final.def
+
+count-doubled:
+	awk -f tests/cases/count_doubled.awk $(FINAL)/6_final.def > $(FINAL)/6_final.def.new
+	mv $(FINAL)/6_final.def.new $(FINAL)/6_final.def
