@@ -257,9 +257,7 @@ registers; bits [1:0] are ignored.
 7.2 Register map
 ----------------
 
-The registers are listed below. An unmapped address reads 0 and ignores a
-write, and is acknowledged. A write to a read-only register is acknowledged
-and ignored.
+The registers are listed below.
 
 =============  ============  ===  ==============================================
 Address        Name          Acc  Fields
@@ -288,7 +286,33 @@ Address        Name          Acc  Fields
 Every table entry is 0 after a ``clk_core`` reset, so no Alloc-ID is enabled and
 no ONU has an allowed channel.
 
-7.3 Ordering of table accesses
+7.3 Read data and unmapped addresses
+------------------------------------
+
+Every access is acknowledged, and ``cfg_rdata`` carries a defined value with
+every ``cfg_ack``, for a write as well as a read. A read returns the fields of
+section 7.2, and every bit outside them reads 0. An address that the map does
+not list reads 0. These are 0x000C, 0x0024 to 0x0FFF and 0x3000 to 0xFFFF.
+
+A write to a read-only or unmapped address is ignored. The read data that
+acknowledges a write is listed below.
+
+================  ===============================================================
+Address           ``cfg_rdata`` with the acknowledge of a write
+================  ===============================================================
+0x0000 to 0x0020  the register as a read returned it just before the write
+                  (0 at 0x000C)
+0x0024 to 0x0FFF  0
+ALLOC_CFG         the entry after the write, as a read returns it, with the
+                  backlog at that moment
+ALLOC_OUT         0
+TUNE_CFG          allowed channels and tuning time from before the write in
+                  [13:0], 0 in [31:14]
+TUNE_END          0
+0x3000 to 0xFFFF  0
+================  ===============================================================
+
+7.4 Ordering of table accesses
 ------------------------------
 
 A table write takes effect for picks made after its acknowledge. A write to

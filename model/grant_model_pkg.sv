@@ -23,6 +23,19 @@ package grant_model_pkg;
   localparam int NO_START      = 1 << 20;
 
   // --------------------------------------------------------------------------
+  // Register map
+  // --------------------------------------------------------------------------
+  localparam logic [31:0] REGISTER_ID = 32'h4753_0100;
+  localparam int REGION_LOCAL = 0;
+  localparam int REGION_ALLOC = 1;
+  localparam int REGION_TUNE  = 2;
+  localparam int WORD_ID      = 0;
+  localparam int WORD_CONTROL = 1;
+  localparam int WORD_STATUS  = 2;
+  localparam int WORD_GRANTS  = 4;
+  localparam int WORD_DBRUS   = 8;
+
+  // --------------------------------------------------------------------------
   // Table entries and results
   // --------------------------------------------------------------------------
   typedef struct {
@@ -471,6 +484,80 @@ package grant_model_pkg;
       data[16:15] = onu[onu_id].last_ch[1:0];
       data[17]    = onu[onu_id].ch_valid;
       return data;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Register port
+    // ------------------------------------------------------------------------
+    // STATUS and the counters follow traffic that the model does not count,
+    // so for them both functions return 0 and leave value at 0
+    function logic [31:0] read_control();
+      logic [31:0] data;
+      data = '0;
+      data[0]    = sched_enable;
+      data[15:8] = search_limit[7:0];
+      return data;
+    endfunction
+
+    function bit read_register(int addr, output logic [31:0] value);
+      int region;
+      int word;
+      int index;
+      region = (addr >> 12) & 15;
+      word   = (addr >> 2) & 1023;
+      index  = (addr >> 3) & 511;
+      value  = '0;
+      case (region)
+        REGION_LOCAL: begin
+          if (word == WORD_ID) value = REGISTER_ID;
+          else if (word == WORD_CONTROL) value = read_control();
+          else if (word == WORD_STATUS || (word >= WORD_GRANTS && word <= WORD_DBRUS)) return 1'b0;
+        end
+        REGION_ALLOC: begin
+          if (addr & 4) value[15:0] = alloc[index].outstanding[15:0];
+          else value = read_alloc_cfg(index);
+        end
+        REGION_TUNE: begin
+          if (addr & 4) value[14:0] = onu[index].last_end[14:0];
+          else value = read_tune_cfg(index);
+        end
+        default: begin
+        end
+      endcase
+      return 1'b1;
+    endfunction
+
+    // Apply a write and give the read data of its acknowledge
+    function bit write_register(int addr, logic [31:0] data, output logic [31:0] value);
+      int region;
+      int word;
+      int index;
+      region = (addr >> 12) & 15;
+      word   = (addr >> 2) & 1023;
+      index  = (addr >> 3) & 511;
+      value  = '0;
+      case (region)
+        REGION_LOCAL: begin
+          if (!read_register(addr, value)) return 1'b0;
+          if (word == WORD_CONTROL) write_control(data);
+        end
+        REGION_ALLOC: begin
+          if (!(addr & 4)) begin
+            write_alloc_cfg(index, data);
+            value = read_alloc_cfg(index);
+          end
+        end
+        REGION_TUNE: begin
+          if (!(addr & 4)) begin
+            value[3:0]  = onu[index].allowed;
+            value[13:4] = onu[index].tune[9:0];
+            write_tune_cfg(index, data);
+          end
+        end
+        default: begin
+        end
+      endcase
+      return 1'b1;
     endfunction
 
   endclass

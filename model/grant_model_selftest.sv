@@ -24,6 +24,7 @@ module grant_model_selftest;
     grant_model model;
     view_t view;
     pick_t pick;
+    logic [31:0] value;
 
     // ------------------------------------------------------------------------
     // Same-ONU pair: last grant on c0 ends at 99, tuning time 20, c0 busy to
@@ -160,6 +161,45 @@ module grant_model_selftest;
     expect_int("prior frame", model.prior_frame[0], 5);
     expect_int("closed since", model.closed_since(5 * 4096 + 7, 1), 1);
     expect_int("next after pulse", model.next_close, 6);
+
+    // ------------------------------------------------------------------------
+    // Register read data, and the data that acknowledges a write
+    // ------------------------------------------------------------------------
+    model.alloc[1].outstanding = 10;
+    model.onu[2].last_end = 5 * 4096 + 10;
+    expect_int("ID read", int'(model.read_register('h0003, value)), 1);
+    expect_int("ID value", int'(value), int'(REGISTER_ID));
+    expect_int("CONTROL read", int'(model.read_register('h0004, value)), 1);
+    expect_int("CONTROL value", int'(value), 'h8001);
+    expect_int("STATUS not modelled", int'(model.read_register('h0008, value)), 0);
+    expect_int("counter not modelled", int'(model.read_register('h0020, value)), 0);
+    expect_int("unmapped local read", int'(model.read_register('h0024, value)), 1);
+    expect_int("unmapped local value", int'(value), 0);
+    expect_int("unmapped region read", int'(model.read_register('h3000, value)), 1);
+    expect_int("unmapped region value", int'(value), 0);
+    void'(model.read_register('h100C, value));
+    expect_int("ALLOC_OUT value", int'(value), 10);
+    void'(model.read_register('h2014, value));
+    expect_int("TUNE_END value", int'(value), 5 * 4096 + 10);
+
+    void'(model.write_register('h100C, 32'hFFFF_FFFF, value));
+    expect_int("ALLOC_OUT write returns", int'(value), 0);
+    expect_int("ALLOC_OUT write ignored", model.alloc[1].outstanding, 10);
+    void'(model.write_register('h2014, 32'hFFFF_FFFF, value));
+    expect_int("TUNE_END write returns", int'(value), 0);
+    expect_int("TUNE_END write ignored", model.onu[2].last_end, 5 * 4096 + 10);
+    void'(model.write_register('h1008, 32'h0000_8000 | (31 << 9) | 3, value));
+    expect_int("ALLOC_CFG write returns", int'(value), (60 << 16) | 'h8000 | (31 << 9) | 3);
+    void'(model.write_register('h2010, (7 << 4) | 4'b0011, value));
+    expect_int("TUNE_CFG write returns", int'(value), 4'b1111);
+    expect_int("TUNE_CFG written", int'(model.onu[2].allowed), 4'b0011);
+    void'(model.write_register('h0004, 32'h0000_1001, value));
+    expect_int("CONTROL write returns", int'(value), 'h8001);
+    expect_int("CONTROL written", model.search_limit, 16);
+    void'(model.write_register('h0000, 32'hFFFF_FFFF, value));
+    expect_int("ID write returns", int'(value), int'(REGISTER_ID));
+    void'(model.write_register('hFFFC, 32'hFFFF_FFFF, value));
+    expect_int("unmapped write returns", int'(value), 0);
 
     if (failures == 0) $display("SELFTEST PASS");
     else $display("SELFTEST FAIL %0d", failures);

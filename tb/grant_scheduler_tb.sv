@@ -297,7 +297,7 @@ module grant_scheduler_tb;
         alloc_id = int'(burst_data[c][8:0]);
         size = int'(burst_data[c][14:9]) + 1;
         // The block applies a DBRu and feedback that meet on one Alloc-ID
-        // word in either order (Interface Specification, section 7.1)
+        // word in either order (Interface Specification, section 7.4)
         if (feedback_apply && !burst_data[c][15] && last_dbru_cycle[alloc_id] >= 0 &&
             cycle - last_dbru_cycle[alloc_id] <= FEEDBACK_OVERTAKE) begin
           int other;
@@ -914,6 +914,7 @@ module grant_scheduler_tb;
 
   task automatic config_alloc(int alloc_id, int onu_id, int max_size, bit enable);
     logic [31:0] data;
+    logic [31:0] returned;
     data = '0;
     data[8:0]  = onu_id[8:0];
     data[14:9] = 6'(max_size - 1);
@@ -923,12 +924,15 @@ module grant_scheduler_tb;
     alloc_cfg_start[alloc_id] = cycle;
     alloc_cfg_ack[alloc_id] = 64'h7fff_ffff_ffff;
     model.write_alloc_cfg(alloc_id, data);
-    reg_write(alloc_cfg_addr(alloc_id), data);
+    reg_access(1'b1, alloc_cfg_addr(alloc_id), data, returned);
     alloc_cfg_ack[alloc_id] = reg_ack_cycle;
+    if (returned[15:0] !== data[15:0])
+      fail($sformatf("ALLOC_CFG %0d write of %h acknowledged with %h", alloc_id, data[15:0], returned));
   endtask
 
   task automatic config_onu(int onu_id, bit [3:0] allowed, int tune);
     logic [31:0] data;
+    logic [31:0] returned;
     data = '0;
     data[3:0]  = allowed;
     data[13:4] = 10'(tune);
@@ -937,21 +941,28 @@ module grant_scheduler_tb;
     tune_cfg_start[onu_id] = cycle;
     tune_cfg_ack[onu_id] = 64'h7fff_ffff_ffff;
     model.write_tune_cfg(onu_id, data);
-    reg_write(tune_cfg_addr(onu_id), data);
+    reg_access(1'b1, tune_cfg_addr(onu_id), data, returned);
     tune_cfg_ack[onu_id] = reg_ack_cycle;
+    if (returned !== {18'd0, 10'(onu_old[onu_id].tune), onu_old[onu_id].allowed})
+      fail($sformatf("TUNE_CFG %0d write acknowledged with %h, the old fields were %h", onu_id, returned,
+                     {10'(onu_old[onu_id].tune), onu_old[onu_id].allowed}));
   endtask
 
   task automatic config_control(bit enable, int limit);
     logic [31:0] data;
+    logic [31:0] previous;
+    logic [31:0] returned;
     data = '0;
     data[0]    = enable;
     data[15:8] = 8'(limit);
     limit_old = model.effective_limit();
     limit_start = cycle;
     limit_ack = 64'h7fff_ffff_ffff;
+    previous = model.read_control();
     model.write_control(data);
-    reg_write(ADDR_CONTROL, data);
+    reg_access(1'b1, ADDR_CONTROL, data, returned);
     limit_ack = reg_ack_cycle;
+    if (returned !== previous) fail($sformatf("CONTROL write acknowledged with %h, the old value was %h", returned, previous));
   endtask
 
   // --------------------------------------------------------------------------
@@ -2002,11 +2013,9 @@ module grant_scheduler_tb;
     check_account(9, 0, 10, "report after the outstanding count saturated");
     occupancy[9] = 10;
 
-    // Writes to read-only words are acknowledged and change nothing
-    reg_write(alloc_cfg_addr(9) + 4, 32'hFFFF_FFFF);
-    reg_write(tune_cfg_addr(9) + 4, 32'hFFFF_FFFF);
-    reg_write(ADDR_GRANTS, 32'hFFFF_FFFF);
-    check_account(9, 0, 10, "write to ALLOC_OUT");
+    // Reserved addresses, and the data and effect of writes everywhere
+    check_register_map(9, 9);
+    check_account(9, 0, 10, "writes over the register map");
     check_tuning(9);
 
     // Alloc-IDs 4 and 132 differ only in the top bit of their even-bank word
@@ -2019,6 +2028,76 @@ module grant_scheduler_tb;
 
     flood_lost_count();
     final_checks(0, 0, 0);
+  endtask
+
+  // Register map on a quiet block: every read against the model, and every
+  // write's acknowledge data and its effect. Pulses stop meanwhile, so that
+  // STATUS holds still between its read and its write.
+  task automatic check_register_map(int alloc_id, int onu_id);
+    int reads[$];
+    int writes[$];
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] held;
+    logic [31:0] original;
+    logic [31:0] changed;
+    stop_pulses();
+    wait_reopened();
+    wait_quiet(100, 5000);
+
+    // Reads, two of them at byte offsets that the block ignores
+    reads = '{ADDR_ID + 3, ADDR_CONTROL, 'h000C, 'h0024, 'h0800, 'h0FFC, 'h3000, 'h8004, 'hFFFC,
+              alloc_cfg_addr(alloc_id), alloc_cfg_addr(alloc_id) + 6, tune_cfg_addr(onu_id),
+              tune_cfg_addr(onu_id) + 4};
+    foreach (reads[i]) begin
+      reg_read(reads[i], value);
+      if (model.read_register(reads[i], expected) && value !== expected)
+        fail($sformatf("read of %h returns %h, model %h", reads[i], value, expected));
+    end
+
+    // Read-only and unmapped words: a write leaves the word as it read, and
+    // its acknowledge carries the data that the model gives
+    writes = '{ADDR_ID, ADDR_STATUS, ADDR_GRANTS, ADDR_FAILS, ADDR_DROPS, ADDR_LOST, ADDR_DBRUS,
+               'h000C, 'h0FFC, 'h3000, 'hFFFC, alloc_cfg_addr(alloc_id) + 4, tune_cfg_addr(onu_id) + 4};
+    foreach (writes[i]) begin
+      reg_read(writes[i], held);
+      reg_access(1'b1, writes[i], 32'hFFFF_FFFF, value);
+      if (!model.write_register(writes[i], 32'hFFFF_FFFF, expected)) expected = held;
+      if (value !== expected)
+        fail($sformatf("write to %h acknowledged with %h, expected %h", writes[i], value, expected));
+      reg_read(writes[i], value);
+      if (value !== held) fail($sformatf("write to %h changed its read from %h to %h", writes[i], held, value));
+    end
+
+    // Writable words: CONTROL and TUNE_CFG return their old value, ALLOC_CFG
+    // its new one with the backlog
+    original = model.read_control();
+    changed = {16'd0, 8'd40, 7'd0, 1'b1};
+    reg_access(1'b1, ADDR_CONTROL, changed, value);
+    void'(model.write_register(ADDR_CONTROL, changed, expected));
+    if (value !== expected) fail($sformatf("CONTROL write acknowledged with %h, expected %h", value, expected));
+    reg_access(1'b1, ADDR_CONTROL, original, value);
+    void'(model.write_register(ADDR_CONTROL, original, expected));
+    if (value !== expected) fail($sformatf("CONTROL write acknowledged with %h, expected %h", value, expected));
+
+    original = model.read_tune_cfg(onu_id) & 32'h3FFF;
+    changed = original ^ 32'h0015;
+    reg_access(1'b1, tune_cfg_addr(onu_id), changed, value);
+    void'(model.write_register(tune_cfg_addr(onu_id), changed, expected));
+    if (value !== expected) fail($sformatf("TUNE_CFG %0d write acknowledged with %h, expected %h", onu_id, value, expected));
+    reg_access(1'b1, tune_cfg_addr(onu_id), original, value);
+    void'(model.write_register(tune_cfg_addr(onu_id), original, expected));
+    if (value !== expected) fail($sformatf("TUNE_CFG %0d write acknowledged with %h, expected %h", onu_id, value, expected));
+
+    original = model.read_alloc_cfg(alloc_id) & 32'hFFFF;
+    changed = original ^ 32'h0200;
+    reg_access(1'b1, alloc_cfg_addr(alloc_id), changed, value);
+    void'(model.write_register(alloc_cfg_addr(alloc_id), changed, expected));
+    if (value !== expected) fail($sformatf("ALLOC_CFG %0d write acknowledged with %h, expected %h", alloc_id, value, expected));
+    reg_access(1'b1, alloc_cfg_addr(alloc_id), original, value);
+    void'(model.write_register(alloc_cfg_addr(alloc_id), original, expected));
+    if (value !== expected) fail($sformatf("ALLOC_CFG %0d write acknowledged with %h, expected %h", alloc_id, value, expected));
+    start_pulses();
   endtask
 
   // LOST_COUNT past 4,096: missed one-slot words for four disabled Alloc-IDs
