@@ -383,7 +383,9 @@ module grant_scheduler_tb;
       pulse_history.push_back(cycle);
       last_pulse_frame = int'(gnt_frame_index);
       pulse_count++;
-      framer_abs++;
+      // A pulse out of order skips the frames before it, which the framer
+      // then maps a lap later
+      framer_abs += ((int'(gnt_frame_index) - framer_next_index + 8) % 8) + 1;
       framer_next_index = (int'(gnt_frame_index) + 1) % 8;
       if (rst_core_n && init_done) begin
         model.frame_pulse(int'(gnt_frame_index));
@@ -2894,6 +2896,81 @@ module grant_scheduler_tb;
   endtask
 
   // ==========================================================================
+  // frame_order: a pulse out of order on the W edge of a job that fills a row
+  // ==========================================================================
+  // Frame N+1 is full on channel 0 and ONU 61 holds row 0 of frame N+2 up to
+  // slot 191. Its job for the last 64 slots of that row meets a pulse for
+  // frame N+3 on its W edge. Every full bit clears at that pulse, and the row
+  // filled by this job gets none, because its position was taken before the
+  // pulse. ONU 62 then has no last grant, so it starts at slot 0 of the first
+  // allocatable frame, N+5.
+  task automatic test_frame_order();
+    longint sent;
+    int     delta;
+    int     pulse_edge;
+    int     first_next;
+    int     skipped;
+    int     expected_start;
+    int     log_start;
+    start_block();
+    for (int k = 0; k < 3; k++) begin
+      config_onu(60 + k, 4'b0001, 0);
+      config_alloc(60 + k, 60 + k, 64, 1'b1);
+    end
+    open_frames(8);
+    wait_reopened();
+    first_next = framer_next_index;
+
+    // Frame N+1 full on channel 0
+    report(60, 4096);
+    wait_idle();
+
+    // Latency of one job on the idle block, from the same slot phase as the
+    // timed one; the W edge is five edges before valid rises
+    wait_cycle_mod(3, 0);
+    offer_cycle_of[61] = -1;
+    report(61, 64);
+    sent = dbru_transfer_cycle;
+    wait_idle();
+    delta = int'(offer_cycle_of[61] - sent);
+    report(61, 128);
+    wait_idle();
+    if (!model.onu[61].end_valid || model.onu[61].last_end != ((first_next + 2) % 8) * FRAME_SLOTS + 191)
+      fail($sformatf("frame_order setup: ONU 61 ends at %h, expected slot 191 of frame %0d",
+                     model.onu[61].last_end, (first_next + 2) % 8));
+
+    // Last 64 slots of the row, pulse for frame N+3 on the job's W edge
+    while (cycle - last_pulse_cycle < PULSE_SPACING + 2) @(posedge clk_core);
+    skipped = (first_next + 3) % 8;
+    wait_cycle_mod(3, 0);
+    offer_cycle_of[61] = -1;
+    report(61, 64);
+    pulse_edge = int'(dbru_transfer_cycle) + delta - 6;
+    while (cycle < pulse_edge - 1) @(posedge clk_core);
+    @(negedge clk_core);
+    gnt_frame_index = skipped[2:0];
+    gnt_frame_start = 1'b1;
+    @(negedge clk_core);
+    gnt_frame_start = 1'b0;
+    wait_idle();
+    if (offer_cycle_of[61] - last_pulse_cycle != 6)
+      fail($sformatf("frame_order: pulse at cycle %0d, grant offered at %0d, not on the job's W edge",
+                     last_pulse_cycle, offer_cycle_of[61]));
+    if (model.onu[61].last_end != ((first_next + 2) % 8) * FRAME_SLOTS + 255)
+      fail($sformatf("frame_order: ONU 61 ends at %h, not at the end of row 0", model.onu[61].last_end));
+
+    // First grant of ONU 62
+    log_start = grant_alloc_log.size();
+    report(62, 64);
+    wait_idle();
+    expected_start = ((first_next + 5) % 8) * FRAME_SLOTS;
+    if (grant_alloc_log.size() != log_start + 1 || grant_channel_log[log_start] != 0 ||
+        int'(grant_data_log[log_start][23:9]) != expected_start)
+      fail($sformatf("frame_order: ONU 62 expected one grant at %h on channel 0", expected_start));
+    final_checks(0, 0, 0);
+  endtask
+
+  // ==========================================================================
   // Run selection and watchdog
   // ==========================================================================
   initial begin
@@ -2923,6 +3000,7 @@ module grant_scheduler_tb;
       "same_onu":     test_same_onu();
       "idle_onu":     test_idle_onu();
       "hazard":       test_hazard();
+      "frame_order":  test_frame_order();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
