@@ -68,7 +68,8 @@
       "+test=config",
       "+test=same_onu",
       "+test=idle_onu",
-      "+test=hazard"
+      "+test=hazard",
+      "+test=frame_order"
     ]
   },
   "spec": "doc/spec.rst",
