@@ -242,3 +242,49 @@ failure credit (Design Specification, section 5.3).
 The review did not check the power grid, because the plan gave no strap
 widths or pitches. The grid is now given in section 8.5 of the Design
 Specification and is checked by sign-off ``grid`` and ``ir``.
+
+4 Mutant survivor findings
+==========================
+
+The sign-off mutant check left three mutants alive. Each was applied by hand
+to a copy of the RTL and run through the bench, and each is listed below with
+what the ports can see of it and the run that now catches it, or the reason
+that none can.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 34 24
+
+   * - Mutant
+     - Change
+     - Seen at the ports
+     - Covered by
+   * - 99 (control)
+     - ``core_regs``: a write to a read-only word of the Alloc-ID region is
+       sent to the table as an access instead of being acknowledged without
+       one.
+     - The table is left as it was, but the write to ALLOC_OUT is
+       acknowledged with the outstanding count in ``cfg_rdata`` instead of 0
+       (Interface Specification, section 7.3).
+     - ``feedback``: reads of unmapped words and writes to every read-only,
+       unmapped and writable word, each acknowledgement against the model.
+       On the mutant it fails with the write to ALLOC_OUT of Alloc-ID 9
+       acknowledged with 0x0000000A.
+   * - 93 (control)
+     - ``window_fetch``: the B stage's note of a pulse out of order is stuck
+       at 0.
+     - A job whose W edge meets a pulse out of order and which fills a row
+       marks another row full, because it moves its old ring position down one
+       frame after the pulse has cleared every full bit. A later job whose
+       earliest run lies in that row is granted one row late.
+     - ``frame_order``: the pulse for frame N+3 arrives on the W edge of the
+       job that fills row 0 of frame N+2 on channel 0, and a new ONU then
+       asks for 64 slots. On the mutant it fails with that ONU granted at
+       0x5100, where the model gives 0x5000.
+   * - 17 (all)
+     - ``sram_256x34``: bit 33 of the odd tuning bank's write data inverted at
+       the macro pin.
+     - Nothing. Bit 33 is the spare bit of the tuning word, and no logic uses
+       it except to write it back (Design Specification, section 2.3).
+     - None, because the mutant cannot be detected at any port. All thirteen
+       bench runs pass on it.

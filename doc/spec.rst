@@ -80,6 +80,15 @@ reserved      [33]     0
 
 A stored end is taken as valid only while end_valid is 1 and its frame is open.
 
+The word needs 33 bits, so bit 33 is a spare bit of the macro. Of the
+platform's 256-word macros the 32-bit one is too narrow, and the 34-bit one is
+the narrowest that holds the word. The spare bit is written 0 at
+initialization and by every job write, and a maintenance write puts back the
+value that its read returned. The job pipeline copies the bit with the word
+but uses only bits 32 to 0, so the bit never reaches a port, a register or
+another field. A fault on that bit alone therefore cannot be seen from
+outside the block.
+
 3 Pipeline
 ==========
 
