@@ -314,6 +314,54 @@ instance-count: $(if $(filter $(RESULTS)/%,$(CHECK_DEF)),$(CHECK_DEF))
 	DEF=$(CHECK_DEF) LEFS="$(KIT_LEFS)" openroad -no_init -exit scripts/instance_count.tcl
 
 # ------------------------------------------------------------------------------
+# Grade analysis of a routed layout
+# ------------------------------------------------------------------------------
+# Grade values against the kit, setup at SS aged and fresh, hold at SS and FF
+# fresh, clock trunk layers, static drop per rail and SRAM path slack by macro
+# derate, in build/grade_analysis/grade_analysis.rpt. Nothing is rebuilt: the
+# layout and a sign-off run on it (GRADE_SIGNOFF, for its power table) must
+# exist.
+.PHONY: grade-analysis
+
+GRADE_ODB     ?= $(RESULTS)/6_final.odb
+GRADE_SPEF    ?= $(GRADE_ODB:.odb=.spef)
+GRADE_SIGNOFF ?= $(SIGNOFF_OUT)
+GRADE_OUT     ?= build/grade_analysis
+SRAM_DERATES  := 0 10 20
+TYPICAL_LIBS  := $(call kit_libs,TT) $(MACRO_LIBS)
+
+# One corner in each session. The grade file leaves aging out under the fast
+# role, which the fresh session at SS takes too.
+define grade_session
+	$(5) STEP=timing ODB=$(GRADE_ODB) SPEF=$(GRADE_SPEF) SDC=constraints/$(1).sdc MODE=$(1) CORNER=$(2) \
+	LIBS="$(3)" GRADE_SDC=$(GRADE_SDC) SRAM_DERATES="$(SRAM_DERATES)" OUT=$(GRADE_OUT)/$(1)_$(4).txt \
+	$(PIN) $(PNR_BATCH) -threads $(THREADS) scripts/grade_analysis.tcl > $(GRADE_OUT)/$(1)_$(4).log 2>&1 \
+	|| { tail -n 5 $(GRADE_OUT)/$(1)_$(4).log; exit 1; }
+endef
+
+grade-analysis:
+	@mkdir -p $(GRADE_OUT)
+	rm -f $(GRADE_OUT)/*.txt $(GRADE_OUT)/*.csv $(GRADE_OUT)/*.status $(GRADE_OUT)/grade_analysis.rpt
+	tclsh constraints/grade.tcl $(GRADE_OUT)/grade.sdc $(SLOW_LIBS) $(FAST_LIBS)
+	$(call grade_session,func,slow,$(SLOW_LIBS),ss_aged,)
+	$(call grade_session,func,slow,$(SLOW_LIBS),ss_fresh,SIGNOFF_ROLE=fast)
+	$(call grade_session,func,fast,$(FAST_LIBS),ff_fresh,SIGNOFF_ROLE=fast)
+	$(call grade_session,shift,slow,$(SLOW_LIBS),ss_aged,)
+	$(call grade_session,shift,slow,$(SLOW_LIBS),ss_fresh,SIGNOFF_ROLE=fast)
+	$(call grade_session,shift,fast,$(FAST_LIBS),ff_fresh,SIGNOFF_ROLE=fast)
+	STEP=ir ODB=$(GRADE_ODB) CORNER=typical LIBS="$(TYPICAL_LIBS)" POWER=$(GRADE_SIGNOFF)/power/instances.tsv \
+	LIMITS=signoff/$(DESIGN_TOP).limits.toml PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow OUT=$(GRADE_OUT)/ir.txt \
+	$(PIN) $(PNR_BATCH) -threads $(THREADS) scripts/grade_analysis.tcl > $(GRADE_OUT)/ir.log 2>&1 \
+	|| { tail -n 5 $(GRADE_OUT)/ir.log; exit 1; }
+	status=0; ODB=$(GRADE_ODB) FLOW_DIR=flow $(PIN) $(PNR_BATCH) scripts/clock_layers.tcl \
+	> $(GRADE_OUT)/clock_layers.log 2>&1 || status=$$?; echo $$status > $(GRADE_OUT)/clock_layers.status
+	python3 scripts/grade_report.py --dir $(GRADE_OUT) --odb $(GRADE_ODB) --spef $(GRADE_SPEF) \
+	  --def $(GRADE_ODB:.odb=.def) --grade-sdc $(GRADE_SDC) --generated-sdc $(GRADE_OUT)/grade.sdc \
+	  --limits signoff/$(DESIGN_TOP).limits.toml --power $(GRADE_SIGNOFF)/power/instances.tsv \
+	  --power-report $(GRADE_SIGNOFF)/report.json --modes func shift \
+	  --sram-derates $(SRAM_DERATES) --kit-libs $(SLOW_LIBS) $(FAST_LIBS)
+
+# ------------------------------------------------------------------------------
 # Full sign-off
 # ------------------------------------------------------------------------------
 # Rebuilds every stage to GDS, runs the whole sign-off command and then the
