@@ -21,8 +21,7 @@ proc ps {value} { format %.1f [expr {$value * $::time_scale / 1e-12}] }
 # Design
 # ------------------------------------------------------------------------------
 # Liberty comes first, because set_layer_rc and the drop solver take their
-# resistance in the Liberty's unit, and read without it the drop is a
-# thousand times too small.
+# resistance in the Liberty's unit. Without it the drop came out near zero.
 foreach lib $::env(LIBS) { read_liberty [require $lib] }
 read_db [require $::env(ODB)]
 set time_scale [sta::unit_scale time]
