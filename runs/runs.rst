@@ -238,6 +238,16 @@ the cell area of the synthesized netlist plus the macros.
      - 40
      - 0 (router), sign-off DRC passed
      - 21,421 (6,817 cells, 14,604 macros)
+   * - r08
+     - e1f7682 layout (r07), 521dfc4 grade analysis
+     - WINDOW_SLOTS 128, RTL e1f7682
+     - GDS, grade analysis (static drop missed)
+     - +45.4 (flow SPEF), +89.2 without aging
+     - 0
+     - +4.3 (FF), +16.8 (SS without aging)
+     - 40 (r07 layout)
+     - not run
+     - 21,421 (6,817 cells, 14,604 macros)
 
 2 Records
 =========
@@ -251,3 +261,4 @@ The records are listed below.
 * r05, Bank-Gap Overflow and the Test-Mode Tree
 * r06, Whole Sign-off on the Routed Layout at 128 Slots
 * r07, Two RTL Fixes from the Bench, Scan Chains by Clock Leaf, Whole Sign-off
+* r08, Grade Analysis of the r07 Layout
