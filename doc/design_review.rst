@@ -15,7 +15,8 @@ timing budgets across boundaries and corners, clock and power plans, and the
 design's own hazards. Findings R1 to R14 come from that review. A second
 review of the plan added cases S1 to S6. Each finding gives the failing case,
 its severity, the fix now in the design (or the reason for none), and the runs
-and checks that cover it.
+and checks that cover it. Section 4 lists the mutants that the sign-off
+mutant check left alive.
 
 Bench runs are named by their ``+test`` plusarg on the self-checking bench
 (``tb/grant_scheduler_tb.sv``). The other checks are the placed-timing script
@@ -61,7 +62,7 @@ The findings and their coverage are listed below.
      - ``workload``: DBRus at one per six cycles over both banks, then on the
        even bank alone, with ``grant_interval_cycles`` at most 3.0 (sign-off
        ``goals``). ``hazard`` puts reports, failing picks, writes and feedback
-       on one word. It is listed in ``tb/pending`` (section 3).
+       on one word.
    * - R3
      - Jobs started off the three-cycle rhythm collide on the single-port
        SRAMs.
@@ -104,9 +105,8 @@ The findings and their coverage are listed below.
        holds picks, waits for the loop to drain, and is then applied in the
        maintenance phase.
      - ``config``: allowed channels and tuning time written while jobs of that
-       ONU run back to back. It fails on the current RTL (a grant starts at
-       0x0B00 where the earliest run after a same-ONU pick is 0x0AA8) and is
-       listed in ``tb/pending``.
+       ONU run back to back. Later grants are checked against the new values,
+       and the last-grant fields against the model.
    * - R8
      - In overload an ONU that becomes active needs about 96 windows to reach
        free space, so any smaller search limit starves it.
@@ -231,7 +231,30 @@ The findings and their coverage are listed below.
 3 Open items
 ============
 
-Every run that covers a finding passes in the sign-off bench check of run r06.
+Every bench run named in the table passes on the current RTL. The runs were
+repeated for this table, first in the unoptimized build and then all
+together in the full build, whose results are listed below. The four-state
+reset simulation was run again and passes. The rows covered by layout checks
+(R11, R12 and R14) rest on run r07 and were not run again.
+
+==============  ======  ====================================
+Run             Result  Figure
+==============  ======  ====================================
+workload        pass    ``grant_interval_cycles`` 3.000
+latency         pass    ``grant_latency_cycles`` 10
+resets          pass
+backpressure    pass
+feedback        pass
+frame_close     pass
+search_limit    pass
+overload        pass
+config          pass
+same_onu        pass
+idle_onu        pass
+hazard          pass
+frame_order     pass
+==============  ======  ====================================
+
 The config and hazard runs failed earlier (a grant after a same-ONU pick
 started 88 slots late, and failure credits of an unplaceable Alloc-ID held off
 DBRu updates for 20,000 cycles). They pass since the grant update takes the
