@@ -20,7 +20,9 @@ module channel_select #(
   output logic                                      fit,
   output logic [1:0]                                channel,
   output logic [7:0]                                first,
-  output logic [8:0]                                last
+  output logic [8:0]                                last,
+  output logic [3:0][7:0]                           write_first,
+  output logic [3:0][8:0]                           write_last
 );
 
   localparam int         GROUPS       = (WINDOW_SLOTS + 7) / 8;
@@ -135,6 +137,21 @@ module channel_select #(
       channel <= chosen;
       first   <= window_start + chosen_start;
       last    <= chosen_last;
+    end
+  end
+
+  // One copy of the run's ends for each channel's bank pair. With a single
+  // copy, synthesis shared the 256-slot compares of all eight banks, and
+  // their outputs crossed the inner bank columns to every row register.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_first <= '0;
+      write_last  <= '0;
+    end else if (load) begin
+      for (int c = 0; c < 4; c++) begin
+        write_first[c] <= window_start + chosen_start;
+        write_last[c]  <= chosen_last;
+      end
     end
   end
 

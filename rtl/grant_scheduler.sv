@@ -440,8 +440,8 @@ module grant_scheduler #(
 
   logic [3:0]        write_valid;
   logic              write_low_odd;
-  logic [7:0]        write_start;
-  logic [8:0]        write_end;
+  logic [3:0][7:0]   write_start;
+  logic [3:0][8:0]   write_end;
   logic [3:0][255:0] row_even;
   logic [3:0][255:0] row_odd;
 
@@ -456,8 +456,8 @@ module grant_scheduler #(
     .read_word   (read_even_word),
     .write_valid (write_valid[0]),
     .write_low   (~write_low_odd),
-    .write_start (write_start),
-    .write_end   (write_end),
+    .write_start (write_start[0]),
+    .write_end   (write_end[0]),
     .clear_valid (clear_valid),
     .clear_word  (clear_word),
     .clear_ones  (clear_ones),
@@ -476,8 +476,8 @@ module grant_scheduler #(
     .read_word   (read_odd_word),
     .write_valid (write_valid[0]),
     .write_low   (write_low_odd),
-    .write_start (write_start),
-    .write_end   (write_end),
+    .write_start (write_start[0]),
+    .write_end   (write_end[0]),
     .clear_valid (clear_valid),
     .clear_word  (clear_word),
     .clear_ones  (clear_ones),
@@ -496,8 +496,8 @@ module grant_scheduler #(
     .read_word   (read_even_word),
     .write_valid (write_valid[1]),
     .write_low   (~write_low_odd),
-    .write_start (write_start),
-    .write_end   (write_end),
+    .write_start (write_start[1]),
+    .write_end   (write_end[1]),
     .clear_valid (clear_valid),
     .clear_word  (clear_word),
     .clear_ones  (clear_ones),
@@ -516,8 +516,8 @@ module grant_scheduler #(
     .read_word   (read_odd_word),
     .write_valid (write_valid[1]),
     .write_low   (write_low_odd),
-    .write_start (write_start),
-    .write_end   (write_end),
+    .write_start (write_start[1]),
+    .write_end   (write_end[1]),
     .clear_valid (clear_valid),
     .clear_word  (clear_word),
     .clear_ones  (clear_ones),
@@ -536,8 +536,8 @@ module grant_scheduler #(
     .read_word   (read_even_word),
     .write_valid (write_valid[2]),
     .write_low   (~write_low_odd),
-    .write_start (write_start),
-    .write_end   (write_end),
+    .write_start (write_start[2]),
+    .write_end   (write_end[2]),
     .clear_valid (clear_valid),
     .clear_word  (clear_word),
     .clear_ones  (clear_ones),
@@ -556,8 +556,8 @@ module grant_scheduler #(
     .read_word   (read_odd_word),
     .write_valid (write_valid[2]),
     .write_low   (write_low_odd),
-    .write_start (write_start),
-    .write_end   (write_end),
+    .write_start (write_start[2]),
+    .write_end   (write_end[2]),
     .clear_valid (clear_valid),
     .clear_word  (clear_word),
     .clear_ones  (clear_ones),
@@ -576,8 +576,8 @@ module grant_scheduler #(
     .read_word   (read_even_word),
     .write_valid (write_valid[3]),
     .write_low   (~write_low_odd),
-    .write_start (write_start),
-    .write_end   (write_end),
+    .write_start (write_start[3]),
+    .write_end   (write_end[3]),
     .clear_valid (clear_valid),
     .clear_word  (clear_word),
     .clear_ones  (clear_ones),
@@ -596,8 +596,8 @@ module grant_scheduler #(
     .read_word   (read_odd_word),
     .write_valid (write_valid[3]),
     .write_low   (write_low_odd),
-    .write_start (write_start),
-    .write_end   (write_end),
+    .write_start (write_start[3]),
+    .write_end   (write_end[3]),
     .clear_valid (clear_valid),
     .clear_word  (clear_word),
     .clear_ones  (clear_ones),
@@ -705,7 +705,9 @@ module grant_scheduler #(
     .fit          (select_fit),
     .channel      (select_channel),
     .first        (select_first),
-    .last         (select_last)
+    .last         (select_last),
+    .write_first  (write_start),
+    .write_last   (write_end)
   );
 
   logic        gu_valid;
@@ -753,8 +755,6 @@ module grant_scheduler #(
     .l3_retry_slot    (l3_retry_slot),
     .write_valid      (write_valid),
     .write_low_odd    (write_low_odd),
-    .write_start      (write_start),
-    .write_end        (write_end),
     .gu_valid         (gu_valid),
     .gu_channel       (gu_channel),
     .gu_word          (gu_word),

@@ -48,8 +48,6 @@ module grant_update #(
 
   output logic [3:0]       write_valid,
   output logic             write_low_odd,
-  output logic [7:0]       write_start,
-  output logic [8:0]       write_end,
 
   output logic             gu_valid,
   output logic [1:0]       gu_channel,
@@ -105,8 +103,6 @@ module grant_update #(
   end
 
   assign write_low_odd = l3_row[0];
-  assign write_start   = first;
-  assign write_end     = last;
 
   // ==========================================================================
   // Grant word
