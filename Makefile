@@ -161,7 +161,7 @@ $(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.def $(STAMPS)/place
 cts: $(RESULTS)/4_cts.def
 
 $(STAMPS)/cts: FORCE
-	@$(call stamp,cts,flow/cts.mk flow/clock_nets.tcl flow/post_cts.tcl flow/scan_reorder.tcl constraints/flow.sdc,$(LAYOUT_TOOL))
+	@$(call stamp,cts,flow/cts.mk flow/clock_nets.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/macro_clock.tcl constraints/flow.sdc,$(LAYOUT_TOOL))
 
 $(RESULTS)/4_cts.def: $(RESULTS)/3_place.def $(STAMPS)/cts
 	$(PIN) $(ORFS) do-cts
