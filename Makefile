@@ -131,7 +131,7 @@ floorplan: $(RESULTS)/2_floorplan.def
 
 FLOORPLAN_INPUTS := $(GRADE_SDC) constraints/flow.sdc constraints/func.sdc flow/config.mk \
                     $(addprefix flow/,outline.tcl geometry.tcl pins.tcl post_floorplan.tcl keepout.tcl \
-                                     scan_swap.tcl macros.tcl rows.tcl pdn.tcl) \
+                                     scan_swap.tcl engine_regions.tcl macros.tcl rows.tcl pdn.tcl) \
                     tools/tools.mk $(KIT_FILES)
 
 $(STAMPS)/floorplan: $(GRADE_SDC) FORCE

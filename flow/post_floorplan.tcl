@@ -4,3 +4,4 @@
 
 source $::env(FLOW_DIR)/keepout.tcl
 source $::env(FLOW_DIR)/scan_swap.tcl
+source $::env(FLOW_DIR)/engine_regions.tcl
