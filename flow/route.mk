@@ -9,11 +9,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
 
 # Detailed routing starts only when global routing leaves no more overflow
 # than this, in tracks, and the slow-corner setup slack is no worse than this,
-# in ps. The overflow allowed is not the target of zero. What remains lies in
-# M6 over the odd bitmap banks, in the rows of the power mesh's via stacks,
-# and the detailed router cleared it with no violations. It stays on the list
-# of open items.
-export ROUTE_GATE_OVERFLOW = 80
+# in ps.
+export ROUTE_GATE_OVERFLOW = 0
 export ROUTE_GATE_SLACK    = -60
 
 # ------------------------------------------------------------------------------
