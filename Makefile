@@ -56,7 +56,7 @@ export SYNTH_SDC     = constraints/flow.sdc
 export GRADE_SDC
 export DONT_USE_CELLS = $(DONT_USE)
 
-.PHONY: all grade synth cell-area floorplan place cts route final views ci-flow equivalence early \
+.PHONY: all grade synth cell-area floorplan place cts route final views pictures ci-flow equivalence early \
         check-floorplan timing clock-skew clock-layers clean-flow FORCE
 all: final
 
@@ -218,6 +218,20 @@ views: $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN_TOP).spef
 	cp constraints/func.sdc constraints/shift.sdc $(GRADE_SDC) $(VIEWS)/
 	@ls $(VIEWS)
+
+# ------------------------------------------------------------------------------
+# Pictures for the run records: the routed layout, and the congestion map of
+# global routing at the flow's layers and adjustments (flow/pre_route.tcl).
+PICTURES ?= build/pictures
+
+pictures: $(RESULTS)/6_final.def
+	@mkdir -p $(PICTURES)
+	DEF=$(RESULTS)/6_final.def LEFS="$(KIT_LEFS)" IMAGE=$(PICTURES)/route.png QT_QPA_PLATFORM=offscreen \
+	$(PIN) openroad -no_init -exit scripts/layout_image.tcl > $(PICTURES)/route.log 2>&1
+	DEF=$(RESULTS)/5_1_grt.def LEFS="$(KIT_LEFS)" IMAGE=$(PICTURES)/congestion.png QT_QPA_PLATFORM=offscreen \
+	LAYERS=M2-M7 ADJUSTMENTS="M2 0.25 M3-M7 0.10" \
+	$(PIN) openroad -no_init -exit scripts/congestion_map.tcl > $(PICTURES)/congestion.log 2>&1
+	@ls $(PICTURES)
 
 # ------------------------------------------------------------------------------
 # Timing of the placed layout
