@@ -217,6 +217,7 @@ views: $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN_TOP).v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN_TOP).spef
 	cp constraints/func.sdc constraints/shift.sdc $(GRADE_SDC) $(VIEWS)/
+	python3 scripts/finish_views.py $(RESULTS)/6_final.def $(VIEWS)
 	@ls $(VIEWS)
 
 # ------------------------------------------------------------------------------
