@@ -13,9 +13,9 @@ proc fail {text} { lappend ::failures $text; puts "FAIL $text" }
 # ------------------------------------------------------------------------------
 # Overflow
 # ------------------------------------------------------------------------------
-foreach name {CONGESTION GRT_LOG} {
-    if {![file exists $::env($name)]} { fail "no file $::env($name)" }
-}
+# The router writes its congestion report only where overflow remains, so
+# the report may be absent, but only after a run that asked for it.
+if {![file exists $::env(GRT_LOG)]} { fail "no file $::env(GRT_LOG)" }
 set allowed_overflow $::env(ROUTE_GATE_OVERFLOW)
 if {$allowed_overflow == 0 && [file exists $::env(CONGESTION)] && [file size $::env(CONGESTION)] > 0} {
     fail "the congestion report lists overflow: $::env(CONGESTION)"
@@ -24,12 +24,25 @@ if {[file exists $::env(GRT_LOG)]} {
     set channel [open $::env(GRT_LOG)]
     set text [read $channel]
     close $channel
+    set report_tail [join [lrange [file split $::env(CONGESTION)] end-2 end] /]
+    if {![regexp -- "-congestion_report_file \\S*/[string map {. \\.} $report_tail]\\s" $text]} {
+        fail "the global route of $::env(GRT_LOG) did not write its report to $::env(CONGESTION)"
+    }
     if {![regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $text -> max_horizontal max_vertical overflow]} {
         fail "no overflow total in $::env(GRT_LOG)"
     } elseif {$overflow > $allowed_overflow} {
         fail "global routing left $overflow overflow, gate $allowed_overflow"
     } else {
         puts "global route overflow $overflow, gate $allowed_overflow"
+    }
+
+    # Repair after global routing routes again incrementally, and reports
+    # what it leaves only in a line of its own.
+    set after [string range $text [string first "Final congestion report" $text] end]
+    foreach {line edges tracks} [regexp -all -inline {(\d+) gcell edges exceed the adjusted capacity by (\d+) tracks} $after] {
+        if {$tracks > $allowed_overflow} {
+            fail "routing after repair left $tracks overflow tracks on $edges gcell edges, gate $allowed_overflow"
+        }
     }
 }
 
