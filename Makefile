@@ -379,9 +379,9 @@ grade-analysis:
 # ------------------------------------------------------------------------------
 # Full sign-off
 # ------------------------------------------------------------------------------
-# Rebuilds every stage to GDS, runs the whole sign-off command and then the
-# project's own checks on the final layout. Every check runs, and the target
-# fails when any of them fails.
+# Rebuilds every stage to GDS and the hand-off views, runs the whole sign-off
+# command and then the project's own checks on the final layout. Every check
+# runs, and the target fails when any of them fails.
 SIGNOFF_OUT  ?= $(BUILD)/signoff
 SIGNOFF_ARGS ?=
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
@@ -391,6 +391,7 @@ FINAL_DEF   := $(RESULTS)/6_final.def
 .PHONY: signoff
 signoff: $(RESULTS)/6_final.gds
 	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	tools/sim/xcheck.sh || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_ODB=$(FINAL_ODB) || status=1; \

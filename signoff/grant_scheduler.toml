@@ -14,6 +14,34 @@ def   = "build/flow/orfs/results/asap7/grant_scheduler/base/6_final.def"
 gds   = "build/flow/orfs/results/asap7/grant_scheduler/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# Committed in views/, written again by `make views` from the routed layout.
+[[rebuilt]]
+committed = "views/grant_scheduler.lef"
+built     = "build/views/grant_scheduler.lef"
+
+[[rebuilt]]
+committed = "views/grant_scheduler_slow.lib"
+built     = "build/views/grant_scheduler_slow.lib"
+
+[[rebuilt]]
+committed = "views/grant_scheduler_fast.lib"
+built     = "build/views/grant_scheduler_fast.lib"
+
+[[rebuilt]]
+committed = "views/func.sdc"
+built     = "build/views/func.sdc"
+
+[[rebuilt]]
+committed = "views/shift.sdc"
+built     = "build/views/shift.sdc"
+
+[[rebuilt]]
+committed = "views/grade.sdc"
+built     = "build/views/grade.sdc"
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 [[mode]]
