@@ -157,7 +157,9 @@ L1     busy smear by S-1 in six steps; start ok against the
        earliest start; OR of each group of 8 and its offset     19
 L2     first of 16 groups on each channel (32 at 256);
        compare four starts; tie break; register channel,
-       first slot in the row, last slot in the pair, fit        20
+       first slot in the row, last slot in the pair (once
+       for the grant word and once for each channel's
+       bank pair), fit                                          20
 L3     grant mask decode from the registered first and last
        slot; row write data; grant word; full detection; the
        next job's earliest starts                               20
@@ -173,6 +175,12 @@ right after it when bit k is set::
 
 A start j is ok when reach(6) is 0 at j, j is at or after the channel's
 earliest start in the window, and the channel is enabled for the job.
+
+Each channel's bank pair decodes its grant mask from its own copy of the first
+and last slot, loaded in the same edge as the copy that the grant word uses.
+With one copy for all eight banks, flat synthesis shares the 256-slot compares,
+and their 512 outputs cross the inner bank columns to every row register
+(run r07: 991 nets over column c1, 955 over c2).
 
 3.4 Windows
 -----------
@@ -479,8 +487,14 @@ cells, wires and the power grid out of it.
 The bottom arm holds the loop. Its left and right groups each hold two bitmap
 columns with an engine region between them, and the centre between the groups
 holds channel select, grant update, window fetch, frame control and the grant
-unit. No fences are set. The logic of each region is drawn there by the macros
-and pins that it connects to. The right group is exactly as wide as the notch,
+unit. During global placement each engine region is a placement region over
+its engine column that holds the bitmap and engine registers of its two
+channels, the copies of the first and last slot for those channels, and every
+cell whose whole fan-out ends in them (about 15,200 cells a region). The
+regions are removed after global placement, before repair and clock buffers
+are added, because the placer keeps every other cell out of a region. Without
+them the engines of channels 1 and 2 were placed in the centre, and all 512
+row bits of each crossed its inner column (run r07). The right group is exactly as wide as the notch,
 so bitmap column c2 starts under the notch's left edge and column c3 lies
 against the right core edge. The left group is its mirror from the left core
 edge. The regions are listed below.
@@ -574,7 +588,12 @@ at about 0.41 um apart. The grant pins lie under the centre, about 0.43 um
 apart. Feedback for channels 2 and 3 enters above engine region 2/3.
 
 Signals route on M1 to M7, with M1 for cell pins only. M8 and M9 carry power
-alone.
+alone. Global routing takes 25% off M2, which serves the cells' pins, and 10%
+off M3 to M7. The routed layout of run r07 fixed those shares: signal vias
+landing on a layer took at most 13.3% (M2), 7.8% (M3), 7.1% (M4), 4.7% (M5),
+5.8% (M6) and 2.4% (M7) of any 10 um tile's track length, and the power stacks
+are blockages that the router counts on its own. Detailed routing starts only
+when global routing leaves no overflow.
 
 8.5 Power grid
 --------------
@@ -622,10 +641,16 @@ rests on them is an estimate.
 ``BUFx16f`` and sinks clustered in groups of up to 24 within 40 um. The builder
 aims at 60 ps transition and 50 ps skew, so that routing and the slow corner
 stay within the limits below. Clock gates stand at the leaf level, one for each
-row register group and queue group (section 6). The twelve macro clock pins are
-sinks of the leaf stage and are balanced with the flops. No separate macro
-stage is built, so the skew script (``scripts/clock_skew.tcl``) prints each
-macro's arrival against the flops' mean. ``clk_reg`` has its own small tree
+row register group and queue group (section 6). Every macro has a leaf buffer
+of its own. The four Alloc-ID and tuning banks are balanced with the flops.
+The leaf buffer of each bitmap bank is fed from two levels higher in the tree,
+which clocks the bank about 45 ps early at FF. The SRAM model asks 50 ps of
+hold on every input, so a balanced bank took a hold buffer on nearly every
+write data bit (1,892 in run r07a). The bank's write paths give up that time
+and its read paths gain it: in run r07 the least write slack into a bitmap
+bank was 88 ps at SS and the least read slack 682 ps. The skew script
+(``scripts/clock_skew.tcl``) prints each macro's arrival against the flops'
+mean and leaves the macros out of the skew. ``clk_reg`` has its own small tree
 from the left edge under the same rules.
 
 Every clock net is a trunk net or a leaf net. A net that drives a buffer, an
