@@ -311,3 +311,8 @@ that none can.
        it except to write it back (Design Specification, section 2.3).
      - None, because the mutant cannot be detected at any port. All thirteen
        bench runs pass on it.
+
+With these runs the sign-off mutant check catches 29 of the 30 mutants of its
+all draw (3 more proved equivalent) and 20 of the 20 of its control draw.
+Mutant 93 is caught by ``frame_order``, mutant 99 by ``feedback``, and
+mutant 17 is the only survivor.
