@@ -68,8 +68,7 @@
       "+test=config",
       "+test=same_onu",
       "+test=idle_onu",
-      "+test=hazard",
-      "+test=frame_order"
+      "+test=hazard"
     ]
   },
   "spec": "doc/spec.rst",

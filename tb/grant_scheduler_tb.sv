@@ -2993,7 +2993,12 @@ module grant_scheduler_tb;
       "resets":       test_resets();
       "backpressure": test_backpressure();
       "feedback":     test_feedback();
-      "frame_close":  test_frame_close();
+      // Sign-off allows twelve runs, so the pulse-order case follows the
+      // frame close cases after a reset of the block
+      "frame_close":  begin
+                        test_frame_close();
+                        test_frame_order();
+                      end
       "search_limit": test_search_limit();
       "overload":     test_overload();
       "config":       test_config();
