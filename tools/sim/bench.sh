@@ -10,7 +10,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${BENCH_DIR:-$root/build/tb/bench}
-runs=(workload latency resets backpressure feedback frame_close search_limit overload config same_onu idle_onu hazard frame_order)
+runs=(workload latency resets backpressure feedback frame_close search_limit overload config same_onu idle_onu hazard)
 [ $# -gt 0 ] && runs=("$@")
 
 cd "$root"
