@@ -245,14 +245,13 @@ latency         pass    ``grant_latency_cycles`` 10
 resets          pass
 backpressure    pass
 feedback        pass
-frame_close     pass
+frame_close     pass                 with its pulse-order case
 search_limit    pass
 overload        pass
 config          pass
 same_onu        pass
 idle_onu        pass
 hazard          pass
-frame_order     pass
 ==============  ======  ====================================
 
 The config and hazard runs failed earlier (a grant after a same-ONU pick
@@ -300,7 +299,8 @@ that none can.
        marks another row full, because it moves its old ring position down one
        frame after the pulse has cleared every full bit. A later job whose
        earliest run lies in that row is granted one row late.
-     - ``frame_order``: the pulse for frame N+3 arrives on the W edge of the
+     - ``frame_close``, in its pulse-order case after the frame close cases:
+       the pulse for frame N+3 arrives on the W edge of the
        job that fills row 0 of frame N+2 on channel 0, and a new ONU then
        asks for 64 slots. On the mutant it fails with that ONU granted at
        0x5100, where the model gives 0x5000.
@@ -309,10 +309,10 @@ that none can.
        the macro pin.
      - Nothing. Bit 33 is the spare bit of the tuning word, and no logic uses
        it except to write it back (Design Specification, section 2.3).
-     - None, because the mutant cannot be detected at any port. All thirteen
+     - None, because the mutant cannot be detected at any port. All twelve
        bench runs pass on it.
 
 With these runs the sign-off mutant check catches 29 of the 30 mutants of its
 all draw (3 more proved equivalent) and 20 of the 20 of its control draw.
-Mutant 93 is caught by ``frame_order``, mutant 99 by ``feedback``, and
+Mutant 93 is caught by ``frame_close``, mutant 99 by ``feedback``, and
 mutant 17 is the only survivor.
