@@ -48,5 +48,14 @@ foreach inst [$block getInsts] {
 
     $leaf_input disconnect
     $leaf_input connect $net
+
+    # The tree net above is a long one, so the leaf buffer moves half way
+    # towards its driver and takes a smaller size. At the bank as a
+    # BUFx16f, its input saw 120.1 ps of transition at SS, over the limit.
+    lassign [[driver_of $net] getAvgXY] found driver_x driver_y
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    $leaf_inst swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+    $leaf_inst setLocation [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]
+    $leaf_inst setPlacementStatus PLACED
     puts "macro_clock: [$leaf_inst getName] of [$inst getName] moved to [$net getName]"
 }
