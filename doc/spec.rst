@@ -180,7 +180,7 @@ Each channel's bank pair decodes its grant mask from its own copy of the first
 and last slot, loaded in the same edge as the copy that the grant word uses.
 With one copy for all eight banks, flat synthesis shares the 256-slot compares,
 and their 512 outputs cross the inner bank columns to every row register
-(run r07: 991 nets over column c1, 955 over c2).
+(run r07: 991 signal nets over column c1, 947 over c2).
 
 3.4 Windows
 -----------
@@ -685,3 +685,32 @@ trunk layers                             M6, M7  every clock net above the leaf-
 The sign-off clock check holds port registers within 5% of the period, 55.6 ps,
 of the mean arrival. The 40 ps window leaves 15.6 ps for the change from the
 built tree to the extracted layout.
+
+8.7 Size
+--------
+
+``WINDOW_SLOTS`` is at its floor of 128, so the first estimate of about 50,000
+placed instances cannot be reached. The planned size is therefore the measured
+one: about 54,500 synthesized cells and about 71,000 placed instances, without
+fill, tap and decap cells. The instance count script holds the layout to
+71,000 within 10%. Since run r09 the per-channel copies of the run's ends add
+4,500 cells to synthesis (59,065 cells), and the earlier bitmap bank clock and
+the shorter buffer trees take about as many buffers away. The placed instances
+of runs r07 and r09 are listed below by origin.
+
+==================================  ========  ========
+Origin                              r07       r09
+==================================  ========  ========
+synthesized cells                   53,181    57,548
+placement and repair buffers        13,024    10,585
+hold buffers                        4,092     2,412
+clock tree                          635       631
+port buffers                        268       325
+macros                              12        12
+total                               71,212    71,513
+==================================  ========  ========
+
+Placement keeps fewer synthesized cells than synthesis writes, because it
+removes synthesis buffers and rebuilds them with its own. The largest buffer
+trees carry the synchronous reset (900 buffers in r09) and the scan enable
+(871) to every flop, which the 120 ps transition limit asks for.
