@@ -312,7 +312,11 @@ that none can.
      - None, because the mutant cannot be detected at any port. All twelve
        bench runs pass on it.
 
-With these runs the sign-off mutant check catches 29 of the 30 mutants of its
-all draw (3 more proved equivalent) and 20 of the 20 of its control draw.
-Mutant 93 is caught by ``frame_close``, mutant 99 by ``feedback``, and
-mutant 17 is the only survivor.
+The sign-off mutant check was run once with these checks, while the
+pulse-order case was still a run of its own and before each channel's bank
+pair had its own copy of the run's ends (Design Specification, section 3.3).
+It caught 29 of the 30 mutants of its all draw (3 more proved equivalent) and
+20 of the 20 of its control draw, with mutant 17 the only survivor. It was
+not run again on the current RTL and bench. On them, mutant 93 applied by
+hand still fails ``frame_close`` with the same mismatch, and all twelve runs
+still pass with mutant 17.
