@@ -5,14 +5,16 @@
 # The SRAM model asks 50 ps of hold on every input, so with the banks'
 # clock balanced to the flops nearly every write data bit of the eight bitmap
 # banks took a hold buffer (1,892 in run r07a). Each bank's own leaf buffer is
-# therefore fed from two levels higher in the tree, which brings its clock
-# about 45 ps earlier at FF. The write paths lose that much setup slack and
-# the read paths gain it: in run r07 the least write slack at SS was 88 ps
-# (with the hold buffers in place) and the least read slack 682 ps.
-# The Alloc-ID and tuning banks keep their balanced clock, since their read
-# paths had only 85 to 131 ps.
+# therefore fed from the tree net one level higher, which brings its clock
+# 12 to 25 ps earlier at FF and 28 to 48 ps at SS (run r09). The write paths
+# lose that much setup slack and the read paths gain it: in run r07 the least
+# write slack at SS was 88 ps and the least read slack 682 ps. Two levels up
+# loaded the upper nets with long wires: 120.1 ps of transition at a leaf
+# buffer, or, with the buffer moved half way, 159 ps at the bank and 78.5 ps
+# of skew. The Alloc-ID and tuning banks keep their balanced clock, since
+# their read paths had only 85 to 131 ps.
 
-set levels_early 2
+set levels_early 1
 
 set block [ord::get_db_block]
 
@@ -49,13 +51,5 @@ foreach inst [$block getInsts] {
     $leaf_input disconnect
     $leaf_input connect $net
 
-    # The tree net above is a long one, so the leaf buffer moves half way
-    # towards its driver and takes a smaller size. At the bank as a
-    # BUFx16f, its input saw 120.1 ps of transition at SS, over the limit.
-    lassign [[driver_of $net] getAvgXY] found driver_x driver_y
-    lassign [$clock_pin getAvgXY] found pin_x pin_y
-    $leaf_inst swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-    $leaf_inst setLocation [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]
-    $leaf_inst setPlacementStatus PLACED
     puts "macro_clock: [$leaf_inst getName] of [$inst getName] moved to [$net getName]"
 }
