@@ -14,13 +14,20 @@ Upstream Grant Scheduler: Integration Notes
 Its outline is an L whose upper-right notch is left to the neighbour's
 upstream burst-mode PCS. ``make views`` writes the views that the chip needs
 into ``build/views``: the GDS, an abstract LEF, timing models at SS and FF, the
-routed netlist, its SPEF and the constraints of both modes.
+routed netlist, its SPEF and the constraints of both modes. The abstract, the
+timing models and the constraints of release 1.0 are also kept in ``views/``
+with their checksums (Hand-off Views, section 1).
 
-Every figure below comes from run r07, the layout of e1f7682 signed off at
-4394c46, and the check or file that gave it is named. Figures marked "r07 DEF" or "r07
-views" were read for this document from that run's routed DEF or hand-off
-views and appear in no run record. Coordinates are in um from the lower left
-corner of the die, with the block placed R0.
+Every figure below names its run and the check or file that gave it. Run r09
+is release 1.0 at 5c6dc5e, whose layout inputs are those of cee9ea7. Figures
+marked "r09 DEF" or "r09 views" were read for this document from the routed
+DEF and the hand-off views of a build of cee9ea7, whose views are equal to the
+committed ones, and appear in no run record. The sign-off report of r09 was
+not available for this revision. Its worst slacks were read from the timing
+reports of its slack check, and the other sign-off figures (slack by check,
+extracted clock arrival, power, DRC) still give run r07, the layout of e1f7682 signed off
+at 4394c46, and say so. Coordinates are in um from the lower left corner of
+the die, with the block placed R0.
 
 2 Outline
 =========
@@ -29,7 +36,7 @@ corner of the die, with the block placed R0.
 --------------
 
 The outline was fixed at RTL freeze and never grows. Its dimensions are listed
-below (r07 DEF).
+below (r09 DEF).
 
 ====================================  ==================================
 Quantity                              Value
@@ -49,7 +56,7 @@ The die polygon in the DEF has the six corners (0, 0), (0, 186.30),
 2.2 Notch
 ---------
 
-The notch holds nothing of the block. The routed DEF of r07 has no component
+The notch holds nothing of the block. The routed DEF of r09 has no component
 and no wire or supply shape inside it. Its two inner edges carry the burst
 feedback of the PCS. Channels 0 and 1 enter on the notch's left edge (x =
 193.86) on M4, 34 pins from y 114.97 to 183.08, about 2.06 um apart. Channels
@@ -59,22 +66,22 @@ deep, and it stands 0.096 um inside the die edge, so the PCS wire crosses that
 gap to reach it.
 
 The nearest block metal to each notch edge is listed below by layer, as the
-distance of its centre line from the edge in um (r07 DEF). Signal wires come
+distance of its centre line from the edge in um (r09 DEF). Signal wires come
 close on M2 to M7 where they reach the burst pins and run along the edge. The
 supply grid stays farther back.
 
 =====  ===============  =================  ===================================
 Layer  Notch left edge  Notch bottom edge  Nearest metal
 =====  ===============  =================  ===================================
-M1     1.08             1.08               rails at the core margin
-M2     0.21             0.08               signal wires
-M3     0.21             0.08               signal wires
-M4     0.11             0.12               signal wires and pin access
-M5     0.17             0.11               signal wires and pin access
-M6     1.72             0.15               signal and clock wires
-M7     1.72             0.15               signal and clock wires
-M8     3.23             10.22              supply mesh straps
-M9     14.78            1.00               supply pins (straps end at y 110.78)
+M1     1.080            1.080              rails at the core margin
+M2     0.063            0.045              signal wires
+M3     0.063            0.045              signal wires
+M4     0.108            0.120              signal wires and pin access
+M5     0.120            0.108              signal wires and pin access
+M6     0.180            0.148              signal wires
+M7     0.180            0.148              signal wires
+M8     3.228            10.220             supply mesh straps
+M9     14.780           1.000              supply pins (straps end at y 110.78)
 =====  ===============  =================  ===================================
 
 The PCS must keep its own metal a spacing rule away from both notch edges on
@@ -92,8 +99,9 @@ the top and right edges. Vertical edges use M4 and horizontal edges M5, on the
 layer's tracks (0.048 um pitch). A pin on the left or bottom edge touches the
 die edge.
 
-The table below is generated from the routed DEF of r07 and both constraint
-files by ``python3 scripts/port_table.py``, and is not edited by hand. A bus
+The table below is generated from the routed DEF of r09 and both constraint
+files by ``python3 scripts/port_table.py``, and is not edited by hand. It is
+the same as the table of r07, so no port moved in the rebuilt layout. A bus
 takes one row while its bits share edge, layer, clock and budget, and the
 position gives the first and last pin centre along the edge. The delay is the
 external delay (``-max``) of each mode in ps, counted from the mean clock
@@ -158,9 +166,13 @@ of its own clock from the pin to its synchronizer, and its removal is not
 checked. In the analysis every input is driven by ``BUFx2_ASAP7_75t_L`` and
 every output drives 5 fF.
 
-The worst paths of the functional mode are listed below (r07, sign-off slack
-check). Setup is timed at SS with OCV and the aging derate, and hold without
-the aging derate.
+Setup is timed at SS with OCV and the aging derate, and hold without the aging
+derate. In r09 the sign-off slack check passed in both modes, and its timing
+reports give a worst setup slack of +84.6 ps at SS, from ``gnt1_ready`` to a
+clock gate of ``u_grant``, and a worst hold slack of +7.0 ps at FF, from
+``cfg_write`` to ``u_cfg_bridge.hold_write``. The worst path of each check is
+listed below from run r07 (sign-off slack check), because the report of r09
+was not available.
 
 =============  ======  ==========  ==========================================================
 Check          Corner  Slack (ps)  Worst path
@@ -172,10 +184,10 @@ output hold    FF      +45.9       ``u_grant.g_channel[1].offered[17]`` to ``gnt
 recovery       SS      +168.5      ``rst_core_n`` to ``u_reset_core.stage2``
 =============  ======  ==========  ==========================================================
 
-The grant ready inputs therefore take at most 48.5 ps more external delay than
-the assumed 444.4 ps. Because every ``-min`` delay is 0, an input that the
-chip delivers earlier than the clock edge at the block's registers breaks
-hold.
+The grant ready inputs therefore take at most 84.6 ps more external delay
+than the assumed 444.4 ps in r09 (48.5 ps in r07). Because every ``-min`` delay is 0, an input
+that the chip delivers earlier than the clock edge at the block's registers
+breaks hold.
 
 4 Clocks
 ========
@@ -184,31 +196,37 @@ hold.
 own tree inside the block from its pin on the left edge. The port delays count
 from the mean clock arrival at the block's registers, so the chip's tree must
 bring each clock pin early by the block's insertion delay to line the block's
-registers up with its own. The insertion delays are listed below. The skew
-script column is the project's ``make clock-skew`` on the routed database with
-parasitics estimated from placement (r07, ``6_final.skew_slow.log`` and
-``6_final.skew_fast.log``). The extracted column is the mean arrival of the
-sign-off clocks check on the extracted SPEF (r07, ``clock_arrival`` figures of
-the sign-off report).
+registers up with its own. The insertion delays are listed below, from the
+project's ``make clock-skew`` on the final database of r09 with parasitics
+estimated from placement (``6_final.skew_slow.log`` and
+``6_final.skew_fast.log``).
 
-=========  ======  ==================  ==================  =========  ====================
-Clock      Corner  Mean, script (ps)   Earliest to latest  Skew (ps)  Mean, extracted (ps)
-=========  ======  ==================  ==================  =========  ====================
-clk_core   SS      325.3               315.6 to 332.9      17.3       291.3
-clk_core   FF      197.5               188.2 to 209.9      21.7       171.5
-clk_reg    SS      88.7                87.8 to 89.8        2.0        77.9
-clk_reg    FF      50.1                48.4 to 51.2        2.8        44.0
-=========  ======  ==================  ==================  =========  ====================
+=========  ======  =========  ==================  =========
+Clock      Corner  Mean (ps)  Earliest to latest  Skew (ps)
+=========  ======  =========  ==================  =========
+clk_core   SS      336.1      287.9 to 354.6      66.7
+clk_core   FF      201.1      176.4 to 216.7      40.3
+clk_reg    SS      73.5       73.2 to 73.8        0.6
+clk_reg    FF      41.7       41.3 to 42.1        0.8
+=========  ======  =========  ==================  =========
 
-The extracted figures come from the sign-off command's own extraction. The
+The means are taken over the flops, and the earliest and latest include the
+twelve SRAM clock pins. The eight bitmap banks are clocked early on purpose
+(Design Specification, section 8.6). They arrive 27.6 to 48.2 ps before the
+flops' mean at SS and 11.9 to 24.7 ps before it at FF, and the earliest of
+them sets the skew above. The Alloc-ID and tuning banks lie within 15.8 ps of
+the mean. The figures assume ``BUFx2_ASAP7_75t_L`` at the clock pin. The
 timing models carry the tree's latency in their arcs, from the flow's SPEF of
-the same layout. The script's means are taken over the flops, and its earliest
-and latest include the twelve SRAM clock pins, which lie within 12.4 ps of the
-flops' mean. Both assume ``BUFx2_ASAP7_75t_L`` at the
-clock pin. Inside the block the port registers lie within 8.6 ps of the mean
-at SS and FF (limit 40 ps) and the worst clock transition is 59.2 ps at SS
-(limit 80 ps), by the skew script. The sign-off clocks check puts the port
-registers within 11.1 ps of the mean (limit 55.6 ps).
+the same layout.
+
+Inside the block the port registers lie within 16.2 ps of the mean at SS and
+14.9 ps at FF (limit 40 ps), and the worst clock transition is 72.0 ps at SS
+(limit 80 ps), by the skew script. With the flow's extracted SPEF no clock pin
+exceeds 80 ps at SS or FF (r09, read for this document). The extracted means
+of the sign-off clocks check were not available for r09. In r07 they lay 26
+to 34 ps below that run's skew script figures for ``clk_core`` (291.3 ps at
+SS, 171.5 ps at FF), and that check put the port registers within 11.1 ps of
+the mean (limit 55.6 ps).
 
 5 Resets
 ========
@@ -240,8 +258,8 @@ both              Both effects apply, as at power-up. The testbench releases
                   ``rst_reg_n`` first and ``rst_core_n`` two ``clk_reg``
                   cycles later, and the four-state simulation releases
                   ``rst_core_n`` 20 ``clk_core`` cycles after ``rst_reg_n``
-                  (XCHECK PASS, r07). No run releases them in the other
-                  order.
+                  (XCHECK PASS on the RTL of r09). No run releases them in
+                  the other order.
 ================  ==========================================================
 
 No port accepts a transfer on the edge where its domain's reset arrives, and
@@ -265,23 +283,22 @@ shift  1            1              both 10 ns (100 MHz), asynchronous
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are listed
 below as the project's scan shift simulation traced and flushed them on the
-final netlist of r07 (SCAN PASS, read for this document from the ``make
-signoff`` log of r07). An inverted chain shows at its output the complement of
-the bits shifted in.
+final database of r09 (SCAN PASS, run for this document). An inverted chain
+shows at its output the complement of the bits shifted in.
 
 ======  ========  =====  ========
 Chain   Clock     Flops  Inverted
 ======  ========  =====  ========
-0 to 6  clk_core  1,021  yes
-7       clk_core  1,016  no
+0 to 6  clk_core  1,029  yes
+7       clk_core  1,028  no
 8       clk_reg   72     no
 ======  ========  =====  ========
 
-The chains hold 8,235 flops. The four flops of the two reset synchronizers are
-not in them. A load of the longest chain takes 1,021 shift cycles, or 10.2 us
-at 100 MHz. The shift mode met setup with +5,381.9 ps at SS and hold with
-+4.7 ps at FF (r07, sign-off slack check). The shift simulation has no
-delays, and no capture cycle, test pattern or fault coverage was produced.
+The chains hold 8,303 flops. The four flops of the two reset synchronizers are
+not in them. A load of the longest chain takes 1,029 shift cycles, or 10.3 us
+at 100 MHz. The shift mode met setup with +5,418.0 ps at SS and hold with
++7.0 ps at FF (r09, timing reports of the sign-off slack check). The shift simulation has no delays, and no capture cycle, test
+pattern or fault coverage was produced.
 
 7 Power
 =======
@@ -290,7 +307,7 @@ delays, and no capture cycle, test pattern or fault coverage was produced.
 ---------------
 
 The M9 straps of the block's grid are its supply pins. They are listed below
-(r07 DEF). Strap k of either net lies at the offset given plus 21.6 k um, for
+(r09 DEF). Strap k of either net lies at the offset given plus 21.6 k um, for
 k from 0 to 13.
 
 =====  =====  ======  ===========  =========  ===============================
@@ -309,11 +326,12 @@ strap, because the drop analysis takes each M9 pin shape as an ideal supply.
 7.2 Consumption
 ---------------
 
-The power of the sustained workload is listed below (r07, sign-off power
-check, TT corner, functional mode, 31,495 ns of the testbench's ``workload``
-run). The SRAM power rests on the typical-only SRAM models, and the activity
-comes from a simulation without cell delays, which leaves out glitch power,
-so every figure is an estimate.
+The power of the sustained workload is listed below from run r07 (sign-off
+power check, TT corner, functional mode, 31,495 ns of the testbench's
+``workload`` run), because the power of r09 was not available. The SRAM
+power rests on the typical-only SRAM models, and the activity comes from a
+simulation without cell delays, which leaves out glitch power, so every figure
+is an estimate.
 
 ==============  ==========
 Group           Power (mW)
@@ -328,12 +346,29 @@ total           87.7
 7.3 Static Drop
 ---------------
 
-The static drop figures at the grade's conditions (0.63 V at SS, 100 C, 4 mW
-for each SRAM) will come from the grade analysis of run r08 and are not given
-here. The block spends the whole limit of 2.5% of the rail (15.75 mV on each
-net) between its M9 pins and its cells (Design Specification, section 8.5).
-Any drop in the chip's grid up to those pins adds to it, so the chip team must
+The block spends the whole limit of 2.5% of the rail (15.75 mV on each net)
+between its M9 pins and its cells (Design Specification, section 8.5). Any
+drop in the chip's grid up to those pins adds to it, so the chip team must
 share the limit out between the two levels.
+
+The static drop was solved by the grade analysis of run r08 on the layout of
+r07, at the typical corner with every M9 strap a source, and is listed below
+as the analysis reports it, in percent of the 0.70 V rail. The grid of r09
+has the same straps, but its drop was not solved for this revision. The SRAM
+figures rest on typical-only models, so every figure is an estimate.
+
+=======================  =================  ======  ======
+SRAM power, each         Solver             VDD     VSS
+=======================  =================  ======  ======
+4 mW                     grade analysis     2.17%   2.51%
+workload + 4 mW          grade analysis     3.55%   4.12%
+workload + 4 mW          sign-off command   1.98%   2.03%
+=======================  =================  ======  ======
+
+The worst pin lies on the even tuning bank in every case. The two solvers agree
+away from the SRAMs of the upper arm, but the grade analysis gives about twice
+the drop of the sign-off command at the Alloc-ID and tuning banks, and the
+cause was not traced.
 
 8 Routing Layers
 ================
@@ -341,73 +376,74 @@ share the limit out between the two levels.
 Signals and clocks of the block route on M2 to M7 (``MAX_ROUTING_LAYER`` M7),
 and M1 carries only cell pins and rails. M8 and M9 hold only the supply mesh.
 The layers are listed below with the routed length of the block's signal and
-clock nets on each (r07, sign-off routing check).
+clock nets on each (r09 DEF, summed as the sign-off routing check sums them).
 
 =====  ==========  =================================================  ===========
 Layer  Direction   Use in the block                                   Routed (mm)
 =====  ==========  =================================================  ===========
 M1     vertical    cell pins, rails                                   0
-M2     horizontal  signals, leaf clock nets, rails                    105.1
-M3     vertical    signals, leaf clock nets                           156.9
-M4     horizontal  signals, leaf clock nets, pins on vertical edges   138.1
-M5     vertical    signals, leaf clock nets, pins on horizontal       105.4
+M2     horizontal  signals, leaf clock nets, rails                    78.1
+M3     vertical    signals, leaf clock nets                           175.8
+M4     horizontal  signals, leaf clock nets, pins on vertical edges   106.2
+M5     vertical    signals, leaf clock nets, pins on horizontal       120.8
                    edges, supply straps (0.12 um, pitch 5.4 um)
-M6     horizontal  signals, clock trunks                              119.8
-M7     vertical    signals, clock trunks                              56.3
+M6     horizontal  signals, clock trunks                              69.5
+M7     vertical    signals, clock trunks                              74.3
 M8     horizontal  supply mesh, pairs of 0.64 um straps, pitch 10.8   0
 M9     vertical    supply pins, pairs of 1.6 um straps, pitch 21.6    0
 =====  ==========  =================================================  ===========
 
-The 180 clock trunk nets route on M6 and M7 only (r07, clock layer report),
-and a chip wire above them adds coupling that the block's SPEF does not hold.
-Over the block the block's own metal leaves 8.88 um free between the strap
-pairs of every 10.8 um on M8, 16.8 um of every 21.6 um on M9, and all of the
-Pad layer (r07 DEF). The abstract LEF of r07 obstructs all of them (section 9).
+The 187 clock trunk nets route on M6 and M7 only (r09, clock layer report,
+run for this document), and a chip wire above them adds coupling that the
+block's SPEF does not hold. Over the block the block's own metal leaves
+8.88 um free between the strap pairs of every 10.8 um on M8, 16.8 um of every
+21.6 um on M9, and all of the Pad layer (r09 DEF). The abstract LEF obstructs
+every layer over the L, so the chip can use none of that space (section 9).
 
 9 Known Weaknesses and Open Items
 =================================
 
-The weaknesses and open items that touch the chip are listed below. The first
-two were the open items of ``signoff/pending`` at r07.
+The weaknesses and open items that touch the chip are listed below.
+``signoff/pending`` holds no open item at r09, because the route overflow and
+the instance count of r07 were closed by the layout of r09.
 
 =============================  =========================================================
 Item                           Figure and source
 =============================  =========================================================
-placed instances               71,212 without fill, tap and decap cells against the
-                               requirements' estimate of about 50,000, with
-                               ``WINDOW_SLOTS`` at its floor of 128 (r07)
-global-route overflow          40 tracks, 37 of them in M6 over the bitmap banks,
-                               against 0. The route gate allows 80, and detailed
-                               routing ends with 0 violations (r07)
-abstract LEF                   obstructs the whole 298.08 by 186.30 um box on every
-                               layer from the wells to Pad, notch included, so a chip
-                               flow that reads it can place nothing in the notch and
-                               route nothing over the block. It marks ``clk_core`` and
-                               ``clk_reg`` as signal pins (r07 views)
+abstract LEF                   obstructs every layer from the wells to Pad over the
+                               L, so a chip flow that reads it can route nothing
+                               over the block, although M8, M9 and Pad have free
+                               space there (section 8). The notch is free on every
+                               layer, and ``clk_core`` and ``clk_reg`` are clock pins
+                               (r09 views)
 notch in the final database    only the placement blockage remains. The routing
                                obstructions of M1 to Pad that the earlier stages carry
                                are not in the final DEF, so an ECO route must set them
-                               again on the final database (r07 DEF)
-setup margin                   +48.5 ps at SS on the grant ready inputs with the
-                               assumed 444.4 ps. It fell by 54 ps from r07g without a
-                               traced cause (r07)
-hold margin                    +4.7 ps at FF on ``scan_in[8]`` with 0 ps of minimum
-                               external delay (r07)
+                               again on the final database (r09 DEF)
+setup margin                   +84.6 ps at SS on the grant ready inputs with the
+                               assumed 444.4 ps (r09, timing reports of the sign-off
+                               slack check)
+hold margin                    +7.0 ps at FF on ``cfg_write`` with 0 ps of minimum
+                               external delay (r09, timing reports of the sign-off
+                               slack check)
 assumed budgets                40% of the period on the ready inputs, the frame pulse,
                                ``req_ready``, the resets and the test ports (section 3)
 SRAM models                    typical only, so SRAM timing carries a 10% derate, and
-                               SRAM timing, power and drop are estimates (r07)
+                               SRAM timing, power and drop are estimates
 timing models                  leave out the path exceptions that use ``-through`` or
-                               ``-to``, so they are tighter than the block
-static drop                    figures at the grade's conditions wait for run r08
-test                           no capture timing, test patterns or fault coverage
-                               (r07)
+                               ``-to``, so they are tighter than the block (r09 views)
+static drop                    the grade analysis gives 2.51% on VSS at 4 mW for each
+                               SRAM and 4.12% with the workload added, over the 2.5%
+                               limit, where the sign-off command gives 2.03%. The
+                               solvers differ at the upper arm's SRAMs for a cause not
+                               traced (r08, layout of r07). Not solved on r09
+                               (section 7.3)
+test                           no capture timing, test patterns or fault coverage. The
+                               shift simulation has no delays, so shift timing rests
+                               on static timing alone (r09)
 antenna, DRC, LVS              antennas not checked (the kit has no antenna rules).
                                DRC ran on 114 of 570 windows of the die. LVS traced
                                metal and vias to the cell pins and extracted no
-                               devices, because the kit has no LVS deck (r07)
-bench                          three mutants survive: a reserved tuning bit, a guard
-                               for a frame pulse out of order while a job fills a
-                               row, and a register-region decode seen only in read
-                               data that the interface leaves undefined (r07)
+                               devices, because the kit has no LVS deck (r07). The
+                               r09 figures were not available
 =============================  =========================================================
