@@ -248,6 +248,116 @@ the cell area of the synthesized netlist plus the macros.
      - 40 (r07 layout)
      - not run
      - 21,421 (6,817 cells, 14,604 macros)
+   * - r09a
+     - work copy of 10681d4
+     - WINDOW_SLOTS 128, RTL e1f7682
+     - global route, banks two levels early
+     - +74.6 (router)
+     - 0
+     - not recorded
+     - 51
+     - not run
+     - 21,421 (6,817 cells, 14,604 macros)
+   * - r09b
+     - work copy of 10681d4
+     - WINDOW_SLOTS 128, RTL e1f7682
+     - global route, r09a and engine regions
+     - +77.8 (router)
+     - 0
+     - not recorded
+     - 16
+     - not run
+     - 21,421 (6,817 cells, 14,604 macros)
+   * - r09c
+     - work copy of 10681d4
+     - WINDOW_SLOTS 128, RTL 6ee1417
+     - global route, r09b and run-end copies
+     - +90.9 (router)
+     - 0
+     - not recorded
+     - 37 (vertical)
+     - not run
+     - 21,867 (7,263 cells, 14,604 macros)
+   * - r09d
+     - work copy of 10681d4
+     - WINDOW_SLOTS 128, RTL 6ee1417
+     - global route, r09c with regions into the bank gaps
+     - +46.1 (router)
+     - 0
+     - not recorded
+     - 86
+     - not run
+     - 21,867 (7,263 cells, 14,604 macros)
+   * - r09e
+     - work copy of 10681d4
+     - WINDOW_SLOTS 128, RTL 6ee1417
+     - global route, r09c without regions
+     - +100.2 (router)
+     - 0
+     - not recorded
+     - 25
+     - not run
+     - 21,867 (7,263 cells, 14,604 macros)
+   * - r09f
+     - work copies of 10681d4
+     - WINDOW_SLOTS 128, RTL e1f7682 (r09b), WINDOW_SLOTS 128, RTL 6ee1417 (r09e)
+     - global route, 10% off M6 and M7
+     - +73.6 (r09b), +98.6 (r09e)
+     - 0
+     - not recorded
+     - 1 and 1
+     - not run
+     - as r09b and r09e
+   * - r09g
+     - work copies of 10681d4
+     - WINDOW_SLOTS 128, RTL e1f7682 (r09b), WINDOW_SLOTS 128, RTL 6ee1417 (r09c, r09e)
+     - global route, 10% off M3 to M7
+     - +83.3 (r09c)
+     - 0
+     - not recorded
+     - 1 (r09b), 0 (r09c), 5 (r09e)
+     - not run
+     - as r09b, r09c and r09e
+   * - r09h
+     - af1fce5
+     - WINDOW_SLOTS 128, RTL 6ee1417
+     - GDS, sign-off stopped (bench run count, one clock transition)
+     - +84.6 (route gate)
+     - 0
+     - not recorded
+     - 0
+     - 0 (router)
+     - 21,867 (7,263 cells, 14,604 macros)
+   * - r09i
+     - a89c26c
+     - WINDOW_SLOTS 128, RTL 6ee1417
+     - GDS, sign-off electrical and slack only
+     - +110.2 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - 0 (router)
+     - 21,867 (7,263 cells, 14,604 macros)
+   * - r09j, r09k
+     - work copies of a89c26c
+     - WINDOW_SLOTS 128, RTL 6ee1417
+     - tree stage, balanced banks (r09j), three levels up (r09k)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 21,867 (7,263 cells, 14,604 macros)
+   * - r09
+     - 5c6dc5e (release 1.0)
+     - WINDOW_SLOTS 128, RTL 6ee1417
+     - GDS, whole sign-off with release bars
+     - +84.6 ps (sign-off)
+     - 0
+     - +7.0 ps (sign-off)
+     - 0
+     - 0 (router), sign-off DRC passed
+     - 21,867 (7,263 cells, 14,604 macros)
 
 2 Records
 =========
@@ -262,3 +372,4 @@ The records are listed below.
 * r06, Whole Sign-off on the Routed Layout at 128 Slots
 * r07, Two RTL Fixes from the Bench, Scan Chains by Clock Leaf, Whole Sign-off
 * r08, Grade Analysis of the r07 Layout
+* r09, Route Overflow at its Cause, Size, Margin and Sign-off
