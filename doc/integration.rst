@@ -25,8 +25,9 @@ DEF and the hand-off views of a build of cee9ea7, whose views are equal to the
 committed ones, and appear in no run record. The sign-off report of r09 was
 not available for this revision. Its worst slacks were read from the timing
 reports of its slack check, and the other sign-off figures (slack by check,
-extracted clock arrival, power, DRC) still give run r07, the layout of e1f7682 signed off
-at 4394c46, and say so. Coordinates are in um from the lower left corner of
+extracted clock arrival, DRC) still give run r07, the layout of e1f7682
+signed off at 4394c46, and say so. Power and static drop come from the
+sign-off run of r09. Coordinates are in um from the lower left corner of
 the die, with the block placed R0.
 
 2 Outline
@@ -326,9 +327,9 @@ strap, because the drop analysis takes each M9 pin shape as an ideal supply.
 7.2 Consumption
 ---------------
 
-The power of the sustained workload is listed below from run r07 (sign-off
+The power of the sustained workload is listed below from run r09 (sign-off
 power check, TT corner, functional mode, 31,495 ns of the testbench's
-``workload`` run), because the power of r09 was not available. The SRAM
+``workload`` run). The SRAM
 power rests on the typical-only SRAM models, and the activity comes from a
 simulation without cell delays, which leaves out glitch power, so every figure
 is an estimate.
@@ -337,10 +338,10 @@ is an estimate.
 Group           Power (mW)
 ==============  ==========
 SRAM macros     78.9
-sequential      4.0
-combinational   2.6
+sequential      4.1
+combinational   2.8
 clock tree      2.3
-total           87.7
+total           88.1
 ==============  ==========
 
 7.3 Static Drop
@@ -351,10 +352,11 @@ between its M9 pins and its cells (Design Specification, section 8.5). Any
 drop in the chip's grid up to those pins adds to it, so the chip team must
 share the limit out between the two levels.
 
-The static drop was solved by the grade analysis of run r08 on the layout of
-r07, at the typical corner with every M9 strap a source, and is listed below
-as the analysis reports it, in percent of the 0.70 V rail. The grid of r09
-has the same straps, but its drop was not solved for this revision. The SRAM
+The sign-off drop check of run r09 gives 14.2 mV (2.03% of 0.70 V) with
+the workload power and 4 mW for each SRAM. The router's solver in the grade
+analysis gives about twice that, and its figures of run r08 on the layout of
+r07 are listed below as the analysis reports them, in percent of the 0.70 V
+rail; the grade analysis of r09 gave the same figures within 0.01%. The SRAM
 figures rest on typical-only models, so every figure is an estimate.
 
 =======================  =================  ======  ======

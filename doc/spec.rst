@@ -643,8 +643,8 @@ aims at 60 ps transition and 50 ps skew, so that routing and the slow corner
 stay within the limits below. Clock gates stand at the leaf level, one for each
 row register group and queue group (section 6). Every macro has a leaf buffer
 of its own. The four Alloc-ID and tuning banks are balanced with the flops.
-The leaf buffer of each bitmap bank is fed from two levels higher in the tree,
-which clocks the bank about 45 ps early at FF. The SRAM model asks 50 ps of
+The leaf buffer of each bitmap bank is fed from one level higher in the tree,
+which clocks the bank 12 to 25 ps early at FF and 28 to 48 ps at SS. The SRAM model asks 50 ps of
 hold on every input, so a balanced bank took a hold buffer on nearly every
 write data bit (1,892 in run r07a). The bank's write paths give up that time
 and its read paths gain it: in run r07 the least write slack into a bitmap
@@ -694,23 +694,23 @@ placed instances cannot be reached. The planned size is therefore the measured
 one: about 54,500 synthesized cells and about 71,000 placed instances, without
 fill, tap and decap cells. The instance count script holds the layout to
 71,000 within 10%. Since run r09 the per-channel copies of the run's ends add
-4,500 cells to synthesis (59,065 cells), and the earlier bitmap bank clock and
-the shorter buffer trees take about as many buffers away. The placed instances
-of runs r07 and r09 are listed below by origin.
+4,500 cells to synthesis (59,065 cells), and the earlier bitmap bank clock
+and the shorter buffer trees take part of that back. The placed instances of
+runs r07 and r09 are listed below by origin.
 
 ==================================  ========  ========
 Origin                              r07       r09
 ==================================  ========  ========
-synthesized cells                   53,181    57,548
-placement and repair buffers        13,024    10,585
-hold buffers                        4,092     2,412
+synthesized cells                   53,181    58,225
+placement and repair buffers        13,024    11,172
+hold buffers                        4,092     2,598
 clock tree                          635       631
-port buffers                        268       325
+port buffers                        268       347
 macros                              12        12
-total                               71,212    71,513
+total                               71,212    72,985
 ==================================  ========  ========
 
 Placement keeps fewer synthesized cells than synthesis writes, because it
 removes synthesis buffers and rebuilds them with its own. The largest buffer
-trees carry the synchronous reset (900 buffers in r09) and the scan enable
-(871) to every flop, which the 120 ps transition limit asks for.
+trees carry the synchronous reset (903 buffers in r09) and the scan enable
+(1,100) to every flop, which the 120 ps transition limit asks for.
