@@ -19,8 +19,8 @@ The release bars (``signoff run signoff/grant_scheduler.toml --release``)
 have not been applied to release 1.0. A release run compares the figures with
 the record, so it must follow the recording run, and the time left after the
 recording run did not hold a second whole run. The first try gave both flags
-to one run, which the command refused. The release run is the first step of
-the next session on this commit.
+to one run, which the command refused. The release run on this commit
+remains open.
 
 1.1 Contents
 ------------
