@@ -22,13 +22,11 @@ Every figure below names its run and the check or file that gave it. Run r09
 is release 1.0 at 5c6dc5e, whose layout inputs are those of cee9ea7. Figures
 marked "r09 DEF" or "r09 views" were read for this document from the routed
 DEF and the hand-off views of a build of cee9ea7, whose views are equal to the
-committed ones, and appear in no run record. The sign-off report of r09 was
-not available for this revision. Its worst slacks were read from the timing
-reports of its slack check, and the other sign-off figures (slack by check,
-extracted clock arrival, DRC) still give run r07, the layout of e1f7682
-signed off at 4394c46, and say so. Power and static drop come from the
-sign-off run of r09. Coordinates are in um from the lower left corner of
-the die, with the block placed R0.
+committed ones, and appear in no run record. Figures marked "r09" without more
+come from the report of r09's sign-off command (slack, clocks, electrical,
+drc, lvs, power and ir checks) or from the project's own checks of that run.
+Coordinates are in um from the lower left corner of the die, with the block
+placed R0.
 
 2 Outline
 =========
@@ -168,25 +166,25 @@ checked. In the analysis every input is driven by ``BUFx2_ASAP7_75t_L`` and
 every output drives 5 fF.
 
 Setup is timed at SS with OCV and the aging derate, and hold without the aging
-derate. In r09 the sign-off slack check passed in both modes, and its timing
-reports give a worst setup slack of +84.6 ps at SS, from ``gnt1_ready`` to a
-clock gate of ``u_grant``, and a worst hold slack of +7.0 ps at FF, from
-``cfg_write`` to ``u_cfg_bridge.hold_write``. The worst path of each check is
-listed below from run r07 (sign-off slack check), because the report of r09
-was not available.
+derate. In r09 the sign-off slack check passed in both modes at SS, TT and FF.
+The worst path of each check in mode ``func`` is listed below from that check.
+In mode ``shift`` the hold figures are the same and the setup figures are over
+5.4 ns.
 
-=============  ======  ==========  ==========================================================
+=============  ======  ==========  ==============================================================
 Check          Corner  Slack (ps)  Worst path
-=============  ======  ==========  ==========================================================
-setup          SS      +48.5       ``gnt3_ready`` to ``u_grant.count[15]``
-output setup   SS      +191.3      ``u_reset_core.stage2`` to ``req_ready``
-hold           FF      +4.7        ``scan_in[8]`` to ``u_cfg_bridge.hold_wdata[3]``
-output hold    FF      +45.9       ``u_grant.g_channel[1].offered[17]`` to ``gnt1_data[17]``
-recovery       SS      +168.5      ``rst_core_n`` to ``u_reset_core.stage2``
-=============  ======  ==========  ==========================================================
+=============  ======  ==========  ==============================================================
+setup          SS      +84.6       ``gnt1_ready`` to a clock gate of ``u_grant.g_channel[1]``
+output setup   SS      +256.8      ``u_reset_core.stage2`` to ``gnt2_valid``
+recovery       SS      +115.9      ``rst_core_n`` to ``u_reset_core.stage2``
+hold           SS      +19.3       ``scan_in[2]`` to ``u_grant.g_channel[0].offered[11]``
+hold           FF      +7.0        ``cfg_write`` to ``u_cfg_bridge.hold_write``
+output hold    FF      +39.8       ``u_grant.g_channel[0].offered[44]`` to ``gnt0_data[44]``
+min period     SS      +954        SRAM clock pins (``u_bitmap_c0_even``)
+=============  ======  ==========  ==============================================================
 
 The grant ready inputs therefore take at most 84.6 ps more external delay
-than the assumed 444.4 ps in r09 (48.5 ps in r07). Because every ``-min`` delay is 0, an input
+than the assumed 444.4 ps in r09. Because every ``-min`` delay is 0, an input
 that the chip delivers earlier than the clock edge at the block's registers
 breaks hold.
 
@@ -223,11 +221,13 @@ the same layout.
 Inside the block the port registers lie within 16.2 ps of the mean at SS and
 14.9 ps at FF (limit 40 ps), and the worst clock transition is 72.0 ps at SS
 (limit 80 ps), by the skew script. With the flow's extracted SPEF no clock pin
-exceeds 80 ps at SS or FF (r09, read for this document). The extracted means
-of the sign-off clocks check were not available for r09. In r07 they lay 26
-to 34 ps below that run's skew script figures for ``clk_core`` (291.3 ps at
-SS, 171.5 ps at FF), and that check put the port registers within 11.1 ps of
-the mean (limit 55.6 ps).
+exceeds 80 ps at SS or FF (r09, read for this document). The sign-off clocks
+check of r09, on its own extraction, puts the mean arrival of ``clk_core`` at
+302.0 ps at SS, 223.8 ps at TT and 175.8 ps at FF, and of ``clk_reg`` at 66.1,
+48.7 and 37.9 ps. It puts the port registers within 15.9 ps of the mean at SS
+(limit 55.6 ps), and the worst clock transition at TT is 41.1 ps (limit
+60 ps). Its means lie 25 to 34 ps below the skew script's, which estimates
+parasitics from placement.
 
 5 Resets
 ========
@@ -354,16 +354,17 @@ share the limit out between the two levels.
 
 The sign-off drop check of run r09 gives 14.2 mV (2.03% of 0.70 V) with
 the workload power and 4 mW for each SRAM. The router's solver in the grade
-analysis gives about twice that, and its figures of run r08 on the layout of
-r07 are listed below as the analysis reports them, in percent of the 0.70 V
-rail; the grade analysis of r09 gave the same figures within 0.01%. The SRAM
-figures rest on typical-only models, so every figure is an estimate.
+analysis gives about twice that. Both solvers' figures on the layout of r09
+are listed below as they report them, in percent of the 0.70 V rail (grade
+analysis of r09 and the sign-off ir check of r09). The SRAM figures rest on
+typical-only models, so every figure is an estimate.
 
 =======================  =================  ======  ======
 SRAM power, each         Solver             VDD     VSS
 =======================  =================  ======  ======
-4 mW                     grade analysis     2.17%   2.51%
-workload + 4 mW          grade analysis     3.55%   4.12%
+workload                 grade analysis     1.38%   1.61%
+4 mW                     grade analysis     2.16%   2.51%
+workload + 4 mW          grade analysis     3.54%   4.12%
 workload + 4 mW          sign-off command   1.98%   2.03%
 =======================  =================  ======  ======
 
@@ -438,14 +439,17 @@ static drop                    the grade analysis gives 2.51% on VSS at 4 mW for
                                SRAM and 4.12% with the workload added, over the 2.5%
                                limit, where the sign-off command gives 2.03%. The
                                solvers differ at the upper arm's SRAMs for a cause not
-                               traced (r08, layout of r07). Not solved on r09
-                               (section 7.3)
+                               traced, first seen in r08 on the layout of r07 and
+                               unchanged in r09 (section 7.3)
 test                           no capture timing, test patterns or fault coverage. The
                                shift simulation has no delays, so shift timing rests
                                on static timing alone (r09)
 antenna, DRC, LVS              antennas not checked (the kit has no antenna rules).
-                               DRC ran on 114 of 570 windows of the die. LVS traced
-                               metal and vias to the cell pins and extracted no
-                               devices, because the kit has no LVS deck (r07). The
-                               r09 figures were not available
+                               DRC ran 258 rules on 114 of 570 windows of the die
+                               with 0 violations; 51,740 markers in 14 rules that the
+                               kit's stock blocks break too are not judged, and the
+                               SRAMs are black boxes. LVS traced metal and vias to the
+                               cell pins (0 shorts, 0 of 75,594 nets open) and
+                               extracted no devices, because the kit has no LVS deck
+                               (r09)
 =============================  =========================================================
