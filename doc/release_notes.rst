@@ -15,12 +15,13 @@ from the RTL, wrote the hand-off views, ran the whole sign-off command with
 ``--record`` and then the project's own checks. The sign-off verdict was
 SIGNOFF PASS (30 checks passed), and every own check passed.
 
-The release bars (``signoff run signoff/grant_scheduler.toml --release``)
-have not been applied to release 1.0. A release run compares the figures with
-the record, so it must follow the recording run, and the time left after the
-recording run did not hold a second whole run. The first try gave both flags
-to one run, which the command refused. The release run on this commit
-remains open.
+Run r10 then applied the release bars to the same GDS and views, in the
+same checkout, with ``signoff run signoff/grant_scheduler.toml --release``.
+Its verdict was SIGNOFF PASS with 31 checks passed; the one check that it
+adds to r09's, ``record``, found all fifteen recorded figures again within
+their tolerances. No bar failed. A release run compares the figures with the
+record, so it follows the recording run as a run of its own: the command
+refuses both flags in one run.
 
 1.1 Contents
 ------------
@@ -85,6 +86,9 @@ weaknesses below stay, with their figures.
   every flop (903 and 1,100 buffers), the price of the 120 ps transition limit.
 * The bitmap banks are clocked 12 to 25 ps early at FF, which the skew
   figure includes.
+* The twelve bench runs take close to the sign-off command's 40 s: 39.2 s
+  in r09 and 42.3 s in r10 with every core busy, which the command notes as
+  slowing its gate-level and mutant checks (not a failing item).
 * Write acknowledges of the register port return address-dependent read data
   (Interface Specification, section 7.3), as documented.
 

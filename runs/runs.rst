@@ -358,6 +358,16 @@ the cell area of the synthesized netlist plus the macros.
      - 0
      - 0 (router), sign-off DRC passed
      - 21,867 (7,263 cells, 14,604 macros)
+   * - r10
+     - 5c6dc5e (release 1.0), build of r09
+     - WINDOW_SLOTS 128, RTL 6ee1417
+     - whole sign-off with --release on r09's GDS: SIGNOFF PASS, 31 checks
+     - +84.6 ps (sign-off)
+     - 0
+     - +7.0 ps (sign-off)
+     - 0
+     - 0 (router), sign-off DRC passed
+     - 21,867 (7,263 cells, 14,604 macros)
 
 2 Records
 =========
@@ -373,3 +383,4 @@ The records are listed below.
 * r07, Two RTL Fixes from the Bench, Scan Chains by Clock Leaf, Whole Sign-off
 * r08, Grade Analysis of the r07 Layout
 * r09, Route Overflow at its Cause, Size, Margin and Sign-off
+* r10, Release Run of Release 1.0
