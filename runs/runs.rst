@@ -351,7 +351,7 @@ the cell area of the synthesized netlist plus the macros.
    * - r09
      - 5c6dc5e (release 1.0)
      - WINDOW_SLOTS 128, RTL 6ee1417
-     - GDS, whole sign-off with --record (release bars not applied)
+     - GDS, whole sign-off with --record (release bars in r10)
      - +84.6 ps (sign-off)
      - 0
      - +7.0 ps (sign-off)
