@@ -49,7 +49,7 @@ Detailed route violations         0
 
 The report's verdict lines are listed below::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         no locked copy was found, so nothing was compared
     N/A   frozen, rebuilt, antenna, levels, faults
     PASS  design, size, placement, structure, grid, lvs (7 of 7)
     PASS  bench        16 of 16 items passed
@@ -63,8 +63,9 @@ The report's verdict lines are listed below::
     N/A   record       15 figures were written to runs/signoff.csv
     SIGNOFF OPEN grant_scheduler (not signed off): 26 passed; open: mutants
 
-The lock check found no locked copy to compare from that folder, because the
-clean copy stood outside the workplace. The figures line read::
+The lock check found no locked copy of the limits to compare, because the
+clean copy stood outside the workplace, and the verdict line above is
+shortened to that reason. The figures line read::
 
     bench_grant_interval_cycles=3 bench_grant_latency_cycles=10
     synth_cells=53771 cell_area_um2=9096.5 wire_length_um=6.741e+05
