@@ -36,11 +36,13 @@ proc clock_nets {port} {
     list trunk $trunk leaf $leaf
 }
 
-# Trunk nets take M6 and M7 at double width and spacing, leaf nets M2 to M5.
-# Layer ranges live only in the session, so every routing stage sets them.
+# Trunk nets take M6 and M7 at double spacing, leaf nets M2 to M5. The rule
+# keeps the layer's width, because the router writes a wider wire on M6 and M7
+# as taper at the least width. Layer ranges live only in the session, so every
+# routing stage sets them.
 proc route_clock_nets {} {
     if {[[ord::get_db_block] findNonDefaultRule clock_trunk] eq "NULL"} {
-        create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+        create_ndr -name clock_trunk -spacing {M6:M7 *2}
     }
     foreach port {clk_core clk_reg} {
         set nets [clock_nets $port]
