@@ -23,6 +23,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SDC_FILE           = $(PROJECT_DIR)/constraints/flow.sdc
 # Hold is repaired to 5 ps at both corners. The scan links have no logic, so
-# a wider margin puts a buffer on nearly every one of them.
-export HOLD_SLACK_MARGIN      = 5
-export SETUP_SLACK_MARGIN     = 0
+# a wider margin puts a buffer on nearly every one of them. Hold repair keeps
+# 40 ps of setup slack on the paths that it delays (flow/repair.tcl).
+export HOLD_SLACK_MARGIN        = 5
+export SETUP_SLACK_MARGIN       = 0
+export HOLD_REPAIR_SETUP_MARGIN = 40

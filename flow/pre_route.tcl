@@ -16,3 +16,11 @@ route_clock_nets
 # M2 keeps the platform's quarter, and the layers above keep a tenth, which
 # covers their landings with room to spare.
 set_global_routing_layer_adjustment M3-M7 0.10
+
+# ------------------------------------------------------------------------------
+# Repair after global routing
+# ------------------------------------------------------------------------------
+# The flow's repair after global routing calls its helper, which gives setup
+# and hold repair one margin. For this stage the helper runs the split repair.
+source $::env(FLOW_DIR)/repair.tcl
+proc ::repair_timing_helper {args} { repair_setup_then_hold }
