@@ -126,6 +126,26 @@ foreach inst [$block getInsts] {
         fail "keep-out: instance [$inst getName] lies in the notch"
     }
 }
+# Routing obstructions over the whole notch on every metal keep an ECO route,
+# a fill step and the top's router out of it. The DEF's own BLOCKAGES section
+# is read, because the reader adds obstructions of its own outside an L die.
+set channel [open $::env(DEF)]
+set def_text [read $channel]
+close $channel
+set def_units [expr {[regexp {UNITS DISTANCE MICRONS (\d+)} $def_text -> value] ? $value : 0}]
+if {![regexp {\nBLOCKAGES \d+ ;(.*?)\nEND BLOCKAGES} $def_text -> blockages]} { set blockages "" }
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    set covered 0
+    foreach {-> x0 y0 x1 y1} [regexp -all -inline "LAYER $layer \\+?\[^;\]*?RECT \\( (-?\\d+) (-?\\d+) \\) \\( (-?\\d+) (-?\\d+) \\)" $blockages] {
+        if {!$def_units} break
+        set box [lmap value [list $x0 $y0 $x1 $y1] { expr {$value / double($def_units)} }]
+        if {[lindex $box 0] <= $notch_x + 1e-3 && [lindex $box 1] <= $notch_y + 1e-3
+            && [lindex $box 2] >= $width - 1e-3 && [lindex $box 3] >= $height - 1e-3} {
+            set covered 1
+        }
+    }
+    if {!$covered} { fail "keep-out: no $layer routing blockage in the DEF covers the notch" }
+}
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach shape [$swire getWires] {
