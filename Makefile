@@ -57,7 +57,7 @@ export GRADE_SDC
 export DONT_USE_CELLS = $(DONT_USE)
 
 .PHONY: all grade synth cell-area floorplan place cts route final views pictures ci-flow equivalence early \
-        check-floorplan timing clock-skew clock-layers clean-flow FORCE
+        check-floorplan timing clock-skew clock-layers interface-slack clean-flow FORCE
 all: final
 
 # ------------------------------------------------------------------------------
@@ -161,7 +161,7 @@ $(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.def $(STAMPS)/place
 cts: $(RESULTS)/4_cts.def
 
 $(STAMPS)/cts: FORCE
-	@$(call stamp,cts,flow/cts.mk flow/clock_nets.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/macro_clock.tcl constraints/flow.sdc,$(LAYOUT_TOOL))
+	@$(call stamp,cts,flow/cts.mk flow/clock_nets.tcl flow/post_cts.tcl flow/repair.tcl flow/scan_reorder.tcl flow/macro_clock.tcl constraints/flow.sdc,$(LAYOUT_TOOL))
 
 $(RESULTS)/4_cts.def: $(RESULTS)/3_place.def $(STAMPS)/cts
 	$(PIN) $(ORFS) do-cts
@@ -171,9 +171,12 @@ $(RESULTS)/4_cts.def: $(RESULTS)/3_place.def $(STAMPS)/cts
 route: $(RESULTS)/5_route.def
 
 $(STAMPS)/route: FORCE
-	@$(call stamp,route,flow/route.mk flow/pre_route.tcl flow/clock_nets.tcl flow/layer_rc.tcl scripts/route_gate.tcl,$(LAYOUT_TOOL))
+	@$(call stamp,route,flow/route.mk flow/pre_route.tcl flow/repair.tcl flow/cts.mk flow/clock_nets.tcl flow/layer_rc.tcl scripts/route_gate.tcl,$(LAYOUT_TOOL))
 
+# The global router writes its congestion report only where it finds
+# overflow, so the reports of an earlier run are removed first.
 $(RESULTS)/5_1_grt.def: $(RESULTS)/4_cts.def $(STAMPS)/route
+	rm -f $(REPORTS)/congestion*.rpt
 	$(PIN) $(ORFS) do-5_1_grt
 	$(call write_def,$(RESULTS)/5_1_grt.odb,$@)
 
@@ -188,9 +191,13 @@ $(RESULTS)/5_route.def: $(RESULTS)/5_1_grt.def
 # Metal fill, final report and GDS
 final: $(RESULTS)/6_final.gds
 
+# The flow's final report takes every routing obstruction out of its DEF. The
+# GDS is merged from that DEF, and the DEF is then written again from the
+# final database, so that it keeps the notch's obstructions on M1 to M9.
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.def
 	$(PIN) $(ORFS) do-finish
 	$(PIN) $(ORFS) do-gds
+	$(call write_def,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.def)
 
 clean-flow:
 	rm -rf $(ORFS_WORK) $(SYNTH_DIR) $(STAMPS) $(GRADE_SDC) build/flow/stamps/grade
@@ -272,6 +279,18 @@ clock-skew: $(if $(filter $(RESULTS)/%,$(SKEW_ODB)),$(RESULTS)/4_cts.def)
 clock-layers: $(if $(filter $(RESULTS)/%,$(LAYERS_ODB)),$(RESULTS)/5_route.def)
 	ODB=$(LAYERS_ODB) FLOW_DIR=flow \
 	$(PIN) $(PNR_BATCH) scripts/clock_layers.tcl 2>&1 | tee $(LAYERS_ODB:.odb=.clock_layers.log)
+
+# Worst setup slack of each input interface at SS aged, and every hold buffer
+# on an input's shared nets, which may not leave a path through it with less
+# than the port margin.
+INTERFACE_ODB    ?= $(RESULTS)/6_final.odb
+INTERFACE_SPEF   ?= $(INTERFACE_ODB:.odb=.spef)
+INTERFACE_MARGIN := 20
+
+interface-slack: $(if $(filter $(RESULTS)/%,$(INTERFACE_ODB)),$(RESULTS)/6_final.gds)
+	ODB=$(INTERFACE_ODB) SPEF=$(INTERFACE_SPEF) SDC=constraints/func.sdc LIBS="$(SLOW_LIBS)" \
+	PLATFORM_DIR=$(PLATFORM_DIR) MARGIN=$(INTERFACE_MARGIN) REPORT=$(INTERFACE_ODB:.odb=.interface.rpt) \
+	$(PIN) $(PNR_BATCH) -threads $(THREADS) scripts/interface_slack.tcl 2>&1 | tee $(INTERFACE_ODB:.odb=.interface.log)
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -397,6 +416,7 @@ signoff: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory scan-flush SCAN_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory clock-skew SKEW_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory clock-layers LAYERS_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory interface-slack INTERFACE_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory vt-share CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory instance-count CHECK_DEF=$(FINAL_DEF) || status=1; \

@@ -168,11 +168,25 @@ command = "make clock-layers BUILD=build THREADS=3 FIRST_CPU=12 LAYERS_ODB=build
 says    = "wires off M6 and M7, first M3"
 
 [[fault]]
+name    = "hold_on_port"
+needs   = ["build/flow/orfs/results/asap7/grant_scheduler/base/6_final.odb", "build/flow/orfs/results/asap7/grant_scheduler/base/6_final.spef"]
+build   = "make -f tests/cases/faults.mk hold-on-port PLANT=yes"
+command = "make interface-slack BUILD=build THREADS=3 FIRST_CPU=12 INTERFACE_ODB=build/flow/orfs/results/asap7/grant_scheduler/base/6_final.odb"
+says    = "grant ready and frame: hold buffer hold_planted"
+
+[[fault]]
 name    = "macro_turned"
 needs   = ["build/flow/orfs/results/asap7/grant_scheduler/base/6_final.def"]
 build   = "make -f tests/cases/faults.mk macro-turned PLANT=yes"
 command = "make check-floorplan BUILD=build CHECK_DEF=build/flow/orfs/results/asap7/grant_scheduler/base/6_final.def"
 says    = "macros: u_tuning.u_tune_even.u_macro is turned R90"
+
+[[fault]]
+name    = "notch_open"
+needs   = ["build/flow/orfs/results/asap7/grant_scheduler/base/6_final.def"]
+build   = "make -f tests/cases/faults.mk notch-open PLANT=yes"
+command = "make check-floorplan BUILD=build CHECK_DEF=build/flow/orfs/results/asap7/grant_scheduler/base/6_final.def"
+says    = "keep-out: no M1 routing blockage in the DEF covers the notch"
 
 [[fault]]
 name    = "slvt_heavy"

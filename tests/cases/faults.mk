@@ -19,7 +19,7 @@ include tools/tools.mk
 FINAL := build/flow/orfs/results/asap7/grant_scheduler/base
 
 .PHONY: reset-sync-no-clear scan-crossed-chains clock-late-register clock-trunk-off-layer \
-        macro-turned slvt-heavy count-doubled
+        hold-on-port macro-turned notch-open slvt-heavy count-doubled
 
 # ------------------------------------------------------------------------------
 # RTL
@@ -39,11 +39,18 @@ clock-late-register:
 clock-trunk-off-layer:
 	ODB=$(FINAL)/6_final.odb OUT=$(FINAL)/6_final.odb FLOW_DIR=flow $(PNR_BATCH) tests/cases/ci_clock_trunk_off_layer.tcl
 
+hold-on-port:
+	ODB=$(FINAL)/6_final.odb OUT=$(FINAL)/6_final.odb $(PNR_BATCH) tests/cases/hold_on_port.tcl
+
 # ------------------------------------------------------------------------------
 # Final DEF
 # ------------------------------------------------------------------------------
 macro-turned:
 	sed -i -f tests/cases/floorplan_macro_turned.sed $(FINAL)/6_final.def
+
+notch-open:
+	awk -f tests/cases/floorplan_notch_open.awk $(FINAL)/6_final.def > $(FINAL)/6_final.def.new
+	mv $(FINAL)/6_final.def.new $(FINAL)/6_final.def
 
 slvt-heavy:
 	awk -f tests/cases/vt_slvt_swap.awk $(FINAL)/6_final.def > $(FINAL)/6_final.def.new
