@@ -532,7 +532,8 @@ strip for the request unit at the left edge. The even bank faces the request
 logic and the odd bank faces the centre. The tuning banks sit back to back
 against the top edge over the centre of the bottom arm (x = 149.0 um). Each
 narrow bank is moved right until a VDD and VSS strap pair on M5 lies 0.5 um
-inside its left supply pins, so that it is crossed by two whole strap pairs.
+inside its left supply pins, so that it is crossed by two whole core strap
+pairs. Their own grid adds more (section 8.5).
 
 Macros are placed R0 (pins on the left) or MY (pins on the right), never
 rotated. Their lower left corner is rounded down to 0.108 um in x and to
@@ -610,18 +611,32 @@ M1     rows        0.018 um                                       rails under th
 M2     rows        0.018 um                                       rails, via to M1 and M5
 M5     vertical    0.12 um    0.072 um     5.4 um     0.30 um     VDD and VSS pair, taps the
                                                                   macros' M4 supply pins
+M5     vertical    0.12 um    0.072 um     1.8 um     1.0 um      over the Alloc-ID and tuning
+                                                                  banks only, offset from the
+                                                                  bank's edge
 M8     horizontal  0.64 um    0.64 um      10.8 um    2.0 um      mesh
-M9     vertical    1.6 um     1.6 um       21.6 um    2.0 um      mesh, block supply pins
+M9     vertical    1.6 um     1.6 um       10.8 um    2.0 um      mesh, block supply pins
 =====  ==========  =========  ===========  =========  ==========  ===========================
 
 The M5 pitch is 100 sites, so no cell lies more than 2.7 um from a strap of
-each net. The M8 pitch is 40 rows, and the M9 pitch is twice that of M8. The
-M8 strap is held at 0.64 um, because the M6 landing pad of each stack is as
-tall as the M8 strap is wide, and the kit allows M6 at most 0.64 um across its
-track direction. The M5 to M8 stacks use a cut pitch of 0.34 by 0.08 um and
-the M8 to M9 arrays 0.114 um, because the default arrays put the V6 and V8
-cuts closer than the kit's spacing rule. A bitmap bank is crossed by at least
-six strap pairs and each narrow bank by two (section 8.3).
+each net. The M8 pitch is 40 rows, and M9 has the same pitch, so no M8 run to
+a supply pin is longer than 5.4 um. M8 and M9 carry no signals, so their
+pitch costs no routing. The M8 strap is held at 0.64 um, because the M6
+landing pad of each stack is as tall as the M8 strap is wide, and the kit
+allows M6 at most 0.64 um across its track direction. The M5 to M8 stacks use
+a cut pitch of 0.34 by 0.08 um and the M8 to M9 arrays 0.114 um, because the
+default arrays put the V6 and V8 cuts closer than the kit's spacing rule.
+
+A bitmap bank is crossed by at least six core strap pairs (section 8.3). The
+Alloc-ID and tuning banks are 16.7 and 8.9 um wide, so the core pitch gave
+them three and two pairs, and each of their M4 supply stripes was fed from
+those few straps. Each M5 strap then carried the current of 55 stripes along
+the bank's 42 um height, and the stripes at the top of a bank lay 6.3 um above
+the last M8 strap. These four banks therefore have a grid of their own, with a
+pair every 1.8 um (five pairs on a tuning bank, nine on an Alloc-ID bank),
+each tapping every M4 stripe and stacked to every M8 strap that it crosses.
+Rows, pins and macro positions are unchanged by it, and M6 and M7 lose only
+the landing pads of the added stacks, which lie over the banks.
 
 The static drop is held within 2.5% of the rail on each of VDD and VSS. The
 rail is 0.63 V at the slow corner (SS, 100 C) at which the layout is timed, so
@@ -654,16 +669,49 @@ mean and leaves the macros out of the skew. ``clk_reg`` has its own small tree
 from the left edge under the same rules.
 
 Every clock net is a trunk net or a leaf net. A net that drives a buffer, an
-inverter or a clock gate is a trunk net, and routes on M6 and M7 only, at
-double width and double spacing. A net that drives only register and macro
-clock pins is a leaf net, and routes on M2 to M5. The layer ranges are set
-again at every routing stage.
+inverter or a clock gate is a trunk net, and routes on M6 and M7 only, at the
+layer's width of 0.032 um and double spacing (0.064 um). A net that drives
+only register and macro clock pins is a leaf net, and routes on M2 to M5. The
+layer ranges are set again at every routing stage.
+
+The trunk rule follows from the trunk's coupling and resistance. At the
+layer's width a trunk wire has 11.9 ohm/um on M6 and 12.5 ohm/um on M7. The
+width table of M6 and M7 allows 0.032, 0.16, 0.288 um and wider, and the
+router writes any wider rule on these layers as taper at the least width,
+because the cuts under a wide wire must be as wide as the metal. With a
+double width rule the router wrote 8,206 um of trunk wire as taper in the
+rebuild of release 1.0 (run r11a), and none of the 8,189 um of trunk wire on
+M6 and M7 carried the rule, so the clock figures of that release rest on
+trunks at default width and spacing. Double spacing at
+the layer's width is kept by the router. It takes the coupling of the 187
+trunk nets from 0.22 pF to 0.13 pF of their 1.06 pF and 0.99 pF (extracted,
+runs r11a and r11b), so that a switching neighbour moves a trunk edge about
+40% less, at the same resistance. The clock layer report counts the trunk
+wire that carries the rule and fails when more than 2% of it is taper.
 
 After the tree is built the constraints are read again with propagated
 clocks, so that the port budgets follow the tree's mean arrival. One repair
 pass then runs with ``test_mode`` released from its constant, so that the net
 to every clock gate's test pin gets a buffer tree within the transition limit.
 Hold is repaired to 5 ps at SS and FF.
+
+After the tree and after global routing, setup is repaired first, to zero
+slack, and hold repair then keeps 40 ps of setup slack at SS on every path
+that it delays (``flow/repair.tcl``). A hold buffer on an input's shared net
+delays every path of that input (in run r07 two such buffers took
+``gnt3_ready`` from +102.7 to +48.5 ps), so the margin must cover what a path
+can still lose once the buffer stands. The repairs time SS with the grade
+file's 6% aging derate, so the aging cost (35.8 ps in r09) is already inside
+every slack that they read and is not counted again. What remains is the change of the wires after a repair. In
+run r11a the worst setup slack of each port fell by at most 20.1 ps from the
+placement estimate after the tree to sign-off extraction (``req_valid``,
+167.7 to 147.6 ps), and by at most 10.2 ps from global routing. The margin is
+twice the larger figure. Setup repair itself keeps no such margin: aimed at
+40 ps it sized up enough cells to leave one track of global-route overflow
+(run r11f). A hold buffer on an input's shared nets must then
+leave every path through it at least 20 ps at sign-off, which the interface
+report (``scripts/interface_slack.tcl``) checks, together with the worst setup
+slack of each input interface.
 
 The clock limits are listed below. The skew script checks skew, port register
 arrival and clock transition at SS and FF on the built tree. The clock layer
