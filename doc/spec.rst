@@ -703,10 +703,10 @@ delays every path of that input (in run r07 two such buffers took
 can still lose once the buffer stands. The repairs time SS with the grade
 file's 6% aging derate, so the aging cost (35.8 ps in r09) is already inside
 every slack that they read and is not counted again. What remains is the change of the wires after a repair. In
-run r11a the worst setup slack of each port fell by at most 20.1 ps from the
-placement estimate after the tree to sign-off extraction (``req_valid``,
-167.7 to 147.6 ps), and by at most 10.2 ps from global routing. The margin is
-twice the larger figure. Setup repair itself keeps no such margin: aimed at
+run r11a the worst setup slack of the ports with less than 250 ps fell by at
+most 20.1 ps from the placement estimate after the tree to the extracted
+layout (``req_valid``, 167.7 to 147.6 ps), and that of every port by at most
+10.2 ps from global routing. The margin is twice the larger figure. Setup repair itself keeps no such margin: aimed at
 40 ps it sized up enough cells to leave one track of global-route overflow
 (run r11f). A hold buffer on an input's shared nets must then
 leave every path through it at least 20 ps at sign-off, which the interface
