@@ -208,7 +208,9 @@ clean-flow:
 # GDS, abstract LEF, a timing model for each corner, the routed netlist, its
 # SPEF and the constraints of both modes, in build/views. The models are
 # written from the functional SDC without its driving cell, one corner in each
-# session.
+# session. The constraint views carry the register clock pins that the helper
+# picks for the port budgets, found at SS aged and at FF in sessions of their
+# own, because the pin differs between corners.
 VIEWS := build/views
 
 views: $(RESULTS)/6_final.gds
@@ -223,9 +225,38 @@ views: $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN_TOP).gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN_TOP).v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN_TOP).spef
-	cp constraints/func.sdc constraints/shift.sdc $(GRADE_SDC) $(VIEWS)/
+	cp $(GRADE_SDC) $(VIEWS)/
+	for mode in func shift; do \
+	    NETLIST=$(RESULTS)/6_final.v SPEF=$(RESULTS)/6_final.spef SDC=constraints/$$mode.sdc \
+	    LIBS="$(SLOW_LIBS)" OUT=$(VIEWS)/$$mode.slow.pins \
+	    $(PIN) env -u SIGNOFF_ROLE sta -no_init -exit scripts/clock_pins.tcl > $(VIEWS)/$$mode.slow.pins.log 2>&1 \
+	    || { tail -n 5 $(VIEWS)/$$mode.slow.pins.log; exit 1; }; \
+	    NETLIST=$(RESULTS)/6_final.v SPEF=$(RESULTS)/6_final.spef SDC=constraints/$$mode.sdc \
+	    LIBS="$(FAST_LIBS)" OUT=$(VIEWS)/$$mode.fast.pins SIGNOFF_ROLE=fast \
+	    $(PIN) sta -no_init -exit scripts/clock_pins.tcl > $(VIEWS)/$$mode.fast.pins.log 2>&1 \
+	    || { tail -n 5 $(VIEWS)/$$mode.fast.pins.log; exit 1; }; \
+	    python3 scripts/view_sdc.py constraints/$$mode.sdc $(VIEWS)/$$mode.slow.pins $(VIEWS)/$$mode.fast.pins \
+	      $(VIEWS)/$$mode.sdc; \
+	done
 	python3 scripts/finish_views.py $(RESULTS)/6_final.def $(VIEWS)
 	@ls $(VIEWS)
+
+# ------------------------------------------------------------------------------
+# Constraint views against the project's constraints
+# ------------------------------------------------------------------------------
+# Each view of CHECK_VIEWS in a plain timing session, at SS aged and at FF,
+# beside the project's constraints of its mode. Nothing is rebuilt.
+.PHONY: check-views
+
+CHECK_VIEWS   ?= $(VIEWS)
+VIEWS_NETLIST ?= $(VIEWS)/$(DESIGN_TOP).v
+VIEWS_SPEF    ?= $(VIEWS)/$(DESIGN_TOP).spef
+
+check-views:
+	@mkdir -p $(BUILD)/check_views
+	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	$(PIN) python3 scripts/check_views.py --views $(CHECK_VIEWS) --netlist $(VIEWS_NETLIST) --spef $(VIEWS_SPEF) \
+	  --work $(BUILD)/check_views --jobs $(THREADS) 2>&1 | tee $(BUILD)/check_views/check_views.log
 
 # ------------------------------------------------------------------------------
 # Pictures for the run records: the routed layout, and the congestion map of
@@ -417,6 +448,7 @@ signoff: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory clock-skew SKEW_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory clock-layers LAYERS_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory interface-slack INTERFACE_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory vt-share CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory instance-count CHECK_DEF=$(FINAL_DEF) || status=1; \

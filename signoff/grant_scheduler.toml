@@ -175,6 +175,13 @@ command = "make interface-slack BUILD=build THREADS=3 FIRST_CPU=12 INTERFACE_ODB
 says    = "grant ready and frame: hold buffer hold_planted"
 
 [[fault]]
+name    = "views_damaged"
+needs   = ["build/views/func.sdc", "build/views/shift.sdc", "build/views/grade.sdc", "build/views/grant_scheduler.v", "build/views/grant_scheduler.spef"]
+build   = "make -f tests/cases/faults.mk views-damaged PLANT=yes"
+command = "make check-views BUILD=build THREADS=3 FIRST_CPU=12"
+says    = "worst setup of burst feedback is"
+
+[[fault]]
 name    = "macro_turned"
 needs   = ["build/flow/orfs/results/asap7/grant_scheduler/base/6_final.def"]
 build   = "make -f tests/cases/faults.mk macro-turned PLANT=yes"

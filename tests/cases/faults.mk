@@ -19,7 +19,7 @@ include tools/tools.mk
 FINAL := build/flow/orfs/results/asap7/grant_scheduler/base
 
 .PHONY: reset-sync-no-clear scan-crossed-chains clock-late-register clock-trunk-off-layer \
-        hold-on-port macro-turned notch-open slvt-heavy count-doubled
+        hold-on-port views-damaged macro-turned notch-open slvt-heavy count-doubled
 
 # ------------------------------------------------------------------------------
 # RTL
@@ -41,6 +41,13 @@ clock-trunk-off-layer:
 
 hold-on-port:
 	ODB=$(FINAL)/6_final.odb OUT=$(FINAL)/6_final.odb $(PNR_BATCH) tests/cases/hold_on_port.tcl
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+views-damaged:
+	sed -i -f tests/cases/views_damaged.sed build/views/func.sdc
+	grep -q -- '-max 400.0 \[get_ports {burst' build/views/func.sdc
 
 # ------------------------------------------------------------------------------
 # Final DEF
