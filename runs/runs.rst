@@ -368,6 +368,86 @@ the cell area of the synthesized netlist plus the macros.
      - 0
      - 0 (router), sign-off DRC passed
      - 21,867 (7,263 cells, 14,604 macros)
+   * - r11a
+     - 36a013f, clean checkout (release 1.0 design files)
+     - WINDOW_SLOTS 128, RTL 6ee1417
+     - GDS, sign-off power and ir only
+     - +83.8 (router)
+     - not recorded
+     - not recorded
+     - 0
+     - 0 (router)
+     - 21,867 (7,263 cells, 14,604 macros)
+   * - r11b
+     - work copy of r11a
+     - WINDOW_SLOTS 128, RTL 6ee1417
+     - GDS, trunk rule at the layer's width, 4 threads
+     - +71.2 (router)
+     - not recorded
+     - not recorded
+     - 0
+     - 0 (router)
+     - 21,867 (7,263 cells, 14,604 macros)
+   * - r11c
+     - work copy of r11a
+     - WINDOW_SLOTS 128, RTL 6ee1417
+     - GDS, M9 pairs every 10.8 um
+     - +83.6 (router)
+     - not recorded
+     - not recorded
+     - 0
+     - 0 (router)
+     - 21,867 (7,263 cells, 14,604 macros)
+   * - r11d
+     - work copy of r11a
+     - WINDOW_SLOTS 128, RTL 6ee1417
+     - GDS, r11c and the upper-arm SRAM grid
+     - +109.6 (router)
+     - not recorded
+     - not recorded
+     - 0
+     - 0 (router), sign-off DRC passed
+     - 21,867 (7,263 cells, 14,604 macros)
+   * - r11e
+     - work copy of r11a
+     - WINDOW_SLOTS 128, RTL 6ee1417
+     - GDS, r11b and 40 ps setup margin in every repair, 4 threads
+     - +100.1 (router)
+     - not recorded
+     - not recorded
+     - 0
+     - 0 (router)
+     - 21,867 (7,263 cells, 14,604 macros)
+   * - r11f
+     - work copy of r11a
+     - WINDOW_SLOTS 128, RTL 6ee1417
+     - global route, r11d and r11e, refused by the route gate
+     - +119.9 at global route
+     - not recorded
+     - not recorded
+     - 1
+     - not run
+     - 21,867 (7,263 cells, 14,604 macros)
+   * - r11g
+     - work copy of r11a
+     - WINDOW_SLOTS 128, RTL 6ee1417
+     - global route, r11d and r11b with no setup margin
+     - +84.9 at global route
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - 21,867 (7,263 cells, 14,604 macros)
+   * - r11h
+     - work copy of r11a
+     - WINDOW_SLOTS 128, RTL 6ee1417
+     - GDS, r11d and r11b with the margin in hold repair only
+     - +141.0 (router)
+     - not recorded
+     - not recorded
+     - 0
+     - 0 (router)
+     - 21,867 (7,263 cells, 14,604 macros)
 
 2 Records
 =========
@@ -384,3 +464,4 @@ The records are listed below.
 * r08, Grade Analysis of the r07 Layout
 * r09, Route Overflow at its Cause, Size, Margin and Sign-off
 * r10, Release Run of Release 1.0
+* r11, Upper-Arm Drop, Trunk Rule, Hold Repair and the Notch
