@@ -295,15 +295,18 @@ timing: $(if $(filter $(RESULTS)/%,$(TIMING_ODB)),$(RESULTS)/3_place.def)
 # ------------------------------------------------------------------------------
 SKEW_ODB        ?= $(RESULTS)/4_cts.odb
 SKEW_PARASITICS ?= placement
+SKEW_SPEF       ?= $(SKEW_ODB:.odb=.spef)
 LAYERS_ODB      ?= $(RESULTS)/5_route.odb
 
-# Skew, port-register arrival and clock transition at SS, then at FF.
+# Skew, port-register arrival and clock transition at SS, then at FF. A routed
+# layout is judged on its extraction (SKEW_PARASITICS=spef), a tree on wires
+# estimated from placement.
 clock-skew: $(if $(filter $(RESULTS)/%,$(SKEW_ODB)),$(RESULTS)/4_cts.def)
 	ODB=$(SKEW_ODB) SDC=constraints/func.sdc CORNER=slow LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
-	FLOW_DIR=flow PARASITICS=$(SKEW_PARASITICS) \
+	FLOW_DIR=flow PARASITICS=$(SKEW_PARASITICS) SPEF=$(SKEW_SPEF) \
 	$(PIN) $(PNR_BATCH) -threads $(THREADS) scripts/clock_skew.tcl 2>&1 | tee $(SKEW_ODB:.odb=.skew_slow.log)
 	ODB=$(SKEW_ODB) SDC=constraints/func.sdc CORNER=fast LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
-	FLOW_DIR=flow PARASITICS=$(SKEW_PARASITICS) SIGNOFF_ROLE=fast \
+	FLOW_DIR=flow PARASITICS=$(SKEW_PARASITICS) SPEF=$(SKEW_SPEF) SIGNOFF_ROLE=fast \
 	$(PIN) $(PNR_BATCH) -threads $(THREADS) scripts/clock_skew.tcl 2>&1 | tee $(SKEW_ODB:.odb=.skew_fast.log)
 
 # Every clock net above the leaf-driving cells on M6 and M7.
@@ -445,7 +448,7 @@ signoff: $(RESULTS)/6_final.gds
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	tools/sim/xcheck.sh || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_ODB=$(FINAL_ODB) || status=1; \
-	$(MAKE) --no-print-directory clock-skew SKEW_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory clock-skew SKEW_ODB=$(FINAL_ODB) SKEW_PARASITICS=spef || status=1; \
 	$(MAKE) --no-print-directory clock-layers LAYERS_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory interface-slack INTERFACE_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \

@@ -714,7 +714,11 @@ report (``scripts/interface_slack.tcl``) checks, together with the worst setup
 slack of each input interface.
 
 The clock limits are listed below. The skew script checks skew, port register
-arrival and clock transition at SS and FF on the built tree. The clock layer
+arrival and clock transition at SS and FF, on the built tree with wires
+estimated from placement, and on the routed layout with the flow's extracted
+SPEF, which ``make signoff`` reads. On the routed layout of run r12 the
+placement estimate put three clock buffer inputs at up to 85.3 ps at SS, where
+the extraction of the same wires gives at most 61.6 ps. The clock layer
 report (``scripts/clock_layers.tcl``) checks the trunk layers after routing,
 and sign-off ``electrical`` checks every transition.
 

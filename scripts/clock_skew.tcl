@@ -2,8 +2,8 @@
 # clock_skew.tcl : tree skew, port-register arrival and clock transition
 # ==============================================================================
 # Run in the router with ODB, SDC, LIBS (one corner), CORNER, PLATFORM_DIR,
-# FLOW_DIR and PARASITICS (placement or global_routing) in the environment.
-# Prints one line per failed item and ends in an error if any.
+# FLOW_DIR and PARASITICS (placement, global_routing, or spef with SPEF) in the
+# environment. Prints one line per failed item and ends in an error if any.
 
 set skew_limit       80.0
 set port_limit       40.0
@@ -27,9 +27,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -$::env(PARASITICS)
+if {$::env(PARASITICS) eq "spef"} {
+    read_spef $::env(SPEF)
+} else {
+    estimate_parasitics -$::env(PARASITICS)
+}
 source $::env(FLOW_DIR)/clock_nets.tcl
-puts "corner $::env(CORNER), $::env(ODB)"
+puts "corner $::env(CORNER), $::env(ODB), parasitics $::env(PARASITICS)"
 
 # ------------------------------------------------------------------------------
 # Helpers

@@ -155,9 +155,9 @@ says    = "ends at scan_out[1], not scan_out[0]"
 
 [[fault]]
 name    = "clock_late_register"
-needs   = ["build/flow/orfs/results/asap7/grant_scheduler/base/6_final.odb"]
+needs   = ["build/flow/orfs/results/asap7/grant_scheduler/base/6_final.odb", "build/flow/orfs/results/asap7/grant_scheduler/base/6_final.spef"]
 build   = "make -f tests/cases/faults.mk clock-late-register PLANT=yes"
-command = "make clock-skew BUILD=build THREADS=3 FIRST_CPU=12 SKEW_ODB=build/flow/orfs/results/asap7/grant_scheduler/base/6_final.odb"
+command = "make clock-skew BUILD=build THREADS=3 FIRST_CPU=12 SKEW_ODB=build/flow/orfs/results/asap7/grant_scheduler/base/6_final.odb SKEW_PARASITICS=spef"
 says    = "FAIL clk_core: port register u_request.request_alloc_id"
 
 [[fault]]
