@@ -389,7 +389,7 @@ instance-count: $(if $(filter $(RESULTS)/%,$(CHECK_DEF)),$(CHECK_DEF))
 # derate, in build/grade_analysis/grade_analysis.rpt. Nothing is rebuilt: the
 # layout and a sign-off run on it (GRADE_SIGNOFF, for its power table) must
 # exist.
-.PHONY: grade-analysis
+.PHONY: grade-analysis drop-maps
 
 GRADE_ODB     ?= $(RESULTS)/6_final.odb
 GRADE_SPEF    ?= $(GRADE_ODB:.odb=.spef)
@@ -428,6 +428,19 @@ grade-analysis:
 	  --limits signoff/$(DESIGN_TOP).limits.toml --power $(GRADE_SIGNOFF)/power/instances.tsv \
 	  --power-report $(GRADE_SIGNOFF)/report.json --modes func shift \
 	  --sram-derates $(SRAM_DERATES) --kit-libs $(SLOW_LIBS) $(FAST_LIBS)
+
+# Drop maps of the upper arm from the grade analysis's drop sessions, with
+# every SRAM at its workload power plus the limits' figure, red at 2.5% of
+# the 0.70 V rail.
+DROP_MAPS ?= $(GRADE_OUT)/maps
+
+drop-maps:
+	@mkdir -p $(DROP_MAPS)
+	for net in VDD VSS; do \
+	    python3 scripts/drop_map.py $(GRADE_OUT)/ir_added_$$net.csv --def $(GRADE_ODB:.odb=.def) --lef $(MACRO_LEFS) \
+	      --rail $$net --supply 0.70 --window 0 111.78 193.86 186.30 --limit 17.5 --out $(DROP_MAPS)/upper_arm_$$net.png \
+	    || exit 1; \
+	done
 
 # ------------------------------------------------------------------------------
 # Full sign-off
