@@ -448,6 +448,27 @@ the cell area of the synthesized netlist plus the macros.
      - 0
      - 0 (router)
      - 21,867 (7,263 cells, 14,604 macros)
+   * - r12
+     - 585f9cb (layout of 8a7b730), release 1.1
+     - WINDOW_SLOTS 128, RTL 6ee1417
+     - GDS, whole sign-off with --record: every check passed but faults, whose
+       clean run of the clock check read placement estimates (record r12, section 4)
+     - +142.5 ps (sign-off)
+     - 0
+     - +7.0 ps (sign-off)
+     - 0
+     - 0 (router), sign-off DRC passed
+     - 21,867 (7,263 cells, 14,604 macros)
+   * - r13
+     - 26f5c1c (release 1.1), build of r12
+     - WINDOW_SLOTS 128, RTL 6ee1417
+     - whole sign-off with --release on r12's GDS: SIGNOFF PASS, 31 checks
+     - +142.5 ps (sign-off)
+     - 0
+     - +7.0 ps (sign-off)
+     - 0
+     - 0 (router), sign-off DRC passed
+     - 21,867 (7,263 cells, 14,604 macros)
 
 2 Records
 =========
@@ -465,3 +486,4 @@ The records are listed below.
 * r09, Route Overflow at its Cause, Size, Margin and Sign-off
 * r10, Release Run of Release 1.0
 * r11, Upper-Arm Drop, Trunk Rule, Hold Repair and the Notch
+* r12 and r13, Release 1.1 Build, Sign-off and Release Bars
