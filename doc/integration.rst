@@ -14,17 +14,18 @@ Upstream Grant Scheduler: Integration Notes
 Its outline is an L whose upper-right notch is left to the neighbour's
 upstream burst-mode PCS. ``make views`` writes the views that the chip needs
 into ``build/views``: the GDS, an abstract LEF, timing models at SS and FF, the
-routed netlist, its SPEF and the constraints of both modes. The abstract, the
-timing models and the constraints of release 1.0 are also kept in ``views/``
-with their checksums (Hand-off Views, section 1).
+routed netlist, its SPEF and the constraints of both modes, which stand alone
+beside the grade file. The abstract, the timing models and the constraints of
+release 1.1 are also kept in ``views/`` with their checksums (Hand-off Views,
+section 1).
 
-Every figure below names its run and the check or file that gave it. Run r09
-is release 1.0 at 5c6dc5e, whose layout inputs are those of cee9ea7. Figures
-marked "r09 DEF" or "r09 views" were read for this document from the routed
-DEF and the hand-off views of a build of cee9ea7, whose views are equal to the
-committed ones, and appear in no run record. Figures marked "r09" without more
-come from the report of r09's sign-off command (slack, clocks, electrical,
-drc, lvs, power and ir checks) or from the project's own checks of that run.
+Every figure below names its run and the check or file that gave it. Run r12
+is release 1.1, built by ``make signoff`` in a clean checkout. Figures marked
+"r12 DEF" or "r12 views" were read for this document from the routed DEF and
+the hand-off views of that build, and appear in no run record. Figures marked
+"r12" without more come from the report of r12's sign-off command (slack,
+clocks, electrical, drc, lvs, power and ir checks) or from the project's own
+checks of that run.
 Coordinates are in um from the lower left corner of the die, with the block
 placed R0.
 
@@ -35,7 +36,7 @@ placed R0.
 --------------
 
 The outline was fixed at RTL freeze and never grows. Its dimensions are listed
-below (r09 DEF).
+below (r12 DEF).
 
 ====================================  ==================================
 Quantity                              Value
@@ -55,8 +56,10 @@ The die polygon in the DEF has the six corners (0, 0), (0, 186.30),
 2.2 Notch
 ---------
 
-The notch holds nothing of the block. The routed DEF of r09 has no component
-and no wire or supply shape inside it. Its two inner edges carry the burst
+The notch holds nothing of the block. The routed DEF of r12 has no component
+and no wire, supply shape or pin inside it, and it carries routing blockages
+over the whole notch on M1 to M9 and Pad beside the placement blockage, so
+that an ECO route, a fill step or the chip's router reading the DEF keeps out. Its two inner edges carry the burst
 feedback of the PCS. Channels 0 and 1 enter on the notch's left edge (x =
 193.86) on M4, 34 pins from y 114.97 to 183.08, about 2.06 um apart. Channels
 2 and 3 enter on its bottom edge (y = 111.78) on M5, 34 pins from x 227.68 to
@@ -65,7 +68,7 @@ deep, and it stands 0.096 um inside the die edge, so the PCS wire crosses that
 gap to reach it.
 
 The nearest block metal to each notch edge is listed below by layer, as the
-distance of its centre line from the edge in um (r09 DEF). Signal wires come
+distance of its centre line from the edge in um (r12 DEF). Signal wires come
 close on M2 to M7 where they reach the burst pins and run along the edge. The
 supply grid stays farther back.
 
@@ -73,14 +76,14 @@ supply grid stays farther back.
 Layer  Notch left edge  Notch bottom edge  Nearest metal
 =====  ===============  =================  ===================================
 M1     1.080            1.080              rails at the core margin
-M2     0.063            0.045              signal wires
-M3     0.063            0.045              signal wires
+M2     0.135            0.045              signal wires
+M3     0.135            0.045              signal wires
 M4     0.108            0.120              signal wires and pin access
 M5     0.120            0.108              signal wires and pin access
-M6     0.180            0.148              signal wires
-M7     0.180            0.148              signal wires
-M8     3.228            10.220             supply mesh straps
-M9     14.780           1.000              supply pins (straps end at y 110.78)
+M6     0.692            0.148              signal wires
+M7     0.692            0.148              signal wires
+M8     3.180            10.220             supply mesh straps
+M9     3.980            1.000              supply pins (straps end at y 110.78)
 =====  ===============  =================  ===================================
 
 The PCS must keep its own metal a spacing rule away from both notch edges on
@@ -98,9 +101,10 @@ the top and right edges. Vertical edges use M4 and horizontal edges M5, on the
 layer's tracks (0.048 um pitch). A pin on the left or bottom edge touches the
 die edge.
 
-The table below is generated from the routed DEF of r09 and both constraint
-files by ``python3 scripts/port_table.py``, and is not edited by hand. It is
-the same as the table of r07, so no port moved in the rebuilt layout. A bus
+The table below is generated from the routed DEF of r12 and both constraint
+files by ``python3 scripts/port_table.py``, and is not edited by hand. Its
+signal rows are the same as those of r07 and r09, so no port moved in the
+rebuilt layouts. A bus
 takes one row while its bits share edge, layer, clock and budget, and the
 position gives the first and last pin centre along the edge. The delay is the
 external delay (``-max``) of each mode in ps, counted from the mean clock
@@ -152,8 +156,8 @@ Port                      Dir     Edge            Layer  Pins  Position (um)    
 ``burst2_data[15:0]``     input   notch bottom    M5     16    x 228.78 to 245.44  clk_core  390               4000
 ``burst3_valid``          input   notch bottom    M5     1     x 246.54            clk_core  390               4000
 ``burst3_data[15:0]``     input   notch bottom    M5     16    x 247.64 to 264.25  clk_core  390               4000
-``VDD``                   inout   over the block  M9     14    x 6.28 to 287.08              supply            supply
-``VSS``                   inout   over the block  M9     14    x 3.08 to 283.88              supply            supply
+``VDD``                   inout   over the block  M9     27    x 6.28 to 287.08              supply            supply
+``VSS``                   inout   over the block  M9     28    x 3.08 to 294.68              supply            supply
 ========================  ======  ==============  =====  ====  ==================  ========  ================  =================
 
 The bits of ``cfg_addr`` and ``cfg_wdata`` alternate along the edge up to bit
@@ -166,7 +170,7 @@ checked. In the analysis every input is driven by ``BUFx2_ASAP7_75t_L`` and
 every output drives 5 fF.
 
 Setup is timed at SS with OCV and the aging derate, and hold without the aging
-derate. In r09 the sign-off slack check passed in both modes at SS, TT and FF.
+derate. In r12 the sign-off slack check passed in both modes at SS, TT and FF.
 The worst path of each check in mode ``func`` is listed below from that check.
 In mode ``shift`` the hold figures are the same and the setup figures are over
 5.4 ns.
@@ -174,17 +178,19 @@ In mode ``shift`` the hold figures are the same and the setup figures are over
 =============  ======  ==========  ==============================================================
 Check          Corner  Slack (ps)  Worst path
 =============  ======  ==========  ==============================================================
-setup          SS      +84.6       ``gnt1_ready`` to a clock gate of ``u_grant.g_channel[1]``
-output setup   SS      +256.8      ``u_reset_core.stage2`` to ``gnt2_valid``
-recovery       SS      +115.9      ``rst_core_n`` to ``u_reset_core.stage2``
-hold           SS      +19.3       ``scan_in[2]`` to ``u_grant.g_channel[0].offered[11]``
-hold           FF      +7.0        ``cfg_write`` to ``u_cfg_bridge.hold_write``
-output hold    FF      +39.8       ``u_grant.g_channel[0].offered[44]`` to ``gnt0_data[44]``
+setup          SS      +142.5      ``gnt0_ready`` to ``u_grant.count[3]``
+output setup   SS      +220.0      ``u_reset_core.stage2`` to ``gnt2_valid``
+recovery       SS      +205.1      ``rst_core_n`` to ``u_reset_core.stage2``
+hold           SS      +16.3       ``scan_in[8]`` to ``u_cfg_bridge.hold_wdata[12]`` (scan input)
+hold           FF      +7.0        ``scan_in[8]`` to ``u_cfg_bridge.hold_wdata[12]`` (scan input)
+output hold    FF      +39.6       ``u_grant.g_channel[0].offered[47]`` to ``gnt0_data[47]``
 min period     SS      +954        SRAM clock pins (``u_bitmap_c0_even``)
 =============  ======  ==========  ==============================================================
 
-The grant ready inputs therefore take at most 84.6 ps more external delay
-than the assumed 444.4 ps in r09. Because every ``-min`` delay is 0, an input
+The grant ready inputs therefore take at most 142.5 ps more external delay
+than the assumed 444.4 ps in r12. Hold repair keeps 40 ps of setup slack on
+every path that it delays, so a rebuild cannot lose this margin to hold
+buffers on the ready inputs' shared nets (Design Specification, section 8.6). Because every ``-min`` delay is 0, an input
 that the chip delivers earlier than the clock edge at the block's registers
 breaks hold.
 
@@ -196,38 +202,35 @@ own tree inside the block from its pin on the left edge. The port delays count
 from the mean clock arrival at the block's registers, so the chip's tree must
 bring each clock pin early by the block's insertion delay to line the block's
 registers up with its own. The insertion delays are listed below, from the
-project's ``make clock-skew`` on the final database of r09 with parasitics
-estimated from placement (``6_final.skew_slow.log`` and
-``6_final.skew_fast.log``).
+project's clock check on the final database of r12 with the flow's extracted
+SPEF, as ``make signoff`` runs it.
 
 =========  ======  =========  ==================  =========
 Clock      Corner  Mean (ps)  Earliest to latest  Skew (ps)
 =========  ======  =========  ==================  =========
-clk_core   SS      336.1      287.9 to 354.6      66.7
-clk_core   FF      201.1      176.4 to 216.7      40.3
-clk_reg    SS      73.5       73.2 to 73.8        0.6
-clk_reg    FF      41.7       41.3 to 42.1        0.8
+clk_core   SS      282.4      237.2 to 304.0      66.8
+clk_core   FF      167.4      142.6 to 177.7      35.0
+clk_reg    SS      66.5       65.2 to 67.0        1.8
+clk_reg    FF      38.0       37.2 to 38.4        1.2
 =========  ======  =========  ==================  =========
 
 The means are taken over the flops, and the earliest and latest include the
 twelve SRAM clock pins. The eight bitmap banks are clocked early on purpose
-(Design Specification, section 8.6). They arrive 27.6 to 48.2 ps before the
-flops' mean at SS and 11.9 to 24.7 ps before it at FF, and the earliest of
-them sets the skew above. The Alloc-ID and tuning banks lie within 15.8 ps of
+(Design Specification, section 8.6). They arrive 26.7 to 45.2 ps before the
+flops' mean at SS and 10.6 to 24.7 ps before it at FF, and the earliest of
+them sets the skew above. The Alloc-ID and tuning banks lie within 6.2 ps of
 the mean. The figures assume ``BUFx2_ASAP7_75t_L`` at the clock pin. The
 timing models carry the tree's latency in their arcs, from the flow's SPEF of
 the same layout.
 
-Inside the block the port registers lie within 16.2 ps of the mean at SS and
-14.9 ps at FF (limit 40 ps), and the worst clock transition is 72.0 ps at SS
-(limit 80 ps), by the skew script. With the flow's extracted SPEF no clock pin
-exceeds 80 ps at SS or FF (r09, read for this document). The sign-off clocks
-check of r09, on its own extraction, puts the mean arrival of ``clk_core`` at
-302.0 ps at SS, 223.8 ps at TT and 175.8 ps at FF, and of ``clk_reg`` at 66.1,
-48.7 and 37.9 ps. It puts the port registers within 15.9 ps of the mean at SS
-(limit 55.6 ps), and the worst clock transition at TT is 41.1 ps (limit
-60 ps). Its means lie 25 to 34 ps below the skew script's, which estimates
-parasitics from placement.
+Inside the block the port registers lie within 13.3 ps of the mean at SS and
+11.6 ps at FF (limit 40 ps), and the worst clock transition is 61.6 ps at SS
+and 52.9 ps at FF (limit 80 ps), by the skew script. The sign-off clocks check
+of r12, on its own extraction, puts the mean arrival of ``clk_core`` at
+282.6 ps at SS, 211.7 ps at TT and 167.8 ps at FF, and of ``clk_reg`` at 66.6,
+49.0 and 38.1 ps. It puts the port registers within 14.0 ps of the mean at SS
+(limit 55.6 ps), and the worst clock transition at TT is 40.8 ps (limit
+60 ps).
 
 5 Resets
 ========
@@ -259,7 +262,7 @@ both              Both effects apply, as at power-up. The testbench releases
                   ``rst_reg_n`` first and ``rst_core_n`` two ``clk_reg``
                   cycles later, and the four-state simulation releases
                   ``rst_core_n`` 20 ``clk_core`` cycles after ``rst_reg_n``
-                  (XCHECK PASS on the RTL of r09). No run releases them in
+                  (XCHECK PASS on the RTL of r12). No run releases them in
                   the other order.
 ================  ==========================================================
 
@@ -284,7 +287,7 @@ shift  1            1              both 10 ns (100 MHz), asynchronous
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are listed
 below as the project's scan shift simulation traced and flushed them on the
-final database of r09 (SCAN PASS, run for this document). An inverted chain
+final database of r12 (SCAN PASS). An inverted chain
 shows at its output the complement of the bits shifted in.
 
 ======  ========  =====  ========
@@ -297,8 +300,8 @@ Chain   Clock     Flops  Inverted
 
 The chains hold 8,303 flops. The four flops of the two reset synchronizers are
 not in them. A load of the longest chain takes 1,029 shift cycles, or 10.3 us
-at 100 MHz. The shift mode met setup with +5,418.0 ps at SS and hold with
-+7.0 ps at FF (r09, timing reports of the sign-off slack check). The shift simulation has no delays, and no capture cycle, test
+at 100 MHz. The shift mode met setup with +5,475.9 ps at SS and hold with
++7.0 ps at FF (r12, sign-off slack check). The shift simulation has no delays, and no capture cycle, test
 pattern or fault coverage was produced.
 
 7 Power
@@ -308,18 +311,18 @@ pattern or fault coverage was produced.
 ---------------
 
 The M9 straps of the block's grid are its supply pins. They are listed below
-(r09 DEF). Strap k of either net lies at the offset given plus 21.6 k um, for
-k from 0 to 13.
+(r12 DEF). Strap k of either net lies at the offset given plus 10.8 k um.
 
 =====  =====  ======  ===========  =========  ===============================
 Net    Layer  Straps  Centre x     Width      Extent in y
 =====  =====  ======  ===========  =========  ===============================
-VSS    M9     14      3.08 um      1.6 um     1.07 to 185.23 um for k 0 to 8,
-                                              1.07 to 110.78 um for k 9 to 13
-VDD    M9     14      6.28 um      1.6 um     as VSS
+VSS    M9     28      3.08 um      1.6 um     1.07 to 185.23 um for k 0 to 17,
+                                              1.07 to 110.78 um for k 18 to 27
+VDD    M9     27      6.28 um      1.6 um     1.07 to 185.23 um for k 0 to 17,
+                                              1.07 to 110.78 um for k 18 to 26
 =====  =====  ======  ===========  =========  ===============================
 
-The five pairs under the notch end 1.0 um below its bottom edge. Below M9 the
+The 19 straps under the notch end 1.0 um below its bottom edge. Below M9 the
 grid has an M8 mesh, M5 straps over cells and macros and the M1 and M2 rails
 (Design Specification, section 8.5). The chip's grid must connect to every
 strap, because the drop analysis takes each M9 pin shape as an ideal supply.
@@ -327,7 +330,7 @@ strap, because the drop analysis takes each M9 pin shape as an ideal supply.
 7.2 Consumption
 ---------------
 
-The power of the sustained workload is listed below from run r09 (sign-off
+The power of the sustained workload is listed below from run r12 (sign-off
 power check, TT corner, functional mode, 31,495 ns of the testbench's
 ``workload`` run). The SRAM
 power rests on the typical-only SRAM models, and the activity comes from a
@@ -337,11 +340,11 @@ is an estimate.
 ==============  ==========
 Group           Power (mW)
 ==============  ==========
-SRAM macros     78.9
+SRAM macros     78.8
 sequential      4.1
-combinational   2.8
-clock tree      2.3
-total           88.1
+combinational   2.7
+clock tree      2.4
+total           88.0
 ==============  ==========
 
 7.3 Static Drop
@@ -352,26 +355,27 @@ between its M9 pins and its cells (Design Specification, section 8.5). Any
 drop in the chip's grid up to those pins adds to it, so the chip team must
 share the limit out between the two levels.
 
-The sign-off drop check of run r09 gives 14.2 mV (2.03% of 0.70 V) with
-the workload power and 4 mW for each SRAM. The router's solver in the grade
-analysis gives about twice that. Both solvers' figures on the layout of r09
-are listed below as they report them, in percent of the 0.70 V rail (grade
-analysis of r09 and the sign-off ir check of r09). The SRAM figures rest on
-typical-only models, so every figure is an estimate.
+The sign-off drop check of run r12 gives 5.41 mV (0.77% of 0.70 V) on VDD and
+5.18 mV (0.74%) on VSS with the workload power and 4 mW for each SRAM. The
+router's solver in the grade analysis reads each macro at its worst node and
+gives more. Both solvers' figures on the layout of r12 are listed below as
+they report them, in percent of the 0.70 V rail (grade analysis of r12 and the
+sign-off ir check of r12). The SRAM figures rest on typical-only models, so
+every figure is an estimate.
 
 =======================  =================  ======  ======
 SRAM power, each         Solver             VDD     VSS
 =======================  =================  ======  ======
-workload                 grade analysis     1.38%   1.61%
-4 mW                     grade analysis     2.16%   2.51%
-workload + 4 mW          grade analysis     3.54%   4.12%
-workload + 4 mW          sign-off command   1.98%   2.03%
+workload                 grade analysis     0.75%   0.77%
+4 mW                     grade analysis     0.80%   0.89%
+workload + 4 mW          grade analysis     1.31%   1.46%
+workload + 4 mW          sign-off command   0.77%   0.74%
 =======================  =================  ======  ======
 
-The worst pin lies on the even tuning bank in every case. The two solvers agree
-away from the SRAMs of the upper arm, but the grade analysis gives about twice
-the drop of the sign-off command at the Alloc-ID and tuning banks, and the
-cause was not traced.
+With the SRAM power added the worst pin of the grade analysis lies on the odd
+tuning bank. Release 1.0 read 3.54% and 4.12% there. Since then the Alloc-ID
+and tuning banks have an M5 grid of their own and the M9 pins stand every
+10.8 um (run r11).
 
 8 Routing Layers
 ================
@@ -379,36 +383,37 @@ cause was not traced.
 Signals and clocks of the block route on M2 to M7 (``MAX_ROUTING_LAYER`` M7),
 and M1 carries only cell pins and rails. M8 and M9 hold only the supply mesh.
 The layers are listed below with the routed length of the block's signal and
-clock nets on each (r09 DEF, summed as the sign-off routing check sums them).
+clock nets on each (r12 DEF, summed as the sign-off routing check sums them).
 
 =====  ==========  =================================================  ===========
 Layer  Direction   Use in the block                                   Routed (mm)
 =====  ==========  =================================================  ===========
 M1     vertical    cell pins, rails                                   0
-M2     horizontal  signals, leaf clock nets, rails                    78.1
-M3     vertical    signals, leaf clock nets                           175.8
-M4     horizontal  signals, leaf clock nets, pins on vertical edges   106.2
-M5     vertical    signals, leaf clock nets, pins on horizontal       120.8
-                   edges, supply straps (0.12 um, pitch 5.4 um)
-M6     horizontal  signals, clock trunks                              69.5
-M7     vertical    signals, clock trunks                              74.3
+M2     horizontal  signals, leaf clock nets, rails                    76.6
+M3     vertical    signals, leaf clock nets                           170.4
+M4     horizontal  signals, leaf clock nets, pins on vertical edges   102.8
+M5     vertical    signals, leaf clock nets, pins on horizontal       116.6
+                   edges, supply straps (0.12 um, pitch 5.4 um, and
+                   1.8 um over the Alloc-ID and tuning banks)
+M6     horizontal  signals, clock trunks                              54.2
+M7     vertical    signals, clock trunks                              68.6
 M8     horizontal  supply mesh, pairs of 0.64 um straps, pitch 10.8   0
-M9     vertical    supply pins, pairs of 1.6 um straps, pitch 21.6    0
+M9     vertical    supply pins, pairs of 1.6 um straps, pitch 10.8    0
 =====  ==========  =================================================  ===========
 
-The 187 clock trunk nets route on M6 and M7 only (r09, clock layer report,
-run for this document), and a chip wire above them adds coupling that the
-block's SPEF does not hold. Over the block the block's own metal leaves
-8.88 um free between the strap pairs of every 10.8 um on M8, 16.8 um of every
-21.6 um on M9, and all of the Pad layer (r09 DEF). The abstract LEF obstructs
+The 210 clock trunk nets route on M6 and M7 only, 8,065 um of wire at the
+layer's width and double spacing with none of it left as taper (r12, clock
+layer report), and a chip wire above them adds coupling that the block's SPEF
+does not hold. Over the block the block's own metal leaves 8.88 um free
+between the strap pairs of every 10.8 um on M8, 6.0 um of every 10.8 um on
+M9, and all of the Pad layer (r12 DEF). The abstract LEF obstructs
 every layer over the L, so the chip can use none of that space (section 9).
 
 9 Known Weaknesses and Open Items
 =================================
 
 The weaknesses and open items that touch the chip are listed below.
-``signoff/pending`` holds no open item at r09, because the route overflow and
-the instance count of r07 were closed by the layout of r09.
+``signoff/pending`` holds no open item at r12.
 
 =============================  =========================================================
 Item                           Figure and source
@@ -418,38 +423,37 @@ abstract LEF                   obstructs every layer from the wells to Pad over 
                                over the block, although M8, M9 and Pad have free
                                space there (section 8). The notch is free on every
                                layer, and ``clk_core`` and ``clk_reg`` are clock pins
-                               (r09 views)
-notch in the final database    only the placement blockage remains. The routing
-                               obstructions of M1 to Pad that the earlier stages carry
-                               are not in the final DEF, so an ECO route must set them
-                               again on the final database (r09 DEF)
-setup margin                   +84.6 ps at SS on the grant ready inputs with the
-                               assumed 444.4 ps (r09, timing reports of the sign-off
-                               slack check)
-hold margin                    +7.0 ps at FF on ``cfg_write`` with 0 ps of minimum
-                               external delay (r09, timing reports of the sign-off
-                               slack check)
+                               (r12 views)
+setup margin                   +142.5 ps at SS on the grant ready inputs with the
+                               assumed 444.4 ps (r12, sign-off slack check)
+hold margin                    +7.0 ps at FF on ``scan_in[8]`` with 0 ps of minimum
+                               external delay (r12, sign-off slack check)
 assumed budgets                40% of the period on the ready inputs, the frame pulse,
                                ``req_ready``, the resets and the test ports (section 3)
 SRAM models                    typical only, so SRAM timing carries a 10% derate, and
                                SRAM timing, power and drop are estimates
 timing models                  leave out the path exceptions that use ``-through`` or
-                               ``-to``, so they are tighter than the block (r09 views)
-static drop                    the grade analysis gives 2.51% on VSS at 4 mW for each
-                               SRAM and 4.12% with the workload added, over the 2.5%
-                               limit, where the sign-off command gives 2.03%. The
-                               solvers differ at the upper arm's SRAMs for a cause not
-                               traced, first seen in r08 on the layout of r07 and
-                               unchanged in r09 (section 7.3)
+                               ``-to``, so they are tighter than the block (r12 views)
+constraint views               name register clock pins of the routed netlist as the
+                               reference of every port delay, so they need that
+                               netlist; a top timed with the timing models adds the
+                               arrivals listed in each view's header (r12 views)
+static drop                    0.77% (VDD) and 0.74% (VSS) by sign-off, 1.31% and
+                               1.46% at the router's worst node, with 4 mW added for
+                               each SRAM. The chip's own drop up to the M9 pins adds to
+                               these (section 7.3)
 test                           no capture timing, test patterns or fault coverage. The
                                shift simulation has no delays, so shift timing rests
-                               on static timing alone (r09)
+                               on static timing alone (r12)
 antenna, DRC, LVS              antennas not checked (the kit has no antenna rules).
                                DRC ran 258 rules on 114 of 570 windows of the die
-                               with 0 violations; 51,740 markers in 14 rules that the
+                               with 0 violations; 51,976 markers in 15 rules that the
                                kit's stock blocks break too are not judged, and the
                                SRAMs are black boxes. LVS traced metal and vias to the
-                               cell pins (0 shorts, 0 of 75,594 nets open) and
+                               cell pins (0 shorts, 0 of 74,954 nets open) and
                                extracted no devices, because the kit has no LVS deck
-                               (r09)
+                               (r12)
+clock trunk spacing            the trunks route at double spacing, but sign-off's
+                               routing check holds ruled nets to the LEF's spacing, and
+                               no check measures the routed spacing (r12)
 =============================  =========================================================
