@@ -6,7 +6,116 @@
 Upstream Grant Scheduler: Release Notes
 ==========================================================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 is commit 26f5c1c. Its layout, views and record come from run
+r12: a clean checkout rebuilt every stage from the RTL, ``make signoff`` wrote
+the hand-off views, ran the whole sign-off command with ``--record`` and then
+the project's own checks. Run r13 applied the release bars to the same GDS and
+views (``signoff run signoff/grant_scheduler.toml --release``) and ended
+SIGNOFF PASS with 31 checks passed, ``record`` and ``faults`` (10 of 10) among
+them. In r12 every sign-off check passed except ``faults``, whose clean run of
+the project's clock check read wires estimated from placement; the check now
+reads the extracted SPEF of a routed layout (5a74a6d), and r13 ran it so. The
+RTL, the constraints and the outline are those of release 1.0. The commits
+after 26f5c1c add documents, run records, the drop maps and their make
+target.
+
+1.1 Changes
+-----------
+
+The changes against release 1.0 are listed below, each with its run.
+
+=============================  ===========================================================
+Change                         Effect
+=============================  ===========================================================
+supply grid                    M9 pairs every 10.8 um instead of 21.6 um, and a grid of
+                               their own over the Alloc-ID and tuning banks with an M5
+                               pair every 1.8 um stacked to M8. Worst drop 0.77% (VDD)
+                               and 0.74% (VSS) by sign-off, from 1.98% and 2.03%, and
+                               1.31% and 1.46% at the router's worst node, from 3.54%
+                               and 4.12% (r11, r12)
+hold repair                    setup repair first, then hold repair keeping 40 ps of
+                               setup slack on the paths that it delays, after the tree
+                               and after global routing. Grant ready and frame inputs
+                               +134.2 ps at SS in the router's timing, from +74.4 ps
+                               (r11)
+clock trunk rule               the layer's width with double spacing, kept on all
+                               8,065 um of trunk wire, where the double-width rule was
+                               written as taper in full (r11)
+constraint views               ``views/func.sdc`` and ``views/shift.sdc`` stand alone
+                               beside the grade file, with the reference register pins
+                               written out for SS and FF, and ``make check-views``
+                               compares their port slacks with the project's
+                               constraints (r12)
+notch                          routing blockages on M1 to M9 over the notch in the final
+                               DEF, which the floorplan check requires (r12)
+clock check                    ``make signoff`` runs the skew script on the extracted
+                               SPEF of the routed layout (r12, section 4)
+=============================  ===========================================================
+
+1.2 Closed
+----------
+
+The items below are closed in release 1.1, each with its figure from r12 or
+r13.
+
+* Function, unchanged from release 1.0: the twelve bench runs pass, with a
+  grant interval of 3.0 and a latency of 10; coverage 99.5% of lines and
+  97.7% of branches; mutants 29 of 30 and 20 of 20.
+* Timing: setup +142.5 ps (functional) and +5,475.9 ps (shift) at SS with
+  aging, hold +7.0 ps (FF) and +16.3 ps (SS), both modes.
+* Static drop within 2.5% per rail by sign-off and by the router's worst node
+  at the upper-arm SRAMs.
+* Every input interface reported at SS with aging, and no hold buffer on an
+  input's shared net leaves a path under 20 ps.
+* Clock trunks on M6 and M7 under their rule, 0% taper.
+* Layout: 0 global-route overflow, 0 detailed-routing violations, sign-off
+  DRC and LVS as listed in r12.
+* Size: 72,360 placed instances without fill, tap and decap cells; die
+  bounding box 55,532.3 um2.
+* Clock: skew 66.8 ps, port registers within 13.3 ps of the mean and clock
+  transition 61.6 ps at SS, on the extracted layout.
+* Hand-off views compared by sign-off's ``rebuilt`` check and by
+  ``make check-views``.
+* The project's own checks, each with a planted fault that sign-off's
+  ``faults`` check runs (ten in all).
+
+1.3 Open
+--------
+
+Nothing is on the list of open items (``signoff/pending`` is empty). The
+weaknesses below stay, with their figures.
+
+* The SRAM models are typical only, so every SRAM path and the drop that
+  takes the SRAMs' power are estimates.
+* The two drop solvers read a macro at different nodes: the router at its
+  worst node, sign-off near the mean of its pin nodes (r11, section 2.1).
+  How the sign-off solver reads a macro was not traced in its code.
+* No check measures the spacing of the routed trunks to their neighbours;
+  sign-off's routing check holds ruled nets to the LEF's spacing.
+* The largest buffer trees carry the synchronous reset and the scan enable to
+  every flop (903 and 1,100 buffers in r09; not counted again).
+* The bitmap banks are clocked early on purpose, which the skew figure
+  includes.
+* The twelve bench runs took 16.4 s in r12 and 15.0 s in r13, so the sign-off
+  command's note on bench runs over 40 s (42.3 s in r10) no longer stands;
+  the time is wall time and depends on the load of the machine.
+* Write acknowledges of the register port return address-dependent read data
+  (Interface Specification, section 7.3), as documented.
+
+1.4 Not run
+-----------
+
+The items below were not run for release 1.1.
+
+* Capture-mode timing of scan and test patterns; the scan chains were only
+  flushed, in a simulation without delays.
+* A top-level integration of the views.
+* A ``--seed`` draw of mutants or DRC windows.
+
+2 Release 1.0
 =============
 
 Release 1.0 is commit 5c6dc5e. Its layout, views and figures come from run
@@ -23,7 +132,7 @@ their tolerances. No bar failed. A release run compares the figures with the
 record, so it follows the recording run as a run of its own: the command
 refuses both flags in one run.
 
-1.1 Contents
+2.1 Contents
 ------------
 
 The release contains the items below.
@@ -46,8 +155,8 @@ Run records            ``runs/``, the run table and ``runs/signoff.csv``
 The GDS, the routed netlist and its SPEF are rebuilt by ``make views`` and
 are not committed.
 
-2 Closed
-========
+2.2 Closed
+----------
 
 The items below are closed in release 1.0, each with its figure from r09.
 
@@ -68,8 +177,8 @@ The items below are closed in release 1.0, each with its figure from r09.
 * The project's own checks, each with a planted fault that sign-off's
   ``faults`` check runs.
 
-3 Open
-======
+2.3 Open
+--------
 
 Nothing is on the list of open items (``signoff/pending`` is empty). The
 weaknesses below stay, with their figures.
@@ -92,8 +201,8 @@ weaknesses below stay, with their figures.
 * Write acknowledges of the register port return address-dependent read data
   (Interface Specification, section 7.3), as documented.
 
-4 Not run
-=========
+2.4 Not run
+-----------
 
 The items below were not run for release 1.0.
 
