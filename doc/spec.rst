@@ -659,7 +659,7 @@ stay within the limits below. Clock gates stand at the leaf level, one for each
 row register group and queue group (section 6). Every macro has a leaf buffer
 of its own. The four Alloc-ID and tuning banks are balanced with the flops.
 The leaf buffer of each bitmap bank is fed from one level higher in the tree,
-which clocks the bank 12 to 25 ps early at FF and 28 to 48 ps at SS. The SRAM model asks 50 ps of
+which clocks the bank 11 to 25 ps early at FF and 27 to 45 ps at SS (run r12, extracted). The SRAM model asks 50 ps of
 hold on every input, so a balanced bank took a hold buffer on nearly every
 write data bit (1,892 in run r07a). The bank's write paths give up that time
 and its read paths gain it: in run r07 the least write slack into a bitmap
