@@ -8,11 +8,13 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${XCHECK_DIR:-$root/build/tb/xcheck}
+# XCHECK_SOURCE: a patched copy of the sources, such as the ECO's
+sources=${XCHECK_SOURCE:-$root}
 patch=${1:-}
 
 rm -rf "$work"
 mkdir -p "$work"
-cp -r "$root/rtl" "$work/rtl"
+cp -r "$sources/rtl" "$work/rtl"
 
 # The kit's clock gate cell, as a behavioural stand-in written outside the
 # repository for simulation only
@@ -32,7 +34,7 @@ if [ -n "$patch" ]; then
 fi
 
 cd "$root"
-poppy sim "$root"/macros/*.sv "$work"/rtl/*.sv tb/xcheck_tb.sv "$cell" --top xcheck_tb --seed 1 \
+poppy sim "$sources"/macros/*.sv "$work"/rtl/*.sv "$sources"/tb/xcheck_tb.sv "$cell" --top xcheck_tb --seed 1 \
   --threads 2 > "$work/xcheck.log" 2>&1
 code=$?
 tail -5 "$work/xcheck.log"
