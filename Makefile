@@ -314,6 +314,14 @@ clock-layers: $(if $(filter $(RESULTS)/%,$(LAYERS_ODB)),$(RESULTS)/5_route.def)
 	ODB=$(LAYERS_ODB) FLOW_DIR=flow \
 	$(PIN) $(PNR_BATCH) scripts/clock_layers.tcl 2>&1 | tee $(LAYERS_ODB:.odb=.clock_layers.log)
 
+# Every trunk wire, via pad and patch on M6 and M7 against the nearest shape of
+# another net there, at twice the layer's spacing.
+TRUNK_DEF ?= $(RESULTS)/6_final.def
+
+trunk-spacing: $(if $(filter $(RESULTS)/%,$(TRUNK_DEF)),$(TRUNK_DEF))
+	DEF=$(TRUNK_DEF) LEFS="$(KIT_LEFS)" FLOW_DIR=flow \
+	$(PIN) openroad -python -no_init -exit scripts/trunk_spacing.py 2>&1 | tee $(TRUNK_DEF:.def=.trunk_spacing.log)
+
 # Worst setup slack of each input interface at SS aged, and every hold buffer
 # on an input's shared nets, which may not leave a path through it with less
 # than the port margin.

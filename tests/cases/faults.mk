@@ -19,7 +19,8 @@ include tools/tools.mk
 FINAL := build/flow/orfs/results/asap7/grant_scheduler/base
 
 .PHONY: reset-sync-no-clear scan-crossed-chains clock-late-register clock-trunk-off-layer \
-        hold-on-port views-damaged macro-turned notch-open slvt-heavy count-doubled
+        hold-on-port views-damaged macro-turned notch-open slvt-heavy count-doubled \
+        trunk-spacing-squeezed base-layout-changed
 
 # ------------------------------------------------------------------------------
 # RTL
@@ -65,4 +66,19 @@ slvt-heavy:
 
 count-doubled:
 	awk -f tests/cases/count_doubled.awk $(FINAL)/6_final.def > $(FINAL)/6_final.def.new
+	mv $(FINAL)/6_final.def.new $(FINAL)/6_final.def
+
+# FAULT_DEF names another layout's DEF, such as the ECO's
+FAULT_DEF ?= $(FINAL)/6_final.def
+
+trunk-spacing-squeezed:
+	awk -f tests/cases/trunk_spacing_squeezed.awk $(FAULT_DEF) > $(FAULT_DEF).new
+	mv $(FAULT_DEF).new $(FAULT_DEF)
+
+# ------------------------------------------------------------------------------
+# Base layout of the ECO
+# ------------------------------------------------------------------------------
+# One component moved by one site in the rebuilt base DEF
+base-layout-changed:
+	awk -f tests/cases/base_layout_moved.awk $(FINAL)/6_final.def > $(FINAL)/6_final.def.new
 	mv $(FINAL)/6_final.def.new $(FINAL)/6_final.def
