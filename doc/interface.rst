@@ -120,6 +120,11 @@ The sequence number counts every grant issued, including grants later dropped,
 so the framer can merge the four streams in issue order, and a gap shows a
 dropped grant.
 
+A grant is issued at the ``clk_core`` edge at which the block gives it its
+sequence number and hands it to its channel. Its word is offered from that
+edge when nothing is queued ahead of it on the channel and the stream is free,
+and otherwise later, in queue order.
+
 3.3 Feedback word
 -----------------
 
@@ -196,31 +201,44 @@ dropped.
 5.4 The grant
 -------------
 
-A pick takes a pending Alloc-ID by round robin over Alloc-ID numbers. For an
-ONU u with last end e, a slot p on channel c is free when its bitmap bit is 0,
-c is allowed for u, its frame can be allocated, and its position lies after
-e (same channel as u's valid last channel) or after e + T (any other channel,
-or an invalid last channel). Without a valid end every free slot of an
-allocatable frame qualifies.
+A pick takes a pending Alloc-ID by round robin over Alloc-ID numbers. An ONU
+u may use channel c when c is allowed for u (TUNE_CFG) and enabled (CONTROL,
+section 7.5). For an ONU u with last end e, a slot p on channel c is free when
+its bitmap bit is 0, u may use c, its frame can be allocated, and its position
+lies after e (same channel as u's valid last channel) or after e + T (any
+other channel, or an invalid last channel). Without a valid end every free
+slot of an allocatable frame qualifies.
 
 The grant is the run of S free slots inside one frame whose start has the
-least position over all allowed channels. A tie goes to u's last channel,
-then to the lower channel number. The retune flag is 1 when the granted
-channel differs from u's last channel or that channel is invalid. The grant
-then becomes u's last grant, and its slots become busy.
+least position over all channels that u may use. A tie goes to u's last
+channel, then to the lower channel number. The retune flag is 1 when the
+granted channel differs from u's last channel or that channel is invalid. The
+grant then becomes u's last grant, and its slots become busy.
+
+A channel that u may not use takes no part in the search or the tie break,
+and it is never granted. When u's last channel is disabled, its next grant
+therefore lies after e + T on another channel and carries the retune flag.
 
 5.5 Search limit
 ----------------
 
 Windows of ``WINDOW_SLOTS`` candidate starts are searched in ring order, each
 costing three cycles. The first window is the earliest one at or after the
-earliest start of any allowed channel in which a run of S can end inside its
-frame. Rows that lie outside allocatable frames, or are full on every allowed
-channel, are skipped and not counted. When no run is found within the search
-limit (register CONTROL), the search fails, the size is credited back, and
-FAIL_COUNT counts it. A job that follows a job for the same ONU within two
-picks may search one window more, because its first window was chosen before
-that result was known.
+earliest start of any channel that u may use in which a run of S can end
+inside its frame. Rows that lie outside allocatable frames, or are full on
+every channel that u may use, are skipped and not counted. When no run is
+found within the search limit (register CONTROL), the search fails, the size
+is credited back, and FAIL_COUNT counts it. A job that follows a job for the
+same ONU within two picks may search one window more, because its first
+window was chosen before that result was known. That window counts against
+the search limit like any other, so a job whose count is already at the limit
+(with a limit of 1, in its first window) fails instead.
+
+An ONU that may use no channel, because none is allowed or none of its allowed
+channels is enabled, has no row to search. Its job fails in its first window
+whatever the search limit, so each such pick costs one window (three cycles),
+is credited and counts once in FAIL_COUNT. The Alloc-ID is pending again when
+its credit lands, and it fails in the same way at each of its picks.
 
 6 Grant streams and frame close
 ===============================
@@ -254,6 +272,13 @@ master then drops ``cfg_req``, and the block drops ``cfg_ack``. A new request
 starts only after ``cfg_ack`` is 0. Addresses are byte addresses of 32-bit
 registers; bits [1:0] are ignored.
 
+The block takes a request only when the core has no access of its own left.
+In normal operation this costs nothing, because the core has finished before
+``cfg_ack`` falls. After a reset the core can still be running an access that
+the port has already acknowledged or given up (section 8). A new request then
+waits, with ``cfg_ack`` at 0, until that access is done, and it is run with
+its own address and data.
+
 7.2 Register map
 ----------------
 
@@ -262,14 +287,16 @@ The registers are listed below.
 =============  ============  ===  ==============================================
 Address        Name          Acc  Fields
 =============  ============  ===  ==============================================
-0x0000         ID            RO   0x4753_0100
+0x0000         ID            RO   0x4753_0101
 0x0004         CONTROL       RW   [0] scheduling enable (reset 1), [15:8] search
-                                  limit in windows (reset 128, 0 acts as 1)
+                                  limit in windows (reset 128, 0 acts as 1),
+                                  [19:16] channel enables, bit 16 + c for
+                                  channel c (reset 1111)
 0x0008         STATUS        RO   [0] initialization running, [15:8] open
                                   frames, [18:16] next frame to close, [19] a
                                   pulse has arrived since reset
 0x0010         GRANT_COUNT   RO   grants issued, wrapping
-0x0014         FAIL_COUNT    RO   search failures, wrapping
+0x0014         FAIL_COUNT    RO   search failures (section 5.5), wrapping
 0x0018         DROP_COUNT    RO   grants dropped at a frame close, wrapping
 0x001C         LOST_COUNT    RO   feedback words lost to a full queue
 0x0020         DBRU_COUNT    RO   DBRu words accepted, wrapping
@@ -284,7 +311,11 @@ Address        Name          Acc  Fields
 =============  ============  ===  ==============================================
 
 Every table entry is 0 after a ``clk_core`` reset, so no Alloc-ID is enabled and
-no ONU has an allowed channel.
+no ONU has an allowed channel. The one exception is an entry that a write run
+again after the reset sets (section 8).
+
+The low byte of ID is the revision. This document describes revision 0x01
+(release 1.2), which reads 0x4753_0101. Release 1.1 reads 0x4753_0100.
 
 7.3 Read data and unmapped addresses
 ------------------------------------
@@ -329,6 +360,110 @@ updates while other updates wait, so they delay a DBRu by at most 6 cycles.
 Configuration writes, drop credits and feedback for those Alloc-IDs still go
 ahead of it.
 
+7.5 Channel enables
+-------------------
+
+CONTROL [19:16] takes an upstream channel out of allocation without a change
+to the TUNE_CFG entries, for example while the channel's OLT receiver is under
+maintenance or has failed. A channel whose bit is 0 is disabled, and no ONU
+may use it (section 5.4). The field exists from revision 0x01 (release 1.2).
+Release 1.1 ignores bits [19:16] of a write and reads them as 0.
+
+The field reads back as written, and the read data that acknowledges a CONTROL
+write carries the enables from before the write (section 7.3). The other
+fields of CONTROL behave as in release 1.1. TUNE_CFG is unchanged, and a read
+of it returns the allowed channels as written, never masked by the enables.
+
+A CONTROL write sets every field. Software written for release 1.1 that writes
+a constant to CONTROL, such as 0x0000_8001 (scheduling enabled, search limit
+128), therefore writes 0 to [19:16] and disables every channel on release 1.2.
+A driver must set [19:16] in every CONTROL write, either by a read-modify-write
+of CONTROL or by writing 0xF there. It can tell the release from the revision
+in ID (section 7.2).
+
+A pick made after the acknowledge of a write never yields a grant on a channel
+that the write disables. Allocation does not pause for the write. The core
+changes the enables at the ``clk_core`` edge at which it takes the write,
+which lies at least one ``clk_core`` cycle and two ``clk_reg`` cycles before
+``cfg_ack`` rises. At most two jobs that are in flight at that edge use the
+old enables: one whose search has started, and one whose window is chosen but
+whose search has not. Their results are listed below.
+
+================================  ==============================================
+Job in flight at the change       Result
+================================  ==============================================
+search started                    Searched with the old enables. Its grant,
+                                  which may lie on a channel just disabled, is
+                                  issued at most 3 cycles after the change.
+window chosen, after a disable    Never granted on a channel just disabled. The
+                                  search can find no run, for example when the
+                                  window was chosen for that channel alone. The
+                                  job then searches one window more, which
+                                  counts against the search limit, so it fails
+                                  when its count is already at the limit (with
+                                  a limit of 1, in its first window).
+window chosen, after an enable    May be granted later than the earliest start
+                                  that the new enables allow. When its ONU had
+                                  no usable channel under the old enables (all
+                                  four disabled, or its only allowed channel
+                                  disabled), it has no row and fails at once,
+                                  although the new enables would let it be
+                                  granted.
+================================  ==============================================
+
+A write that disables one channel and enables another can have both effects on
+one job. Every failure in the table is credited and counts in FAIL_COUNT
+(section 5.5).
+
+Every grant issued (section 3.2) after ``cfg_ack`` rises therefore follows the
+new enables. A grant issued before, up to 3 cycles after the change, can still
+wait in its queue behind a stalled stream and be offered on the disabled
+channel after ``cfg_ack``, as any grant already queued there is. Grants that
+are queued or offered on a disabled channel go out, or are dropped at a frame
+close, as before (section 6). Feedback words of a disabled channel are
+processed as before.
+
+A write that sets an enable bit again returns the channel to allocation under
+the same rule. The channel's bitmap has kept its grants. An ONU whose last
+grant lies on the channel keeps it as its valid last channel while it has no
+further grant and none of its grants is dropped, so its next grant there
+carries no retune flag. A grant still queued on the disabled channel and
+dropped at a frame close makes the last channel invalid (section 6), and the
+next grant there then carries the flag.
+
+With all four enables 0 no ONU may use a channel. Every pick made after the
+write then fails in its first window, is credited and counts in FAIL_COUNT
+(section 5.5). These picks go on, but no pick is made while more than four
+failure credits wait to be applied to their Alloc-ID words (section 7.4).
+Clearing CONTROL [0] instead stops the picks, so none is made after the write
+and none fails. In both cases up to three jobs picked before the write still
+finish, and each of them that fails is credited and counted.
+
+The register port takes one access at a time, and a new request waits until
+the core has no access of its own left (section 7.1), so a CONTROL write never
+overlaps a TUNE_CFG write. The two take effect in the order of their
+acknowledges. A TUNE_CFG write pauses allocation until every job in flight is
+done, and allocation resumes before its acknowledge, so a CONTROL write that
+follows it meets no pause. A pick made after both acknowledges may use a
+channel when the TUNE_CFG write allows it and the CONTROL write enables it.
+
+The resets act on the enables as listed below.
+
+============  ==================================================================
+Reset         Effect on the enables
+============  ==================================================================
+rst_core_n    The enables return to 1111 with the other CONTROL fields, so every
+              channel is back in allocation, and software must write CONTROL
+              again to keep a channel out. A CONTROL write that the core still
+              sees when the reset ends, which can be one acknowledged just
+              before the reset, is run again after the initialization sweep
+              (section 8), and the enables then take its value.
+rst_reg_n     The enables keep their value. A CONTROL write in progress is
+              finished by the core without an acknowledge, so the enables can
+              change although no ``cfg_ack`` is seen. Software reads CONTROL
+              after the reset to learn them.
+============  ==================================================================
+
 8 Resets
 ========
 
@@ -342,7 +477,9 @@ rst_core_n    Clears the core. Then an initialization sweep of about 260
               cycles clears every table and bitmap row. Until it ends
               ``req_ready`` is 0, no grant is valid, feedback words are
               dropped, and register accesses to the core are held without
-              ``cfg_ack``. Every frame then stays closed until its pulse.
+              ``cfg_ack``. Every frame then stays closed until its pulse. A
+              register access that the core still sees when the reset ends
+              is run after the sweep.
 rst_reg_n     Returns the register port to idle. A request that was in
               progress is finished by the core but not acknowledged, and a
               new request waits until that access is done. The core keeps
@@ -352,6 +489,40 @@ rst_reg_n     Returns the register port to idle. A request that was in
 No port accepts a transfer in the edge where its domain's reset arrives, and
 ``req_ready``, every ``gnt<c>_valid`` and ``cfg_ack`` are 0 while their domain
 is in reset.
+
+The core sees a register request from the ``clk_reg`` edge at which the port
+takes it until the first ``clk_reg`` edge at which the port samples
+``cfg_req`` at 0. When ``rst_core_n`` rises more than one ``clk_core`` cycle
+before that edge, the core runs the access after the sweep, because the reset
+clears the core's record of the access but not the request. When it rises
+after that edge, the core does not. The port samples the done of an access
+two ``clk_reg`` edges before the edge that raises ``cfg_ack``, and the time at
+which the reset begins decides between the cases listed below.
+
+==========================  ==================================================
+Reset begins                Result
+==========================  ==================================================
+before the done is sampled  No ``cfg_ack`` is given before the reset. The
+                            access is acknowledged once, after the sweep.
+after the done is sampled   ``cfg_ack`` rises as usual, and the core runs the
+                            access a second time after the sweep.
+==========================  ==================================================
+
+An acknowledged write is therefore run again when the whole ``rst_core_n``
+pulse lies between the edge two before the one that raises ``cfg_ack`` and the
+first edge at which ``cfg_req`` is sampled at 0. When the master drops
+``cfg_req`` at the first edge at which it sees ``cfg_ack``, ``cfg_req`` is
+sampled at 0 two edges after the one that raises ``cfg_ack``. A write
+acknowledged up to about two ``clk_reg`` cycles before the end of a short core
+reset can then be run again, and each cycle that the master holds ``cfg_req``
+longer adds one.
+
+An access run a second time leaves the result of one run. A CONTROL write
+leaves the written value in CONTROL in place of its reset value. A table write
+writes the same entry again after the sweep has cleared the table. A read has
+no effect. The next request waits, with ``cfg_ack`` at 0, until the second run
+is done, which is after the sweep. It is then run with its own address and data
+and acknowledged with its own read data.
 
 9 Performance
 =============

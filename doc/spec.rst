@@ -69,7 +69,7 @@ The tuning word is listed below.
 ============  =======  ==============================================
 Field         Bits     Meaning
 ============  =======  ==============================================
-allowed       [3:0]    channels the ONU may use
+allowed       [3:0]    channels allowed for the ONU
 tune_time     [13:4]   retune gap in slots
 end_valid     [14]     last end is valid
 last_end      [29:15]  last slot of the last grant
@@ -201,10 +201,10 @@ the next pick, so the job re-enters W four edges after its L3, in the slot three
 after its own, and ``loop_hold`` stops the pick of that slot. Each further window
 therefore adds 9 cycles of latency and takes one slot of throughput. The next
 window is the next one in ring order whose row lies in an allocatable frame and
-is not full on every allowed channel. The first window counts as 1; a job fails
-when its count reaches ``search_limit`` (0 acts as 1), and a job with no
-usable row fails at once. A failed job credits its size back one cycle after
-L3.
+is not full on every channel that the job may use (allowed and enabled,
+section 5.7). The first window counts as 1; a job fails when its count reaches
+``search_limit`` (0 acts as 1), and a job with no usable row fails at once. A
+failed job credits its size back one cycle after L3.
 
 The full bits (one for each row of each channel, 512 flops) are kept in ring
 order. They are set at L3 when a written row has no free slot, shift down one
@@ -241,7 +241,8 @@ job's ring order. It is registered one edge earlier from the grant's ring row
 and this job's next frame to close, so a frame pulse between the two jobs adds
 no window. Only a grant whose frame has closed since disables the job's search.
 A same-ONU job ahead can push the earliest start out of the chosen window,
-which costs one further window (section 3.4).
+which costs one further window (section 3.4). That window counts against the
+search limit, so a job already at the limit fails.
 
 4.3 Alloc-ID words
 ------------------
@@ -277,6 +278,16 @@ waits until every job and retry has finished, does its read and write in the
 maintenance phase, and then lets picks go on; it is acknowledged after its
 write. A read of TUNE_CFG returns end_valid already ANDed with its frame being
 open.
+
+A CONTROL write holds no picks. A window whose rows were chosen before the
+channel enables change and whose search starts after it takes its rows from
+the old enables and its search from the new. Only the search places a grant,
+so no grant lands on a channel just disabled, but the job can pay for it. After
+a disable its window can hold no run, and the further window that it then
+needs counts against the search limit, so a job already at the limit fails.
+After a re-enable a job whose ONU had no usable channel under the old enables
+has no row and fails at once, although the new enables would let it be
+granted (section 5.7).
 
 5 Units
 =======
@@ -382,16 +393,194 @@ is in reset or initialization.
 5.6 Register port
 -----------------
 
-On ``clk_reg`` the bridge captures a request, raises a request level toward the
+On ``clk_reg`` the bridge takes a request, raises a request level toward the
 core, waits for the synchronized done level, raises ``cfg_ack``, waits for
 ``cfg_req`` to fall, drops the request level and waits for done to fall before
 it drops ``cfg_ack``. The core captures address and data when the synchronized
-request level rises; their source flops have no reset. Two levels cross back to
-``clk_reg``: done, and an active level that the core holds for the whole access.
-After a ``clk_reg`` reset the bridge takes no new request until both are 0, so an
-access that was in progress finishes unseen. After a ``clk_core`` reset with the
-request level still up, the core captures the access again and runs it after
-the sweep; every access gives the same result when run twice.
+request level rises. Their source flops (``hold_write``, ``hold_addr``,
+``hold_wdata``) have no reset. Two levels cross back to ``clk_reg``: done, and
+an active level that the core holds for the whole access.
+
+``PORT_IDLE`` takes a request only when the synchronized done and active levels
+are both 0 (``port_free``), and the held fields are loaded on the same
+condition, so they change only at the edge that raises the request level. In
+normal operation both levels have fallen before the master can raise its next
+request, and the condition costs nothing. After a ``clk_reg`` reset the bridge waits in
+``PORT_RECOVER`` for the same condition, so an access that was in progress
+finishes unseen.
+
+The condition is needed after a ``clk_core`` reset. The reset clears
+``done_level``, ``active_level`` and ``creq_valid``, but not ``u_sync_request``,
+which follows the request level throughout. The first edge out of reset, which
+is the third ``clk_core`` edge after ``rst_core_n`` rises, captures the access
+again when the request level was up at the first of them, and the core runs it
+after the sweep. Every access gives the same result when run twice. Let R1 be
+the ``clk_reg`` edge at which the bridge samples ``done_level`` and R3 the edge
+that raises ``cfg_ack``. When the reset clears ``done_level`` after R1,
+``done_sync`` still rises and the access is acknowledged. The master drops
+``cfg_req`` at R4 at the earliest, and the bridge drops the request level one
+edge later. It leaves ``PORT_WAIT_CLEAR`` at the next edge, because
+``done_sync`` has already fallen, while the core holds the access for its
+second run. If the bridge took the next request then, the done of the second
+run would acknowledge it with the old access's read data, and the core, which
+would see the request level still up after that done, would never run the new
+access. With ``port_free`` the new request waits until ``active_level`` falls
+after the second run, and it is then captured with its own address and data.
+The case needs a ``rst_core_n`` pulse that clears ``done_level`` after R1 and
+ends more than one ``clk_core`` cycle before the request level falls
+(Interface Specification, section 8).
+
+5.7 Channel enables
+-------------------
+
+The channel enables of CONTROL [19:16] exist from revision 0x01 (release 1.2).
+They are four flops in ``core_regs``, ``channel_enable[3:0]``, reset to 1111
+and loaded by the CONTROL write together with its other fields. A job reads
+its allowed channels from two copies of its tuning entry, ``w_entry`` for the
+window choice and ``m_entry`` for the search. The top level ANDs the enables
+into the allowed bits of both on their way from ``u_tuning``, as listed below.
+
+=====================  ============  =====  ===================================
+Signal                 Input of      Cycle  Effect
+=====================  ============  =====  ===================================
+``w_entry_enabled``    ``u_fetch``   W      ``{w_entry[32:4], w_entry[3:0] &
+                                            channel_enable}``. A row that is
+                                            full on every channel the job may
+                                            use is skipped, the first window
+                                            adds the tuning time when the last
+                                            channel is disabled, and a job that
+                                            may use no channel finds no row and
+                                            fails at once (section 3.4).
+``m_entry_enabled``    ``u_update``  M      ``{m_entry[32:4], m_entry[3:0] &
+                                            channel_enable}``.
+                                            ``mask_enable[c]`` takes bit c, so
+                                            the engine of a disabled channel
+                                            loads enable 0 and finds no start.
+=====================  ============  =====  ===================================
+
+``window_fetch`` and ``grant_update`` are unchanged and have no new port. They
+read the masked words on their ``w_entry`` and ``m_entry`` inputs.
+
+Masking ``w_entry`` alone is not enough. ``grant_update`` builds each engine's
+enable from ``m_entry[c]``, the allowed bits of the job's copy at M, which the
+window fetch never sees, so a window chosen for the job's other channels would
+still find, select and grant a run on a disabled channel. Masking ``m_entry``
+alone is not enough either. It keeps grants off a disabled channel, but windows
+would still be chosen by rows that are free only on that channel, each costing
+a window, and a job that may use no channel would search up to the search
+limit instead of failing at once.
+
+The channel select and the retune rule need no change. L2 prefers the last
+channel only among channels whose engine found a start, so a disabled channel
+never wins a tie. The earliest start of each channel (section 5.2, built at M
+in ``grant_update``) and the retune flag of L3 compare a channel with the
+entry's last channel and never read the allowed bits, so a job whose last
+channel is disabled searches every other channel from pos(e) + 1 + T, and its
+grant carries the retune flag.
+
+The masked words exist only on the two nets into ``u_fetch`` and ``u_update``,
+and ``u_tuning`` keeps its copies as read. The job write one edge after L3 puts
+back bits 13 to 0 of the job's own copy, so a mask in the tuning table's stage
+copies would reach the bank and TUNE_CFG reads, and a later re-enable would not
+restore the allowed channels.
+
+The modules that change are listed below.
+
+=====================  ========================================================
+Module                 Change
+=====================  ========================================================
+``core_regs``          New output port ``channel_enable[3:0]``, driven by flops
+                       reset to 1111 and loaded from ``creq_wdata[19:16]`` by
+                       ``control_write``. The CONTROL read data takes them in
+                       bits 19 to 16. ``IDENTITY`` becomes 0x4753_0101.
+``cfg_bridge``         ``PORT_IDLE`` takes a request, and the held fields are
+                       loaded, only when ``port_free`` is 1 (section 5.6).
+                       ``hold_wdata[19:16]`` (``clk_reg``) and
+                       ``creq_wdata[19:16]`` (``clk_core``) are now read, so
+                       synthesis keeps them.
+``grant_scheduler``    Net ``channel_enable`` from ``u_core_regs``.
+                       ``w_entry_enabled`` replaces ``w_entry`` at ``u_fetch``,
+                       and ``m_entry_enabled`` replaces ``m_entry`` at
+                       ``u_update``.
+=====================  ========================================================
+
+The release 1.1 netlist has neither the eight write data flops nor a load on
+the ``cfg_wdata[19:16]`` ports, because the core read no write data bit above
+15. Bits 19 to 16 cross like the other write data bits. They are held on
+``clk_reg`` while the request level is up and captured in the core when the
+synchronized level rises.
+
+The registers that the change reaches are listed below by their names in the
+netlist, as the ECO flow finds them by comparing the elaborated RTL before and
+after the change. There are 12 new registers and 188 with a changed input.
+
+======================================  =====  =======  ========================
+Register                                Bits   Kind     Cause
+======================================  =====  =======  ========================
+``u_core_regs.channel_enable[3:0]``     4      new      CONTROL [19:16]
+``u_cfg_bridge.hold_wdata[19:16]``      4      new      now read, dropped as
+                                                        unread by the synthesis
+                                                        of release 1.1
+``u_cfg_bridge.creq_wdata[19:16]``      4      new      as above
+``u_core_regs.creq_rdata[19:16]``       4      changed  CONTROL read data
+``u_core_regs.creq_rdata[0]``           1      changed  ID revision 0x01
+``u_fetch.b_candidate[127:0]``          128    changed  usable rows
+``u_fetch.b_earliest_row[7:0]``         8      changed  tuning gap when the last
+                                                        channel is disabled
+``u_fetch.b_earliest_offset[7:0]``      8      changed  as above
+``u_search_c<c>.enable``                4      changed  engine enable
+``u_cfg_bridge.port_state[2:0]``        3      changed  accept condition
+``u_cfg_bridge.request_level``          1      changed  accept condition
+``u_cfg_bridge.hold_write``             1      changed  load condition
+``u_cfg_bridge.hold_addr[15:2]``        14     changed  load condition
+``u_cfg_bridge.hold_wdata[15:0]``       16     changed  load condition
+======================================  =====  =======  ========================
+
+The load condition also reaches ``hold_addr[1:0]`` and ``hold_wdata[31:20]``, which
+synthesis drops as unread in both releases.
+
+The core takes a CONTROL write at the edge X at which ``core_regs`` starts the
+access from idle. The enables change at X, and ``creq_done`` rises at X with
+the CONTROL read data from before the write. The bridge sets ``done_level`` at
+X+1. On ``clk_reg`` the level passes the two flops of ``u_sync_done``, and the
+port state raises ``cfg_ack`` at the next edge, which is the third ``clk_reg``
+edge after X+1 and at least two ``clk_reg`` periods after it. At 900 and
+100 MHz this is X+19 or later.
+
+A window reads the enables at its W edge (phase 1), where the window fetch
+registers its candidate rows, and at its M edge (phase 0), where each engine
+loads its enable. From M on the enable is held in the engine, and the grant is
+issued at L3, three edges after M. A retry is a window of its own with its own
+W and M edges. A window whose M edge lies before X-2 has issued its grant by
+X. The windows that are in flight at X are listed below.
+
+====================  ==============================  ============================
+Window                Enables                         Result
+====================  ==============================  ============================
+M from X-2 to X       old for rows and search         grant, possibly on a channel
+                                                      disabled at X, issued from
+                                                      X+1 to X+3
+W at X-1 or X         old for rows, new for search    no grant on a disabled
+                                                      channel. After a disable
+                                                      the search can find no run
+                                                      and take one window more,
+                                                      which counts against the
+                                                      search limit, so a job at
+                                                      the limit fails. After a
+                                                      re-enable the start can be
+                                                      later, and a job with no
+                                                      usable row under the old
+                                                      enables fails at once.
+W after X             new                             follows the new enables
+====================  ==============================  ============================
+
+W edges are phase 1 and M edges phase 0, so each of the first two rows holds
+at most one window. A grant is issued when it leaves L3 and takes its sequence
+number. The last grant that used the old enables is issued at X+3, at least 16
+cycles before ``cfg_ack`` rises, so every grant issued after the acknowledge
+follows the new enables (Interface Specification, section 7.5). When its
+stream is stalled, the grant issued at X+3 waits in its queue and can be
+offered on the disabled channel after ``cfg_ack``, as any queued grant is.
 
 6 Clocks, resets and test
 =========================
