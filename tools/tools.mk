@@ -21,6 +21,8 @@ SYNTH_CMD = $(SYNTH_TOOL) tools/synth/synth.tcl
 # The stock flow runs every stage on the router with the project's hooks.
 ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr
 PNR_BATCH      = $(PNR_EXE) -no_init -exit
+# Repair options that keep the ECO's frozen cells in place
+REPAIR_IN_PLACE = tools/pnr/repair_in_place.tcl
 
 # ------------------------------------------------------------------------------
 # Equivalence
