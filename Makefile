@@ -57,7 +57,7 @@ export GRADE_SDC
 export DONT_USE_CELLS = $(DONT_USE)
 
 .PHONY: all grade synth cell-area floorplan place cts route final views pictures ci-flow equivalence early \
-        check-floorplan timing clock-skew clock-layers interface-slack clean-flow FORCE
+        check-floorplan timing clock-skew clock-layers trunk-spacing interface-slack clean-flow FORCE
 all: final
 
 # ------------------------------------------------------------------------------
@@ -213,33 +213,38 @@ clean-flow:
 # own, because the pin differs between corners.
 VIEWS := build/views
 
-views: $(RESULTS)/6_final.gds
-	@mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS)/func_views.sdc
-	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=$(VIEWS)/func_views.sdc CORNER=slow \
-	LIBS="$(SLOW_LIBS)" LEF=$(VIEWS)/$(DESIGN_TOP).lef OUT=$(VIEWS) \
-	$(PIN) $(PNR_BATCH) -threads $(THREADS) scripts/write_views.tcl > $(VIEWS)/slow.log 2>&1
-	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=$(VIEWS)/func_views.sdc CORNER=fast \
-	LIBS="$(FAST_LIBS)" LEF= OUT=$(VIEWS) \
-	$(PIN) $(PNR_BATCH) -threads $(THREADS) scripts/write_views.tcl > $(VIEWS)/fast.log 2>&1
-	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN_TOP).gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN_TOP).v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN_TOP).spef
-	cp $(GRADE_SDC) $(VIEWS)/
+# $(call write_views,RESULTS,VIEWS): the views of the layout in RESULTS
+define write_views
+	@mkdir -p $(2)
+	grep -v '^set_driving_cell' constraints/func.sdc > $(2)/func_views.sdc
+	ODB=$(1)/6_final.odb SPEF=$(1)/6_final.spef SDC=$(2)/func_views.sdc CORNER=slow \
+	LIBS="$(SLOW_LIBS)" LEF=$(2)/$(DESIGN_TOP).lef OUT=$(2) \
+	$(PIN) $(PNR_BATCH) -threads $(THREADS) scripts/write_views.tcl > $(2)/slow.log 2>&1
+	ODB=$(1)/6_final.odb SPEF=$(1)/6_final.spef SDC=$(2)/func_views.sdc CORNER=fast \
+	LIBS="$(FAST_LIBS)" LEF= OUT=$(2) \
+	$(PIN) $(PNR_BATCH) -threads $(THREADS) scripts/write_views.tcl > $(2)/fast.log 2>&1
+	cp $(1)/6_final.gds $(2)/$(DESIGN_TOP).gds
+	cp $(1)/6_final.v $(2)/$(DESIGN_TOP).v
+	cp $(1)/6_final.spef $(2)/$(DESIGN_TOP).spef
+	cp $(GRADE_SDC) $(2)/
 	for mode in func shift; do \
-	    NETLIST=$(RESULTS)/6_final.v SPEF=$(RESULTS)/6_final.spef SDC=constraints/$$mode.sdc \
-	    LIBS="$(SLOW_LIBS)" OUT=$(VIEWS)/$$mode.slow.pins \
-	    $(PIN) env -u SIGNOFF_ROLE sta -no_init -exit scripts/clock_pins.tcl > $(VIEWS)/$$mode.slow.pins.log 2>&1 \
-	    || { tail -n 5 $(VIEWS)/$$mode.slow.pins.log; exit 1; }; \
-	    NETLIST=$(RESULTS)/6_final.v SPEF=$(RESULTS)/6_final.spef SDC=constraints/$$mode.sdc \
-	    LIBS="$(FAST_LIBS)" OUT=$(VIEWS)/$$mode.fast.pins SIGNOFF_ROLE=fast \
-	    $(PIN) sta -no_init -exit scripts/clock_pins.tcl > $(VIEWS)/$$mode.fast.pins.log 2>&1 \
-	    || { tail -n 5 $(VIEWS)/$$mode.fast.pins.log; exit 1; }; \
-	    python3 scripts/view_sdc.py constraints/$$mode.sdc $(VIEWS)/$$mode.slow.pins $(VIEWS)/$$mode.fast.pins \
-	      $(VIEWS)/$$mode.sdc; \
+	    NETLIST=$(1)/6_final.v SPEF=$(1)/6_final.spef SDC=constraints/$$mode.sdc \
+	    LIBS="$(SLOW_LIBS)" OUT=$(2)/$$mode.slow.pins \
+	    $(PIN) env -u SIGNOFF_ROLE sta -no_init -exit scripts/clock_pins.tcl > $(2)/$$mode.slow.pins.log 2>&1 \
+	    || { tail -n 5 $(2)/$$mode.slow.pins.log; exit 1; }; \
+	    NETLIST=$(1)/6_final.v SPEF=$(1)/6_final.spef SDC=constraints/$$mode.sdc \
+	    LIBS="$(FAST_LIBS)" OUT=$(2)/$$mode.fast.pins SIGNOFF_ROLE=fast \
+	    $(PIN) sta -no_init -exit scripts/clock_pins.tcl > $(2)/$$mode.fast.pins.log 2>&1 \
+	    || { tail -n 5 $(2)/$$mode.fast.pins.log; exit 1; }; \
+	    python3 scripts/view_sdc.py constraints/$$mode.sdc $(2)/$$mode.slow.pins $(2)/$$mode.fast.pins \
+	      $(2)/$$mode.sdc; \
 	done
-	python3 scripts/finish_views.py $(RESULTS)/6_final.def $(VIEWS)
-	@ls $(VIEWS)
+	python3 scripts/finish_views.py $(1)/6_final.def $(2)
+	@ls $(2)
+endef
+
+views: $(RESULTS)/6_final.gds
+	$(call write_views,$(RESULTS),$(VIEWS))
 
 # ------------------------------------------------------------------------------
 # Constraint views against the project's constraints
@@ -248,15 +253,16 @@ views: $(RESULTS)/6_final.gds
 # beside the project's constraints of its mode. Nothing is rebuilt.
 .PHONY: check-views
 
-CHECK_VIEWS   ?= $(VIEWS)
+CHECK_VIEWS      ?= $(VIEWS)
+CHECK_VIEWS_WORK ?= $(BUILD)/check_views
 VIEWS_NETLIST ?= $(VIEWS)/$(DESIGN_TOP).v
 VIEWS_SPEF    ?= $(VIEWS)/$(DESIGN_TOP).spef
 
 check-views:
-	@mkdir -p $(BUILD)/check_views
+	@mkdir -p $(CHECK_VIEWS_WORK)
 	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	$(PIN) python3 scripts/check_views.py --views $(CHECK_VIEWS) --netlist $(VIEWS_NETLIST) --spef $(VIEWS_SPEF) \
-	  --work $(BUILD)/check_views --jobs $(THREADS) 2>&1 | tee $(BUILD)/check_views/check_views.log
+	  --work $(CHECK_VIEWS_WORK) --jobs $(THREADS) 2>&1 | tee $(CHECK_VIEWS_WORK)/check_views.log
 
 # ------------------------------------------------------------------------------
 # Pictures for the run records: the routed layout, and the congestion map of
@@ -378,10 +384,11 @@ equivalence: $(RESULTS)/3_place.def
 ci:
 	scripts/ci.sh
 
-SCAN_ODB ?= $(RESULTS)/3_place.odb
+SCAN_ODB  ?= $(RESULTS)/3_place.odb
+SCAN_WORK ?= $(BUILD)/scan_flush
 
 scan-flush: $(if $(filter $(RESULTS)/%,$(SCAN_ODB)),$(SCAN_ODB:.odb=.def))
-	python3 scripts/scan_flush.py $(SCAN_ODB) --work $(BUILD)/scan_flush
+	python3 scripts/scan_flush.py $(SCAN_ODB) --work $(SCAN_WORK)
 
 vt-share: $(if $(filter $(RESULTS)/%,$(CHECK_DEF)),$(CHECK_DEF))
 	DEF=$(CHECK_DEF) LEFS="$(KIT_LEFS)" openroad -no_init -exit scripts/vt_share.tcl
@@ -462,8 +469,14 @@ SIGNOFF_ARGS ?=
 FINAL_ODB   := $(RESULTS)/6_final.odb
 FINAL_DEF   := $(RESULTS)/6_final.def
 
+# The ECO's layout, configuration and own sign-off folder
+ECO_SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP)_eco.toml
+ECO_SIGNOFF_OUT    ?= $(BUILD)/signoff_eco
+ECO_FINAL_ODB      := $(ORFS_WORK)/results/asap7/$(DESIGN_TOP)/eco/6_final.odb
+ECO_FINAL_DEF      := $(ORFS_WORK)/results/asap7/$(DESIGN_TOP)/eco/6_final.def
+
 .PHONY: signoff
-signoff: $(RESULTS)/6_final.gds
+signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
@@ -471,10 +484,35 @@ signoff: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory scan-flush SCAN_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory clock-skew SKEW_ODB=$(FINAL_ODB) SKEW_PARASITICS=spef || status=1; \
 	$(MAKE) --no-print-directory clock-layers LAYERS_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory trunk-spacing TRUNK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory interface-slack INTERFACE_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory vt-share CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory instance-count CHECK_DEF=$(FINAL_DEF) || status=1; \
-	echo "make signoff: $$([ $$status = 0 ] && echo every check passed || echo a check failed)"; \
-	exit $$status
+	echo "make signoff: release 1.1 $$([ $$status = 0 ] && echo passed every check || echo failed a check)"; \
+	eco_status=0; \
+	$(MAKE) --no-print-directory eco-base-check || eco_status=1; \
+	$(MAKE) --no-print-directory eco-views || eco_status=1; \
+	$(PIN) signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || eco_status=1; \
+	XCHECK_SOURCE=$(ECO_SRC) XCHECK_DIR=$(ECO)/xcheck tools/sim/xcheck.sh || eco_status=1; \
+	$(MAKE) --no-print-directory scan-flush SCAN_ODB=$(ECO_FINAL_ODB) SCAN_WORK=$(ECO)/scan_flush || eco_status=1; \
+	$(MAKE) --no-print-directory clock-skew SKEW_ODB=$(ECO_FINAL_ODB) SKEW_PARASITICS=spef || eco_status=1; \
+	$(MAKE) --no-print-directory clock-layers LAYERS_ODB=$(ECO_FINAL_ODB) || eco_status=1; \
+	$(MAKE) --no-print-directory trunk-spacing TRUNK_DEF=$(ECO_FINAL_DEF) || eco_status=1; \
+	$(MAKE) --no-print-directory interface-slack INTERFACE_ODB=$(ECO_FINAL_ODB) || eco_status=1; \
+	$(MAKE) --no-print-directory check-views CHECK_VIEWS=$(ECO_VIEWS) CHECK_VIEWS_WORK=$(ECO)/check_views \
+	  VIEWS_NETLIST=$(ECO_VIEWS)/$(DESIGN_TOP).v VIEWS_SPEF=$(ECO_VIEWS)/$(DESIGN_TOP).spef || eco_status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(ECO_FINAL_DEF) || eco_status=1; \
+	$(MAKE) --no-print-directory vt-share CHECK_DEF=$(ECO_FINAL_DEF) || eco_status=1; \
+	$(MAKE) --no-print-directory instance-count CHECK_DEF=$(ECO_FINAL_DEF) || eco_status=1; \
+	echo "make signoff: release 1.2 ECO $$([ $$eco_status = 0 ] && echo passed every check || echo failed a check)"; \
+	[ $$status = 0 ] && [ $$eco_status = 0 ]
+
+# ------------------------------------------------------------------------------
+# Functional ECO of release 1.2
+# ------------------------------------------------------------------------------
+# Sub-makes of the ECO run the stages above in a build folder of their own.
+ifeq ($(BUILD),build/flow)
+include eco/eco.mk
+endif

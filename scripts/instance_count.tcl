@@ -39,7 +39,7 @@ puts "read $source: [llength $instances] instances"
 # Physical-only cells are told apart by LEF class (CORE SPACER for fill and
 # decap, CORE WELLTAP for taps) and by name, since kits differ in the class
 # they give decaps.
-set counts [dict create unplaced 0 macro 0 logic 0 tap 0 fill 0 decap 0 other 0]
+set counts [dict create unplaced 0 macro 0 logic 0 spare 0 tap 0 fill 0 decap 0 other 0]
 set others {}
 foreach inst $instances {
     set master [$inst getMaster]
@@ -55,6 +55,8 @@ foreach inst $instances {
         dict incr counts decap
     } elseif {$type eq "CORE_SPACER" || [string match FILL* $name]} {
         dict incr counts fill
+    } elseif {[string match CORE* $type] && [string match spare_* [$inst getName]]} {
+        dict incr counts spare
     } elseif {[string match CORE* $type]} {
         dict incr counts logic
     } else {
@@ -76,6 +78,7 @@ if {[dict get $counts unplaced]} { puts "not counted: [dict get $counts unplaced
 puts ""
 puts [format "%-42s %8s" "placed instances" count]
 puts [format "%-42s %8d" "logic standard cells" [dict get $counts logic]]
+puts [format "%-42s %8d" "spare cells, not counted below" [dict get $counts spare]]
 puts [format "%-42s %8d" "tap cells" [dict get $counts tap]]
 puts [format "%-42s %8d" "fill cells" [dict get $counts fill]]
 puts [format "%-42s %8d" "decap cells" [dict get $counts decap]]
@@ -87,6 +90,7 @@ puts [format "%-42s %8.3f" "ratio, all" [expr {double($all) / $estimate}]]
 puts [format "%-42s %8.3f" "ratio, without fill, tap and decap" [expr {double($bare) / $estimate}]]
 puts "FIGURE placed_instances $all"
 puts "FIGURE placed_instances_without_fill_tap_decap $bare"
+puts "FIGURE spare_cells [dict get $counts spare]"
 if {abs(double($bare) / $estimate - 1.0) > $band} {
     error [format "instance_count: %d instances without fill, tap and decap lie outside %d +/- %.0f%%" $bare $estimate [expr {100 * $band}]]
 }
