@@ -320,3 +320,116 @@ It caught 29 of the 30 mutants of its all draw (3 more proved equivalent) and
 not run again on the current RTL and bench. On them, mutant 93 applied by
 hand still fails ``frame_close`` with the same mismatch, and all twelve runs
 still pass with mutant 17.
+
+5 Review of the Channel Enables
+===============================
+
+The change of release 1.2 (Interface Specification, sections 7.1 and 7.5;
+Design Specification, sections 5.6, 5.7 and 9) was reviewed before its patch
+by a reviewer who had no part in it and had only the requirements, the
+specification and the change. The reviewer worked concrete cases through it:
+a disable in the cycle of a pick, a disable while a TUNE_CFG write pauses
+allocation, all four disabled, re-enable, a reset of either domain in the
+middle of a CONTROL write, an ONU whose last channel is disabled, the search
+limit with a channel disabled between W and M, the scheduling enable, and the
+acknowledge data of a CONTROL write. Findings E1 to E7 come from that review,
+and E8 and E9 from writing the tests from the specification. The cases that
+showed no fault are not listed. The bench runs below are those of the patched
+testbench, and the mutants are the project's own, in
+``tests/cases/eco_mutants`` (``scripts/eco_mutants.sh``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - A core reset just after an access is done. The core takes a CONTROL
+       write and raises its done; the register port samples it, and
+       ``rst_core_n`` pulses before the port drops its request. The port
+       acknowledges, returns to idle at once because the reset cleared the
+       done, and takes the master's next request, while the core, which
+       still sees the old request, runs the old write again after the
+       initialization sweep. The rerun's done acknowledges the new request
+       with the rerun's data, and the new access is lost. The fault is in
+       release 1.1 too.
+     - high
+     - The port takes a request only when neither the done nor the core's
+       active level is up (``port_free``, Design Specification, section 5.6),
+       so the new request waits for the rerun. The specification states the
+       rerun and its window (Interface Specification, sections 7.1 and 8).
+     - ``resets``: the reset at and after the acknowledge of a CONTROL write,
+       then a new access at once; mutant ``port_accepts_early``
+   * - E2
+     - A window chosen with the old enables. After a re-enable, an ONU that
+       had no usable channel fails at once although the new enables allow a
+       grant. After a disable, a job on its last window under the search
+       limit fails. The specification promised at worst a later grant and one
+       window more.
+     - medium
+     - The table of jobs in flight states both outcomes, and that the extra
+       window counts against the search limit (Interface Specification,
+       section 7.5; Design Specification, sections 4.5 and 5.7).
+     - ``search_limit`` and ``config``, against the model, which chooses a
+       window before an enable change and searches it after
+   * - E3
+     - Software for release 1.1 writes a constant to CONTROL, such as
+       0x0000_8001. On release 1.2 that disables every channel, and every
+       pick fails.
+     - medium
+     - None in the design: the field is defined with 1 as enabled and reset
+       1111. The specification and the Integration Notes tell drivers to set
+       [19:16] in every CONTROL write and to read the revision in ID.
+     - every run checks the reset value 0x000F_8001 and ID 0x4753_0101; the
+       bench writes CONTROL with the current enables
+   * - E4
+     - The Design Specification named new ports of ``window_fetch`` and
+       ``grant_update`` that the RTL does not have.
+     - low
+     - Section 5.7 describes the masking of both entry copies at the top
+       level.
+     - none needed; the ECO's equivalence and RTL checks compare the layout
+       with the patched RTL
+   * - E5
+     - Re-enable: an ONU keeps its last channel only while none of its grants
+       is dropped, because a dropped grant invalidates it.
+     - low
+     - Stated in section 7.5.
+     - not tested apart from the existing frame-close cases
+   * - E6
+     - "Picks go on" and "counts nothing" held only for picks made after the
+       write; jobs picked before it still finish, and with all enables 0 picks
+       are throttled by the failure credits.
+     - low
+     - Stated in section 7.5.
+     - ``search_limit``, all four disabled and CONTROL [0] cleared
+   * - E7
+     - "Issued" was not defined at the ports.
+     - low
+     - A grant is issued when it takes its sequence number (Interface
+       Specification, section 3.2).
+     - ``config``, by sequence order of the queued words
+   * - E8
+     - A job whose search started with the old enables and found nothing is
+       retried with the new enables, and after an enable can be granted later
+       than the new earliest start. The specification listed only its grant.
+     - low
+     - Stated in section 7.5 and in the Design Specification, section 5.7.
+     - ``resets``: channels changed from 1110 to 1101 in traffic, ONU 1
+       granted at 0x1700 where the new enables allow 0x16f0, as the model
+       gives
+   * - E9
+     - The bound of 16 cycles between the last grant with the old enables
+       and the acknowledge cannot be approached at the ports: over 13 writes
+       at shifted clock phases the least distance seen was 20.1 cycles, so a
+       delay of up to about 4 cycles in applying the enables would pass the
+       test.
+     - low
+     - None: the acknowledge path is fixed by the crossing. The weakness is
+       listed.
+     - ``config``, which fails any grant on a disabled channel less than 16
+       cycles before ``cfg_ack``

@@ -395,6 +395,11 @@ Job in flight at the change       Result
 search started                    Searched with the old enables. Its grant,
                                   which may lie on a channel just disabled, is
                                   issued at most 3 cycles after the change.
+                                  When the search finds no run, the job is
+                                  retried from its next window with the new
+                                  enables, so after an enable it may be granted
+                                  later than the earliest start that the new
+                                  enables allow.
 window chosen, after a disable    Never granted on a channel just disabled. The
                                   search can find no run, for example when the
                                   window was chosen for that channel alone. The

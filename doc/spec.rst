@@ -559,7 +559,13 @@ Window                Enables                         Result
 ====================  ==============================  ============================
 M from X-2 to X       old for rows and search         grant, possibly on a channel
                                                       disabled at X, issued from
-                                                      X+1 to X+3
+                                                      X+1 to X+3. A search that
+                                                      finds nothing is retried
+                                                      from the next window with
+                                                      the new enables, and after
+                                                      a re-enable its grant can
+                                                      be later than the new
+                                                      earliest start.
 W at X-1 or X         old for rows, new for search    no grant on a disabled
                                                       channel. After a disable
                                                       the search can find no run
@@ -955,3 +961,161 @@ Placement keeps fewer synthesized cells than synthesis writes, because it
 removes synthesis buffers and rebuilds them with its own. The largest buffer
 trees carry the synchronous reset (903 buffers in r09) and the scan enable
 (1,100) to every flop, which the 120 ps transition limit asks for.
+
+9 ECO of Release 1.2
+====================
+
+9.1 Method
+----------
+
+Release 1.2 adds the channel enables (section 5.7) and the register port's
+accept condition (section 5.6) to the routed layout of release 1.1 as a
+functional ECO. The RTL, constraints and scripts of release 1.1 stay as they
+are, so that ``make`` rebuilds its layout, and ``make eco-base-check`` compares
+the rebuilt final DEF and GDS with the checksums in ``eco/base.sha256``. The
+DEF's checksum is the one that run r13 recorded. The GDS carries the time at
+which it was written, so its checksum is taken with the dates of its library
+and cell records set to zero.
+
+The change is the patch ``eco/channel_enable.patch``, which ``make eco-src``
+applies to a copy of ``rtl/``, ``tb/`` and ``model/`` in ``build/eco/src``. The
+copy is synthesized with the same script and settings. The stages below then
+run on the release 1.1 final database, each in a session of its own that saves
+its database in ``build/eco/db``.
+
+=========  ===================  ===============================================
+Stage      Script               Action
+=========  ===================  ===============================================
+cones      eco_changed.py,      registers that the change reaches, and their
+           eco_cones.py         fan-in cones from the new netlist
+1 import   eco/import.tcl       cells and nets of the cones created, register
+                                inputs reconnected, new registers clocked and
+                                chained, dead gates removed
+2 place    eco/place.tcl        fill taken out, new cells placed at their pins
+                                and spare cells in free sites, every cell of
+                                the layout locked
+3 repair   eco/repair.tcl       setup, hold and transition repair of the new
+                                cells alone
+4 route    eco/route.tcl        incremental global route of the changed nets,
+                                detailed route, antenna check, fill
+5 final    flow variant eco     the flow's final report, SPEF and GDS merge
+=========  ===================  ===============================================
+
+The changed registers are found on the RTL. Both sources are elaborated
+without optimization, and each register, macro input and output gets a
+signature of its cone from the cell types and connections, so unchanged text
+gives equal signatures. Synthesis of the patched copy restructures logic far
+from the change (in a trial synthesis of the enables alone, 7,424 of 8,391
+register inputs differed in structure from the release 1.1 netlist), so a
+comparison of the two netlists cannot find the change. A cone is taken from the new netlist down to registers, macros and
+ports. A net of the layout serves in its place only where the layout's own
+cone under that net has the same structure, because repair in the flow has
+rebuilt gates under their old names. Registers keep their names, and ``u_*``
+gate names of the layout are not reused for new cells, which are named
+``eco_cell_<n>``, ``eco_input_<port>``, ``eco_tie_<n>`` and
+``eco_repair_<n>``.
+
+Each new register takes the clock net, the scan enable and the place in the
+scan chain of a register of the layout. The eight new write data registers of
+the register port take those of bit 15 of their own register, from the same
+leaf buffer, and the four channel enables take those of
+``u_core_regs.limit_field[7]``, the CONTROL register's highest other bit. A new
+register goes into the chain just ahead of that sibling, so chain 8
+(``clk_reg``) gains four flops and one ``clk_core`` chain gains eight. The
+``cfg_wdata[19:16]`` inputs, which had no load in release 1.1, get port
+buffers like every other input.
+
+9.2 Changed Logic
+-----------------
+
+The figures of the change are listed below (run r14f).
+
+======================================================  ========
+Item                                                    Count
+======================================================  ========
+registers that the RTL change reaches                   200
+registers new in the netlist                            12
+registers with a changed input                          188
+gates of the new cones, created                         1,307
+nets of the layout that serve in a cone                 930
+port buffers and tie cells, created                     4
+gates removed, read by nothing after the change         1,312
+cells added by repair                                   921
+spare cells                                             319
+======================================================  ========
+
+The largest cones are those of ``u_fetch.b_candidate[127:0]``, which read the
+tuning banks' outputs through the usable-row logic of section 3.4. They start
+at an SRAM output with a typical-only model and its 10% derate, so they are
+the ECO's slowest paths.
+
+9.3 Repair
+----------
+
+Repair runs on the new cells alone. Every other cell and net is held, and every
+cell of the layout is locked for the whole stage, because the router's repair
+moves placed cells and pushes unlocked neighbours aside (64 cells moved by one
+or two sites in run r14b). The stage fails if any cell of the layout moved.
+
+Setup repair of the new cells aims at 100 ps on wires estimated from
+placement, and sizes cells without adding buffers. The cones lost 16.9 ps
+from that estimate to the extracted layout in run r14c, which aimed at 0 ps,
+and each buffer adds a net that the router must route again (section 9.5).
+Aiming at 100 ps with buffers gave +90.2 ps at sign-off but 5,022 rerouted
+nets (run r14d), and aiming at 50 ps gave +61.1 ps (run r14e). Hold repair
+keeps the flow's margins (section 8.6).
+
+9.4 Spare Cells
+---------------
+
+Spare cells let a later fix change only metal and vias. The logic holds a
+median of 1,086 placed cells in each 32 um square of the core (release 1.1,
+from 44 squares that hold cells), so one group of spares is placed at the
+centre of every such square that lies outside the macros and their 3 um halo.
+Every cell then has a group within 23 um, half the square's diagonal, whose
+wire costs a few picoseconds on M3 and M4. The mix follows what a metal fix of
+control logic needs: inversion, AND and OR terms, a multiplexer, a compare, a
+buffer for a long wire, and one state bit. ASAP7 has no 2:1 multiplexer cell,
+so an ``AO22x1`` with one of the inverters forms one.
+
+=====================  =====  ==========================================
+Cell                   Count  Use
+=====================  =====  ==========================================
+``INVx2``              2      inversion, select of the multiplexer
+``BUFx2``              1      buffer
+``NAND2x1``            1      AND and OR terms
+``NOR2x1``             1      AND and OR terms
+``AOI21x1``            1      AND-OR term
+``OAI21x1``            1      OR-AND term
+``AO22x1``             1      multiplexer, with an inverter
+``XOR2x2``             1      compare, parity
+``SDFHx1``             1      state bit, scan flop
+``TIELOx1``            1      ties every input of the group low
+=====================  =====  ==========================================
+
+The 29 groups hold 319 cells, 37.6 um2 or 0.4% of the cell area. Every input
+is tied low by the group's own tie cell and every output is open. The cells
+are ``dont_touch``, so that no repair sizes or removes them, and are named
+``spare_<group>_<index>``. The instance count reports them apart, and the
+Integration Notes list them.
+
+9.5 Targets
+-----------
+
+The ECO's own targets are goals in ``signoff/grant_scheduler_eco.toml``,
+besides the limits of the specification, which stay those of release 1.1.
+They were set after the flow had been brought up on trial runs and before
+the first sign-off run of the ECO (r14a).
+
+=========================  =========  =========================================
+Figure                     Target     Reason
+=========================  =========  =========================================
+cells moved                0          no cell of release 1.1 moves
+cells added                3,000      about 1,300 cone cells, 320 spares, and
+                                      room for repair
+nets rerouted              5,000      about 1,300 new nets, the nets that gain
+                                      or lose a pin, and the router's
+                                      neighbours
+setup slack given up       80 ps      +62.5 ps at SS aged stays for the wires
+                                      of a chip-level fix
+=========================  =========  =========================================
