@@ -70,9 +70,17 @@ pinned 12 14 signoff run signoff/grant_scheduler.toml --only mutants \
     --out "$out/signoff_mutants" > "$out/signoff_mutants.log" 2>&1 &
 mutants_job=$!
 
+# The ECO of release 1.2: its patch applied to a copy of the sources, and the
+# lock, design and bench checks of its configuration on that copy. Its
+# mutants run in make signoff, which the 20-minute aim leaves out of here.
+run eco_sources     make eco-src
+pinned 4 7 signoff run signoff/grant_scheduler_eco.toml --only lock,design,bench \
+    --out "$out/signoff_eco" > "$out/signoff_eco.log" 2>&1 &
+eco_job=$!
+
 run model_selftest  tools/sim/model_selftest.sh
 run reset_xcheck    tools/sim/xcheck.sh
-run flow_to_place   make ci-flow THREADS=8 FIRST_CPU=4
+run flow_to_place   make ci-flow THREADS=4 FIRST_CPU=8
 
 if wait $function_job; then
     echo "PASS  signoff_function"
@@ -82,6 +90,16 @@ else
     tail -25 "$out/signoff_function.log" | sed 's/^/      /'
     failed=$((failed + 1))
     failures+=("signoff_function")
+fi
+
+if wait $eco_job; then
+    echo "PASS  signoff_eco_function"
+    passed=$((passed + 1))
+else
+    echo "FAIL  signoff_eco_function, log $out/signoff_eco.log"
+    tail -25 "$out/signoff_eco.log" | sed 's/^/      /'
+    failed=$((failed + 1))
+    failures+=("signoff_eco_function")
 fi
 
 if wait $mutants_job; then
@@ -97,8 +115,8 @@ fi
 # ------------------------------------------------------------------------------
 # Placed layout
 # ------------------------------------------------------------------------------
-run equivalence      make equivalence THREADS=8 FIRST_CPU=4
-run signoff_early    make early THREADS=8 FIRST_CPU=4
+run equivalence      make equivalence THREADS=4 FIRST_CPU=8
+run signoff_early    make early THREADS=4 FIRST_CPU=8
 run floorplan_rules  make check-floorplan
 refuse floorplan_rules_bad_input \
     make check-floorplan CHECK_DEF=tests/cases/floorplan_bad.def CHECK_SETTINGS=tests/cases/floorplan_bad.mk
