@@ -475,9 +475,15 @@ ECO_SIGNOFF_OUT    ?= $(BUILD)/signoff_eco
 ECO_FINAL_ODB      := $(ORFS_WORK)/results/asap7/$(DESIGN_TOP)/eco/6_final.odb
 ECO_FINAL_DEF      := $(ORFS_WORK)/results/asap7/$(DESIGN_TOP)/eco/6_final.def
 
+# The bench against the ECO's own mutants takes about 17 minutes on its own
+# cores (MUTANT_CPUS), beside the rest.
+MUTANT_CPUS ?= 12-14
+
 .PHONY: signoff
-signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
+signoff: $(RESULTS)/6_final.gds $(ECO_FINAL_ODB:.odb=.gds)
 	@status=0; \
+	mkdir -p $(ECO); \
+	taskset -c $(MUTANT_CPUS) scripts/eco_mutants.sh > $(ECO)/eco_mutants.log 2>&1 & mutants=$$!; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	tools/sim/xcheck.sh || status=1; \
@@ -506,6 +512,8 @@ signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(ECO_FINAL_DEF) || eco_status=1; \
 	$(MAKE) --no-print-directory vt-share CHECK_DEF=$(ECO_FINAL_DEF) || eco_status=1; \
 	$(MAKE) --no-print-directory instance-count CHECK_DEF=$(ECO_FINAL_DEF) || eco_status=1; \
+	wait $$mutants || { tail -n 20 $(ECO)/eco_mutants.log; eco_status=1; }; \
+	tail -n 1 $(ECO)/eco_mutants.log; \
 	echo "make signoff: release 1.2 ECO $$([ $$eco_status = 0 ] && echo passed every check || echo failed a check)"; \
 	[ $$status = 0 ] && [ $$eco_status = 0 ]
 

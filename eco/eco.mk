@@ -25,16 +25,20 @@ SPARE_GROUP := NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x
                AO22x1_ASAP7_75t_L XOR2x2_ASAP7_75t_L INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L \
                BUFx2_ASAP7_75t_L SDFHx1_ASAP7_75t_L
 
-# Repair margins of the flow's tree stage
+# Repair margins. Hold takes the flow's. Setup repair of the new cells aims
+# at 100 ps on wires estimated from placement, where the flow aims at 0: the
+# ECO may give up at most 80 ps of release 1.1's setup slack (Design
+# Specification, sections 9.3 and 9.5), and in run r14c the new cones lost
+# 16.9 ps from that estimate to the extracted layout.
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/cts.mk)
-SETUP_SLACK_MARGIN       := $(call flow_setting,SETUP_SLACK_MARGIN)
+ECO_SETUP_MARGIN         := 100
 HOLD_REPAIR_SETUP_MARGIN := $(call flow_setting,HOLD_REPAIR_SETUP_MARGIN)
 HOLD_SLACK_MARGIN        := $(call flow_setting,HOLD_SLACK_MARGIN)
 
 FILL_LIST := $(foreach vt,$(VT_TAGS),$(foreach cell,FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
                $(cell)_ASAP7_75t_$(vt)))
 
-.PHONY: eco eco-src eco-synth eco-base-check eco-frozen-check eco-views
+.PHONY: eco eco-src eco-synth eco-base-check eco-frozen-check eco-views eco-picture
 
 eco: $(ECO_RESULTS)/6_final.gds eco-base-check eco-frozen-check
 
@@ -124,10 +128,10 @@ $(ECO_DB)/2_place.odb: $(ECO_DB)/1_import.odb eco/place.tcl eco/eco.mk
 	@grep -h "spare groups\|new cells" $(ECO_DB)/2_place.rpt
 
 # 3 repair of the changed logic alone
-$(ECO_DB)/3_repair.odb: $(ECO_DB)/2_place.odb eco/repair.tcl $(REPAIR_IN_PLACE) constraints/func.sdc flow/cts.mk
+$(ECO_DB)/3_repair.odb: $(ECO_DB)/2_place.odb eco/repair.tcl $(REPAIR_IN_PLACE) constraints/func.sdc flow/cts.mk eco/eco.mk
 	IN_ODB=$< TOUCHED=$(ECO_DB)/1_import.touched OUT_TOUCHED=$(ECO_DB)/3_repair.touched \
 	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \
-	SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) HOLD_REPAIR_SETUP_MARGIN=$(HOLD_REPAIR_SETUP_MARGIN) \
+	SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_REPAIR_SETUP_MARGIN=$(HOLD_REPAIR_SETUP_MARGIN) \
 	HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) REPAIR_IN_PLACE=$(REPAIR_IN_PLACE) REPORT=$(ECO_DB)/3_repair.rpt OUT_ODB=$@ \
 	$(PIN) $(PNR_BATCH) -threads $(THREADS) eco/repair.tcl > $(ECO_DB)/3_repair.log 2>&1 \
 	|| { tail -n 5 $(ECO_DB)/3_repair.log; exit 1; }
@@ -159,3 +163,10 @@ ECO_VIEWS := $(ECO)/views
 
 eco-views: $(ECO_RESULTS)/6_final.gds
 	$(call write_views,$(ECO_RESULTS),$(ECO_VIEWS))
+
+# Picture of the ECO layout with the new cells and the spare cells highlighted
+eco-picture: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(PICTURES)
+	DEF=$(ECO_RESULTS)/6_final.def LEFS="$(KIT_LEFS)" IMAGE=$(PICTURES)/eco.png QT_QPA_PLATFORM=offscreen \
+	$(PIN) openroad -no_init -exit scripts/eco_image.tcl > $(PICTURES)/eco.log 2>&1
+	@ls $(PICTURES)/eco.png

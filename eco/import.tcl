@@ -156,12 +156,18 @@ proc sibling_of {name} {
     foreach {from to} $::env(ECO_SIBLINGS) {
         if {$from eq $base} { set base $to }
     }
+    # The highest bit of the sibling register
     set best ""
+    set best_bit -1
     foreach inst [$::block getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]]} continue
         if {[lsearch -exact $::new_registers [$inst getName]] >= 0} continue
         if {[register_base [$inst getName]] ne $base} continue
-        if {$best eq "" || [string compare [$inst getName] [$best getName]] > 0} { set best $inst }
+        set bit 0
+        set plain [string map {\\[ [ \\] ]} [$inst getName]]
+        regsub {\$_[A-Z0-9_]+_$} $plain {} plain
+        regexp {\[([0-9]+)\]$} $plain -> bit
+        if {$bit > $best_bit} { set best $inst; set best_bit $bit }
     }
     if {$best eq ""} { error "import.tcl: no register of the layout is a sibling of $name ($base)" }
     return $best

@@ -82,7 +82,10 @@ estimate_parasitics -placement
 # The router's repair moves placed cells to shorten wires unless told not to.
 # Its options for that come from the tool's own file.
 source $::env(REPAIR_IN_PLACE)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose {*}$::repair_in_place_options
+# Setup is repaired by sizing the new cells, because every buffer adds a net
+# to route, and the ECO's goal bounds the nets that it routes again.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffering -verbose \
+    {*}$::repair_in_place_options
 repair_timing -hold -setup_margin $::env(HOLD_REPAIR_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -verbose {*}$::repair_in_place_options
 estimate_parasitics -placement
