@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# eco_mutants.sh -- bench runs against mutants of the channel enables
+# eco_mutants.sh -- bench runs against mutants of the release 1.2 change
 # ============================================================================
 # Usage: scripts/eco_mutants.sh [NAME ...]   (no name runs every mutant)
 # Runs on the ECO's patched copy of the sources (make eco-src, or
@@ -27,6 +27,7 @@ declare -A catchers=(
   [field_read]="feedback"
   [id_revision]="latency"
   [bit_order]="config search_limit"
+  [port_accepts_early]="resets"
 )
 
 names=("$@")
