@@ -859,8 +859,12 @@ hold on every input, so a balanced bank took a hold buffer on nearly every
 write data bit (1,892 in run r07a). The bank's write paths give up that time
 and its read paths gain it: in run r07 the least write slack into a bitmap
 bank was 88 ps at SS and the least read slack 682 ps. The skew script
-(``scripts/clock_skew.tcl``) prints each macro's arrival against the flops'
-mean and leaves the macros out of the skew. ``clk_reg`` has its own small tree
+(``scripts/clock_skew.tcl``) takes the mean arrival over the flops alone, prints
+each macro's arrival against it, and takes the skew over every clock pin of the
+clock, the twelve SRAM clock pins included. The early bitmap banks therefore
+count in the skew: in run r12 the earliest ``clk_core`` pin at SS was
+``u_bitmap_c1_even``'s, 45.2 ps before the mean, and it set the skew of
+66.8 ps. ``clk_reg`` has its own small tree
 from the left edge under the same rules.
 
 Every clock net is a trunk net or a leaf net. A net that drives a buffer, an
@@ -920,7 +924,8 @@ and sign-off ``electrical`` checks every transition.
 =======================================  ======  ==========================================
 Limit                                    Value   Applies to
 =======================================  ======  ==========================================
-skew                                     80 ps   all clock pins of one clock
+skew                                     80 ps   all clock pins of one clock, flops
+                                                 and SRAMs
 port register arrival                    40 ps   registers on port paths, from the mean
                                                  arrival of the clock's flops
 transition, clock nets                   80 ps   every clock net
