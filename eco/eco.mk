@@ -145,9 +145,25 @@ $(ECO_DB)/4_route.odb: $(ECO_DB)/3_repair.odb eco/route.tcl flow/clock_nets.tcl
 	|| { tail -n 5 $(ECO_DB)/4_route.log; exit 1; }
 	@grep -h "nets routed again" $(ECO_DB)/4_route.log
 
+# 4b nets that the trunk spacing check finds beside a trunk, routed again
+# below M6. The check must end in its summary line, pass or fail.
+$(ECO_DB)/4_trunk.txt: $(ECO_DB)/4_route.odb scripts/trunk_spacing.py
+	$(call write_def,$<,$(ECO_DB)/4_route.def)
+	$(MAKE) --no-print-directory trunk-spacing TRUNK_DEF=$(ECO_DB)/4_route.def > /dev/null || true
+	@grep -q '^trunk_spacing: \(every trunk shape\|[0-9]* trunk shapes\)' $(ECO_DB)/4_route.trunk_spacing.log \
+	  || { echo "eco: the trunk spacing check did not finish"; exit 1; }
+	sed -n 's/^FAIL .* to net \([^ ]*\) .*/\1/p' $(ECO_DB)/4_route.trunk_spacing.log | sort -u > $@
+	@echo "eco: $$(wc -l < $@) nets beside a trunk"
+
+$(ECO_DB)/4_trunk.odb: $(ECO_DB)/4_trunk.txt eco/trunk_fix.tcl
+	IN_ODB=$(ECO_DB)/4_route.odb OFFENDERS=$< FLOW_DIR=flow DRC_REPORT=$(ECO_DB)/4_trunk_drc.rpt OUT_ODB=$@ \
+	$(PIN) $(PNR_BATCH) -threads $(THREADS) eco/trunk_fix.tcl > $(ECO_DB)/4_trunk.log 2>&1 \
+	|| { tail -n 5 $(ECO_DB)/4_trunk.log; exit 1; }
+	@grep -h "^trunk_fix:" $(ECO_DB)/4_trunk.log
+
 # 5 the flow's final report and GDS merge, as a flow variant of its own; the
 # DEF is written again from the final database to keep the notch's blockages
-$(ECO_RESULTS)/6_final.gds: $(ECO_DB)/4_route.odb $(RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_final.gds: $(ECO_DB)/4_trunk.odb $(RESULTS)/6_final.gds
 	@mkdir -p $(ECO_RESULTS)
 	cp $< $(ECO_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc

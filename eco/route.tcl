@@ -27,20 +27,6 @@ close $listing
 # nets that change after the start. The ECO's edits were made in earlier
 # stages, so each changed net loses its wires and has one pin connected again,
 # which marks it for the incremental pass.
-# The changed signal nets stay off M6 and M7. The router keeps the trunk
-# rule's double spacing when it routes a trunk, but not when it routes another
-# net beside a trunk that is already in place (run r14g).
-set clock_set [dict create]
-foreach port {clk_core clk_reg} {
-    set tree [clock_nets $port]
-    foreach net [concat [dict get $tree trunk] [dict get $tree leaf]] { dict set clock_set [$net getName] 1 }
-}
-foreach name $nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [dict exists $clock_set $name]} continue
-    set_net_routing -layers M2-M5 [get_nets [$net getName]]
-}
-
 global_route -start_incremental
 set rerouted 0
 foreach name $nets {
