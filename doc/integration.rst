@@ -457,3 +457,93 @@ clock trunk spacing            the trunks route at double spacing, but sign-off'
                                routing check holds ruled nets to the LEF's spacing, and
                                no check measures the routed spacing (r12)
 =============================  =========================================================
+
+10 Release 1.2
+==============
+
+Release 1.2 is release 1.1 with the channel enables of CONTROL [19:16] and
+the register port's accept condition after a core reset, added to the routed
+layout as an ECO (Design Specification, section 9). The ECO keeps the ports,
+pin shapes, pin order, outline, the places of all cells of release 1.1 and the
+clock tree, which sign-off's ``frozen`` check compares with the release 1.1
+final DEF, so sections 2 to 8 hold for release 1.2 apart from the figures
+below. Its views stand in ``views/eco`` (Hand-off Views, section 1), and
+``make eco-views`` writes all of them into ``build/eco/views``. Figures marked
+"r15" come from the report of the sign-off command on the ECO configuration
+in run r15, or from the project's checks of that run, and figures marked
+"r15 DEF" were read for this section from its final DEF. Release 1.2 is not
+signed off yet (README, section 2).
+
+10.1 Registers
+--------------
+
+The register map changes as listed below (Interface Specification, sections
+7.2 and 7.5).
+
+========  ============  ===========================================================
+Address   Register      Change in release 1.2
+========  ============  ===========================================================
+0x0000    ID            reads 0x4753_0101; the low byte is the revision, 0x00 in
+                        release 1.1
+0x0004    CONTROL       [19:16] channel enables, bit 16 + c for channel c, reset
+                        1111; the reset value of CONTROL is 0x000F_8001
+========  ============  ===========================================================
+
+A CONTROL write sets every field. Software written for release 1.1 that
+writes a constant to CONTROL, such as 0x0000_8001, disables every channel on
+release 1.2, so a driver must set [19:16] in every CONTROL write and can tell
+the release from ID. The ``cfg_wdata[19:16]`` inputs, which release 1.1 left
+unread, now have port buffers and carry the enables, and the chip must drive
+them as the other write data bits.
+
+After a core reset the register port waits for the core's access to end
+before it takes a new request (Interface Specification, sections 7.1 and 8).
+A write acknowledged just before a short core reset can run again after the
+initialization sweep, and the next access is then acknowledged after it.
+
+10.2 Figures
+------------
+
+The figures of release 1.2 that differ from release 1.1 are listed below, from
+the layout of run r15b (slack and goals) and r15 (power and drop, on a layout
+with the same cells).
+
+=========================  ==================  ==================
+Figure                     Release 1.2         Release 1.1
+=========================  ==================  ==================
+setup slack, SS aged       +103.0 ps           +142.5 ps
+hold slack, FF             +6.5 ps             +7.0 ps
+power                      88.1 mW             88.0 mW
+static drop                0.77%               0.77%
+placed cells (sign-off)    73,286              not read so
+=========================  ==================  ==================
+
+10.3 Spare Cells
+----------------
+
+The ECO places 29 groups of spare cells for later metal-only fixes (Design
+Specification, section 9.4). Each group holds ``TIELOx1``, two ``INVx2``,
+``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AO22x1``,
+``XOR2x2`` and ``SDFHx1``, all of the LVT flavour, named
+``spare_<group>_tie`` and ``spare_<group>_0`` to ``spare_<group>_9`` in that
+order after the tie cell. Every input is tied low by the group's tie cell,
+every output is open, and the cells are ``dont_touch``. The spare flop's
+clock is tied low too, so it is in no clock tree and no scan chain. A fix
+that uses a spare disconnects its inputs from the tie net. The lowest
+placement origin of each group's cells is listed below (r15 DEF); a group
+spans about 2 um by 2 um from it.
+
+=====  ============  =====  ============  =====  ============
+Group  x, y (um)     Group  x, y (um)     Group  x, y (um)   
+=====  ============  =====  ============  =====  ============
+0      48.2, 16.5    10     48.4, 80.2    20     176.4, 112.6
+1      112.6, 16.7   11     112.4, 80.7   21     16.3, 144.4
+2      144.2, 16.2   12     143.9, 80.7   22     80.4, 144.4
+3      176.4, 16.7   13     176.4, 80.7   23     111.8, 144.4
+4      240.0, 16.2   14     240.4, 80.2   24     176.5, 144.7
+5      48.4, 48.3    15     16.4, 112.6   25     16.4, 176.6
+6      112.4, 48.6   16     48.4, 112.6   26     80.4, 176.6
+7      144.2, 48.3   17     80.4, 112.3   27     112.3, 176.6
+8      176.4, 48.6   18     112.4, 112.6  28     176.4, 176.6
+9      240.2, 47.2   19     144.8, 112.6
+=====  ============  =====  ============  =====  ============

@@ -6,7 +6,76 @@
 Upstream Grant Scheduler: Release Notes
 ==========================================================
 
-1 Release 1.1
+The sections are lettered, so that their numbers are not read as release
+numbers.
+
+A Release 1.2
+=============
+
+Release 1.2 adds the per-channel allocation enable of CONTROL [19:16] and the
+register port's wait for the core after a core reset to release 1.1, as a
+functional ECO on its routed layout (Design Specification, section 9). Release
+1.1's RTL, constraints and scripts are unchanged, and ``make`` still rebuilds
+its layout, which ``make eco`` checks against the checksums of run r13. The
+change is the patch ``eco/channel_enable.patch`` to a copy of the RTL,
+testbench and model, and ``signoff/grant_scheduler_eco.toml`` signs it off with
+the same limits, a frozen table and its own goals.
+
+A.1 Changes
+-----------
+
+The changes against release 1.1 are listed below.
+
+=============================  ===========================================================
+Change                         Effect
+=============================  ===========================================================
+channel enables                CONTROL [19:16], reset 1111: a disabled channel takes no
+                               part in any search after the acknowledge of its write
+                               (Interface Specification, section 7.5)
+ID                             0x4753_0101, the low byte the revision
+register port                  a new request waits while the core still runs an access,
+                               so an access after a short core reset is no longer lost
+                               (review finding E1)
+ECO flow                       ``make eco``: changed registers from the RTL, their cones
+                               from the new netlist, four stages on the routed database,
+                               29 spare groups, the flow's final report and GDS
+sign-off                       ECO configuration with a frozen table (ports, pins, pin
+                               order, outline, placement, clock tree) and goals on
+                               cells moved, cells added, nets rerouted and setup slack
+trunk spacing                  ``make trunk-spacing`` measures each routed trunk shape
+                               against its neighbours, on both layouts
+hand-off views                 ``views/eco``, with the abstract unchanged
+=============================  ===========================================================
+
+A.2 Closed
+----------
+
+Release 1.1 stays signed off: run r15 rebuilt it from a clean checkout, its
+DEF and GDS equal the recorded ones, and the whole sign-off ended SIGNOFF
+PASS with 30 checks. On the ECO, r15 passed bench (interval 3.0, latency 10,
+3.282 with one channel disabled), coverage (99.5% and 97.7%), mutants (29 of
+30, 20 of 20), the change's own ten mutants, gate-level simulation,
+equivalence, RTL, frozen, power (88.1 mW), drop (0.77%), DRC, LVS, routing
+and faults. On the layout after the trunk fix (r15b) slack (+103.0 ps),
+electrical, frozen and the goals passed, and every trunk keeps its double
+spacing.
+
+A.3 Open
+--------
+
+Release 1.2 is not signed off. The whole sign-off with ``--record`` and the
+release bars on the layout of r15b, the ECO views' ``rebuilt`` check and the
+grade analysis of the ECO were not run; ``signoff/pending`` lists them. The
+weaknesses of release 1.1 stay, and the README lists those of the change.
+
+A.4 Not run
+-----------
+
+* The whole sign-off and the release bars on the final ECO layout.
+* Grade analysis of the ECO layout.
+* A ``--seed`` draw of mutants or DRC windows.
+
+B Release 1.1
 =============
 
 Release 1.1 is commit 26f5c1c. Its layout, views and record come from run
@@ -22,7 +91,7 @@ RTL, the constraints and the outline are those of release 1.0. The commits
 after 26f5c1c add documents, run records, the drop maps and their make
 target.
 
-1.1 Changes
+B.1 Changes
 -----------
 
 The changes against release 1.0 are listed below, each with its run.
@@ -55,7 +124,7 @@ clock check                    ``make signoff`` runs the skew script on the extr
                                SPEF of the routed layout (r12, section 4)
 =============================  ===========================================================
 
-1.2 Closed
+B.2 Closed
 ----------
 
 The items below are closed in release 1.1, each with its figure from r12 or
@@ -82,7 +151,7 @@ r13.
 * The project's own checks, each with a planted fault that sign-off's
   ``faults`` check runs (ten in all).
 
-1.3 Open
+B.3 Open
 --------
 
 Nothing is on the list of open items (``signoff/pending`` is empty). The
@@ -105,7 +174,7 @@ weaknesses below stay, with their figures.
 * Write acknowledges of the register port return address-dependent read data
   (Interface Specification, section 7.3), as documented.
 
-1.4 Not run
+B.4 Not run
 -----------
 
 The items below were not run for release 1.1.
@@ -115,7 +184,7 @@ The items below were not run for release 1.1.
 * A top-level integration of the views.
 * A ``--seed`` draw of mutants or DRC windows.
 
-2 Release 1.0
+C Release 1.0
 =============
 
 Release 1.0 is commit 5c6dc5e. Its layout, views and figures come from run
@@ -132,7 +201,7 @@ their tolerances. No bar failed. A release run compares the figures with the
 record, so it follows the recording run as a run of its own: the command
 refuses both flags in one run.
 
-2.1 Contents
+C.1 Contents
 ------------
 
 The release contains the items below.
@@ -155,7 +224,7 @@ Run records            ``runs/``, the run table and ``runs/signoff.csv``
 The GDS, the routed netlist and its SPEF are rebuilt by ``make views`` and
 are not committed.
 
-2.2 Closed
+C.2 Closed
 ----------
 
 The items below are closed in release 1.0, each with its figure from r09.
@@ -177,7 +246,7 @@ The items below are closed in release 1.0, each with its figure from r09.
 * The project's own checks, each with a planted fault that sign-off's
   ``faults`` check runs.
 
-2.3 Open
+C.3 Open
 --------
 
 Nothing is on the list of open items (``signoff/pending`` is empty). The
@@ -201,7 +270,7 @@ weaknesses below stay, with their figures.
 * Write acknowledges of the register port return address-dependent read data
   (Interface Specification, section 7.3), as documented.
 
-2.4 Not run
+C.4 Not run
 -----------
 
 The items below were not run for release 1.0.

@@ -469,6 +469,81 @@ the cell area of the synthesized netlist plus the macros.
      - 0
      - 0 (router), sign-off DRC passed
      - 21,867 (7,263 cells, 14,604 macros)
+   * - r14a
+     - de551b9 (ECO of release 1.1)
+     - patch eco/channel_enable.patch, RTL only
+     - ECO to GDS, sign-off logic, timing and layout groups: crossings failed on
+       new registers renamed by the repair stage (record r14, section 2.1)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (router)
+     - as r14c
+   * - r14b
+     - de551b9, import and repair fixed in the working tree
+     - as r14a
+     - ECO to GDS, same groups: equiv and rtl failed on 5 registers, frozen on
+       64 moved cells (section 2.2)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (router), routing passed
+     - as r14c
+   * - r14c
+     - f50ac80 with the working tree of de551b9
+     - as r14a
+     - ECO to GDS, logic, timing, layout and decks: 20 checks passed; power and
+       drop not run, the bench of release 1.1 fails on CONTROL's reset value
+     - +57.1 ps (sign-off)
+     - 0
+     - +5.5 ps (sign-off)
+     - 0
+     - 0 (router), sign-off DRC passed
+     - 9,333.2 (sign-off cell area)
+   * - r14d
+     - setup repair of the new cells at 100 ps
+     - as r14a
+     - ECO to GDS, slack and frozen: 5,022 nets rerouted (section 2.3)
+     - +90.2 ps (sign-off)
+     - 0
+     - +5.5 ps (sign-off)
+     - 0
+     - 0 (router)
+     - not read
+   * - r14e
+     - setup repair at 50 ps
+     - as r14a
+     - ECO to GDS, slack and frozen: setup given up 81.3 ps
+     - +61.1 ps (sign-off)
+     - 0
+     - +5.5 ps (sign-off)
+     - 0
+     - 0 (router)
+     - not read
+   * - r14f
+     - setup repair at 100 ps by sizing (c353823)
+     - as r14a
+     - ECO to GDS, slack and frozen: every goal met
+     - +69.5 ps (sign-off)
+     - 0
+     - +5.8 ps (sign-off)
+     - 0
+     - 0 (router)
+     - not read
+   * - r14g
+     - c353823, patch with its testbench (bea4c58)
+     - patch with testbench and model
+     - whole ECO sign-off stopped after 23 checks had passed; the trunk spacing
+       check failed on one M6 trunk wire at 0.032 um (section 3)
+     - +103.0 ps (sign-off)
+     - 0
+     - +6.5 ps (sign-off)
+     - 0
+     - 0 (router), routing passed
+     - not read
+
 
 2 Records
 =========
@@ -487,3 +562,5 @@ The records are listed below.
 * r10, Release Run of Release 1.0
 * r11, Upper-Arm Drop, Trunk Rule, Hold Repair and the Notch
 * r12 and r13, Release 1.1 Build, Sign-off and Release Bars
+* r14, ECO of the Channel Enables on the Release 1.1 Layout
+* r15, Release 1.2 Build and Sign-off, First Pass
