@@ -304,7 +304,39 @@ for {set chain 0} {$chain < $core_chains + $reg_chains} {incr chain} {
     }
     note "scan chain $chain: $length flops on $expected"
 }
-dict for {name seen} $scan_flops { if {!$seen} { fail "scan: $name is on no chain"; break } }
+# A spare scan flop (Design Specification, section 9.4) holds no state: every
+# input pin, the clock among them, sits on a net driven only by a tie cell, and
+# its outputs drive nothing. It stays off the chains and is counted apart. Any
+# other scan flop off the chains fails, a spare put to use among them.
+proc tie_driven {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+    set drivers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        foreach mterm [[[$iterm getInst] getMaster] getMTerms] {
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} { return 0 }
+        }
+        incr drivers
+    }
+    return [expr {$drivers == 1}]
+}
+proc spare_flop {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && ![tie_driven $net]} { return 0 }
+        if {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} { return 0 }
+    }
+    return 1
+}
+set spares 0
+set off_chain {}
+dict for {name seen} $scan_flops {
+    if {$seen} continue
+    if {[spare_flop [$block findInst $name]]} { incr spares } else { lappend off_chain $name }
+}
+if {[llength $off_chain]} { fail "scan: [llength $off_chain] scan flops on no chain, the first [lindex $off_chain 0]" }
+note "scan: $spares spare scan flops off the chains, every input tied and every output open"
 
 # ------------------------------------------------------------------------------
 # Routing layers

@@ -541,8 +541,29 @@ def trace_chains(netlist, cells):
             chain["faults"].append(f"ends at {chain['end']}, not {expected_end}")
         if chain["clocks"] and chain["clocks"] != {clock}:
             chain["faults"].append(f"shifts on {', '.join(sorted(chain['clocks']))}, not {clock}")
-    off_chain = sorted(scan_flops - set(on_chain))
-    return chains, len(scan_flops), off_chain
+    # A spare scan flop (Design Specification, section 9.4) holds no state:
+    # every input pin, the clock among them, sits on a net that only a tie cell
+    # drives, and its outputs drive nothing. It stays off the chains and is
+    # counted apart; any other scan flop off the chains is a miss.
+    def tie_driven(net):
+        if net in ports_on or net not in drivers:
+            return False
+        cell = cells.get(drivers[net][0])
+        return bool(cell) and not any(d.get("direction") == "input" for d in cell["pins"].values())
+
+    def spare(name):
+        master, pins = pins_of[name]
+        for pin, data in cells[master]["pins"].items():
+            nets = [find(net) for net in pins.get(pin, [])]
+            if data.get("direction") == "input" and (len(nets) != 1 or not tie_driven(nets[0])):
+                return False
+            if data.get("direction") == "output" and any(net in loads or net in ports_on for net in nets):
+                return False
+        return True
+
+    spares = sorted(name for name in scan_flops - set(on_chain) if spare(name))
+    off_chain = sorted(scan_flops - set(on_chain) - set(spares))
+    return chains, len(scan_flops), off_chain, spares
 
 
 # ==============================================================================
@@ -681,11 +702,12 @@ def main():
         handle.write("\n\n".join(cell_model(cells[master]) for master in masters if master in cells) + "\n")
 
     # Chains
-    chains, scan_flops, off_chain = trace_chains(netlist, cells)
+    chains, scan_flops, off_chain, spares = trace_chains(netlist, cells)
     longest = max(len(chain["flops"]) for chain in chains)
     cycles = longest + COMPARED_CYCLES
     write_bench_files(netlist, work, cycles)
     print(f"traced {sum(len(c['flops']) for c in chains)} of {scan_flops} scan flops on {len(chains)} chains")
+    print(f"{len(spares)} spare scan flops off the chains, every input tied and every output open")
 
     # Simulation
     files = [models_path] + macro_files + [netlist_path, BENCH]
