@@ -14,3 +14,20 @@ grant_scheduler,setup_slack_ns,0.142454
 grant_scheduler,synth_cells,59053
 grant_scheduler,timed_endpoints,38426
 grant_scheduler,wire_length_um,589159
+grant_scheduler-eco,bench_grant_interval_cycles,3
+grant_scheduler-eco,bench_grant_latency_cycles,10
+grant_scheduler-eco,bench_interval_one_disabled,3.282
+grant_scheduler-eco,cell_area_um2,9327.66
+grant_scheduler-eco,core_area_um2,47987.6
+grant_scheduler-eco,die_area_um2,55532.3
+grant_scheduler-eco,excepted_endpoints,296
+grant_scheduler-eco,exceptions,20
+grant_scheduler-eco,hold_slack_ns,0.006513
+grant_scheduler-eco,max_delays_ns,11.111
+grant_scheduler-eco,period_ns,1.111
+grant_scheduler-eco,power_mw,88.1241
+grant_scheduler-eco,setup_slack_given_up_ns,0.039474
+grant_scheduler-eco,setup_slack_ns,0.102976
+grant_scheduler-eco,synth_cells,58621
+grant_scheduler-eco,timed_endpoints,38474
+grant_scheduler-eco,wire_length_um,623984
