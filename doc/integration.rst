@@ -505,8 +505,8 @@ initialization sweep, and the next access is then acknowledged after it.
 ------------
 
 The figures of release 1.2 that differ from release 1.1 are listed below, from
-the layout of run r15b (slack and goals) and r15 (power and drop, on a layout
-with the same cells).
+run r16, in which a clean checkout rebuilt both layouts and the whole sign-off
+command passed on both, and its release run (record r16).
 
 =========================  ==================  ==================
 Figure                     Release 1.2         Release 1.1
@@ -515,7 +515,10 @@ setup slack, SS aged       +103.0 ps           +142.5 ps
 hold slack, FF             +6.5 ps             +7.0 ps
 power                      88.1 mW             88.0 mW
 static drop                0.77%               0.77%
-placed cells (sign-off)    73,286              not read so
+placed cells (sign-off)    73,286              72,348
+clock skew (sign-off)      38.1 ps             39.2 ps
+SLVT share                 3.97%               2.65%
+scan flops on chains       8,315 and 29 spare  8,303
 =========================  ==================  ==================
 
 10.3 Spare Cells
@@ -529,8 +532,12 @@ Specification, section 9.4). Each group holds ``TIELOx1``, two ``INVx2``,
 order after the tie cell. Every input is tied low by the group's tie cell,
 every output is open, and the cells are ``dont_touch``. The spare flop's
 clock is tied low too, so it is in no clock tree and no scan chain. A fix
-that uses a spare disconnects its inputs from the tie net. The lowest
-placement origin of each group's cells is listed below (r15 DEF); a group
+that uses a spare disconnects its inputs from the tie net. A spare flop
+put to use must join a chain: the project's scan flush and floorplan checks
+pass a scan flop off the chains only while every input is on a tie net and
+every output is open. The lowest
+placement origin of each group's cells is listed below (DEF of r15 and r16,
+whose placement is the same); a group
 spans about 2 um by 2 um from it.
 
 =====  ============  =====  ============  =====  ============

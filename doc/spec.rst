@@ -1102,7 +1102,12 @@ The 29 groups hold 319 cells, 37.6 um2 or 0.4% of the cell area. Every input
 is tied low by the group's own tie cell and every output is open. The cells
 are ``dont_touch``, so that no repair sizes or removes them, and are named
 ``spare_<group>_<index>``. The instance count reports them apart, and the
-Integration Notes list them.
+Integration Notes list them. The spare flop's clock is tied too, so it is on
+no scan chain and scan tests none of its faults. The scan flush and floorplan
+checks count a scan flop off the chains as a spare only while every input,
+the clock among them, is on a net that a tie cell alone drives and every
+output is open; any other scan flop off the chains fails them, so a fix that
+uses a spare flop must stitch it into a chain.
 
 9.5 Targets
 -----------

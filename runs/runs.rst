@@ -543,6 +543,50 @@ the cell area of the synthesized netlist plus the macros.
      - 0
      - 0 (router), routing passed
      - not read
+   * - r15
+     - 80d78cc, clean checkout
+     - patch with testbench and model
+     - make signoff --record: release 1.1 SIGNOFF PASS (30 checks); ECO failed
+       slack, slew, goals (5,020 nets) and rebuilt, every changed net then held
+       below M6 (record r15)
+     - -5.8 ps (sign-off)
+     - not read
+     - +6.6 ps (sign-off)
+     - 0
+     - 0 (router), sign-off DRC passed
+     - 9,327.7 (sign-off cell area)
+   * - r15b
+     - 131c89b, trunk fix of the route stage
+     - as r15
+     - ECO to GDS, slack, electrical, frozen and goals passed
+     - +103.0 ps (sign-off)
+     - 0
+     - +6.5 ps (sign-off)
+     - 0
+     - 0 (router)
+     - not read
+   * - r16
+     - 99f64eb, clean checkout and empty build
+     - as r15
+     - make signoff --record: SIGNOFF PASS on both configurations (30 and 31
+       checks); own scan checks failed on the 29 spare flops, passed with
+       d41d44b (record r16)
+     - +103.0 ps (sign-off)
+     - 0
+     - +6.5 ps (sign-off)
+     - 0
+     - 0 (router), sign-off DRC passed
+     - 9,327.7 (sign-off cell area)
+   * - r16
+     - ff2bc48, build of r16
+     - as r15
+     - ECO with --release: SIGNOFF PASS, 32 checks; grade analysis GRADE PASS
+     - +103.0 ps (sign-off), +84.9 ps (grade, SRAM derate 10%)
+     - 0
+     - +6.5 ps (sign-off)
+     - 0
+     - 0 (router), sign-off DRC passed
+     - 9,327.7 (sign-off cell area)
 
 
 2 Records
@@ -564,3 +608,4 @@ The records are listed below.
 * r12 and r13, Release 1.1 Build, Sign-off and Release Bars
 * r14, ECO of the Channel Enables on the Release 1.1 Layout
 * r15, Release 1.2 Build and Sign-off, First Pass
+* r16, Release 1.2 Sign-off, Release Bars and Grade Analysis
