@@ -367,7 +367,7 @@ CHECK_SETTINGS ?= flow/config.mk
 
 check-floorplan: $(if $(filter $(RESULTS)/%,$(CHECK_DEF)),$(CHECK_DEF))
 	DEF=$(CHECK_DEF) SETTINGS=$(CHECK_SETTINGS) LEFS="$(KIT_LEFS)" \
-	openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
+	openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_DEF:.def=.check_floorplan.log)
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
@@ -460,12 +460,13 @@ drop-maps:
 # ------------------------------------------------------------------------------
 # Full sign-off
 # ------------------------------------------------------------------------------
-# Rebuilds every stage to GDS and the hand-off views, runs the whole sign-off
-# command and then the project's own checks on the final layout. Every check
-# runs, and the target fails when any of them fails.
+# Rebuilds every stage of releases 1.1, 1.2 and 1.3 to GDS and the hand-off
+# views, then runs the whole sign-off command and the project's own checks on
+# each final layout. The three releases run side by side, each on five cores
+# of its own, and the target fails when any check of any release fails.
 SIGNOFF_OUT  ?= $(BUILD)/signoff
 SIGNOFF_ARGS ?=
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 FINAL_ODB   := $(RESULTS)/6_final.odb
 FINAL_DEF   := $(RESULTS)/6_final.def
 
@@ -475,47 +476,93 @@ ECO_SIGNOFF_OUT    ?= $(BUILD)/signoff_eco
 ECO_FINAL_ODB      := $(ORFS_WORK)/results/asap7/$(DESIGN_TOP)/eco/6_final.odb
 ECO_FINAL_DEF      := $(ORFS_WORK)/results/asap7/$(DESIGN_TOP)/eco/6_final.def
 
-# The bench against the ECO's own mutants takes about 17 minutes on its own
-# cores (MUTANT_CPUS), beside the rest.
-MUTANT_CPUS ?= 12-14
+# The metal-only change's layout, configuration and sign-off folder
+METAL_SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP)_metal.toml
+METAL_SIGNOFF_OUT    ?= $(BUILD)/signoff_metal
+METAL_FINAL_ODB      := $(ORFS_WORK)/results/asap7/$(DESIGN_TOP)/metal/6_final.odb
+METAL_FINAL_DEF      := $(ORFS_WORK)/results/asap7/$(DESIGN_TOP)/metal/6_final.def
 
-.PHONY: signoff
-signoff: $(RESULTS)/6_final.gds $(ECO_FINAL_ODB:.odb=.gds)
+# Cores of each release in make signoff
+SIGNOFF_CPUS_BASE  := 0
+SIGNOFF_CPUS_ECO   := 5
+SIGNOFF_CPUS_METAL := 10
+SIGNOFF_THREADS    := 5
+
+# $(call layout_checks,ODB,DEF,WORK): the project's checks on a final layout
+define layout_checks
+	$(MAKE) --no-print-directory scan-flush SCAN_ODB=$(1) SCAN_WORK=$(3)/scan_flush || status=1; \
+	$(MAKE) --no-print-directory clock-skew SKEW_ODB=$(1) SKEW_PARASITICS=spef || status=1; \
+	$(MAKE) --no-print-directory clock-layers LAYERS_ODB=$(1) || status=1; \
+	$(MAKE) --no-print-directory trunk-spacing TRUNK_DEF=$(2) || status=1; \
+	$(MAKE) --no-print-directory interface-slack INTERFACE_ODB=$(1) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(2) || status=1; \
+	$(MAKE) --no-print-directory vt-share CHECK_DEF=$(2) || status=1; \
+	$(MAKE) --no-print-directory instance-count CHECK_DEF=$(2) || status=1;
+endef
+
+.PHONY: signoff signoff-base signoff-eco signoff-metal
+
+signoff: $(RESULTS)/6_final.gds $(ECO_FINAL_ODB:.odb=.gds) $(METAL_FINAL_ODB:.odb=.gds)
+	@mkdir -p $(BUILD)
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base THREADS=$(SIGNOFF_THREADS) FIRST_CPU=$(SIGNOFF_CPUS_BASE) \
+	  > $(BUILD)/signoff_base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-eco THREADS=$(SIGNOFF_THREADS) FIRST_CPU=$(SIGNOFF_CPUS_ECO) \
+	  > $(BUILD)/signoff_eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory signoff-metal THREADS=$(SIGNOFF_THREADS) FIRST_CPU=$(SIGNOFF_CPUS_METAL) \
+	  > $(BUILD)/signoff_metal.log 2>&1 & metal=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; wait $$metal || status=1; \
+	for release in base eco metal; do \
+	    grep -h '^SIGNOFF \|^make signoff:' $(BUILD)/signoff_$$release.log || echo "make signoff: no verdict in $(BUILD)/signoff_$$release.log"; \
+	done; \
+	[ $$status = 0 ]
+
+# Release 1.1
+signoff-base: $(RESULTS)/6_final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(PIN) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	tools/sim/xcheck.sh || status=1; \
+	$(call layout_checks,$(FINAL_ODB),$(FINAL_DEF),$(BUILD)) \
+	$(MAKE) --no-print-directory check-views || status=1; \
+	echo "make signoff: release 1.1 $$([ $$status = 0 ] && echo passed every check || echo failed a check)"; \
+	[ $$status = 0 ]
+
+# Release 1.2, with the bench against the ECO's own mutants beside the rest
+signoff-eco: $(ECO_FINAL_ODB:.odb=.gds)
 	@status=0; \
 	mkdir -p $(ECO); \
-	taskset -c $(MUTANT_CPUS) scripts/eco_mutants.sh > $(ECO)/eco_mutants.log 2>&1 & mutants=$$!; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(PIN) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	tools/sim/xcheck.sh || status=1; \
-	$(MAKE) --no-print-directory scan-flush SCAN_ODB=$(FINAL_ODB) || status=1; \
-	$(MAKE) --no-print-directory clock-skew SKEW_ODB=$(FINAL_ODB) SKEW_PARASITICS=spef || status=1; \
-	$(MAKE) --no-print-directory clock-layers LAYERS_ODB=$(FINAL_ODB) || status=1; \
-	$(MAKE) --no-print-directory trunk-spacing TRUNK_DEF=$(FINAL_DEF) || status=1; \
-	$(MAKE) --no-print-directory interface-slack INTERFACE_ODB=$(FINAL_ODB) || status=1; \
-	$(MAKE) --no-print-directory check-views || status=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) || status=1; \
-	$(MAKE) --no-print-directory vt-share CHECK_DEF=$(FINAL_DEF) || status=1; \
-	$(MAKE) --no-print-directory instance-count CHECK_DEF=$(FINAL_DEF) || status=1; \
-	echo "make signoff: release 1.1 $$([ $$status = 0 ] && echo passed every check || echo failed a check)"; \
-	eco_status=0; \
-	$(MAKE) --no-print-directory eco-base-check || eco_status=1; \
-	$(MAKE) --no-print-directory eco-views || eco_status=1; \
-	$(PIN) signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || eco_status=1; \
-	XCHECK_SOURCE=$(ECO_SRC) XCHECK_DIR=$(ECO)/xcheck tools/sim/xcheck.sh || eco_status=1; \
-	$(MAKE) --no-print-directory scan-flush SCAN_ODB=$(ECO_FINAL_ODB) SCAN_WORK=$(ECO)/scan_flush || eco_status=1; \
-	$(MAKE) --no-print-directory clock-skew SKEW_ODB=$(ECO_FINAL_ODB) SKEW_PARASITICS=spef || eco_status=1; \
-	$(MAKE) --no-print-directory clock-layers LAYERS_ODB=$(ECO_FINAL_ODB) || eco_status=1; \
-	$(MAKE) --no-print-directory trunk-spacing TRUNK_DEF=$(ECO_FINAL_DEF) || eco_status=1; \
-	$(MAKE) --no-print-directory interface-slack INTERFACE_ODB=$(ECO_FINAL_ODB) || eco_status=1; \
+	$(PIN) scripts/eco_mutants.sh > $(ECO)/eco_mutants.log 2>&1 & mutants=$$!; \
+	$(MAKE) --no-print-directory eco-base-check || status=1; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	$(PIN) signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	XCHECK_SOURCE=$(ECO_SRC) XCHECK_DIR=$(ECO)/xcheck tools/sim/xcheck.sh || status=1; \
+	$(call layout_checks,$(ECO_FINAL_ODB),$(ECO_FINAL_DEF),$(ECO)) \
 	$(MAKE) --no-print-directory check-views CHECK_VIEWS=$(ECO_VIEWS) CHECK_VIEWS_WORK=$(ECO)/check_views \
-	  VIEWS_NETLIST=$(ECO_VIEWS)/$(DESIGN_TOP).v VIEWS_SPEF=$(ECO_VIEWS)/$(DESIGN_TOP).spef || eco_status=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(ECO_FINAL_DEF) || eco_status=1; \
-	$(MAKE) --no-print-directory vt-share CHECK_DEF=$(ECO_FINAL_DEF) || eco_status=1; \
-	$(MAKE) --no-print-directory instance-count CHECK_DEF=$(ECO_FINAL_DEF) || eco_status=1; \
-	wait $$mutants || { tail -n 20 $(ECO)/eco_mutants.log; eco_status=1; }; \
+	  VIEWS_NETLIST=$(ECO_VIEWS)/$(DESIGN_TOP).v VIEWS_SPEF=$(ECO_VIEWS)/$(DESIGN_TOP).spef || status=1; \
+	wait $$mutants || { tail -n 20 $(ECO)/eco_mutants.log; status=1; }; \
 	tail -n 1 $(ECO)/eco_mutants.log; \
-	echo "make signoff: release 1.2 ECO $$([ $$eco_status = 0 ] && echo passed every check || echo failed a check)"; \
-	[ $$status = 0 ] && [ $$eco_status = 0 ]
+	echo "make signoff: release 1.2 ECO $$([ $$status = 0 ] && echo passed every check || echo failed a check)"; \
+	[ $$status = 0 ]
+
+# Release 1.3, with the bench against its own mutants and the mask-change
+# report against release 1.2
+signoff-metal: $(METAL_FINAL_ODB:.odb=.gds)
+	@status=0; \
+	mkdir -p $(METAL); \
+	$(PIN) scripts/metal_mutants.sh > $(METAL)/metal_mutants.log 2>&1 & mutants=$$!; \
+	$(MAKE) --no-print-directory metal-base-check || status=1; \
+	$(MAKE) --no-print-directory mask-diff || status=1; \
+	$(MAKE) --no-print-directory metal-views || status=1; \
+	$(PIN) signoff run $(METAL_SIGNOFF_CONFIG) --out $(METAL_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	XCHECK_SOURCE=$(METAL_SRC) XCHECK_DIR=$(METAL)/xcheck tools/sim/xcheck.sh || status=1; \
+	$(call layout_checks,$(METAL_FINAL_ODB),$(METAL_FINAL_DEF),$(METAL)) \
+	$(MAKE) --no-print-directory check-views CHECK_VIEWS=$(METAL_VIEWS) CHECK_VIEWS_WORK=$(METAL)/check_views \
+	  VIEWS_NETLIST=$(METAL_VIEWS)/$(DESIGN_TOP).v VIEWS_SPEF=$(METAL_VIEWS)/$(DESIGN_TOP).spef || status=1; \
+	wait $$mutants || { tail -n 20 $(METAL)/metal_mutants.log; status=1; }; \
+	tail -n 1 $(METAL)/metal_mutants.log; \
+	echo "make signoff: release 1.3 $$([ $$status = 0 ] && echo passed every check || echo failed a check)"; \
+	[ $$status = 0 ]
 
 # ------------------------------------------------------------------------------
 # Functional ECO of release 1.2
@@ -523,4 +570,5 @@ signoff: $(RESULTS)/6_final.gds $(ECO_FINAL_ODB:.odb=.gds)
 # Sub-makes of the ECO run the stages above in a build folder of their own.
 ifeq ($(BUILD),build/flow)
 include eco/eco.mk
+include metal/metal.mk
 endif

@@ -202,8 +202,8 @@ dropped.
 -------------
 
 A pick takes a pending Alloc-ID by round robin over Alloc-ID numbers. An ONU
-u may use channel c when c is allowed for u (TUNE_CFG) and enabled (CONTROL,
-section 7.5). For an ONU u with last end e, a slot p on channel c is free when
+u may use channel c when c is allowed for u (TUNE_CFG) and enabled
+(CHANNEL_EN, section 7.5). For an ONU u with last end e, a slot p on channel c is free when
 its bitmap bit is 0, u may use c, its frame can be allocated, and its position
 lies after e (same channel as u's valid last channel) or after e + T (any
 other channel, or an invalid last channel). Without a valid end every free
@@ -287,14 +287,16 @@ The registers are listed below.
 =============  ============  ===  ==============================================
 Address        Name          Acc  Fields
 =============  ============  ===  ==============================================
-0x0000         ID            RO   0x4753_0101
+0x0000         ID            RO   0x4753_0102
 0x0004         CONTROL       RW   [0] scheduling enable (reset 1), [15:8] search
                                   limit in windows (reset 128, 0 acts as 1),
-                                  [19:16] channel enables, bit 16 + c for
-                                  channel c (reset 1111)
+                                  [19:16] the channel enables of CHANNEL_EN,
+                                  read only here
 0x0008         STATUS        RO   [0] initialization running, [15:8] open
                                   frames, [18:16] next frame to close, [19] a
                                   pulse has arrived since reset
+0x000C         CHANNEL_EN    RW   [19:16] channel enables, bit 16 + c for
+                                  channel c (reset 1111)
 0x0010         GRANT_COUNT   RO   grants issued, wrapping
 0x0014         FAIL_COUNT    RO   search failures (section 5.5), wrapping
 0x0018         DROP_COUNT    RO   grants dropped at a frame close, wrapping
@@ -314,8 +316,9 @@ Every table entry is 0 after a ``clk_core`` reset, so no Alloc-ID is enabled and
 no ONU has an allowed channel. The one exception is an entry that a write run
 again after the reset sets (section 8).
 
-The low byte of ID is the revision. This document describes revision 0x01
-(release 1.2), which reads 0x4753_0101. Release 1.1 reads 0x4753_0100.
+The low byte of ID is the revision. This document describes revision 0x02
+(release 1.3), which reads 0x4753_0102. Release 1.2 reads 0x4753_0101 and
+release 1.1 reads 0x4753_0100.
 
 7.3 Read data and unmapped addresses
 ------------------------------------
@@ -323,7 +326,8 @@ The low byte of ID is the revision. This document describes revision 0x01
 Every access is acknowledged, and ``cfg_rdata`` carries a defined value with
 every ``cfg_ack``, for a write as well as a read. A read returns the fields of
 section 7.2, and every bit outside them reads 0. An address that the map does
-not list reads 0. These are 0x000C, 0x0024 to 0x0FFF and 0x3000 to 0xFFFF.
+not list reads 0. These are 0x0024 to 0x0FFF and 0x3000 to 0xFFFF. Release
+1.2 and release 1.1 also leave 0x000C unmapped.
 
 A write to a read-only or unmapped address is ignored. The read data that
 acknowledges a write is listed below.
@@ -332,7 +336,6 @@ acknowledges a write is listed below.
 Address           ``cfg_rdata`` with the acknowledge of a write
 ================  ===============================================================
 0x0000 to 0x0020  the register as a read returned it just before the write
-                  (0 at 0x000C)
 0x0024 to 0x0FFF  0
 ALLOC_CFG         the entry after the write, as a read returns it, with the
                   backlog at that moment
@@ -363,23 +366,46 @@ ahead of it.
 7.5 Channel enables
 -------------------
 
-CONTROL [19:16] takes an upstream channel out of allocation without a change
-to the TUNE_CFG entries, for example while the channel's OLT receiver is under
-maintenance or has failed. A channel whose bit is 0 is disabled, and no ONU
-may use it (section 5.4). The field exists from revision 0x01 (release 1.2).
-Release 1.1 ignores bits [19:16] of a write and reads them as 0.
+CHANNEL_EN [19:16] takes an upstream channel out of allocation without a
+change to the TUNE_CFG entries, for example while the channel's OLT receiver
+is under maintenance or has failed. A channel whose bit is 0 is disabled, and
+no ONU may use it (section 5.4). The field reads back as written, and the read
+data that acknowledges a CHANNEL_EN write carries the enables from before the
+write (section 7.3). TUNE_CFG is unchanged, and a read of it returns the
+allowed channels as written, never masked by the enables.
 
-The field reads back as written, and the read data that acknowledges a CONTROL
-write carries the enables from before the write (section 7.3). The other
-fields of CONTROL behave as in release 1.1. TUNE_CFG is unchanged, and a read
-of it returns the allowed channels as written, never masked by the enables.
+CONTROL [19:16] reads the same enables, and a CONTROL write leaves them as
+they are. Software written for release 1.1, which writes a constant such as
+0x0000_8001 to CONTROL, therefore keeps every channel enabled. The enables
+came into the block with revision 0x01 (release 1.2), which holds them in
+CONTROL [19:16], so that a CONTROL write sets them. Revision 0x02 (release
+1.3) moves them to CHANNEL_EN. A driver reads the revision in ID (section 7.2)
+and writes the enables where that revision holds them. What each generation
+of driver gets on each revision is listed below.
 
-A CONTROL write sets every field. Software written for release 1.1 that writes
-a constant to CONTROL, such as 0x0000_8001 (scheduling enabled, search limit
-128), therefore writes 0 to [19:16] and disables every channel on release 1.2.
-A driver must set [19:16] in every CONTROL write, either by a read-modify-write
-of CONTROL or by writing 0xF there. It can tell the release from the revision
-in ID (section 7.2).
+=========================  ==================  ==================  ==================
+Driver                     Revision 0x00       Revision 0x01       Revision 0x02
+=========================  ==================  ==================  ==================
+release 1.1, constant      every channel       every channel       every channel
+CONTROL writes             enabled, no field   disabled by each    stays enabled
+                                               CONTROL write
+release 1.2, enables in    [19:16] ignored,    as specified        [19:16] of a write
+CONTROL [19:16]            read as 0                               ignored, the read
+                                                                   shows the enables
+                                                                   unchanged
+release 1.3, enables in    0x000C ignored,     0x000C ignored,     as specified
+CHANNEL_EN                 read as 0           read as 0
+=========================  ==================  ==================  ==================
+
+A release 1.2 driver that disables a channel through CONTROL has no effect on
+revision 0x02: the channel stays in allocation, and a read of CONTROL after
+the write shows its bit still 1, so a driver that checks its write finds the
+difference. A release 1.3 driver on an older revision finds 0x000C reading 0
+after a reset, where revision 0x02 reads 0x000F_0000, besides the revision
+in ID.
+
+The rules below are those of a CHANNEL_EN write. On revision 0x01 they hold
+for a CONTROL write.
 
 A pick made after the acknowledge of a write never yields a grant on a channel
 that the write disables. Allocation does not pause for the write. The core
@@ -445,27 +471,27 @@ and none fails. In both cases up to three jobs picked before the write still
 finish, and each of them that fails is credited and counted.
 
 The register port takes one access at a time, and a new request waits until
-the core has no access of its own left (section 7.1), so a CONTROL write never
-overlaps a TUNE_CFG write. The two take effect in the order of their
+the core has no access of its own left (section 7.1), so a CHANNEL_EN write
+never overlaps a TUNE_CFG write. The two take effect in the order of their
 acknowledges. A TUNE_CFG write pauses allocation until every job in flight is
-done, and allocation resumes before its acknowledge, so a CONTROL write that
-follows it meets no pause. A pick made after both acknowledges may use a
-channel when the TUNE_CFG write allows it and the CONTROL write enables it.
+done, and allocation resumes before its acknowledge, so a CHANNEL_EN write
+that follows it meets no pause. A pick made after both acknowledges may use a
+channel when the TUNE_CFG write allows it and the CHANNEL_EN write enables it.
 
 The resets act on the enables as listed below.
 
 ============  ==================================================================
 Reset         Effect on the enables
 ============  ==================================================================
-rst_core_n    The enables return to 1111 with the other CONTROL fields, so every
-              channel is back in allocation, and software must write CONTROL
-              again to keep a channel out. A CONTROL write that the core still
-              sees when the reset ends, which can be one acknowledged just
-              before the reset, is run again after the initialization sweep
-              (section 8), and the enables then take its value.
-rst_reg_n     The enables keep their value. A CONTROL write in progress is
+rst_core_n    The enables return to 1111 with the CONTROL fields, so every
+              channel is back in allocation, and software must write CHANNEL_EN
+              again to keep a channel out. A CHANNEL_EN write that the core
+              still sees when the reset ends, which can be one acknowledged
+              just before the reset, is run again after the initialization
+              sweep (section 8), and the enables then take its value.
+rst_reg_n     The enables keep their value. A CHANNEL_EN write in progress is
               finished by the core without an acknowledge, so the enables can
-              change although no ``cfg_ack`` is seen. Software reads CONTROL
+              change although no ``cfg_ack`` is seen. Software reads CHANNEL_EN
               after the reset to learn them.
 ============  ==================================================================
 
@@ -522,8 +548,9 @@ acknowledged up to about two ``clk_reg`` cycles before the end of a short core
 reset can then be run again, and each cycle that the master holds ``cfg_req``
 longer adds one.
 
-An access run a second time leaves the result of one run. A CONTROL write
-leaves the written value in CONTROL in place of its reset value. A table write
+An access run a second time leaves the result of one run. A CONTROL or
+CHANNEL_EN write leaves the written value in the register in place of its
+reset value. A table write
 writes the same entry again after the sweep has cleared the table. A read has
 no effect. The next request waits, with ``cfg_ack`` at 0, until the second run
 is done, which is after the sweep. It is then run with its own address and data

@@ -1129,3 +1129,146 @@ nets rerouted              5,000      about 1,300 new nets, the nets that gain
 setup slack given up       80 ps      +62.5 ps at SS aged stays for the wires
                                       of a chip-level fix
 =========================  =========  =========================================
+
+10 Metal-Only Change of Release 1.3
+===================================
+
+10.1 Method
+-----------
+
+Release 1.3 moves the channel enables into a register of their own,
+CHANNEL_EN at 0x000C (Interface Specification, section 7.6), because software
+written for release 1.1 writes a constant to CONTROL and so disables every
+channel on release 1.2. The change is made the way a fix to taped-out silicon
+is made: in metal and vias alone, on the spare cells of release 1.2 (section
+9.4), so that every base-layer mask is reused. No cell is added, removed,
+moved or resized, and the fill stays.
+
+The RTL change is the patch ``metal/channel_en_register.patch``, which
+``make metal-src`` applies to a copy of release 1.2's patched sources in
+``build/metal/src``. The patches of the two releases are kept apart: release
+1.2's stays in ``eco/``, and release 1.3's is applied after it. The copy is
+synthesized with the same script and settings, and the equivalence check
+compares that netlist with the layout, so it proves the hand-written gate
+change.
+
+Release 1.2's layout is rebuilt first, and ``make metal-base-check`` compares
+its final DEF and GDS with the checksums in ``metal/release_1_2.sha256``, as
+section 9.1 does for release 1.1. No tool computes a functional patch, so the
+gate change is written by hand. The stages run on the release 1.2 final
+database, each in a session of its own that saves its database in
+``build/metal/db``.
+
+=========  ===================  ===============================================
+Stage      Script               Action
+=========  ===================  ===============================================
+1 patch    metal/patch.tcl      spare pins lifted off their tie and connected,
+                                old pins moved, each edit checked against the
+                                net it replaces
+2 route    metal/route.tcl      global and detailed route of the changed nets
+                                alone on M2 to M5, every other net held under
+                                ``dont_touch``, antennas cured in metal
+3 final    flow variant metal   the flow's final report, SPEF and GDS merge
+=========  ===================  ===============================================
+
+10.2 Gate-Level Change
+----------------------
+
+In release 1.2 the write enable of the four enable flops and the read terms of
+CONTROL [19:16] take the word-1 decode (``eco_net_eco_cell_72_Y``) of the held
+register address. The change builds a word-3 decode and a word-1-or-3 decode
+from one spare group and moves those pins onto them. The word-1 decode keeps
+its other loads, the write of CONTROL [15:0] and the read of CONTROL [0], so
+CONTROL keeps every other field. The nets of the address bits are the
+inverted outputs of the ``creq_addr`` flops and their buffers.
+
+=============  ========  ===================================  =====================================
+Spare          Cell      Inputs                               Output and use
+=============  ========  ===================================  =====================================
+spare_16_0     NAND2x1   ~a[11], ~a[10]                       a[11:10] not zero
+spare_16_3     OAI21x1   a[2], a[2], a[9:4] zero              NAND of a[2] and a[9:4] zero
+spare_16_1     NOR2x1    the two outputs above                word 1 or 3
+spare_16_6     INVx2     word 1 or 3                          its complement
+spare_16_2     AOI21x1   complement, complement, ~a[3]        word 3
+spare_16_4     AO22x1    next read data bit 1 (twice),        next read data bit 1 with the ID
+                         local read capture, word 0           term, to ``creq_rdata[1]``
+=============  ========  ===================================  =====================================
+
+The old pins that move are listed below. ``metal/patch.tcl`` holds every
+edit with the net that it replaces, and stops if the database differs.
+
+==============================  ===  ==============  ============================================
+Instance                        Pin  New net         RTL change
+==============================  ===  ==============  ============================================
+``eco_cell_76``                 D    word 3          ``channel_en_write`` enables the four flops
+``eco_cell_114``                A2   word 1 or 3     CHANNEL_EN reads the enables, bit 16
+``eco_cell_133``                A2   word 1 or 3     CHANNEL_EN reads the enables, bit 17
+``eco_cell_141``                B    word 1 or 3     CHANNEL_EN reads the enables, bits 18, 19
+``eco_cell_101``                A2   tie low         ID bit 0 cleared
+``eco_cell_101``                A3   tie low         ID bit 0 cleared
+``creq_rdata[1]`` flop          D    AO22 output     ID bit 1 set
+==============================  ===  ==============  ============================================
+
+Six spare cells of group 16 are used. Group 16 lies at (48.8 um, 113 um),
+14 um from the address flops and 15 to 25 um from the read gates and the read
+data flop, nearer than any other group. The word-3 AOI21 drives
+``eco_cell_76`` 39 um away from group 16 rather than from group 17 beside that
+gate, because both its inputs lie at group 16, so one long wire is drawn
+instead of two. Only the used pins leave the tie net, and the unused spares
+keep their ties. Group 16 keeps its ``XOR2x2``, one ``INVx2``, ``BUFx2`` and
+``SDFHx1``, and the other 28 groups keep all ten cells, so 284 of the 290
+spare logic cells are left. No old gate is left unread by the change: the
+word-1 decode and the next read data of bit 1 keep loads. No spare flop is
+used, so the scan chains are unchanged.
+
+10.3 Layers
+-----------
+
+The changed nets are routed on M2 to M5, with M1 and V1 only where a way into
+a pin needs them. The clock trunks on M6 and M7, the supply straps on M8 and
+M9 and the vias from V5 up are held, and ``[frozen]`` of
+``signoff/grant_scheduler_metal.toml`` judges them through its ``layers``
+key. Every other net is under ``dont_touch`` while the router runs, so that
+no wire of release 1.2 moves to make way. The mask-change report (Integration
+Notes, section 10.5) XORs every layer of the GDS against release 1.2's and
+fails if a layer outside M1 to M5 and V1 to V4 differs.
+
+10.4 Identification Register
+----------------------------
+
+ID has no register of its own. Each bit is a term of that bit's read logic,
+the word-0 decode ANDed with the local read capture, present in the bits that
+read 1. Release 1.3 changes the revision from 0x01 to 0x02 in metal: bit 0's
+term is cut by tying the two word-0 inputs of its AO332 read gate low, and bit
+1 gains the term through the spare AO22, which ORs the word-0 capture into
+the read data flop's input.
+
+A later revision is changed the same way. A bit that goes from 1 to 0 has its
+term's inputs tied low, and a bit that goes from 0 to 1 takes one spare AO22,
+or a NAND2 pair, ORing the word-0 capture into its read data flop. Bit 0's
+term can be given back by moving the two pins off the tie net again. The next
+base-layer revision should draw the revision field from one tie cell for each
+bit, so that a revision change is a via change on one layer.
+
+10.5 Targets
+------------
+
+The change's own targets are goals in ``signoff/grant_scheduler_metal.toml``,
+besides the limits of the specification. They were set after the change had
+been routed and timed in the project's own session, and before the first
+sign-off run of release 1.3.
+
+=========================  =========  ===========================================
+Figure                     Target     Reason
+=========================  =========  ===========================================
+cells added                0          metal-only change
+cells removed              0          metal-only change
+cells moved                0          metal-only change
+cells resized              0          metal-only change
+nets rerouted              16         the nets that ``metal/patch.tcl`` connects
+                                      anew; every other net is held
+setup slack given up       20 ps      against release 1.2's +103.0 ps; the new
+                                      paths keep over 300 ps at SS aged, so only
+                                      the added pin loads and the coupling of
+                                      the new wires reach the worst paths
+=========================  =========  ===========================================
