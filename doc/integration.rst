@@ -554,3 +554,67 @@ Group  x, y (um)     Group  x, y (um)     Group  x, y (um)
 8      176.4, 48.6   18     112.4, 112.6  28     176.4, 176.6
 9      240.2, 47.2   19     144.8, 112.6
 =====  ============  =====  ============  =====  ============
+
+11 Release 1.3
+==============
+
+Release 1.3 moves the channel enables of release 1.2 into a register of their
+own, CHANNEL_EN, as a metal-only change on the release 1.2 layout (Design
+Specification, section 10). Every cell, its place and the fill are those of
+release 1.2, and so are the ports, pin shapes, pin order, outline and clock
+tree, which sign-off's ``frozen`` check compares with the release 1.2 final
+DEF, so sections 2 to 8 and 10 hold for release 1.3 apart from the figures
+below. Its views stand in ``views/metal`` (Hand-off Views, section 1), and
+``make metal-views`` writes them into ``build/metal/views``. The abstract is
+the same file as that of releases 1.1 and 1.2.
+
+11.1 Registers and Software
+---------------------------
+
+The register map changes as listed below (Interface Specification, sections
+7.2, 7.3 and 7.5).
+
+========  ============  ===========================================================
+Address   Register      Change in release 1.3
+========  ============  ===========================================================
+0x0000    ID            reads 0x4753_0102
+0x0004    CONTROL       [19:16] read the enables; a CONTROL write leaves them
+0x000C    CHANNEL_EN    new: [19:16] channel enables, bit 16 + c for channel c,
+                        reset 1111, other bits read 0; no longer unmapped
+========  ============  ===========================================================
+
+Software written for release 1.1, which writes a constant such as 0x0000_8001
+to CONTROL, keeps every channel enabled on release 1.3. A driver that controls
+the enables reads the revision in the low byte of ID and writes them to
+CONTROL [19:16] on revision 0x01 (release 1.2) and to CHANNEL_EN on revision
+0x02 (release 1.3); revision 0x00 (release 1.1) has none. A release 1.2 driver
+on release 1.3 cannot disable a channel: its writes to CONTROL [19:16] are
+ignored, and a read of CONTROL shows the enables as CHANNEL_EN holds them.
+The enables keep every rule of release 1.2 (Interface Specification, section
+7.5), with CHANNEL_EN in place of CONTROL.
+
+11.2 Masks
+----------
+
+The mask-change report (``make mask-diff``, ``scripts/mask_diff.py``) XORs
+every layer of the release 1.3 GDS against release 1.2's, across the whole
+hierarchy, and fails if a layer outside the fix's layers, M1 to M5 and V1 to
+V4, differs. The layers that differ, and so the masks to be made again, are
+listed below (run r17). Every other layer of the 43 in the two files,
+base layers, M1, V5 to V9, M6 to M9, pins and labels among them, is equal.
+
+=========  =====  =====================
+Layer      GDS    XOR area (um2)
+=========  =====  =====================
+V1         21/0   0.015
+M2         20/0   0.358
+V2         25/0   0.030
+M3         30/0   1.136
+V3         35/0   0.022
+M4         40/0   3.159
+V4         45/0   0.023
+M5         50/0   3.282
+=========  =====  =====================
+
+Eight masks are made again: V1 to V4 and M2 to M5. M1 is unchanged, because
+the router reached the pins from M2.

@@ -106,7 +106,11 @@ PYTHON_EXE   ?= python3
 
 .PHONY: mask-diff
 
-mask-diff: $(METAL_RESULTS)/6_final.gds $(RELEASE_12_GDS)
+# MASK_NEW names another GDS, such as a damaged copy, which is then compared
+# as it stands.
+MASK_NEW ?= $(METAL_RESULTS)/6_final.gds
+
+mask-diff: $(if $(filter $(METAL_RESULTS)/6_final.gds,$(MASK_NEW)),$(MASK_NEW))
 	@mkdir -p $(METAL)
-	$(PIN) $(PYTHON_EXE) scripts/mask_diff.py --old $(RELEASE_12_GDS) --new $(METAL_RESULTS)/6_final.gds \
+	$(PIN) $(PYTHON_EXE) scripts/mask_diff.py --old $(RELEASE_12_GDS) --new $(MASK_NEW) \
 	  --allow $(METAL_LAYERS) --report $(METAL)/mask_diff.rst --threads $(THREADS) 2>&1 | tee $(METAL)/mask_diff.log

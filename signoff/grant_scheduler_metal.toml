@@ -178,3 +178,31 @@ from   = ["u_cfg_bridge.rdata_hold"]
 to     = ["u_cfg_bridge.cfg_rdata"]
 reason = "held on clk_core while the done level is up; the port captures it when its synchronized done level rises"
 
+
+# ------------------------------------------------------------------------------
+# Planted faults
+# ------------------------------------------------------------------------------
+# The project's checks that are new with release 1.3, each planted on its own
+# inputs as make signoff runs it: the mask-change report on a copy of the
+# release 1.3 GDS with one cell moved by a site and on one with a filler taken
+# out, and the checksum check of the rebuilt release 1.2 layout.
+[[fault]]
+name    = "mask_cell_moved"
+needs   = ["build/flow/orfs/results/asap7/grant_scheduler/eco/6_final.gds", "build/flow/orfs/results/asap7/grant_scheduler/metal/6_final.gds"]
+build   = "make -f tests/cases/faults.mk gds-cell-moved PLANT=yes FAULT_GDS=build/flow/orfs/results/asap7/grant_scheduler/metal/6_final.gds"
+command = "make mask-diff THREADS=2 FIRST_CPU=12 MASK_NEW=build/flow/orfs/results/asap7/grant_scheduler/metal/6_final_cell_moved.gds"
+says    = "MASK_DIFF FAIL"
+
+[[fault]]
+name    = "mask_filler_removed"
+needs   = ["build/flow/orfs/results/asap7/grant_scheduler/eco/6_final.gds", "build/flow/orfs/results/asap7/grant_scheduler/metal/6_final.gds"]
+build   = "make -f tests/cases/faults.mk gds-filler-removed PLANT=yes FAULT_GDS=build/flow/orfs/results/asap7/grant_scheduler/metal/6_final.gds"
+command = "make mask-diff THREADS=2 FIRST_CPU=12 MASK_NEW=build/flow/orfs/results/asap7/grant_scheduler/metal/6_final_filler_removed.gds"
+says    = "MASK_DIFF FAIL"
+
+[[fault]]
+name    = "release_1_2_layout_changed"
+needs   = ["build/flow/orfs/results/asap7/grant_scheduler/eco/6_final.def", "build/flow/orfs/results/asap7/grant_scheduler/eco/6_final.gds"]
+build   = "make -f tests/cases/faults.mk release-12-layout-changed PLANT=yes"
+command = "python3 scripts/eco_base.py --def build/flow/orfs/results/asap7/grant_scheduler/eco/6_final.def --gds build/flow/orfs/results/asap7/grant_scheduler/eco/6_final.gds --expected metal/release_1_2.sha256"
+says    = "FAIL def checksum"

@@ -16,11 +16,13 @@ endif
 
 include tools/tools.mk
 
-FINAL := build/flow/orfs/results/asap7/grant_scheduler/base
+FINAL     := build/flow/orfs/results/asap7/grant_scheduler/base
+ECO_FINAL := build/flow/orfs/results/asap7/grant_scheduler/eco
 
 .PHONY: reset-sync-no-clear scan-crossed-chains clock-late-register clock-trunk-off-layer \
         hold-on-port views-damaged macro-turned notch-open slvt-heavy count-doubled \
-        trunk-spacing-squeezed base-layout-changed
+        trunk-spacing-squeezed base-layout-changed release-12-layout-changed gds-cell-moved \
+        gds-filler-removed
 
 # ------------------------------------------------------------------------------
 # RTL
@@ -82,3 +84,22 @@ trunk-spacing-squeezed:
 base-layout-changed:
 	awk -f tests/cases/base_layout_moved.awk $(FINAL)/6_final.def > $(FINAL)/6_final.def.new
 	mv $(FINAL)/6_final.def.new $(FINAL)/6_final.def
+
+# One component moved by one site in the rebuilt release 1.2 DEF
+release-12-layout-changed:
+	awk -f tests/cases/base_layout_moved.awk $(ECO_FINAL)/6_final.def > $(ECO_FINAL)/6_final.def.new
+	mv $(ECO_FINAL)/6_final.def.new $(ECO_FINAL)/6_final.def
+
+# ------------------------------------------------------------------------------
+# Final GDS
+# ------------------------------------------------------------------------------
+# Each target writes a damaged copy beside FAULT_GDS and leaves FAULT_GDS as
+# it is.
+PYTHON_EXE ?= python3
+FAULT_GDS  ?= $(FINAL)/6_final.gds
+
+gds-cell-moved:
+	$(PYTHON_EXE) tests/cases/gds_damage.py move $(FAULT_GDS) $(FAULT_GDS:.gds=_cell_moved.gds)
+
+gds-filler-removed:
+	$(PYTHON_EXE) tests/cases/gds_damage.py unfill $(FAULT_GDS) $(FAULT_GDS:.gds=_filler_removed.gds)
