@@ -106,11 +106,10 @@ PYTHON_EXE   ?= python3
 
 .PHONY: mask-diff
 
-# MASK_NEW names another GDS, such as a damaged copy, which is then compared
-# as it stands.
+# Nothing is rebuilt: the two layouts must exist (make metal).
 MASK_NEW ?= $(METAL_RESULTS)/6_final.gds
 
-mask-diff: $(if $(filter $(METAL_RESULTS)/6_final.gds,$(MASK_NEW)),$(MASK_NEW))
+mask-diff:
 	@mkdir -p $(METAL)
 	$(PIN) $(PYTHON_EXE) scripts/mask_diff.py --old $(RELEASE_12_GDS) --new $(MASK_NEW) \
 	  --allow $(METAL_LAYERS) --report $(METAL)/mask_diff.rst --threads $(THREADS) 2>&1 | tee $(METAL)/mask_diff.log

@@ -190,14 +190,14 @@ reason = "held on clk_core while the done level is up; the port captures it when
 name    = "mask_cell_moved"
 needs   = ["build/flow/orfs/results/asap7/grant_scheduler/eco/6_final.gds", "build/flow/orfs/results/asap7/grant_scheduler/metal/6_final.gds"]
 build   = "make -f tests/cases/faults.mk gds-cell-moved PLANT=yes FAULT_GDS=build/flow/orfs/results/asap7/grant_scheduler/metal/6_final.gds"
-command = "make mask-diff THREADS=2 FIRST_CPU=12 MASK_NEW=build/flow/orfs/results/asap7/grant_scheduler/metal/6_final_cell_moved.gds"
+command = "make mask-diff THREADS=2 FIRST_CPU=12"
 says    = "MASK_DIFF FAIL"
 
 [[fault]]
 name    = "mask_filler_removed"
 needs   = ["build/flow/orfs/results/asap7/grant_scheduler/eco/6_final.gds", "build/flow/orfs/results/asap7/grant_scheduler/metal/6_final.gds"]
 build   = "make -f tests/cases/faults.mk gds-filler-removed PLANT=yes FAULT_GDS=build/flow/orfs/results/asap7/grant_scheduler/metal/6_final.gds"
-command = "make mask-diff THREADS=2 FIRST_CPU=12 MASK_NEW=build/flow/orfs/results/asap7/grant_scheduler/metal/6_final_filler_removed.gds"
+command = "make mask-diff THREADS=2 FIRST_CPU=12"
 says    = "MASK_DIFF FAIL"
 
 [[fault]]

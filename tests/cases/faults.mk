@@ -93,13 +93,14 @@ release-12-layout-changed:
 # ------------------------------------------------------------------------------
 # Final GDS
 # ------------------------------------------------------------------------------
-# Each target writes a damaged copy beside FAULT_GDS and leaves FAULT_GDS as
-# it is.
+# Each target damages FAULT_GDS in place.
 PYTHON_EXE ?= python3
 FAULT_GDS  ?= $(FINAL)/6_final.gds
 
 gds-cell-moved:
-	$(PYTHON_EXE) tests/cases/gds_damage.py move $(FAULT_GDS) $(FAULT_GDS:.gds=_cell_moved.gds)
+	$(PYTHON_EXE) tests/cases/gds_damage.py move $(FAULT_GDS) $(FAULT_GDS:.gds=_damaged.gds)
+	mv $(FAULT_GDS:.gds=_damaged.gds) $(FAULT_GDS)
 
 gds-filler-removed:
-	$(PYTHON_EXE) tests/cases/gds_damage.py unfill $(FAULT_GDS) $(FAULT_GDS:.gds=_filler_removed.gds)
+	$(PYTHON_EXE) tests/cases/gds_damage.py unfill $(FAULT_GDS) $(FAULT_GDS:.gds=_damaged.gds)
+	mv $(FAULT_GDS:.gds=_damaged.gds) $(FAULT_GDS)
