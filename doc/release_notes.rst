@@ -9,7 +9,7 @@ Upstream Grant Scheduler: Release Notes
 The sections are lettered, so that their numbers are not read as release
 numbers.
 
-A Release 1.2
+B Release 1.2
 =============
 
 Release 1.2 adds the per-channel allocation enable of CONTROL [19:16] and the
@@ -21,7 +21,7 @@ change is the patch ``eco/channel_enable.patch`` to a copy of the RTL,
 testbench and model, and ``signoff/grant_scheduler_eco.toml`` signs it off with
 the same limits, a frozen table and its own goals.
 
-A.1 Changes
+B.1 Changes
 -----------
 
 The changes against release 1.1 are listed below.
@@ -50,7 +50,7 @@ scan checks                    the scan flush and floorplan checks count a scan 
                                every output open; the layout scripts are unchanged
 =============================  ===========================================================
 
-A.2 Closed
+B.2 Closed
 ----------
 
 Release 1.2 is signed off (run record r16). A clean checkout of 99f64eb
@@ -69,21 +69,21 @@ among them (least 0.066 um on M6, 0.071 um on M7), once the scan flush and
 floorplan checks counted the 29 tied spare flops apart (d41d44b, run again on
 the r16 layout).
 
-A.3 Open
+B.3 Open
 --------
 
 Nothing is on the list of open items (``signoff/pending`` is empty). The
 weaknesses of release 1.1 stay, and the README lists those of the change,
 among them that the spare scan flops are on no chain.
 
-A.4 Not run
+B.4 Not run
 -----------
 
 * The whole ``make signoff`` after d41d44b: only its two changed scan checks
   were run again, on the layouts of r16.
 * A ``--seed`` draw of mutants or DRC windows.
 
-B Release 1.1
+C Release 1.1
 =============
 
 Release 1.1 is commit 26f5c1c. Its layout, views and record come from run
@@ -99,7 +99,7 @@ RTL, the constraints and the outline are those of release 1.0. The commits
 after 26f5c1c add documents, run records, the drop maps and their make
 target.
 
-B.1 Changes
+C.1 Changes
 -----------
 
 The changes against release 1.0 are listed below, each with its run.
@@ -132,7 +132,7 @@ clock check                    ``make signoff`` runs the skew script on the extr
                                SPEF of the routed layout (r12, section 4)
 =============================  ===========================================================
 
-B.2 Closed
+C.2 Closed
 ----------
 
 The items below are closed in release 1.1, each with its figure from r12 or
@@ -159,7 +159,7 @@ r13.
 * The project's own checks, each with a planted fault that sign-off's
   ``faults`` check runs (ten in all).
 
-B.3 Open
+C.3 Open
 --------
 
 Nothing is on the list of open items (``signoff/pending`` is empty). The
@@ -182,7 +182,7 @@ weaknesses below stay, with their figures.
 * Write acknowledges of the register port return address-dependent read data
   (Interface Specification, section 7.3), as documented.
 
-B.4 Not run
+C.4 Not run
 -----------
 
 The items below were not run for release 1.1.
@@ -192,7 +192,7 @@ The items below were not run for release 1.1.
 * A top-level integration of the views.
 * A ``--seed`` draw of mutants or DRC windows.
 
-C Release 1.0
+D Release 1.0
 =============
 
 Release 1.0 is commit 5c6dc5e. Its layout, views and figures come from run
@@ -209,7 +209,7 @@ their tolerances. No bar failed. A release run compares the figures with the
 record, so it follows the recording run as a run of its own: the command
 refuses both flags in one run.
 
-C.1 Contents
+D.1 Contents
 ------------
 
 The release contains the items below.
@@ -232,7 +232,7 @@ Run records            ``runs/``, the run table and ``runs/signoff.csv``
 The GDS, the routed netlist and its SPEF are rebuilt by ``make views`` and
 are not committed.
 
-C.2 Closed
+D.2 Closed
 ----------
 
 The items below are closed in release 1.0, each with its figure from r09.
@@ -254,7 +254,7 @@ The items below are closed in release 1.0, each with its figure from r09.
 * The project's own checks, each with a planted fault that sign-off's
   ``faults`` check runs.
 
-C.3 Open
+D.3 Open
 --------
 
 Nothing is on the list of open items (``signoff/pending`` is empty). The
@@ -278,7 +278,7 @@ weaknesses below stay, with their figures.
 * Write acknowledges of the register port return address-dependent read data
   (Interface Specification, section 7.3), as documented.
 
-C.4 Not run
+D.4 Not run
 -----------
 
 The items below were not run for release 1.0.

@@ -279,7 +279,7 @@ maintenance phase, and then lets picks go on; it is acknowledged after its
 write. A read of TUNE_CFG returns end_valid already ANDed with its frame being
 open.
 
-A CONTROL write holds no picks. A window whose rows were chosen before the
+A write of the enables holds no picks. A window whose rows were chosen before the
 channel enables change and whose search starts after it takes its rows from
 the old enables and its search from the new. Only the search places a grant,
 so no grant lands on a channel just disabled, but the job can pay for it. After
@@ -433,9 +433,11 @@ ends more than one ``clk_core`` cycle before the request level falls
 5.7 Channel enables
 -------------------
 
-The channel enables of CONTROL [19:16] exist from revision 0x01 (release 1.2).
-They are four flops in ``core_regs``, ``channel_enable[3:0]``, reset to 1111
-and loaded by the CONTROL write together with its other fields. A job reads
+The channel enables exist from revision 0x01 (release 1.2). They are four
+flops in ``core_regs``, ``channel_enable[3:0]``, reset to 1111. In release
+1.2 the CONTROL write loads them together with its other fields. From release
+1.3 the CHANNEL_EN write loads them, CONTROL writes leave them, and both
+registers read them in [19:16] (section 10). A job reads
 its allowed channels from two copies of its tuning entry, ``w_entry`` for the
 window choice and ``m_entry`` for the search. The top level ANDs the enables
 into the allowed bits of both on their way from ``u_tuning``, as listed below.
@@ -539,9 +541,10 @@ Register                                Bits   Kind     Cause
 The load condition also reaches ``hold_addr[1:0]`` and ``hold_wdata[31:20]``, which
 synthesis drops as unread in both releases.
 
-The core takes a CONTROL write at the edge X at which ``core_regs`` starts the
-access from idle. The enables change at X, and ``creq_done`` rises at X with
-the CONTROL read data from before the write. The bridge sets ``done_level`` at
+The core takes a write of the enables (CONTROL in release 1.2, CHANNEL_EN from
+release 1.3) at the edge X at which ``core_regs`` starts the access from idle.
+The enables change at X, and ``creq_done`` rises at X with the register's read
+data from before the write. The bridge sets ``done_level`` at
 X+1. On ``clk_reg`` the level passes the two flops of ``u_sync_done``, and the
 port state raises ``cfg_ack`` at the next edge, which is the third ``clk_reg``
 edge after X+1 and at least two ``clk_reg`` periods after it. At 900 and
