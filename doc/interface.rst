@@ -394,15 +394,26 @@ CONTROL [19:16]            read as 0                               ignored, the 
                                                                    shows the enables
                                                                    unchanged
 release 1.3, enables in    0x000C ignored,     0x000C ignored,     as specified
-CHANNEL_EN                 read as 0           read as 0
+CHANNEL_EN                 read as 0           read as 0; each
+                                               CONTROL write sets
+                                               the enables from
+                                               [19:16]
 =========================  ==================  ==================  ==================
 
 A release 1.2 driver that disables a channel through CONTROL has no effect on
 revision 0x02: the channel stays in allocation, and a read of CONTROL after
-the write shows its bit still 1, so a driver that checks its write finds the
-difference. A release 1.3 driver on an older revision finds 0x000C reading 0
-after a reset, where revision 0x02 reads 0x000F_0000, besides the revision
-in ID.
+the write shows its bit still 1, so only a driver that checks its write finds
+the difference. Such a driver must be updated. A driver tells the revisions
+apart by the exact revision in ID alone, since CHANNEL_EN reads 0 on every
+revision once all four channels are disabled.
+
+Every CONTROL write must still carry the wanted enables in [19:16], which
+revision 0x02 ignores: a constant such as 0x0000_8001 written to CONTROL on
+revision 0x01 disables every channel, whatever driver writes it. Software
+that must run on revisions 0x01 and 0x02 alike writes the enables to
+CHANNEL_EN and sets the same value in CONTROL [19:16] in every CONTROL write.
+Revision 0x01 ignores the write to 0x000C, and revision 0x02 ignores CONTROL
+[19:16].
 
 The rules below are those of a CHANNEL_EN write. On revision 0x01 they hold
 for a CONTROL write.

@@ -1140,7 +1140,7 @@ setup slack given up       80 ps      +62.5 ps at SS aged stays for the wires
 -----------
 
 Release 1.3 moves the channel enables into a register of their own,
-CHANNEL_EN at 0x000C (Interface Specification, section 7.6), because software
+CHANNEL_EN at 0x000C (Interface Specification, sections 7.2 and 7.5), because software
 written for release 1.1 writes a constant to CONTROL and so disables every
 channel on release 1.2. The change is made the way a fix to taped-out silicon
 is made: in metal and vias alone, on the spare cells of release 1.2 (section
@@ -1233,7 +1233,7 @@ M9 and the vias from V5 up are held, and ``[frozen]`` of
 ``signoff/grant_scheduler_metal.toml`` judges them through its ``layers``
 key. Every other net is under ``dont_touch`` while the router runs, so that
 no wire of release 1.2 moves to make way. The mask-change report (Integration
-Notes, section 10.5) XORs every layer of the GDS against release 1.2's and
+Notes, section 11.2) XORs every layer of the GDS against release 1.2's and
 fails if a layer outside M1 to M5 and V1 to V4 differs.
 
 10.4 Identification Register
