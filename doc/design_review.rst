@@ -433,3 +433,107 @@ testbench, and the mutants are the project's own, in
        listed.
      - ``config``, which fails any grant on a disabled channel less than 16
        cycles before ``cfg_ack``
+
+6 Review of the Channel Enable Register
+=======================================
+
+The change of release 1.3 (Interface Specification, sections 7.2, 7.3 and 7.5;
+Design Specification, section 10) was reviewed by one reviewer who had no
+part in it, from the requirements, the specification, the RTL patch and the
+planned gate change. The review ran beside the first trial of the gate change
+on the layout, so the reviewer also read the edit report of that trial (28 pin
+edits on six spares of group 16). The reviewer worked concrete cases through
+it: drivers of each release on each revision, the acknowledge data, aliasing
+of the new decode over every value of address bits [15:2], the in-flight
+bound under a CHANNEL_EN write, resets of either domain in the middle of a
+write, the register port's crossing, scan, and the new paths' timing. The
+gate change was also checked by a bit-parallel evaluation of the edited
+``core_regs`` cones of the release 1.2 netlist over two seeds of 4,194,304
+random patterns, which is a spot check, not a proof; the sign-off equivalence
+check is the proof. Findings M1 to M8 are listed below. The cases that showed
+no fault are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - A driver written for the release 1.3 map writes a constant such as
+       0x0000_8001 to CONTROL. On a release 1.2 part that write disables
+       every channel, so the fault of release 1.2 returns in a mixed fleet.
+     - high
+     - Section 7.5 requires every CONTROL write to carry the wanted enables in
+       [19:16], and gives one recipe for revisions 0x01 and 0x02 alike: the
+       enables in CHANNEL_EN and the same value in CONTROL [19:16]. The table
+       of drivers and revisions says so.
+     - On release 1.3 every CONTROL write of the bench carries the complement
+       of the enables in [19:16] and checks that it is ignored (every run).
+       On release 1.2 a write to 0x000C is checked as ignored with the
+       unmapped words (``feedback`` of its own bench), and CONTROL [19:16] is
+       its specified field. Release 1.2's bench is not changed.
+   * - M2
+     - A release 1.2 driver takes channel 2 out for receiver maintenance by
+       writing 0x000B_8001 to CONTROL on a release 1.3 part. The write is
+       ignored and grants go on to the failed receiver, and only a driver that
+       reads CONTROL back notices.
+     - medium
+     - None in the block, since the move of the enables is the fix of release
+       1.3. Section 7.5, the Integration Notes (section 11.1) and the Release
+       Notes state that such a driver must be updated and must match the
+       revision in ID exactly.
+     - ``config``: release 1.1 constants and complemented enables written to
+       CONTROL in mid-traffic, with grants on all four channels after each
+       acknowledge and CHANNEL_EN unchanged
+   * - M3
+     - The first patch of release 1.3 held only the RTL, so the release 1.3
+       bench still expected ID 0x4753_0101 and set the enables through
+       CONTROL.
+     - medium
+     - The testbench and model changes are in ``metal/channel_en_register.patch``.
+     - every run of the release 1.3 bench; the change's nine mutants
+       (``scripts/metal_mutants.sh``), one of them a word-3 decode without
+       address bit 3
+   * - M4
+     - No run record of release 1.3 gave the equivalence of the routed
+       netlist, DRC, LVS, timing of both corners and modes, the gate-level
+       simulation and the spares left.
+     - medium
+     - Run record r17.
+     - ``make signoff`` of run r17 on all three releases
+   * - M5
+     - The word-3 AOI21 drives ``eco_cell_76`` over 39 um below M6, and no
+       report gave that net's transition or the hold of the new address
+       paths.
+     - low
+     - None needed. On the extracted layout at SS (without the grade file's
+       derates) the changed nets' transitions are 27 to 79 ps against the
+       120 ps limit, and the endpoints of the change keep at least 216 ps of
+       setup and 80 ps of hold slack at SS and 39 ps of hold at FF (run r17).
+     - sign-off's ``slack`` and ``electrical`` checks of run r17
+   * - M6
+     - Scan patterns of release 1.2 miscompare on release 1.3 at read data
+       bits 0, 1 and 16 to 19. Pin A1 of ``eco_cell_101`` can no longer be
+       tested, and the spares with paired inputs add redundant faults.
+     - low
+     - None in the block. The patterns must be generated again from the
+       release 1.3 netlist; the project has no test pattern generator, so the
+       change in coverage is not known. Listed in the Release Notes.
+     - not covered
+   * - M7
+     - Design Specification 10.1 cited a section 7.6 of the Interface
+       Specification, and 10.3 a section 10.5 of the Integration Notes,
+       neither of which exists.
+     - low
+     - Corrected.
+     - none needed
+   * - M8
+     - Section 7.5 suggested telling revisions apart by reading 0x000C, which
+       reads 0 on release 1.3 too once all four channels are disabled.
+     - low
+     - Section 7.5 tells drivers to use the revision in ID alone.
+     - none needed
