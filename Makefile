@@ -462,8 +462,8 @@ drop-maps:
 # ------------------------------------------------------------------------------
 # Rebuilds every stage of releases 1.1, 1.2 and 1.3 to GDS and the hand-off
 # views, then runs the whole sign-off command and the project's own checks on
-# each final layout. The three releases run side by side, each on five cores
-# of its own, and the target fails when any check of any release fails.
+# each final layout. The three sign-off runs go side by side, each on five
+# cores of its own, and the target fails when any check of any release fails.
 SIGNOFF_OUT  ?= $(BUILD)/signoff
 SIGNOFF_ARGS ?=
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
@@ -500,69 +500,51 @@ define layout_checks
 	$(MAKE) --no-print-directory instance-count CHECK_DEF=$(2) || status=1;
 endef
 
-.PHONY: signoff signoff-base signoff-eco signoff-metal
+.PHONY: signoff
 
+# The three sign-off runs and the bench against each change's own mutants run
+# side by side as plain commands. Every step through make runs one at a time,
+# before and beside them, because stages decide on their stamps and two makes
+# at once would race on those.
 signoff: $(RESULTS)/6_final.gds $(ECO_FINAL_ODB:.odb=.gds) $(METAL_FINAL_ODB:.odb=.gds)
-	@mkdir -p $(BUILD)
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-base THREADS=$(SIGNOFF_THREADS) FIRST_CPU=$(SIGNOFF_CPUS_BASE) \
-	  > $(BUILD)/signoff_base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory signoff-eco THREADS=$(SIGNOFF_THREADS) FIRST_CPU=$(SIGNOFF_CPUS_ECO) \
-	  > $(BUILD)/signoff_eco.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory signoff-metal THREADS=$(SIGNOFF_THREADS) FIRST_CPU=$(SIGNOFF_CPUS_METAL) \
-	  > $(BUILD)/signoff_metal.log 2>&1 & metal=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; wait $$metal || status=1; \
-	for release in base eco metal; do \
-	    grep -h '^SIGNOFF \|^make signoff:' $(BUILD)/signoff_$$release.log || echo "make signoff: no verdict in $(BUILD)/signoff_$$release.log"; \
-	done; \
-	[ $$status = 0 ]
-
-# Release 1.1
-signoff-base: $(RESULTS)/6_final.gds
-	@status=0; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(PIN) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	tools/sim/xcheck.sh || status=1; \
-	$(call layout_checks,$(FINAL_ODB),$(FINAL_DEF),$(BUILD)) \
-	$(MAKE) --no-print-directory check-views || status=1; \
-	echo "make signoff: release 1.1 $$([ $$status = 0 ] && echo passed every check || echo failed a check)"; \
-	[ $$status = 0 ]
-
-# Release 1.2, with the bench against the ECO's own mutants beside the rest
-signoff-eco: $(ECO_FINAL_ODB:.odb=.gds)
-	@status=0; \
-	mkdir -p $(ECO); \
-	$(PIN) scripts/eco_mutants.sh > $(ECO)/eco_mutants.log 2>&1 & mutants=$$!; \
-	$(MAKE) --no-print-directory eco-base-check || status=1; \
-	$(MAKE) --no-print-directory eco-views || status=1; \
-	$(PIN) signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	XCHECK_SOURCE=$(ECO_SRC) XCHECK_DIR=$(ECO)/xcheck tools/sim/xcheck.sh || status=1; \
-	$(call layout_checks,$(ECO_FINAL_ODB),$(ECO_FINAL_DEF),$(ECO)) \
+	@mkdir -p $(ECO) $(METAL)
+	@base=0; eco=0; metal=0; \
+	$(MAKE) --no-print-directory views || base=1; \
+	$(MAKE) --no-print-directory eco-base-check || eco=1; \
+	$(MAKE) --no-print-directory eco-views || eco=1; \
+	$(MAKE) --no-print-directory metal-base-check || metal=1; \
+	$(MAKE) --no-print-directory metal-views || metal=1; \
+	$(MAKE) --no-print-directory mask-diff THREADS=2 FIRST_CPU=$(SIGNOFF_CPUS_METAL) || metal=1; \
+	cpus() { echo $$1-$$(($$1 + $(SIGNOFF_THREADS) - 1)); }; \
+	taskset -c $$(cpus $(SIGNOFF_CPUS_BASE)) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) \
+	  -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_base.log 2>&1 & base_run=$$!; \
+	taskset -c $$(cpus $(SIGNOFF_CPUS_ECO)) signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) \
+	  -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_eco.log 2>&1 & eco_run=$$!; \
+	taskset -c $$(cpus $(SIGNOFF_CPUS_METAL)) signoff run $(METAL_SIGNOFF_CONFIG) --out $(METAL_SIGNOFF_OUT) \
+	  -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_metal.log 2>&1 & metal_run=$$!; \
+	taskset -c $$(cpus $(SIGNOFF_CPUS_ECO)) scripts/eco_mutants.sh > $(ECO)/eco_mutants.log 2>&1 & eco_mutants=$$!; \
+	taskset -c $$(cpus $(SIGNOFF_CPUS_METAL)) scripts/metal_mutants.sh > $(METAL)/metal_mutants.log 2>&1 & metal_mutants=$$!; \
+	tools/sim/xcheck.sh || base=1; \
+	XCHECK_SOURCE=$(ECO_SRC) XCHECK_DIR=$(ECO)/xcheck tools/sim/xcheck.sh || eco=1; \
+	XCHECK_SOURCE=$(METAL_SRC) XCHECK_DIR=$(METAL)/xcheck tools/sim/xcheck.sh || metal=1; \
+	status=0; $(call layout_checks,$(FINAL_ODB),$(FINAL_DEF),$(BUILD)) [ $$status = 0 ] || base=1; \
+	$(MAKE) --no-print-directory check-views || base=1; \
+	status=0; $(call layout_checks,$(ECO_FINAL_ODB),$(ECO_FINAL_DEF),$(ECO)) [ $$status = 0 ] || eco=1; \
 	$(MAKE) --no-print-directory check-views CHECK_VIEWS=$(ECO_VIEWS) CHECK_VIEWS_WORK=$(ECO)/check_views \
-	  VIEWS_NETLIST=$(ECO_VIEWS)/$(DESIGN_TOP).v VIEWS_SPEF=$(ECO_VIEWS)/$(DESIGN_TOP).spef || status=1; \
-	wait $$mutants || { tail -n 20 $(ECO)/eco_mutants.log; status=1; }; \
-	tail -n 1 $(ECO)/eco_mutants.log; \
-	echo "make signoff: release 1.2 ECO $$([ $$status = 0 ] && echo passed every check || echo failed a check)"; \
-	[ $$status = 0 ]
-
-# Release 1.3, with the bench against its own mutants and the mask-change
-# report against release 1.2
-signoff-metal: $(METAL_FINAL_ODB:.odb=.gds)
-	@status=0; \
-	mkdir -p $(METAL); \
-	$(PIN) scripts/metal_mutants.sh > $(METAL)/metal_mutants.log 2>&1 & mutants=$$!; \
-	$(MAKE) --no-print-directory metal-base-check || status=1; \
-	$(MAKE) --no-print-directory mask-diff || status=1; \
-	$(MAKE) --no-print-directory metal-views || status=1; \
-	$(PIN) signoff run $(METAL_SIGNOFF_CONFIG) --out $(METAL_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	XCHECK_SOURCE=$(METAL_SRC) XCHECK_DIR=$(METAL)/xcheck tools/sim/xcheck.sh || status=1; \
-	$(call layout_checks,$(METAL_FINAL_ODB),$(METAL_FINAL_DEF),$(METAL)) \
+	  VIEWS_NETLIST=$(ECO_VIEWS)/$(DESIGN_TOP).v VIEWS_SPEF=$(ECO_VIEWS)/$(DESIGN_TOP).spef || eco=1; \
+	status=0; $(call layout_checks,$(METAL_FINAL_ODB),$(METAL_FINAL_DEF),$(METAL)) [ $$status = 0 ] || metal=1; \
 	$(MAKE) --no-print-directory check-views CHECK_VIEWS=$(METAL_VIEWS) CHECK_VIEWS_WORK=$(METAL)/check_views \
-	  VIEWS_NETLIST=$(METAL_VIEWS)/$(DESIGN_TOP).v VIEWS_SPEF=$(METAL_VIEWS)/$(DESIGN_TOP).spef || status=1; \
-	wait $$mutants || { tail -n 20 $(METAL)/metal_mutants.log; status=1; }; \
-	tail -n 1 $(METAL)/metal_mutants.log; \
-	echo "make signoff: release 1.3 $$([ $$status = 0 ] && echo passed every check || echo failed a check)"; \
-	[ $$status = 0 ]
+	  VIEWS_NETLIST=$(METAL_VIEWS)/$(DESIGN_TOP).v VIEWS_SPEF=$(METAL_VIEWS)/$(DESIGN_TOP).spef || metal=1; \
+	wait $$base_run || base=1; wait $$eco_run || eco=1; wait $$metal_run || metal=1; \
+	wait $$eco_mutants || { tail -n 20 $(ECO)/eco_mutants.log; eco=1; }; \
+	wait $$metal_mutants || { tail -n 20 $(METAL)/metal_mutants.log; metal=1; }; \
+	for release in base eco metal; do tail -n 1 $(BUILD)/signoff_$$release.log; done; \
+	tail -n 1 $(ECO)/eco_mutants.log; tail -n 1 $(METAL)/metal_mutants.log; \
+	verdict() { [ $$1 = 0 ] && echo passed every check || echo failed a check; }; \
+	echo "make signoff: release 1.1 $$(verdict $$base)"; \
+	echo "make signoff: release 1.2 ECO $$(verdict $$eco)"; \
+	echo "make signoff: release 1.3 $$(verdict $$metal)"; \
+	[ $$base = 0 ] && [ $$eco = 0 ] && [ $$metal = 0 ]
 
 # ------------------------------------------------------------------------------
 # Functional ECO of release 1.2
