@@ -506,7 +506,7 @@ endef
 # side by side as plain commands. Every step through make runs one at a time,
 # before and beside them, because stages decide on their stamps and two makes
 # at once would race on those.
-signoff: $(RESULTS)/6_final.gds $(ECO_FINAL_ODB:.odb=.gds) $(METAL_FINAL_ODB:.odb=.gds)
+signoff: $(RESULTS)/6_final.gds $(ECO_FINAL_ODB:.odb=.gds) $(METAL_FINAL_ODB:.odb=.gds) $(METAL_NETLIST)
 	@mkdir -p $(ECO) $(METAL)
 	@base=0; eco=0; metal=0; \
 	$(MAKE) --no-print-directory views || base=1; \

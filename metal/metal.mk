@@ -18,7 +18,9 @@ RELEASE_12_GDS := $(ECO_RESULTS)/6_final.gds
 
 .PHONY: metal metal-src metal-synth metal-base-check
 
-metal: $(METAL_RESULTS)/6_final.gds metal-base-check
+# The layout, and the netlist of the patched sources that sign-off compares
+# it with
+metal: $(METAL_RESULTS)/6_final.gds $(METAL_NETLIST) metal-base-check
 
 # ------------------------------------------------------------------------------
 # Release 1.2 layout
