@@ -31,3 +31,20 @@ grant_scheduler-eco,setup_slack_ns,0.102976
 grant_scheduler-eco,synth_cells,58621
 grant_scheduler-eco,timed_endpoints,38474
 grant_scheduler-eco,wire_length_um,623984
+grant_scheduler-metal,bench_grant_interval_cycles,3
+grant_scheduler-metal,bench_grant_latency_cycles,10
+grant_scheduler-metal,bench_interval_one_disabled,3.282
+grant_scheduler-metal,cell_area_um2,9327.66
+grant_scheduler-metal,core_area_um2,47987.6
+grant_scheduler-metal,die_area_um2,55532.3
+grant_scheduler-metal,excepted_endpoints,296
+grant_scheduler-metal,exceptions,20
+grant_scheduler-metal,hold_slack_ns,0.006513
+grant_scheduler-metal,max_delays_ns,11.111
+grant_scheduler-metal,period_ns,1.111
+grant_scheduler-metal,power_mw,88.119
+grant_scheduler-metal,setup_slack_given_up_ns,0
+grant_scheduler-metal,setup_slack_ns,0.102976
+grant_scheduler-metal,synth_cells,58554
+grant_scheduler-metal,timed_endpoints,38474
+grant_scheduler-metal,wire_length_um,624192
