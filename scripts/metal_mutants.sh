@@ -27,6 +27,7 @@ declare -A catchers=(
   [reset_value]="latency resets"
   [enables_ack_new]="workload"
   [control_read_zero]="latency"
+  [control_write_stale]="resets"
 )
 
 names=("$@")
