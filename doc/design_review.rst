@@ -495,7 +495,7 @@ no fault are not listed.
        CONTROL.
      - medium
      - The testbench and model changes are in ``metal/channel_en_register.patch``.
-     - every run of the release 1.3 bench; the change's nine mutants
+     - every run of the release 1.3 bench; the change's ten mutants
        (``scripts/metal_mutants.sh``), one of them a word-3 decode without
        address bit 3
    * - M4
@@ -537,3 +537,12 @@ no fault are not listed.
      - low
      - Section 7.5 tells drivers to use the revision in ID alone.
      - none needed
+
+The sign-off mutant draw of run r17 left one control mutant of release 1.3
+alive, survivor 106: ``start`` stuck at 1 in the CONTROL write's decode, so
+that a CONTROL write held in the register port's crossing, whose registers
+have no reset, is applied again after a core reset. Release 1.2's bench had
+caught it with a CONTROL write as the last access before a core reset, which
+the release 1.3 bench had moved to CHANNEL_EN. The ``resets`` run now has
+that case again, and ``tests/cases/metal_mutants/control_write_stale.patch``
+is caught by it (run record r17, section 6).

@@ -618,3 +618,26 @@ M5         50/0   3.282
 
 Eight masks are made again: V1 to V4 and M2 to M5. M1 is unchanged, because
 the router reached the pins from M2.
+
+11.3 Figures
+------------
+
+The figures of release 1.3 are those of release 1.2 (section 10.2) apart from
+the ones below, from run r17.
+
+=========================  ==================  ==================
+Figure                     Release 1.3         Release 1.2
+=========================  ==================  ==================
+setup slack, SS aged       +103.0 ps           +103.0 ps
+power                      88.12 mW            88.12 mW
+wire length (sign-off)     624,192 um          623,984 um
+synthesized cells          58,554              58,621
+spare cells used           6 (group 16)        0
+nets routed anew           16                  4,692
+=========================  ==================  ==================
+
+The worst setup path is release 1.2's, from ``u_fetch.b_candidate[19]`` to an
+address input of the channel 3 bitmap bank. The synthesized netlist of the
+patched sources has 67 cells fewer than release 1.2's, but the layout keeps
+every cell of release 1.2; the equivalence check proves that the layout's
+netlist with the gate change equals it.

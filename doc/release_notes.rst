@@ -9,6 +9,96 @@ Upstream Grant Scheduler: Release Notes
 The sections are lettered, so that their numbers are not read as release
 numbers.
 
+A Release 1.3
+=============
+
+Release 1.3 moves the channel enables of release 1.2 into a register of their
+own, CHANNEL_EN at 0x000C, so that software written for release 1.1, which
+writes a constant to CONTROL, no longer disables every channel. It is made in
+metal and vias alone on the routed layout of release 1.2, with six of its
+spare cells (Design Specification, section 10). Every cell, its place and
+the fill are those of release 1.2, whose layout ``make`` still rebuilds and
+checks against the checksums in ``metal/release_1_2.sha256``. The RTL change
+is the patch ``metal/channel_en_register.patch``, applied after release 1.2's
+to a copy of the sources, and ``signoff/grant_scheduler_metal.toml`` signs it
+off with the same limits, a frozen table held to release 1.2's final DEF and
+its own goals.
+
+A.1 Changes
+-----------
+
+The changes against release 1.2 are listed below.
+
+=============================  ===========================================================
+Change                         Effect
+=============================  ===========================================================
+CHANNEL_EN                     new register at 0x000C: channel enables in [19:16], reset
+                               1111, other bits read 0 (Interface Specification, sections
+                               7.2 and 7.5)
+CONTROL                        [19:16] read the enables, and a CONTROL write leaves them
+ID                             0x4753_0102
+gate change                    six spares of group 16 and seven moved pins of release 1.2
+                               (``metal/patch.tcl``); 16 nets routed again on M2 to M5,
+                               every other net held
+masks                          V1 to V4 and M2 to M5 made again; every other layer equal
+                               (``make mask-diff``)
+sign-off                       release 1.3 configuration: frozen base layers, placement,
+                               ports, pins, pin order, outline and clock tree, layers M6 to
+                               M9 and V5 to V9 held, and goals of 0 cells added, removed,
+                               moved or resized
+hand-off views                 ``views/metal``, with the abstract of releases 1.1 and 1.2
+``make signoff``               all three releases, their sign-off runs side by side
+=============================  ===========================================================
+
+A.2 Closed
+----------
+
+Release 1.3 is signed off (run record r17). A clean checkout of 2264da3
+rebuilt all three layouts from an empty build folder; the DEF and GDS of
+releases 1.1 and 1.2 equal the recorded ones. ``make signoff
+SIGNOFF_ARGS=--record`` gave ``SIGNOFF PASS`` on releases 1.1 (30 checks),
+1.2 (31) and 1.3 (31), with every own check passed on the three layouts, the
+scan checks of d41d44b among them. The release bars on the release 1.3 configuration then gave ``SIGNOFF PASS`` with 32 checks, ``record``, ``rebuilt``, ``frozen``, ``goals`` and ``faults`` among them. ``make grade-analysis`` on
+the release 1.3 layout gave ``GRADE PASS`` (setup +84.9 ps with the grade's
+10% SRAM derate, hold +6.8 ps at FF, drop 1.31% and 1.46%). Release 1.3's
+figures: setup +103.0 ps and hold +6.5 ps, the paths of release 1.2; 88.1 mW;
+drop 0.77%; 0 cells added, removed, moved or resized; 16 nets rerouted; 0 ps
+of setup given up; bench interval 3.0 and latency 10, 3.282 with one channel
+disabled; coverage 99.5% and 97.7%; mutants 29 of 30 and 19 of 20. The one
+control survivor, a CONTROL write applied again after a core reset, got a
+``resets`` case after the run and is the tenth of the change's own mutants,
+all ten caught. The mask-change report shows V1 to V4 and M2 to M5 changed
+and every other layer equal. Review findings M1, M3, M4, M5, M7 and M8 are
+closed (Design Review, section 6).
+
+A.3 Open
+--------
+
+Nothing is on the list of open items (``signoff/pending`` is empty). These
+stay, besides the weaknesses of releases 1.1 and 1.2:
+
+* A release 1.2 driver that disables a channel through CONTROL [19:16] has no
+  effect on release 1.3, so such drivers must be updated and must read the
+  exact revision in ID (review finding M2).
+* Scan patterns of release 1.2 miscompare on release 1.3 at read data bits
+  0, 1 and 16 to 19, and must be generated again from the release 1.3
+  netlist. The project has no test pattern generator, so the change in fault
+  coverage is not known (finding M6).
+* ID is not metal-programmable by a via change: its bits are terms of the
+  read logic, so a later revision takes spare cells for each bit that goes
+  from 0 to 1 (Design Specification, section 10.4).
+
+A.4 Not run
+-----------
+
+* The whole sign-off command after the ``resets`` case of the control
+  survivor: the bench check and the change's mutants were run again on the
+  patched copy, not the sign-off mutant draw.
+* A ``--seed`` draw of mutants or DRC windows.
+* Test pattern generation for the release 1.3 netlist.
+* Release 1.2's bench with the software recipe of finding M1: its bench is
+  unchanged, and each half of the recipe is its specified behaviour.
+
 B Release 1.2
 =============
 

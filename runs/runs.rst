@@ -588,6 +588,49 @@ the cell area of the synthesized netlist plus the macros.
      - 0 (router), sign-off DRC passed
      - 9,327.7 (sign-off cell area)
 
+   * - r17a
+     - ebea88e, clean checkout and empty build
+     - release 1.3 metal-only change on the release 1.2 layout
+     - make signoff stopped: three makes at once raced on the stage stamps
+       and began to rebuild release 1.1 (record r17)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+   * - r17b
+     - 46e8d85, clean checkout and empty build
+     - as r17a
+     - make signoff stopped: the release 1.3 netlist of the patched sources
+       was not built (record r17)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+   * - r17
+     - 2264da3, build of r17b
+     - as r17a
+     - make signoff --record: SIGNOFF PASS on all three configurations (30,
+       31 and 31 checks), every own check passed, masks V1 to V4 and M2 to M5
+     - +103.0 ps (sign-off)
+     - 0
+     - +6.5 ps (sign-off)
+     - 0
+     - 0 (router), sign-off DRC passed
+     - 9,327.7 (sign-off cell area)
+   * - r17
+     - build of r17
+     - as r17a
+     - release 1.3 with --release: SIGNOFF PASS, 32 checks; grade analysis GRADE PASS
+     - +103.0 ps (sign-off), +84.9 ps (grade, SRAM derate 10%)
+     - 0
+     - +6.5 ps (sign-off)
+     - 0
+     - 0 (router), sign-off DRC passed
+     - 9,327.7 (sign-off cell area)
 
 2 Records
 =========
@@ -609,3 +652,4 @@ The records are listed below.
 * r14, ECO of the Channel Enables on the Release 1.1 Layout
 * r15, Release 1.2 Build and Sign-off, First Pass
 * r16, Release 1.2 Sign-off, Release Bars and Grade Analysis
+* r17, Release 1.3 Build, Sign-off and Release Bars
