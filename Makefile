@@ -460,97 +460,44 @@ drop-maps:
 # ------------------------------------------------------------------------------
 # Full sign-off
 # ------------------------------------------------------------------------------
-# Rebuilds every stage of releases 1.1, 1.2 and 1.3 to GDS and the hand-off
-# views, then runs the whole sign-off command and the project's own checks on
-# each final layout. The three sign-off runs go side by side, each on five
-# cores of its own, and the target fails when any check of any release fails.
+# Rebuilds every stage to GDS and the hand-off views, then runs the whole
+# sign-off command on ten cores and the project's own checks beside it on the
+# final layout. The target fails when any check fails.
 SIGNOFF_OUT  ?= $(BUILD)/signoff
 SIGNOFF_ARGS ?=
-# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 FINAL_ODB   := $(RESULTS)/6_final.odb
 FINAL_DEF   := $(RESULTS)/6_final.def
-
-# The ECO's layout, configuration and own sign-off folder
-ECO_SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP)_eco.toml
-ECO_SIGNOFF_OUT    ?= $(BUILD)/signoff_eco
-ECO_FINAL_ODB      := $(ORFS_WORK)/results/asap7/$(DESIGN_TOP)/eco/6_final.odb
-ECO_FINAL_DEF      := $(ORFS_WORK)/results/asap7/$(DESIGN_TOP)/eco/6_final.def
-
-# The metal-only change's layout, configuration and sign-off folder
-METAL_SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP)_metal.toml
-METAL_SIGNOFF_OUT    ?= $(BUILD)/signoff_metal
-METAL_FINAL_ODB      := $(ORFS_WORK)/results/asap7/$(DESIGN_TOP)/metal/6_final.odb
-METAL_FINAL_DEF      := $(ORFS_WORK)/results/asap7/$(DESIGN_TOP)/metal/6_final.def
-
-# Cores of each release in make signoff
-SIGNOFF_CPUS_BASE  := 0
-SIGNOFF_CPUS_ECO   := 5
-SIGNOFF_CPUS_METAL := 10
-SIGNOFF_THREADS    := 5
+SIGNOFF_CPUS    := 0-9
+SIGNOFF_THREADS := 10
+CHECK_CORES     := THREADS=5 FIRST_CPU=10
 
 # $(call layout_checks,ODB,DEF,WORK): the project's checks on a final layout
 define layout_checks
-	$(MAKE) --no-print-directory scan-flush SCAN_ODB=$(1) SCAN_WORK=$(3)/scan_flush || status=1; \
-	$(MAKE) --no-print-directory clock-skew SKEW_ODB=$(1) SKEW_PARASITICS=spef || status=1; \
-	$(MAKE) --no-print-directory clock-layers LAYERS_ODB=$(1) || status=1; \
-	$(MAKE) --no-print-directory trunk-spacing TRUNK_DEF=$(2) || status=1; \
-	$(MAKE) --no-print-directory interface-slack INTERFACE_ODB=$(1) || status=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(2) || status=1; \
-	$(MAKE) --no-print-directory vt-share CHECK_DEF=$(2) || status=1; \
-	$(MAKE) --no-print-directory instance-count CHECK_DEF=$(2) || status=1;
+	$(MAKE) --no-print-directory $(CHECK_CORES) scan-flush SCAN_ODB=$(1) SCAN_WORK=$(3)/scan_flush || status=1; \
+	$(MAKE) --no-print-directory $(CHECK_CORES) clock-skew SKEW_ODB=$(1) SKEW_PARASITICS=spef || status=1; \
+	$(MAKE) --no-print-directory $(CHECK_CORES) clock-layers LAYERS_ODB=$(1) || status=1; \
+	$(MAKE) --no-print-directory $(CHECK_CORES) trunk-spacing TRUNK_DEF=$(2) || status=1; \
+	$(MAKE) --no-print-directory $(CHECK_CORES) interface-slack INTERFACE_ODB=$(1) || status=1; \
+	$(MAKE) --no-print-directory $(CHECK_CORES) check-floorplan CHECK_DEF=$(2) || status=1; \
+	$(MAKE) --no-print-directory $(CHECK_CORES) vt-share CHECK_DEF=$(2) || status=1; \
+	$(MAKE) --no-print-directory $(CHECK_CORES) instance-count CHECK_DEF=$(2) || status=1;
 endef
 
 .PHONY: signoff
 
-# The three sign-off runs and the bench against each change's own mutants run
-# side by side as plain commands. Every step through make runs one at a time,
-# before and beside them, because stages decide on their stamps and two makes
-# at once would race on those.
-signoff: $(RESULTS)/6_final.gds $(ECO_FINAL_ODB:.odb=.gds) $(METAL_FINAL_ODB:.odb=.gds) $(METAL_NETLIST)
-	@mkdir -p $(ECO) $(METAL)
-	@base=0; eco=0; metal=0; \
-	$(MAKE) --no-print-directory views || base=1; \
-	$(MAKE) --no-print-directory eco-base-check || eco=1; \
-	$(MAKE) --no-print-directory eco-views || eco=1; \
-	$(MAKE) --no-print-directory metal-base-check || metal=1; \
-	$(MAKE) --no-print-directory metal-views || metal=1; \
-	$(MAKE) --no-print-directory mask-diff THREADS=2 FIRST_CPU=$(SIGNOFF_CPUS_METAL) || metal=1; \
-	cpus() { echo $$1-$$(($$1 + $(SIGNOFF_THREADS) - 1)); }; \
-	taskset -c $$(cpus $(SIGNOFF_CPUS_BASE)) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) \
-	  -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_base.log 2>&1 & base_run=$$!; \
-	taskset -c $$(cpus $(SIGNOFF_CPUS_ECO)) signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) \
-	  -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_eco.log 2>&1 & eco_run=$$!; \
-	taskset -c $$(cpus $(SIGNOFF_CPUS_METAL)) signoff run $(METAL_SIGNOFF_CONFIG) --out $(METAL_SIGNOFF_OUT) \
-	  -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_metal.log 2>&1 & metal_run=$$!; \
-	taskset -c $$(cpus $(SIGNOFF_CPUS_ECO)) scripts/eco_mutants.sh > $(ECO)/eco_mutants.log 2>&1 & eco_mutants=$$!; \
-	taskset -c $$(cpus $(SIGNOFF_CPUS_METAL)) scripts/metal_mutants.sh > $(METAL)/metal_mutants.log 2>&1 & metal_mutants=$$!; \
-	tools/sim/xcheck.sh || base=1; \
-	XCHECK_SOURCE=$(ECO_SRC) XCHECK_DIR=$(ECO)/xcheck tools/sim/xcheck.sh || eco=1; \
-	XCHECK_SOURCE=$(METAL_SRC) XCHECK_DIR=$(METAL)/xcheck tools/sim/xcheck.sh || metal=1; \
-	status=0; $(call layout_checks,$(FINAL_ODB),$(FINAL_DEF),$(BUILD)) [ $$status = 0 ] || base=1; \
-	$(MAKE) --no-print-directory check-views || base=1; \
-	status=0; $(call layout_checks,$(ECO_FINAL_ODB),$(ECO_FINAL_DEF),$(ECO)) [ $$status = 0 ] || eco=1; \
-	$(MAKE) --no-print-directory check-views CHECK_VIEWS=$(ECO_VIEWS) CHECK_VIEWS_WORK=$(ECO)/check_views \
-	  VIEWS_NETLIST=$(ECO_VIEWS)/$(DESIGN_TOP).v VIEWS_SPEF=$(ECO_VIEWS)/$(DESIGN_TOP).spef || eco=1; \
-	status=0; $(call layout_checks,$(METAL_FINAL_ODB),$(METAL_FINAL_DEF),$(METAL)) [ $$status = 0 ] || metal=1; \
-	$(MAKE) --no-print-directory check-views CHECK_VIEWS=$(METAL_VIEWS) CHECK_VIEWS_WORK=$(METAL)/check_views \
-	  VIEWS_NETLIST=$(METAL_VIEWS)/$(DESIGN_TOP).v VIEWS_SPEF=$(METAL_VIEWS)/$(DESIGN_TOP).spef || metal=1; \
-	wait $$base_run || base=1; wait $$eco_run || eco=1; wait $$metal_run || metal=1; \
-	wait $$eco_mutants || { tail -n 20 $(ECO)/eco_mutants.log; eco=1; }; \
-	wait $$metal_mutants || { tail -n 20 $(METAL)/metal_mutants.log; metal=1; }; \
-	for release in base eco metal; do tail -n 1 $(BUILD)/signoff_$$release.log; done; \
-	tail -n 1 $(ECO)/eco_mutants.log; tail -n 1 $(METAL)/metal_mutants.log; \
-	verdict() { [ $$1 = 0 ] && echo passed every check || echo failed a check; }; \
-	echo "make signoff: release 1.1 $$(verdict $$base)"; \
-	echo "make signoff: release 1.2 ECO $$(verdict $$eco)"; \
-	echo "make signoff: release 1.3 $$(verdict $$metal)"; \
-	[ $$base = 0 ] && [ $$eco = 0 ] && [ $$metal = 0 ]
-
-# ------------------------------------------------------------------------------
-# Functional ECO of release 1.2
-# ------------------------------------------------------------------------------
-# Sub-makes of the ECO run the stages above in a build folder of their own.
-ifeq ($(BUILD),build/flow)
-include eco/eco.mk
-include metal/metal.mk
-endif
+# The sign-off run goes as a plain command beside the project's checks, which
+# run through make one at a time on the other cores, because stages decide on
+# their stamps and two makes at once would race on those.
+signoff: $(RESULTS)/6_final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory $(CHECK_CORES) views || status=1; \
+	taskset -c $(SIGNOFF_CPUS) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) \
+	  -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 & run=$$!; \
+	tools/sim/xcheck.sh || status=1; \
+	$(call layout_checks,$(FINAL_ODB),$(FINAL_DEF),$(BUILD)) \
+	$(MAKE) --no-print-directory $(CHECK_CORES) check-views || status=1; \
+	wait $$run || status=1; \
+	tail -n 1 $(BUILD)/signoff.log; \
+	[ $$status = 0 ] && echo "make signoff: passed every check" || echo "make signoff: failed a check"; \
+	[ $$status = 0 ]

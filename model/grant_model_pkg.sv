@@ -25,13 +25,14 @@ package grant_model_pkg;
   // --------------------------------------------------------------------------
   // Register map
   // --------------------------------------------------------------------------
-  localparam logic [31:0] REGISTER_ID = 32'h4753_0100;
+  localparam logic [31:0] REGISTER_ID = 32'h4753_0103;
   localparam int REGION_LOCAL = 0;
   localparam int REGION_ALLOC = 1;
   localparam int REGION_TUNE  = 2;
   localparam int WORD_ID      = 0;
   localparam int WORD_CONTROL = 1;
   localparam int WORD_STATUS  = 2;
+  localparam int WORD_ENABLES = 3;
   localparam int WORD_GRANTS  = 4;
   localparam int WORD_DBRUS   = 8;
 
@@ -55,13 +56,20 @@ package grant_model_pkg;
     bit       ch_valid;
   } onu_entry_t;
 
-  // What a search sees: the frame ring and one tuning entry. The bench builds
-  // variants of it where the block's timing leaves the order open.
+  // What a search sees: the frame ring, one tuning entry and the channel
+  // enables. The bench builds variants of it where the block's timing leaves
+  // the order open. A window chosen before an enable change and searched after
+  // it has window_enable from before and channel_enable from after. A first
+  // window searched before the change that found nothing has
+  // first_window_failed, and the search goes on after it with channel_enable.
   typedef struct {
     int         next_close;
     bit [7:0]   open;
     onu_entry_t onu;
     bit         marked_rows_full;
+    bit [3:0]   channel_enable;
+    bit [3:0]   window_enable;
+    bit         first_window_failed;
   } view_t;
 
   typedef struct {
@@ -129,9 +137,10 @@ package grant_model_pkg;
   // ==========================================================================
   class grant_model;
 
-    int window_slots;
-    int search_limit;
-    bit sched_enable;
+    int       window_slots;
+    int       search_limit;
+    bit       sched_enable;
+    bit [3:0] channel_enable;
 
     alloc_entry_t alloc[ALLOC_COUNT];
     onu_entry_t   onu[ONU_COUNT];
@@ -178,6 +187,7 @@ package grant_model_pkg;
       end
       search_limit     = 128;
       sched_enable     = 1'b1;
+      channel_enable   = 4'b1111;
     endfunction
 
     // A pulse for frame f closes it, clears its rows and ends stored in it,
@@ -220,6 +230,9 @@ package grant_model_pkg;
       view.open             = open;
       view.onu              = onu[alloc[alloc_id].onu];
       view.marked_rows_full = 1'b1;
+      view.channel_enable      = channel_enable;
+      view.window_enable       = channel_enable;
+      view.first_window_failed = 1'b0;
       return view;
     endfunction
 
@@ -309,33 +322,59 @@ package grant_model_pkg;
       return ROW_SLOTS;
     endfunction
 
-    function bit row_full(int row_pos, view_t view);
+    function bit row_full(int row_pos, view_t view, bit [3:0] channels);
       int row;
       row = ring_row(row_pos, view.next_close);
       if (marked_row[row] && !view.marked_rows_full) return 1'b0;
       for (int c = 0; c < CHANNEL_COUNT; c++)
-        if (view.onu.allowed[c] && bitmap[c][row] != '1) return 1'b0;
+        if (channels[c] && bitmap[c][row] != '1) return 1'b0;
       return 1'b1;
     endfunction
 
     // ------------------------------------------------------------------------
-    // Search: earliest run over the allowed channels, ties to the last
-    // channel, then to the lower channel
+    // Search: earliest run over the channels that the ONU may use, ties to
+    // the last channel, then to the lower channel
     // ------------------------------------------------------------------------
+    // Allowed and enabled
+    function bit [3:0] usable(view_t view);
+      return view.onu.allowed & view.channel_enable;
+    endfunction
+
+    function int earliest_of(view_t view, bit [3:0] channels);
+      int e_min;
+      e_min = NO_START;
+      for (int c = 0; c < CHANNEL_COUNT; c++)
+        if (channels[c] && earliest(view, c) < e_min) e_min = earliest(view, c);
+      return e_min;
+    endfunction
+
     function pick_t search(int size, view_t view);
       pick_t result;
+      bit [3:0] channels;
+      bit [3:0] window_channels;
       int e[CHANNEL_COUNT];
       int offset[CHANNEL_COUNT];
       int e_min;
+      int bound;
       int best;
 
       result = '{1'b0, 0, 0, size, 1'b0, 0};
-      if (view.onu.allowed == 4'b0 || first_allocatable(view) == NO_START) return result;
+      channels        = usable(view);
+      window_channels = view.onu.allowed & view.window_enable;
+      if (channels == 4'b0 || window_channels == 4'b0 || first_allocatable(view) == NO_START) return result;
 
-      e_min = NO_START;
-      for (int c = 0; c < CHANNEL_COUNT; c++) begin
-        e[c] = earliest(view, c);
-        if (view.onu.allowed[c] && e[c] < e_min) e_min = e[c];
+      e_min = earliest_of(view, channels);
+      for (int c = 0; c < CHANNEL_COUNT; c++) e[c] = earliest(view, c);
+
+      // A first window chosen under other enables is where the search
+      // starts, or the window after it when it was searched under them too
+      bound = 0;
+      if (window_channels != channels || view.first_window_failed) begin
+        bound = first_window(size, earliest_of(view, window_channels), view, window_channels);
+        if (bound == NO_START) return result;
+        if (view.first_window_failed) bound = window_after(bound);
+        for (int c = 0; c < CHANNEL_COUNT; c++) if (e[c] < bound) e[c] = bound;
+        if (e_min < bound) e_min = bound;
       end
 
       for (int row_pos = e_min / ROW_SLOTS; row_pos < RING_ROWS; row_pos++) begin
@@ -343,7 +382,7 @@ package grant_model_pkg;
         best = ROW_SLOTS;
         for (int c = 0; c < CHANNEL_COUNT; c++) begin
           offset[c] = ROW_SLOTS;
-          if (view.onu.allowed[c]) offset[c] = first_run(c, row_pos, e[c], size, view.next_close);
+          if (channels[c]) offset[c] = first_run(c, row_pos, e[c], size, view.next_close);
           if (offset[c] < best) best = offset[c];
         end
         if (best == ROW_SLOTS) continue;
@@ -355,16 +394,51 @@ package grant_model_pkg;
         if (view.onu.ch_valid && offset[view.onu.last_ch] == best) result.channel = view.onu.last_ch;
         result.start   = slot_at(row_pos * ROW_SLOTS + best, view.next_close);
         result.retune  = !(view.onu.ch_valid && view.onu.last_ch == result.channel);
-        result.windows = count_windows(row_pos * ROW_SLOTS + best, size, e_min, view);
+        result.windows = count_windows(row_pos * ROW_SLOTS + best, size, e_min, view, channels);
         return result;
       end
       return result;
     endfunction
 
     // ------------------------------------------------------------------------
-    // Windows searched up to the one holding the run at hit_pos
+    // Windows
     // ------------------------------------------------------------------------
-    function int count_windows(int hit_pos, int size, int e_min, view_t view);
+    // Position of the first window from an earliest start, or NO_START
+    function int first_window(int size, int e_min, view_t view, bit [3:0] channels);
+      int pos;
+      int frame_end;
+      int window_end;
+
+      if (e_min == NO_START) return NO_START;
+      pos = e_min;
+      frame_end = (pos / FRAME_SLOTS) * FRAME_SLOTS + FRAME_SLOTS - 1;
+      if (pos + size - 1 > frame_end) pos = frame_end + 1;
+
+      for (int row_pos = pos / ROW_SLOTS; row_pos < RING_ROWS; row_pos++) begin
+        if (!row_allocatable(row_pos, view) || row_full(row_pos, view, channels)) begin
+          pos = (row_pos + 1) * ROW_SLOTS;
+          continue;
+        end
+        for (int window_start = 0; window_start < ROW_SLOTS; window_start = window_end) begin
+          window_end = window_start + window_slots;
+          if (window_end > ROW_SLOTS) window_end = ROW_SLOTS;
+          if (row_pos * ROW_SLOTS + window_end > pos) return row_pos * ROW_SLOTS + window_start;
+        end
+      end
+      return NO_START;
+    endfunction
+
+    // Start of the window after the one at pos; windows restart at each row
+    function int window_after(int pos);
+      int row_start;
+      int next;
+      row_start = (pos / ROW_SLOTS) * ROW_SLOTS;
+      next = row_start + ((pos - row_start) / window_slots + 1) * window_slots;
+      return (next > row_start + ROW_SLOTS) ? row_start + ROW_SLOTS : next;
+    endfunction
+
+    // Windows searched up to the one holding the run at hit_pos
+    function int count_windows(int hit_pos, int size, int e_min, view_t view, bit [3:0] channels);
       int pos;
       int frame_end;
       int count;
@@ -377,7 +451,7 @@ package grant_model_pkg;
 
       count = 0;
       for (int row_pos = pos / ROW_SLOTS; row_pos < RING_ROWS; row_pos++) begin
-        if (!row_allocatable(row_pos, view) || row_full(row_pos, view)) begin
+        if (!row_allocatable(row_pos, view) || row_full(row_pos, view, channels)) begin
           pos = (row_pos + 1) * ROW_SLOTS;
           continue;
         end
@@ -460,9 +534,14 @@ package grant_model_pkg;
       onu[onu_id].tune    = int'(data[13:4]);
     endfunction
 
+    // CONTROL [19:16] reads the enables, and a write there is ignored
     function void write_control(logic [31:0] data);
       sched_enable = data[0];
       search_limit = int'(data[15:8]);
+    endfunction
+
+    function void write_channel_en(logic [31:0] data);
+      channel_enable = data[19:16];
     endfunction
 
     function logic [31:0] read_alloc_cfg(int alloc_id);
@@ -494,8 +573,16 @@ package grant_model_pkg;
     function logic [31:0] read_control();
       logic [31:0] data;
       data = '0;
-      data[0]    = sched_enable;
-      data[15:8] = search_limit[7:0];
+      data[0]     = sched_enable;
+      data[15:8]  = search_limit[7:0];
+      data[19:16] = channel_enable;
+      return data;
+    endfunction
+
+    function logic [31:0] read_channel_en();
+      logic [31:0] data;
+      data = '0;
+      data[19:16] = channel_enable;
       return data;
     endfunction
 
@@ -511,6 +598,7 @@ package grant_model_pkg;
         REGION_LOCAL: begin
           if (word == WORD_ID) value = REGISTER_ID;
           else if (word == WORD_CONTROL) value = read_control();
+          else if (word == WORD_ENABLES) value = read_channel_en();
           else if (word == WORD_STATUS || (word >= WORD_GRANTS && word <= WORD_DBRUS)) return 1'b0;
         end
         REGION_ALLOC: begin
@@ -540,6 +628,7 @@ package grant_model_pkg;
         REGION_LOCAL: begin
           if (!read_register(addr, value)) return 1'b0;
           if (word == WORD_CONTROL) write_control(data);
+          if (word == WORD_ENABLES) write_channel_en(data);
         end
         REGION_ALLOC: begin
           if (!(addr & 4)) begin

@@ -22,6 +22,7 @@ module grant_model_selftest;
 
   initial begin
     grant_model model;
+    grant_model enabled;
     view_t view;
     pick_t pick;
     logic [31:0] value;
@@ -163,14 +164,99 @@ module grant_model_selftest;
     expect_int("next after pulse", model.next_close, 6);
 
     // ------------------------------------------------------------------------
+    // Channel enables: ONU 4 allowed on c0 and c1 ends at the last slot of
+    // frame 0 on c0 with a tuning time of 20, and c1 is busy over rows 0 and
+    // 1 of frame 1. With c0 disabled its run moves to c1 at row 2, where the
+    // full rows on c1 are skipped and not counted, and it retunes. With c1
+    // disabled as well nothing fits.
+    // ------------------------------------------------------------------------
+    enabled = new(128);
+    enabled.frame_pulse(0);
+    enabled.frame_pulse(1);
+    enabled.write_alloc_cfg(20, 32'h0000_8000 | (15 << 9) | 4);
+    enabled.write_tune_cfg(4, (20 << 4) | 4'b0011);
+    enabled.onu[4].end_valid = 1'b1;
+    enabled.onu[4].last_end  = 4095;
+    enabled.onu[4].last_ch   = 0;
+    enabled.onu[4].ch_valid  = 1'b1;
+    busy_range(enabled, 1, 4096, 4096 + 511);
+    pick = enabled.search(16, enabled.current_view(20));
+    expect_int("enabled channel", pick.channel, 0);
+    expect_int("enabled start", pick.start, 4096);
+    expect_int("enabled retune", pick.retune, 0);
+    void'(enabled.write_register('h000C, 32'h000E_0000, value));
+    pick = enabled.search(16, enabled.current_view(20));
+    expect_int("last channel disabled, channel", pick.channel, 1);
+    expect_int("last channel disabled, start", pick.start, 4096 + 512);
+    expect_int("last channel disabled, retune", pick.retune, 1);
+    expect_int("last channel disabled, windows", pick.windows, 1);
+    busy_range(enabled, 1, 4096 + 512, 4096 + 512 + 99);
+    pick = enabled.search(16, enabled.current_view(20));
+    expect_int("behind busy slots, start", pick.start, 4096 + 612);
+    expect_int("behind busy slots, windows", pick.windows, 1);
+
+    // ONU 5 on c0 and c1 ends at 4096 + 1000 on c0 with a tuning time of
+    // 300: with c0 disabled the first window already holds the gap
+    enabled.write_alloc_cfg(21, 32'h0000_8000 | (15 << 9) | 5);
+    enabled.write_tune_cfg(5, (300 << 4) | 4'b0011);
+    enabled.onu[5].end_valid = 1'b1;
+    enabled.onu[5].last_end  = 4096 + 1000;
+    enabled.onu[5].last_ch   = 0;
+    enabled.onu[5].ch_valid  = 1'b1;
+    pick = enabled.search(16, enabled.current_view(21));
+    expect_int("retune gap, channel", pick.channel, 1);
+    expect_int("retune gap, start", pick.start, 4096 + 1301);
+    expect_int("retune gap, retune", pick.retune, 1);
+    expect_int("retune gap, windows", pick.windows, 1);
+    void'(enabled.write_register('h000C, 32'h000C_0000, value));
+    pick = enabled.search(16, enabled.current_view(20));
+    expect_int("no usable channel", pick.found, 0);
+    void'(enabled.write_register('h000C, 32'h0000_0000, value));
+    pick = enabled.search(16, enabled.current_view(20));
+    expect_int("all disabled", pick.found, 0);
+    void'(enabled.write_register('h000C, 32'h000F_0000, value));
+    pick = enabled.search(16, enabled.current_view(20));
+    expect_int("re-enabled, channel", pick.channel, 0);
+    expect_int("re-enabled, start", pick.start, 4096);
+    expect_int("re-enabled, retune", pick.retune, 0);
+
+    // Release 1.1 software writes a constant to CONTROL, which leaves every
+    // channel in allocation
+    void'(enabled.write_register('h0004, 32'h0000_8001, value));
+    expect_int("constant CONTROL write, enables", int'(enabled.channel_enable), 4'b1111);
+    pick = enabled.search(16, enabled.current_view(20));
+    expect_int("constant CONTROL write, channel", pick.channel, 0);
+    expect_int("constant CONTROL write, start", pick.start, 4096);
+
+    // Window chosen with c0 disabled and searched after c0 is enabled again:
+    // the search starts in the window of c1's run, where c0 wins the tie as
+    // the last channel
+    view = enabled.current_view(20);
+    view.window_enable = 4'b1110;
+    pick = enabled.search(16, view);
+    expect_int("window before re-enable, channel", pick.channel, 0);
+    expect_int("window before re-enable, start", pick.start, 4096 + 512);
+    expect_int("window before re-enable, retune", pick.retune, 0);
+    view.window_enable = 4'b0000;
+    expect_int("window with nothing enabled", enabled.search(16, view).found, 0);
+
+    // First window searched with c0 disabled found nothing, and the retry
+    // after c0 is enabled again starts in the next window
+    view.window_enable = 4'b1110;
+    view.first_window_failed = 1'b1;
+    pick = enabled.search(16, view);
+    expect_int("retry after re-enable, channel", pick.channel, 0);
+    expect_int("retry after re-enable, start", pick.start, 4096 + 640);
+
+    // ------------------------------------------------------------------------
     // Register read data, and the data that acknowledges a write
     // ------------------------------------------------------------------------
     model.alloc[1].outstanding = 10;
     model.onu[2].last_end = 5 * 4096 + 10;
     expect_int("ID read", int'(model.read_register('h0003, value)), 1);
-    expect_int("ID value", int'(value), int'(REGISTER_ID));
+    expect_int("ID value", int'(value), 'h4753_0103);
     expect_int("CONTROL read", int'(model.read_register('h0004, value)), 1);
-    expect_int("CONTROL value", int'(value), 'h8001);
+    expect_int("CONTROL value", int'(value), 'hF8001);
     expect_int("STATUS not modelled", int'(model.read_register('h0008, value)), 0);
     expect_int("counter not modelled", int'(model.read_register('h0020, value)), 0);
     expect_int("unmapped local read", int'(model.read_register('h0024, value)), 1);
@@ -194,8 +280,26 @@ module grant_model_selftest;
     expect_int("TUNE_CFG write returns", int'(value), 4'b1111);
     expect_int("TUNE_CFG written", int'(model.onu[2].allowed), 4'b0011);
     void'(model.write_register('h0004, 32'h0000_1001, value));
-    expect_int("CONTROL write returns", int'(value), 'h8001);
+    expect_int("CONTROL write returns", int'(value), 'hF8001);
     expect_int("CONTROL written", model.search_limit, 16);
+    expect_int("CONTROL write leaves the enables", int'(model.channel_enable), 4'b1111);
+    expect_int("CHANNEL_EN read", int'(model.read_register('h000C, value)), 1);
+    expect_int("CHANNEL_EN value", int'(value), 'hF0000);
+    void'(model.write_register('h000E, 32'hFFF5_FFFF, value));
+    expect_int("CHANNEL_EN write returns", int'(value), 'hF0000);
+    expect_int("CHANNEL_EN written", int'(model.channel_enable), 4'b0101);
+    expect_int("CHANNEL_EN write leaves CONTROL", model.search_limit, 16);
+    void'(model.read_register('h000C, value));
+    expect_int("CHANNEL_EN other bits", int'(value), 'h50000);
+    void'(model.write_register('h000C, 32'h0000_0000, value));
+    expect_int("CHANNEL_EN write returns old enables", int'(value), 'h50000);
+    void'(model.write_register('h0004, 32'h000F_8001, value));
+    expect_int("CONTROL write returns the enables", int'(value), 'h1001);
+    void'(model.write_register('h000C, 32'h0005_0000, value));
+    void'(model.read_register('h0004, value));
+    expect_int("CONTROL enables read", int'(value), 'h5_8001);
+    void'(model.read_register('h2010, value));
+    expect_int("TUNE_CFG read not masked", int'(value[3:0]), 4'b0011);
     void'(model.write_register('h0000, 32'hFFFF_FFFF, value));
     expect_int("ID write returns", int'(value), int'(REGISTER_ID));
     void'(model.write_register('hFFFC, 32'hFFFF_FFFF, value));

@@ -63,6 +63,10 @@ module cfg_bridge (
     .q   (active_sync)
   );
 
+  logic        port_free;
+
+  assign port_free = (port_state == PORT_IDLE) & cfg_req & ~done_sync & ~active_sync;
+
   // After a reset the port waits until the core has no access of its own
   // left, because the core finishes an access even when the request falls.
   always_ff @(posedge clk_reg) begin
@@ -78,8 +82,10 @@ module cfg_bridge (
             port_state <= PORT_IDLE;
           end
         end
+        // A core reset after the done was seen leaves the core running the
+        // same access again, so a new request waits until the core is idle.
         PORT_IDLE: begin
-          if (cfg_req) begin
+          if (port_free) begin
             request_level <= 1'b1;
             port_state <= PORT_WAIT_DONE;
           end
@@ -112,7 +118,7 @@ module cfg_bridge (
 
   // Held request, no reset
   always_ff @(posedge clk_reg) begin
-    if (port_state == PORT_IDLE && cfg_req) begin
+    if (port_free) begin
       hold_write <= cfg_write;
       hold_addr <= cfg_addr;
       hold_wdata <= cfg_wdata;

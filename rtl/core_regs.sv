@@ -50,10 +50,11 @@ module core_regs (
 
   // Control
   output logic        sched_enable,
-  output logic [7:0]  search_limit
+  output logic [7:0]  search_limit,
+  output logic [3:0]  channel_enable
 );
 
-  localparam logic [31:0] IDENTITY = 32'h4753_0100;
+  localparam logic [31:0] IDENTITY = 32'h4753_0103;
 
   localparam logic [3:0] REGION_LOCAL = 4'h0;
   localparam logic [3:0] REGION_ALLOC = 4'h1;
@@ -62,6 +63,7 @@ module core_regs (
   localparam logic [9:0] WORD_ID          = 10'd0;
   localparam logic [9:0] WORD_CONTROL     = 10'd1;
   localparam logic [9:0] WORD_STATUS      = 10'd2;
+  localparam logic [9:0] WORD_CHANNEL_EN  = 10'd3;
   localparam logic [9:0] WORD_GRANT_COUNT = 10'd4;
   localparam logic [9:0] WORD_FAIL_COUNT  = 10'd5;
   localparam logic [9:0] WORD_DROP_COUNT  = 10'd6;
@@ -83,14 +85,23 @@ module core_regs (
   logic [3:0]  region;
   logic [9:0]  word;
   logic        control_write;
+  logic        channel_en_write;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       sched_enable <= 1'b1;
       limit_field <= 8'd128;
-    end else if (control_write) begin
-      sched_enable <= creq_wdata[0];
-      limit_field <= creq_wdata[15:8];
+      channel_enable <= 4'b1111;
+    end else begin
+      if (control_write) begin
+        sched_enable <= creq_wdata[0];
+        limit_field <= creq_wdata[15:8];
+      end
+      // The channel enables have a register of their own: a CONTROL write
+      // leaves them as they are
+      if (channel_en_write) begin
+        channel_enable <= creq_wdata[19:16];
+      end
     end
   end
 
@@ -144,13 +155,15 @@ module core_regs (
   // Accesses wait while the core clears its tables
   assign start = (access_state == ACCESS_IDLE) & creq_valid & ~init_busy;
   assign control_write = start & creq_write & (region == REGION_LOCAL) & (word == WORD_CONTROL);
+  assign channel_en_write = start & creq_write & (region == REGION_LOCAL) & (word == WORD_CHANNEL_EN);
 
   logic [31:0] local_rdata;
 
   always_comb begin
     case (word)
       WORD_ID:          local_rdata = IDENTITY;
-      WORD_CONTROL:     local_rdata = {16'd0, limit_field, 7'd0, sched_enable};
+      WORD_CONTROL:     local_rdata = {12'd0, channel_enable, limit_field, 7'd0, sched_enable};
+      WORD_CHANNEL_EN:  local_rdata = {12'd0, channel_enable, 16'd0};
       WORD_STATUS:      local_rdata = {12'd0, pulse_seen, next_frame, frame_open, 7'd0, init_busy};
       WORD_GRANT_COUNT: local_rdata = grant_count;
       WORD_FAIL_COUNT:  local_rdata = fail_count;

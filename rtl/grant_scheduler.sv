@@ -137,6 +137,7 @@ module grant_scheduler #(
   logic        pulse_seen;
   logic        sched_enable;
   logic [7:0]  search_limit;
+  logic [3:0]  channel_enable;
 
   core_regs u_core_regs (
     .clk             (clk_core),
@@ -171,7 +172,8 @@ module grant_scheduler #(
     .next_frame      (next_frame),
     .pulse_seen      (pulse_seen),
     .sched_enable    (sched_enable),
-    .search_limit    (search_limit)
+    .search_limit    (search_limit),
+    .channel_enable  (channel_enable)
   );
 
   // ==========================================================================
@@ -305,6 +307,8 @@ module grant_scheduler #(
   logic [8:0]  m_onu_id;
   logic [5:0]  m_size_m1;
   logic [32:0] m_entry;
+  logic [32:0] w_entry_enabled;
+  logic [32:0] m_entry_enabled;
   logic        l2_valid;
   logic [5:0]  l2_size_m1;
   logic        l2_last_valid;
@@ -397,6 +401,12 @@ module grant_scheduler #(
   logic [6:0]      l3_bypass_row;
   logic [3:0][1:0] row_full;
 
+  // A disabled channel counts as not allowed for every ONU in the search.
+  // The table keeps the allowed bits as written, so that its reads and the
+  // tuning write-back are unchanged.
+  assign w_entry_enabled = {w_entry[32:4], w_entry[3:0] & channel_enable};
+  assign m_entry_enabled = {m_entry[32:4], m_entry[3:0] & channel_enable};
+
   window_fetch #(
     .WINDOW_SLOTS (WINDOW_SLOTS)
   ) u_fetch (
@@ -413,7 +423,7 @@ module grant_scheduler #(
     .w_retry         (w_retry),
     .w_retry_slot    (w_retry_slot),
     .w_size_m1       (w_size_m1),
-    .w_entry         (w_entry),
+    .w_entry         (w_entry_enabled),
     .read_valid      (read_valid),
     .read_even_word  (read_even_word),
     .read_odd_word   (read_odd_word),
@@ -725,7 +735,7 @@ module grant_scheduler #(
     .search_limit     (search_limit),
     .m_valid          (m_valid),
     .m_onu_id         (m_onu_id),
-    .m_entry          (m_entry),
+    .m_entry          (m_entry_enabled),
     .m_found          (m_found),
     .m_frame          (m_frame),
     .m_base           (m_base),

@@ -70,24 +70,6 @@ pinned 12 14 signoff run signoff/grant_scheduler.toml --only mutants \
     --out "$out/signoff_mutants" > "$out/signoff_mutants.log" 2>&1 &
 mutants_job=$!
 
-# The ECO of release 1.2: its patch applied to a copy of the sources, and the
-# lock, design and bench checks of its configuration on that copy. Its
-# mutants run in make signoff, which the 20-minute aim leaves out of here.
-run eco_sources     make eco-src
-run metal_sources   make metal-src
-
-# Release 1.3 likewise, on its own patched copy, after release 1.2 on the
-# same cores
-(
-    pinned 4 7 signoff run signoff/grant_scheduler_eco.toml --only lock,design,bench \
-        --out "$out/signoff_eco" > "$out/signoff_eco.log" 2>&1
-    echo $? > "$out/signoff_eco.rc"
-    pinned 4 7 signoff run signoff/grant_scheduler_metal.toml --only lock,design,bench \
-        --out "$out/signoff_metal" > "$out/signoff_metal.log" 2>&1
-    echo $? > "$out/signoff_metal.rc"
-) &
-eco_job=$!
-
 run model_selftest  tools/sim/model_selftest.sh
 run reset_xcheck    tools/sim/xcheck.sh
 run flow_to_place   make ci-flow THREADS=4 FIRST_CPU=8
@@ -101,19 +83,6 @@ else
     failed=$((failed + 1))
     failures+=("signoff_function")
 fi
-
-wait $eco_job
-for release in eco metal; do
-    if [ "$(cat "$out/signoff_$release.rc" 2> /dev/null)" = 0 ]; then
-        echo "PASS  signoff_${release}_function"
-        passed=$((passed + 1))
-    else
-        echo "FAIL  signoff_${release}_function, log $out/signoff_$release.log"
-        tail -25 "$out/signoff_$release.log" | sed 's/^/      /'
-        failed=$((failed + 1))
-        failures+=("signoff_${release}_function")
-    fi
-done
 
 if wait $mutants_job; then
     echo "PASS  signoff_mutants"

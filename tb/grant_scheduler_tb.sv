@@ -22,11 +22,15 @@ module grant_scheduler_tb;
   // feedback reaches the request unit 2 cycles after its port
   localparam int     FEEDBACK_OVERTAKE = 16;
   localparam longint WATCHDOG_CYCLES = 150000;
-  localparam logic [31:0] ID_VALUE   = 32'h4753_0100;
+  localparam logic [31:0] ID_VALUE      = 32'h4753_0103;
+  localparam logic [31:0] CONTROL_RESET = 32'h000F_8001;
+  localparam logic [31:0] ENABLES_RESET = 32'h000F_0000;
+  localparam real    REG_PERIOD_NS   = 10.0;
 
   localparam int ADDR_ID      = 'h0000;
   localparam int ADDR_CONTROL = 'h0004;
   localparam int ADDR_STATUS  = 'h0008;
+  localparam int ADDR_CHANNEL_EN = 'h000C;
   localparam int ADDR_GRANTS  = 'h0010;
   localparam int ADDR_FAILS   = 'h0014;
   localparam int ADDR_DROPS   = 'h0018;
@@ -55,7 +59,17 @@ module grant_scheduler_tb;
     forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
 
-  always #5 clk_reg = ~clk_reg;
+  // The two clocks keep nearly one phase for a whole run. A stretch of one
+  // clk_reg low phase moves it, so that the crossing is seen at other phases.
+  real reg_stretch_ns = 0.0;
+
+  initial forever begin
+    #(REG_PERIOD_NS / 2.0) clk_reg = ~clk_reg;
+    if (!clk_reg && reg_stretch_ns > 0.0) begin
+      #(reg_stretch_ns);
+      reg_stretch_ns = 0.0;
+    end
+  end
 
   logic        req_valid = 1'b0;
   logic [63:0] req_data  = '0;
@@ -193,6 +207,13 @@ module grant_scheduler_tb;
   longint limit_ack = -1000;
   bit     offered_void[4];
 
+  // Channel enables that jobs in flight may not have seen
+  bit [3:0] enables_old   = 4'b1111;
+  longint   enables_start = 0;
+  longint   enables_ack   = -1000;
+  real      enables_ack_time = 0.0;
+  int       enables_fails    = 0;
+
   // Grant streams
   typedef struct {
     logic [47:0] data;
@@ -203,6 +224,8 @@ module grant_scheduler_tb;
     bit          void_word;
     bit          stale;
     int          stall_back;
+    real         issued;
+    bit          fresh;
   } observed_t;
 
   longint model_pulse_log[$];
@@ -226,6 +249,8 @@ module grant_scheduler_tb;
   bit     was_transfer[4];
   logic [47:0] was_data[4];
   longint offered_cycle[4];
+  real    offered_time[4];
+  bit     offered_fresh[4];
   longint last_grant_cycle  = 0;
   int     transfers_on[4];
 
@@ -245,6 +270,12 @@ module grant_scheduler_tb;
   logic [47:0] grant_data_log[$];
   int     grant_channel_log[$];
   int     grant_windows_log[$];
+  // Issue edge of each grant, or a lower bound on it for a word that left
+  // a queue, because words are issued in sequence order at most one a slot
+  real    grant_issue_log[$];
+  real    issue_estimate;
+  real    fresh_issue_time = 0.0;
+  int     fresh_issue_key  = -1;
 
   // ==========================================================================
   // Port monitor
@@ -321,6 +352,10 @@ module grant_scheduler_tb;
       if (gnt_valid[c] === 1'b1) begin
         if (!was_valid[c] || was_transfer[c]) begin
           offered_cycle[c] = cycle;
+          // A word offered on an idle stream left L3 on the edge that raised
+          // valid, one cycle back; one that follows a transfer may have waited
+          offered_time[c]  = $realtime - period_ns;
+          offered_fresh[c] = !was_valid[c];
           offer_cycle_of[int'(gnt_data[c][8:0])] = cycle;
           // A queued word that moved up on the pulse's own edge is offered
           // after its frame closed, so it is void as well
@@ -357,6 +392,8 @@ module grant_scheduler_tb;
         entry.void_word   = offered_void[c];
         entry.stale       = 1'b0;
         entry.stall_back  = stall_pulses[c];
+        entry.issued      = offered_time[c];
+        entry.fresh       = offered_fresh[c];
         offered_void[c]   = 1'b0;
         sequence_value    = int'(data[47:40]);
         key = expected_sequence + ((sequence_value - expected_sequence) & 255);
@@ -400,6 +437,15 @@ module grant_scheduler_tb;
   // ==========================================================================
   function automatic void process_pool();
     while (pool.exists(expected_sequence)) begin
+      if (pool[expected_sequence].fresh) begin
+        fresh_issue_key  = expected_sequence;
+        fresh_issue_time = pool[expected_sequence].issued;
+        issue_estimate   = fresh_issue_time;
+      end else if (fresh_issue_key >= 0) begin
+        issue_estimate = fresh_issue_time + 3.0 * period_ns * real'(expected_sequence - fresh_issue_key);
+      end else begin
+        issue_estimate = -1.0e9;
+      end
       check_grant(pool[expected_sequence]);
       pool.delete(expected_sequence);
       expected_sequence++;
@@ -477,6 +523,8 @@ module grant_scheduler_tb;
     bit          may_closed;
     bit          may_unsure;
     bit          may_old;
+    bit          may_old_enables;
+    longint      issued_cycle;
     int          allowance;
     int          matched_tune;
 
@@ -541,6 +589,11 @@ module grant_scheduler_tb;
     may_closed = entry.offered - last_pulse_cycle < PULSE_SPACING;
     may_unsure = entry.offered <= onu_unsure_until[u];
     may_old    = recent(tune_cfg_start[u], tune_cfg_ack[u], entry.offered);
+    // A word that waited in its queue was issued before it was offered
+    issued_cycle = entry.offered;
+    if (issue_estimate > 0.0 && $rtoi(issue_estimate / period_ns + 1.0) < issued_cycle)
+      issued_cycle = $rtoi(issue_estimate / period_ns + 1.0);
+    may_old_enables = recent(enables_start, enables_ack, issued_cycle);
 
     base_pick = model.search(word.size, model.prior_view(alloc_id, back_first));
     matched = 1'b0;
@@ -550,17 +603,36 @@ module grant_scheduler_tb;
       base_pick.windows = 1;
     end
     matched_tune = model.onu[u].tune;
+    // Enables: a search that started before the change has the old ones for
+    // its window and its search, and a window chosen before it has the old
+    // ones for the window alone. A first window searched with the old ones
+    // that found nothing goes on in the next window with the new ones.
     for (int back = back_first; back <= back_last && !matched; back++)
-      for (int variant = 0; variant < 8 && !matched; variant++) begin
+      for (int variant = 0; variant < 32 && !matched; variant++) begin
         if (variant[0] && !(may_closed && back == 0)) continue;
         if (variant[1] && !may_unsure) continue;
         if (variant[2] && !may_old) continue;
+        if (variant[4:3] != 2'b00 && !may_old_enables) continue;
         view = model.prior_view(alloc_id, back);
         if (variant[0]) view.open[last_pulse_frame] = 1'b0;
         if (variant[1]) view.onu.ch_valid = 1'b0;
         if (variant[2]) begin
           view.onu.allowed = onu_old[u].allowed;
           view.onu.tune    = onu_old[u].tune;
+        end
+        if (variant[4:3] == 2'b01) begin
+          view.channel_enable = enables_old;
+          view.window_enable  = enables_old;
+        end
+        if (variant[4]) view.window_enable = enables_old;
+        if (variant[4:3] == 2'b11) begin
+          view_t old_view;
+          pick_t old_pick;
+          old_view = view;
+          old_view.channel_enable = enables_old;
+          old_pick = model.search(word.size, old_view);
+          if (old_pick.found && old_pick.windows == 1) continue;
+          view.first_window_failed = 1'b1;
         end
         pick = (variant == 0 && back == back_first) ? base_pick : model.search(word.size, view);
         if (pick.found && pick.channel == entry.channel && pick.start == word.start &&
@@ -581,7 +653,7 @@ module grant_scheduler_tb;
                        word.sequence_number, alloc_id, u, word.size, entry.channel, word.start, describe(u)));
     end else begin
       allowance = (prior_onu[0] == u || prior_onu[1] == u) ? 1 : 0;
-      if (base_pick.windows > model.effective_limit() + allowance && !may_old &&
+      if (base_pick.windows > model.effective_limit() + allowance && !may_old && !may_old_enables &&
           !(recent(limit_start, limit_ack, entry.offered) && base_pick.windows <= limit_old + allowance))
         fail($sformatf("grant seq %0d needed %0d windows, over the search limit %0d",
                        word.sequence_number, base_pick.windows, model.effective_limit()));
@@ -625,6 +697,7 @@ module grant_scheduler_tb;
     grant_data_log.push_back(entry.data);
     grant_channel_log.push_back(entry.channel);
     grant_windows_log.push_back(matched ? base_pick.windows : 0);
+    grant_issue_log.push_back(issue_estimate);
     on_grant(entry, word);
   endfunction
 
@@ -875,6 +948,14 @@ module grant_scheduler_tb;
   bit     reg_busy = 1'b0;
   longint reg_ack_cycle;
   int     reg_ack_edges;
+  real    reg_ack_time;
+  real    ack_rise_time  = 0.0;
+  longint ack_rise_cycle = 0;
+
+  always @(posedge cfg_ack) begin
+    ack_rise_time  = $realtime;
+    ack_rise_cycle = cycle;
+  end
 
   task automatic reg_access(bit write, int addr, logic [31:0] wdata, output logic [31:0] rdata);
     int waited;
@@ -894,6 +975,7 @@ module grant_scheduler_tb;
     reg_ack_edges = waited;
     rdata = cfg_rdata;
     reg_ack_cycle = cycle;
+    reg_ack_time = ack_rise_time;
     @(negedge clk_reg);
     cfg_req = 1'b0;
     waited = 0;
@@ -950,13 +1032,16 @@ module grant_scheduler_tb;
                      {10'(onu_old[onu_id].tune), onu_old[onu_id].allowed}));
   endtask
 
-  task automatic config_control(bit enable, int limit);
+  // CONTROL write. Its [19:16] is written as the caller asks and must leave
+  // the enables as they are.
+  task automatic write_control(bit enable, int limit, bit [3:0] ignored);
     logic [31:0] data;
     logic [31:0] previous;
     logic [31:0] returned;
     data = '0;
-    data[0]    = enable;
-    data[15:8] = 8'(limit);
+    data[0]     = enable;
+    data[15:8]  = 8'(limit);
+    data[19:16] = ignored;
     limit_old = model.effective_limit();
     limit_start = cycle;
     limit_ack = 64'h7fff_ffff_ffff;
@@ -966,6 +1051,67 @@ module grant_scheduler_tb;
     limit_ack = reg_ack_cycle;
     if (returned !== previous) fail($sformatf("CONTROL write acknowledged with %h, the old value was %h", returned, previous));
   endtask
+
+  // Every bit of the enables flips in the CONTROL write, so that a write
+  // that reaches them shows in allocation
+  task automatic config_control(bit enable, int limit);
+    write_control(enable, limit, ~model.channel_enable);
+  endtask
+
+  // CHANNEL_EN write. The bits outside [19:16] carry the inverse of CONTROL's
+  // low half and ones above, so a write that leaks into CONTROL or into a
+  // read shows.
+  task automatic config_enables(bit [3:0] enables);
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [31:0] returned;
+    logic [31:0] inverse;
+    bit          changed;
+    inverse = ~model.read_control();
+    data = {12'hFFF, enables, inverse[15:0]};
+    changed = enables != model.channel_enable;
+    if (changed) begin
+      enables_old   = model.channel_enable;
+      enables_start = cycle;
+      enables_ack   = 64'h7fff_ffff_ffff;
+    end
+    previous = model.read_channel_en();
+    model.write_channel_en(data);
+    reg_access(1'b1, ADDR_CHANNEL_EN, data, returned);
+    if (changed) begin
+      enables_ack      = reg_ack_cycle;
+      enables_ack_time = reg_ack_time;
+    end
+    if (returned !== previous)
+      fail($sformatf("CHANNEL_EN write acknowledged with %h, the old value was %h", returned, previous));
+  endtask
+
+  // The core takes a CHANNEL_EN write at an edge X, and cfg_ack rises on the
+  // third clk_reg edge after X + 1, at least two clk_reg periods after it. A
+  // search with the old enables issues its grant by X + 3, so a grant on a
+  // channel that the write disabled leaves L3 more than two clk_reg periods
+  // less two cycles before cfg_ack rises (16 cycles at 900 and 100 MHz).
+  function automatic real disabled_lead_bound();
+    return 2.0 * REG_PERIOD_NS - 2.0 * period_ns;
+  endfunction
+
+  // Grants from the log index on, on channels that the last enable change
+  // disabled; returns the shortest lead to its acknowledge in cycles
+  function automatic real check_disabled_grants(string label, int log_start, bit [3:0] disabled);
+    real lead;
+    real lead_min;
+    lead_min = 1.0e9;
+    for (int i = log_start; i < grant_channel_log.size(); i++) begin
+      if (!disabled[grant_channel_log[i]]) continue;
+      lead = enables_ack_time - grant_issue_log[i];
+      if (lead < lead_min) lead_min = lead;
+      if (lead < disabled_lead_bound() - 0.001)
+        fail($sformatf("%s: grant seq %0d for Alloc-ID %0d on disabled channel %0d left L3 %0.3f ns before cfg_ack, under %0.3f ns",
+                       label, grant_data_log[i][47:40], grant_alloc_log[i], grant_channel_log[i], lead,
+                       disabled_lead_bound()));
+    end
+    return lead_min / period_ns;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Resets
@@ -993,6 +1139,9 @@ module grant_scheduler_tb;
       onu_after_drop[u] = 1'b0;
     end
     reset_first_dbru = -1;
+    enables_start = 0;
+    enables_ack = -1000;
+    fresh_issue_key = -1;
     deliveries.delete();
     pool.delete();
     model_pulse_log.delete();
@@ -1218,7 +1367,9 @@ module grant_scheduler_tb;
   task automatic check_reset_values(string label, int dbrus);
     logic [31:0] value;
     reg_read(ADDR_CONTROL, value);
-    if (value !== 32'h0000_8001) fail($sformatf("%s: CONTROL reads %h, reset value 00008001", label, value));
+    if (value !== CONTROL_RESET) fail($sformatf("%s: CONTROL reads %h, reset value %h", label, value, CONTROL_RESET));
+    reg_read(ADDR_CHANNEL_EN, value);
+    if (value !== ENABLES_RESET) fail($sformatf("%s: CHANNEL_EN reads %h, reset value %h", label, value, ENABLES_RESET));
     reg_read(ADDR_GRANTS, value);
     if (value !== 32'h0) fail($sformatf("%s: GRANT_COUNT reads %0d", label, value));
     reg_read(ADDR_FAILS, value);
@@ -1305,7 +1456,8 @@ module grant_scheduler_tb;
   // even bank alone. Each ONU may use one channel only, so its next run
   // starts right behind its own last grant and the first window always holds
   // it. No job retries, so picks are issued in round-robin order.
-  task automatic workload_phase(string label, int first, int stride, int count, int length, output real interval);
+  task automatic workload_phase(string label, int first, int stride, int count, int length, bit in_order,
+                                output real interval);
     longint steady_start;
     longint steady_end;
     longint first_seen;
@@ -1356,12 +1508,13 @@ module grant_scheduler_tb;
     end
     note($sformatf("%s: %0d grants from cycle %0d to %0d, %0.3f cycles apart, %0d needed a second window, %0d pending Alloc-IDs passed over",
                    label, seen, first_seen, last_seen, interval, beyond, rr_skips));
-    if (rr_skips > 0) fail($sformatf("%s: picks passed over %0d pending Alloc-IDs", label, rr_skips));
+    if (rr_skips > 0 && in_order) fail($sformatf("%s: picks passed over %0d pending Alloc-IDs", label, rr_skips));
   endtask
 
   task automatic test_workload();
     real interval_a;
     real interval_b;
+    real interval_c;
     start_block();
     start_pulses();
     for (int u = 0; u < 4; u++) config_onu(u, 4'b1 << u, 16);
@@ -1372,13 +1525,31 @@ module grant_scheduler_tb;
     // Pulses pause while the rate is measured, so the figure is the rate
     // between frame closes
     stop_pulses();
-    workload_phase("both banks", 0, 1, 32, 2500, interval_a);
+    workload_phase("both banks", 0, 1, 32, 2500, 1'b1, interval_a);
     start_pulses();
     wait_pulses(pulse_count + 1);
     stop_pulses();
-    workload_phase("even bank", 256, 2, 32, 2500, interval_b);
+    workload_phase("even bank", 256, 2, 32, 2500, 1'b1, interval_b);
     $display("FIGURE grant_interval_cycles %0.3f", interval_a > interval_b ? interval_a : interval_b);
     if (interval_a > 3.0 || interval_b > 3.0) fail("grant interval over 3 cycles");
+
+    // Channel 3 disabled, and ONU 3 allowed on channel 0 as well, so that its
+    // traffic joins ONU 0's. Two ONUs on one channel push some runs out of
+    // their first window, so grants leave pick order.
+    start_pulses();
+    wait_pulses(pulse_count + 2);
+    stop_pulses();
+    config_onu(3, 4'b1001, 16);
+    config_enables(4'b0111);
+    workload_phase("channel 3 disabled", 0, 1, 32, 2500, 1'b0, interval_c);
+    $display("FIGURE interval_one_disabled %0.3f", interval_c);
+    for (int i = 0; i < grant_channel_log.size(); i++)
+      if (grant_channel_log[i] == 3 && grant_offered_log[i] > enables_ack) begin
+        fail($sformatf("grant on disabled channel 3 offered at cycle %0d, its write acknowledged at cycle %0d",
+                       grant_offered_log[i], enables_ack));
+        break;
+      end
+    config_enables(4'b1111);
     final_checks(0, 0, 0);
   endtask
 
@@ -1567,9 +1738,11 @@ module grant_scheduler_tb;
     if (!model.onu[41].end_valid || model.onu[41].last_end != far_frame * FRAME_SLOTS + FRAME_SLOTS - 1)
       fail($sformatf("ONU 41 does not end at the last slot of frame %0d", far_frame));
 
-    // The last register access before the core reset writes CONTROL, whose
-    // request fields stay in the crossing through the reset
+    // The last register access before the core reset writes CHANNEL_EN,
+    // whose request fields stay in the crossing through the reset. It
+    // disables channel 2, which the reset must enable again.
     config_control(1'b1, 100);
+    config_enables(4'b1011);
 
     // Traffic on the other channels, held by the framer
     start_traffic(0, 16, 1, 32, 8, 8);
@@ -1680,6 +1853,9 @@ module grant_scheduler_tb;
     start_traffic(0, 16, 1, 32, 8, 8);
     wait_pulses(pulse_count + 2);
 
+    // Register port resets below keep channel 0 disabled
+    config_enables(4'b1110);
+
     // Register port reset: measure the acknowledge edge, then reset on it
     start = reg_cycle;
     reg_read(ADDR_ID, value);
@@ -1732,8 +1908,16 @@ module grant_scheduler_tb;
       if (value[15:0] !== expected[15:0])
         fail($sformatf("ALLOC_CFG %0d reads %h after the register port reset, expected %h",
                        alloc_id, value[15:0], expected[15:0]));
+      reg_read(ADDR_CONTROL, value);
+      if (value !== model.read_control())
+        fail($sformatf("CONTROL reads %h after the register port reset, expected %h", value, model.read_control()));
+      reg_read(ADDR_CHANNEL_EN, value);
+      if (value !== model.read_channel_en())
+        fail($sformatf("CHANNEL_EN reads %h after the register port reset, expected %h", value,
+                       model.read_channel_en()));
       cycles(200);
     end
+    cut_enables_write(4'b1101);
 
     // S5: a clk_reg reset inside a tuning write, which waits for the loop to
     // drain, then a write to another ONU raised in the first cycle after the
@@ -1806,11 +1990,355 @@ module grant_scheduler_tb;
         fail($sformatf("TUNE_CFG 2 reads %h, the write cut by the register port reset was %h",
                        value[13:0], first_data[13:0]));
     end
+    enables_after_cut_tuning(write_edges);
 
     if (transfers_on[0] + transfers_on[1] + transfers_on[2] + transfers_on[3] == 0)
       fail("no grants moved at all");
     cycles(1000);
+    enables_across_core_reset();
+    control_across_core_reset();
+
+    // Writes acknowledged just before a short core reset, each followed at
+    // once by a write to another register
+    onu_used[47] = 1'b1;
+    onu_used[48] = 1'b1;
+    onu_used[49] = 1'b1;
+    onu_used[50] = 1'b1;
+    access_after_rerun(ADDR_CHANNEL_EN, 32'h0005_5A01, tune_cfg_addr(47), {18'd0, 10'd37, 4'b0110}, 0, 0);
+    access_after_rerun(tune_cfg_addr(48), {18'd0, 10'd211, 4'b1001}, ADDR_CONTROL, 32'h0003_3C01, 1, 0);
+    access_after_rerun(ADDR_CONTROL, 32'h000C_1401, tune_cfg_addr(49), {18'd0, 10'd500, 4'b0011}, 2, 1);
+    access_after_rerun(tune_cfg_addr(50), {18'd0, 10'd90, 4'b1100}, ADDR_CHANNEL_EN, 32'hF00A_0FF0, 0, 1);
     final_checks(0, 32'h7fff_ffff, 64);
+  endtask
+
+  // A CHANNEL_EN write cut by a register port reset one edge before its
+  // acknowledge is finished by the core unseen, so the enables change
+  // without cfg_ack and a read shows them
+  task automatic cut_enables_write(bit [3:0] enables);
+    logic [31:0] data;
+    logic [31:0] value;
+    int          ack_edges;
+    config_enables(model.channel_enable);
+    ack_edges = reg_ack_edges;
+    data = '0;
+    data[19:16] = enables;
+    wait (!reg_busy);
+    reg_busy = 1'b1;
+    enables_old   = model.channel_enable;
+    enables_start = cycle;
+    enables_ack   = 64'h7fff_ffff_ffff;
+    model.write_channel_en(data);
+    @(negedge clk_reg);
+    cfg_req   = 1'b1;
+    cfg_write = 1'b1;
+    cfg_addr  = 16'(ADDR_CHANNEL_EN);
+    cfg_wdata = data;
+    repeat (ack_edges - 2) @(posedge clk_reg);
+    #9;
+    if (cfg_ack !== 1'b0) fail("CHANNEL_EN write acknowledged before the register port reset");
+    rst_reg_n = 1'b0;
+    repeat (3) begin
+      @(negedge clk_reg);
+      if (cfg_ack !== 1'b0) fail("cfg_ack is not 0 in the register port reset");
+    end
+    cfg_req = 1'b0;
+    @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    reg_busy = 1'b0;
+    reg_read(ADDR_CHANNEL_EN, value);
+    enables_ack = reg_ack_cycle;
+    if (value !== data)
+      fail($sformatf("CHANNEL_EN reads %h after a register port reset cut its write of %h", value, data));
+    reg_read(ADDR_CONTROL, value);
+    if (value !== model.read_control())
+      fail($sformatf("CONTROL reads %h after a register port reset cut a CHANNEL_EN write, expected %h", value,
+                     model.read_control()));
+    cycles(200);
+  endtask
+
+  // A tuning write for ONU 4 holds new picks until the loop drains, and a
+  // register port reset cuts it. A CHANNEL_EN write that disables channel 3 is
+  // raised in the first cycle after the reset, and waits until the tuning
+  // write is done. ONU 4 then may use channels 2 and 3, and channel 3 is
+  // disabled, so it is granted on channel 2 alone.
+  task automatic enables_after_cut_tuning(int write_edges);
+    logic [31:0] tune_data;
+    logic [31:0] enables_data;
+    logic [31:0] previous;
+    logic [31:0] value;
+    longint      ack_cycle;
+    int          waited;
+    int          seen;
+    tune_data = '0;
+    tune_data[3:0]  = 4'b1100;
+    tune_data[13:4] = 10'd40;
+    enables_data = '0;
+    enables_data[19:16] = 4'b0111;
+    wait (!reg_busy);
+    reg_busy = 1'b1;
+    onu_old[4] = model.onu[4];
+    tune_cfg_start[4] = cycle;
+    tune_cfg_ack[4] = 64'h7fff_ffff_ffff;
+    model.write_tune_cfg(4, tune_data);
+    @(negedge clk_reg);
+    cfg_req   = 1'b1;
+    cfg_write = 1'b1;
+    cfg_addr  = 16'(tune_cfg_addr(4));
+    cfg_wdata = tune_data;
+    repeat ((write_edges > 4) ? write_edges / 2 : 2) @(posedge clk_reg);
+    #9;
+    if (cfg_ack !== 1'b0) fail("tuning write for ONU 4 acknowledged before the register port reset");
+    rst_reg_n = 1'b0;
+    repeat (3) @(negedge clk_reg);
+    cfg_req = 1'b0;
+    @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    previous = model.read_channel_en();
+    enables_old   = model.channel_enable;
+    enables_start = cycle;
+    enables_ack   = 64'h7fff_ffff_ffff;
+    model.write_channel_en(enables_data);
+    cfg_req   = 1'b1;
+    cfg_write = 1'b1;
+    cfg_addr  = 16'(ADDR_CHANNEL_EN);
+    cfg_wdata = enables_data;
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      waited++;
+    end while (cfg_ack !== 1'b1 && waited < 2000);
+    if (waited >= 2000) fail("CHANNEL_EN write after the register port reset not acknowledged");
+    ack_cycle = cycle;
+    tune_cfg_ack[4] = cycle;
+    enables_ack = cycle;
+    enables_ack_time = ack_rise_time;
+    if (cfg_rdata !== previous)
+      fail($sformatf("CHANNEL_EN write after the cut tuning write acknowledged with %h, the old value was %h", cfg_rdata,
+                     previous));
+    @(negedge clk_reg);
+    cfg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      waited++;
+    end while (cfg_ack !== 1'b0 && waited < 2000);
+    reg_busy = 1'b0;
+    reg_read(tune_cfg_addr(4), value);
+    if (value[13:0] !== tune_data[13:0])
+      fail($sformatf("TUNE_CFG 4 reads %h, the write cut by the register port reset was %h", value[13:0], tune_data[13:0]));
+    reg_read(ADDR_CHANNEL_EN, value);
+    if (value !== enables_data) fail($sformatf("CHANNEL_EN reads %h, written %h after the reset", value, enables_data));
+
+    cycles(1500);
+    seen = 0;
+    for (int i = 0; i < grant_alloc_log.size(); i++) begin
+      if (model.alloc[grant_alloc_log[i]].onu != 4 || grant_offered_log[i] <= ack_cycle) continue;
+      seen++;
+      if (grant_channel_log[i] != 2)
+        fail($sformatf("ONU 4 granted on channel %0d after both writes, expected channel 2 alone", grant_channel_log[i]));
+    end
+    if (seen == 0) fail("ONU 4 not granted after the tuning and CHANNEL_EN writes");
+    config_enables(4'b1111);
+  endtask
+
+  // A CHANNEL_EN write whose request is up across a core reset is run after
+  // the initialization sweep. Its acknowledge carries the reset value, and
+  // the enables then take the written value.
+  task automatic enables_across_core_reset();
+    logic [31:0] data;
+    logic [31:0] value;
+    int          waited;
+    int          log_start;
+    stop_traffic();
+    stop_pulses();
+    wait_quiet(100, 5000);
+    data = 32'hFFFA_FFFF;
+    wait (!reg_busy);
+    reg_busy = 1'b1;
+    @(negedge clk_reg);
+    cfg_req   = 1'b1;
+    cfg_write = 1'b1;
+    cfg_addr  = 16'(ADDR_CHANNEL_EN);
+    cfg_wdata = data;
+    @(negedge clk_reg);
+    enter_core_reset();
+    cycles(20);
+    release_core_reset();
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      waited++;
+    end while (cfg_ack !== 1'b1 && waited < 2000);
+    if (waited >= 2000) fail("CHANNEL_EN write held across the core reset not acknowledged");
+    if (!init_done || ack_rise_cycle < init_done_cycle)
+      fail("CHANNEL_EN write held across the core reset acknowledged before initialization ended");
+    if (cfg_rdata !== ENABLES_RESET)
+      fail($sformatf("CHANNEL_EN write held across the core reset acknowledged with %h, the reset value is %h",
+                     cfg_rdata, ENABLES_RESET));
+    model.write_channel_en(data);
+    @(negedge clk_reg);
+    cfg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      waited++;
+    end while (cfg_ack !== 1'b0 && waited < 2000);
+    reg_busy = 1'b0;
+    wait_init();
+    reg_read(ADDR_CHANNEL_EN, value);
+    if (value !== model.read_channel_en())
+      fail($sformatf("CHANNEL_EN reads %h after the core reset, the held write was %h", value, data));
+    reg_read(ADDR_CONTROL, value);
+    if (value !== ((CONTROL_RESET & 32'hFFF0_FFFF) | model.read_channel_en()))
+      fail($sformatf("CONTROL reads %h after the core reset ran a held CHANNEL_EN write of %h", value, data));
+
+    // Channels 1 and 3 are enabled, so a new ONU allowed everywhere starts
+    // on channel 1
+    config_onu(46, 4'b1111, 0);
+    config_alloc(46, 46, 16, 1'b1);
+    open_frames(2);
+    wait_reopened();
+    log_start = grant_alloc_log.size();
+    report(46, 16);
+    wait_idle();
+    if (grant_alloc_log.size() != log_start + 1 || grant_channel_log[log_start] != 1)
+      fail("ONU 46 expected one grant on channel 1 after the core reset");
+    config_enables(4'b1111);
+  endtask
+
+  // A release 1.3 driver sets the enables in CHANNEL_EN, then writes CONTROL
+  // read-modify-write. That CONTROL write is the last access before a core
+  // reset and ends well before it, so the core must not run it again after
+  // the reset, although the crossing still holds its request fields.
+  task automatic control_across_core_reset();
+    logic [31:0] expected;
+    logic [31:0] returned;
+    logic [31:0] value;
+    wait_quiet(100, 5000);
+
+    // Enables and CONTROL before the reset
+    if (!model.write_register(ADDR_CHANNEL_EN, 32'h000D_0000, expected))
+      fail("no model of a CHANNEL_EN write");
+    reg_access(1'b1, ADDR_CHANNEL_EN, 32'h000D_0000, returned);
+    if (returned !== expected)
+      fail($sformatf("CHANNEL_EN write acknowledged with %h, the old value was %h", returned, expected));
+    reg_read(ADDR_CONTROL, value);
+    if (value !== model.read_control())
+      fail($sformatf("CONTROL reads %h before the core reset, expected %h", value, model.read_control()));
+    write_control(1'b1, 64, value[19:16]);
+    reg_read(ADDR_CONTROL, value);
+    if (value !== 32'h000D_4001) fail($sformatf("CONTROL reads %h after a write of 000d4001", value));
+
+    // The read-back is written again, so that a CONTROL write is the last access
+    write_control(1'b1, 64, value[19:16]);
+    repeat (4) @(posedge clk_reg);
+
+    // Core reset
+    enter_core_reset();
+    cycles(20);
+    release_core_reset();
+    wait_init();
+    reg_read(ADDR_CONTROL, value);
+    if (value !== CONTROL_RESET)
+      fail($sformatf("CONTROL reads %h after a core reset that followed a CONTROL write of 000d4001, reset value %h",
+                     value, CONTROL_RESET));
+    reg_read(ADDR_CHANNEL_EN, value);
+    if (value !== ENABLES_RESET)
+      fail($sformatf("CHANNEL_EN reads %h after a core reset that followed a CONTROL write, reset value %h", value,
+                     ENABLES_RESET));
+  endtask
+
+  // The core reset starts reset_edges clk_reg edges after the edge that
+  // raises cfg_ack and lasts about five clk_core cycles. The master holds
+  // cfg_req for hold_edges edges more than it must, which widens the window
+  // in which the core still sees the request when the reset ends. The core
+  // then runs the first write again after the sweep, and the next write,
+  // raised as soon as cfg_ack falls, must wait for that run.
+  real core_rise_time = 0.0;
+
+  always @(posedge rst_core_n) core_rise_time = $realtime;
+
+  task automatic access_after_rerun(int first_addr, logic [31:0] first_data, int next_addr, logic [31:0] next_data,
+                                    int reset_edges, int hold_edges);
+    logic [31:0] expected;
+    logic [31:0] returned;
+    logic [31:0] value;
+    real         sample_time;
+    int          waited;
+
+    // First write
+    wait (!reg_busy);
+    reg_busy = 1'b1;
+    if (!model.write_register(first_addr, first_data, expected))
+      fail($sformatf("no model of a write to %h", first_addr));
+    @(negedge clk_reg);
+    cfg_req   = 1'b1;
+    cfg_write = 1'b1;
+    cfg_addr  = 16'(first_addr);
+    cfg_wdata = first_data;
+    waited = 0;
+    while (cfg_ack !== 1'b1 && waited < 2000) begin
+      @(posedge clk_reg or posedge cfg_ack);
+      waited++;
+    end
+    if (cfg_ack !== 1'b1) fail($sformatf("write to %h before the core reset not acknowledged", first_addr));
+
+    // Core reset against the release of the request
+    fork
+      begin
+        repeat (reset_edges) @(posedge clk_reg);
+        enter_core_reset();
+        repeat (4) @(posedge clk_core);
+        release_core_reset();
+      end
+      begin
+        repeat (1 + hold_edges) @(posedge clk_reg);
+        @(negedge clk_reg);
+        if (cfg_ack !== 1'b1) fail($sformatf("cfg_ack for %h fell in the core reset", first_addr));
+        returned = cfg_rdata;
+        cfg_req = 1'b0;
+        @(posedge clk_reg);
+        sample_time = $realtime;
+      end
+    join
+    if (returned !== expected)
+      fail($sformatf("write to %h before the core reset acknowledged with %h, expected %h", first_addr, returned,
+                     expected));
+    if (sample_time - core_rise_time <= period_ns)
+      fail($sformatf("core reset ends %0.3f ns before cfg_req is sampled at 0, so the write is not run again",
+                     sample_time - core_rise_time));
+    waited = 0;
+    while (cfg_ack !== 1'b0 && waited < 2000) begin
+      @(posedge clk_reg);
+      waited++;
+    end
+    if (cfg_ack !== 1'b0) fail($sformatf("cfg_ack for %h never fell after the core reset", first_addr));
+    reg_busy = 1'b0;
+
+    // The second run leaves the first write in place
+    void'(model.write_register(first_addr, first_data, value));
+
+    // Next write, acknowledged after the second run with its own read data
+    if (!model.write_register(next_addr, next_data, expected))
+      fail($sformatf("no model of a write to %h", next_addr));
+    reg_access(1'b1, next_addr, next_data, returned);
+    if (!init_done || ack_rise_cycle < init_done_cycle)
+      fail($sformatf("write to %h after the core reset acknowledged before initialization ended", next_addr));
+    if (returned !== expected)
+      fail($sformatf("write to %h after the core reset acknowledged with %h, expected %h", next_addr, returned,
+                     expected));
+    note($sformatf("write to %h acknowledged %0d cycles after the sweep, %0d after the reset", next_addr,
+                   ack_rise_cycle - init_done_cycle, ack_rise_cycle - core_release_cycle));
+
+    // Read back both
+    reg_read(next_addr, value);
+    void'(model.read_register(next_addr, expected));
+    if (value !== expected)
+      fail($sformatf("%h reads %h after the core reset, written %h", next_addr, value, next_data));
+    reg_read(first_addr, value);
+    void'(model.read_register(first_addr, expected));
+    if (value !== expected)
+      fail($sformatf("%h reads %h after the core reset ran its write of %h again", first_addr, value, first_data));
   endtask
 
   // ==========================================================================
@@ -2035,6 +2563,9 @@ module grant_scheduler_tb;
   // Register map on a quiet block: every read against the model, and every
   // write's acknowledge data and its effect. Pulses stop meanwhile, so that
   // STATUS holds still between its read and its write.
+  bit [3:0] enable_patterns[10] = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b1110, 4'b1101, 4'b1011, 4'b0111,
+                                    4'b0000, 4'b0101};
+
   task automatic check_register_map(int alloc_id, int onu_id);
     int reads[$];
     int writes[$];
@@ -2048,7 +2579,7 @@ module grant_scheduler_tb;
     wait_quiet(100, 5000);
 
     // Reads, two of them at byte offsets that the block ignores
-    reads = '{ADDR_ID + 3, ADDR_CONTROL, 'h000C, 'h0024, 'h0800, 'h0FFC, 'h3000, 'h8004, 'hFFFC,
+    reads = '{ADDR_ID + 3, ADDR_CONTROL, ADDR_CHANNEL_EN, ADDR_CHANNEL_EN + 2, 'h0024, 'h0800, 'h0FFC, 'h3000, 'h8004, 'hFFFC,
               alloc_cfg_addr(alloc_id), alloc_cfg_addr(alloc_id) + 6, tune_cfg_addr(onu_id),
               tune_cfg_addr(onu_id) + 4};
     foreach (reads[i]) begin
@@ -2060,7 +2591,7 @@ module grant_scheduler_tb;
     // Read-only and unmapped words: a write leaves the word as it read, and
     // its acknowledge carries the data that the model gives
     writes = '{ADDR_ID, ADDR_STATUS, ADDR_GRANTS, ADDR_FAILS, ADDR_DROPS, ADDR_LOST, ADDR_DBRUS,
-               'h000C, 'h0FFC, 'h3000, 'hFFFC, alloc_cfg_addr(alloc_id) + 4, tune_cfg_addr(onu_id) + 4};
+               'h0024, 'h0FFC, 'h3000, 'hFFFC, alloc_cfg_addr(alloc_id) + 4, tune_cfg_addr(onu_id) + 4};
     foreach (writes[i]) begin
       reg_read(writes[i], held);
       reg_access(1'b1, writes[i], 32'hFFFF_FFFF, value);
@@ -2082,6 +2613,46 @@ module grant_scheduler_tb;
     void'(model.write_register(ADDR_CONTROL, original, expected));
     if (value !== expected) fail($sformatf("CONTROL write acknowledged with %h, expected %h", value, expected));
 
+    // Channel enables: a walking one and a walking zero written to
+    // CHANNEL_EN with every other bit set, each acknowledged with the enables
+    // from before it and read back at both addresses. A CONTROL write of the
+    // inverse pattern in [19:16] follows and must leave them. The tuning entry
+    // reads as written under every pattern, and the TUNE_CFG writes below run
+    // with channels 1 and 3 disabled.
+    original = model.read_control();
+    foreach (enable_patterns[i]) begin
+      changed = 32'hFFF0_FFFF;
+      changed[19:16] = enable_patterns[i];
+      reg_access(1'b1, ADDR_CHANNEL_EN, changed, value);
+      void'(model.write_register(ADDR_CHANNEL_EN, changed, expected));
+      if (value !== expected)
+        fail($sformatf("CHANNEL_EN write of enables %b acknowledged with %h, expected %h", enable_patterns[i], value,
+                       expected));
+      reg_read(ADDR_CHANNEL_EN, value);
+      if (value !== {12'd0, enable_patterns[i], 16'd0})
+        fail($sformatf("CHANNEL_EN reads %h after a write of %h", value, changed));
+      reg_read(ADDR_CONTROL, value);
+      if (value !== {12'd0, enable_patterns[i], original[15:0]})
+        fail($sformatf("CONTROL reads %h after a CHANNEL_EN write of %h", value, changed));
+      changed = original;
+      changed[19:16] = ~enable_patterns[i];
+      reg_access(1'b1, ADDR_CONTROL, changed, value);
+      void'(model.write_register(ADDR_CONTROL, changed, expected));
+      if (value !== expected)
+        fail($sformatf("CONTROL write of %h acknowledged with %h, expected %h", changed, value, expected));
+      reg_read(ADDR_CONTROL, value);
+      if (value !== {12'd0, enable_patterns[i], original[15:0]})
+        fail($sformatf("CONTROL reads %h after a write of %h with enables %b", value, changed, enable_patterns[i]));
+      reg_read(ADDR_CHANNEL_EN, value);
+      if (value !== {12'd0, enable_patterns[i], 16'd0})
+        fail($sformatf("CHANNEL_EN reads %h after a CONTROL write of %h", value, changed));
+      reg_read(tune_cfg_addr(onu_id), value);
+      expected = model.read_tune_cfg(onu_id);
+      if (value[13:0] !== expected[13:0])
+        fail($sformatf("TUNE_CFG %0d reads %h with enables %b, written %h", onu_id, value[13:0], enable_patterns[i],
+                       expected[13:0]));
+    end
+
     original = model.read_tune_cfg(onu_id) & 32'h3FFF;
     changed = original ^ 32'h0015;
     reg_access(1'b1, tune_cfg_addr(onu_id), changed, value);
@@ -2099,6 +2670,11 @@ module grant_scheduler_tb;
     reg_access(1'b1, alloc_cfg_addr(alloc_id), original, value);
     void'(model.write_register(alloc_cfg_addr(alloc_id), original, expected));
     if (value !== expected) fail($sformatf("ALLOC_CFG %0d write acknowledged with %h, expected %h", alloc_id, value, expected));
+
+    original = ENABLES_RESET;
+    reg_access(1'b1, ADDR_CHANNEL_EN, original, value);
+    void'(model.write_register(ADDR_CHANNEL_EN, original, expected));
+    if (value !== expected) fail($sformatf("CHANNEL_EN write acknowledged with %h, expected %h", value, expected));
     start_pulses();
   endtask
 
@@ -2493,6 +3069,8 @@ module grant_scheduler_tb;
     config_control(1'b1, 128);
     check_row_gap();
     check_even_row_end();
+    for (int c = 0; c < 4; c++) check_disabled_channel(c);
+    check_all_disabled();
 
     // Channel 3 filled everywhere: a request for it fails each time and keeps
     // its backlog
@@ -2508,6 +3086,140 @@ module grant_scheduler_tb;
     if (value - start < 5) fail($sformatf("only %0d failures for a request that fits nowhere", value - start));
     config_alloc(55, 13, 64, 1'b0);
     final_checks(2, 32'h7fff_ffff, 0);
+  endtask
+
+  // Channel c disabled on a quiet block, for three ONUs
+  //   - ONU 100 + c had its last grant on c and may also use channel
+  //     d = c + 1 (mod 4). Its next grant is the run on d after its end plus
+  //     the tuning time, with the retune flag. A search limit of 1 shows that
+  //     its first window already adds the tuning time.
+  //   - ONU 104 + c is allowed on c alone, so its searches fail at once,
+  //     each costing one window whatever the search limit, and are credited.
+  //   - ONU 108 + c had its last grant on c, may also use d and waits. When
+  //     c is enabled again its next grant is on c right after its end, with
+  //     no retune flag.
+  task automatic check_disabled_channel(int c);
+    logic [31:0] value;
+    logic [31:0] fails_before;
+    int          d;
+    int          retuned;
+    int          waiting;
+    int          alone;
+    int          tune;
+    int          log_start;
+    int          expected_start;
+    pick_t       pick;
+    view_t       view;
+    d = (c + 1) % 4;
+    retuned = 100 + c;
+    alone   = 104 + c;
+    waiting = 108 + c;
+    config_onu(retuned, 4'b0001 << c, 0);
+    config_onu(alone, 4'b0001 << c, 0);
+    config_onu(waiting, 4'b0001 << c, 0);
+    config_alloc(retuned, retuned, 16, 1'b1);
+    config_alloc(alone, alone, 16, 1'b1);
+    config_alloc(waiting, waiting, 16, 1'b1);
+    report(retuned, 16);
+    wait_idle();
+    report(waiting, 16);
+    wait_idle();
+
+    // The shortest tuning time of at least 200 slots whose run on d lies
+    // right at the end of the gap and fits in its frame
+    tune = -1;
+    for (int t = 200; t <= 1000 && tune < 0; t += 8) begin
+      view = model.current_view(retuned);
+      view.onu.allowed = (4'b0001 << c) | (4'b0001 << d);
+      view.onu.tune    = t;
+      view.channel_enable = ~(4'b0001 << c);
+      view.window_enable  = view.channel_enable;
+      pick = model.search(16, view);
+      expected_start = model.slot_at(model.position(model.onu[retuned].last_end, model.next_close) + 1 + t,
+                                     model.next_close);
+      if (pick.found && pick.channel == d && pick.start == expected_start && pick.windows == 1) tune = t;
+    end
+    if (tune < 0) begin
+      fail($sformatf("channel %0d disabled: no tuning time puts ONU %0d's run on channel %0d at its gap", c, retuned, d));
+      return;
+    end
+    config_onu(retuned, (4'b0001 << c) | (4'b0001 << d), tune);
+    config_onu(waiting, (4'b0001 << c) | (4'b0001 << d), tune);
+
+    // Last channel disabled, search limit 1
+    config_enables(~(4'b0001 << c));
+    config_control(1'b1, 1);
+    reg_read(ADDR_FAILS, fails_before);
+    log_start = grant_alloc_log.size();
+    report(retuned, 16);
+    wait_idle();
+    reg_read(ADDR_FAILS, value);
+    if (grant_alloc_log.size() != log_start + 1 || grant_channel_log[log_start] != d ||
+        int'(grant_data_log[log_start][23:9]) != expected_start || !grant_data_log[log_start][30])
+      fail($sformatf("channel %0d disabled: ONU %0d expected one grant on channel %0d at %h with the retune flag",
+                     c, retuned, d, expected_start));
+    if (value != fails_before)
+      fail($sformatf("channel %0d disabled: %0d search failures for ONU %0d at a search limit of 1, its first window holds the run",
+                     c, value - fails_before, retuned));
+
+    // Only allowed channel disabled, search limit 128
+    config_control(1'b1, 128);
+    reg_read(ADDR_FAILS, fails_before);
+    log_start = grant_alloc_log.size();
+    report(alone, 16);
+    cycles(600);
+    reg_read(ADDR_FAILS, value);
+    note($sformatf("channel %0d disabled: %0d failures of ONU %0d in 600 cycles", c, value - fails_before, alone));
+    if (value - fails_before < 15)
+      fail($sformatf("channel %0d disabled: ONU %0d failed %0d times in 600 cycles, each failure must cost one window",
+                     c, alone, value - fails_before));
+    config_alloc(alone, alone, 16, 1'b0);
+    cycles(100);
+    check_account(alone, 16, 0, $sformatf("ONU %0d credited after its failures", alone));
+    if (grant_alloc_log.size() != log_start) fail($sformatf("ONU %0d granted while its only channel is disabled", alone));
+
+    // Enabled again
+    config_enables(4'b1111);
+    log_start = grant_alloc_log.size();
+    expected_start = model.slot_at(model.position(model.onu[waiting].last_end, model.next_close) + 1, model.next_close);
+    report(waiting, 16);
+    wait_idle();
+    if (grant_alloc_log.size() != log_start + 1 || grant_channel_log[log_start] != c ||
+        int'(grant_data_log[log_start][23:9]) != expected_start || grant_data_log[log_start][30])
+      fail($sformatf("channel %0d enabled again: ONU %0d expected one grant on channel %0d at %h without the retune flag",
+                     c, waiting, c, expected_start));
+    config_alloc(alone, alone, 16, 1'b1);
+    wait_idle();
+  endtask
+
+  // Every channel disabled: every pick fails in its first window and counts,
+  // picks go on, and clearing the scheduling enable instead counts nothing
+  task automatic check_all_disabled();
+    logic [31:0] value;
+    logic [31:0] fails_before;
+    int          log_start;
+    config_enables(4'b0000);
+    reg_read(ADDR_FAILS, fails_before);
+    log_start = grant_alloc_log.size();
+    for (int c = 0; c < 4; c++) report(100 + c, 16);
+    cycles(600);
+    reg_read(ADDR_FAILS, value);
+    note($sformatf("every channel disabled: %0d failures in 600 cycles", value - fails_before));
+    if (value - fails_before < 15)
+      fail($sformatf("every channel disabled: %0d failures in 600 cycles for four pending Alloc-IDs", value - fails_before));
+    if (grant_alloc_log.size() != log_start) fail("grant issued with every channel disabled");
+
+    config_control(1'b0, 128);
+    cycles(60);
+    reg_read(ADDR_FAILS, fails_before);
+    cycles(300);
+    reg_read(ADDR_FAILS, value);
+    if (value != fails_before) fail($sformatf("%0d failures counted with scheduling disabled", value - fails_before));
+
+    config_enables(4'b1111);
+    config_control(1'b1, 128);
+    wait_idle();
+    if (grant_alloc_log.size() != log_start + 4) fail("the four Alloc-IDs not granted once each after every channel was enabled");
   endtask
 
   // A one-slot grant late in an odd row of channel 2, placed there by a
@@ -2652,6 +3364,7 @@ module grant_scheduler_tb;
     config_onu(1, 4'b1111, 50);
     config_onu(3, 4'b1001, 1023);
     cycles(600);
+    check_constant_control();
 
     // R7: a tuning write lands while jobs of its ONU run back to back; later
     // grants follow the new values and the last-grant fields the model
@@ -2672,7 +3385,179 @@ module grant_scheduler_tb;
     note($sformatf("ONU 1: %0d grants during its tuning write, %0d after", during, after));
     if (during == 0 || after == 0) fail("the tuning write of ONU 1 did not meet its jobs in flight");
     check_tuning(1);
-    final_checks(0, 0, 64);
+    check_disable_in_traffic();
+    final_checks(enables_fails, enables_fails, 64);
+  endtask
+
+  // Release 1.1 software writes constants to CONTROL, 0 in [19:16] among
+  // them, while traffic runs. ONUs 24 to 27 are allowed on one channel each,
+  // and each of them is granted on its channel after every write.
+  task automatic check_constant_control();
+    logic [31:0] value;
+    int          limits[3] = '{128, 64, 128};
+    int          seen[4];
+    int          log_start;
+    for (int c = 0; c < 4; c++) begin
+      config_onu(24 + c, 4'b0001 << c, 0);
+      config_alloc(24 + c, 24 + c, 16, 1'b1);
+    end
+    foreach (limits[k]) begin
+      log_start = grant_alloc_log.size();
+      write_control(1'b1, limits[k], 4'b0000);
+      for (int c = 0; c < 4; c++) report(24 + c, 16);
+      cycles(250);
+      seen = '{0, 0, 0, 0};
+      for (int i = log_start; i < grant_alloc_log.size(); i++)
+        if (grant_alloc_log[i] >= 24 && grant_alloc_log[i] < 28 && grant_offered_log[i] > limit_ack)
+          seen[grant_channel_log[i]]++;
+      for (int c = 0; c < 4; c++)
+        if (seen[c] == 0)
+          fail($sformatf("no grant on channel %0d after a CONTROL write of %h", c, {16'd0, 8'(limits[k]), 8'd1}));
+      reg_read(ADDR_CHANNEL_EN, value);
+      if (value !== ENABLES_RESET)
+        fail($sformatf("CHANNEL_EN reads %h after a CONTROL write of %h", value, {16'd0, 8'(limits[k]), 8'd1}));
+      reg_read(ADDR_CONTROL, value);
+      if (value !== {12'd0, 4'b1111, 8'(limits[k]), 8'd1})
+        fail($sformatf("CONTROL reads %h after a write of %h", value, {16'd0, 8'(limits[k]), 8'd1}));
+    end
+    config_control(1'b1, 128);
+  endtask
+
+  // Channels 0 and 1 taken out of allocation in turn while picks run every
+  // slot. ONUs 0 to 3 may use both, with a tuning time of 200 slots, so all
+  // of them stay on the channel that they last used, and a grant is in
+  // flight on the channel that a write disables. Each round moves them off
+  // channel 1, back onto it and enables both again. Feedback deliveries
+  // pause, so that the updates keep up with the reports.
+  task automatic check_disable_in_traffic();
+    logic [31:0] value;
+    logic [31:0] fails_before;
+    logic [31:0] drops_before;
+    real lead;
+    real lead_min;
+    int  log_start;
+    int  moved;
+    int  found;
+    int  unseen_before;
+    int  feedback_id[2];
+    int  feedback_size[2];
+    bit [3:0] steps[3] = '{4'b1101, 4'b1110, 4'b1111};
+
+    deliver_grants = 1'b0;
+    while (deliveries.size() > 0) @(posedge clk_core);
+    for (int u = 0; u < 4; u++) config_onu(u, 4'b0010, 200);
+    for (int a = 0; a < 8; a++) config_alloc(a, a % 4, 8, 1'b1);
+    for (int a = 0; a < 8; a++) report(a, 1200);
+    cycles(100);
+    for (int u = 0; u < 4; u++) config_onu(u, 4'b0011, 200);
+    start_traffic(0, 8, 1, 8, 16, 0);
+    cycles(200);
+
+    lead_min = 1.0e9;
+    for (int round = 0; round < 6; round++)
+      foreach (steps[k]) begin
+        cycles(90 + 5 * round);
+        reg_stretch_ns = 1.7;
+        cycles(20);
+        log_start = grant_channel_log.size();
+        config_enables(steps[k]);
+        cycles(60);
+        if (steps[k] != 4'b1111) begin
+          lead = check_disabled_grants($sformatf("round %0d, enables %b", round, steps[k]), log_start, ~steps[k]);
+          if (lead < lead_min) lead_min = lead;
+        end
+      end
+    note($sformatf("channels 0 and 1 disabled 6 times each: the last grant on a disabled channel left L3 %0.2f cycles before cfg_ack at the least",
+                   lead_min));
+    if (lead_min > 40.0) fail("no grant was in flight on a channel while a write disabled it");
+
+    // Every channel disabled and enabled again. Each pick after the write
+    // fails and is credited, so FAIL_COUNT grows by what these rounds add.
+    lead_min = 1.0e9;
+    reg_read(ADDR_FAILS, fails_before);
+    for (int round = 0; round < 3; round++) begin
+      cycles(90 + 7 * round);
+      reg_stretch_ns = 2.3;
+      cycles(20);
+      log_start = grant_channel_log.size();
+      config_enables(4'b0000);
+      cycles(60);
+      lead = check_disabled_grants($sformatf("round %0d, every channel disabled", round), log_start, 4'b1111);
+      if (lead < lead_min) lead_min = lead;
+      reg_read(ADDR_FAILS, value);
+      if (value == fails_before) fail($sformatf("round %0d: no search failure with every channel disabled", round));
+      config_enables(4'b1111);
+      cycles(40);
+      reg_read(ADDR_FAILS, fails_before);
+    end
+    enables_fails = int'(fails_before);
+    note($sformatf("every channel disabled 3 times: the last grant left L3 %0.2f cycles before cfg_ack at the least, FAIL_COUNT %0d",
+                   lead_min, enables_fails));
+    if (lead_min > 40.0) fail("no grant was in flight while a write disabled every channel");
+
+    // Channel 1 stalled until its queue stops allocation, then disabled.
+    // Its waiting words still go out. Pulses pause, so that no word is
+    // dropped meanwhile.
+    stop_pulses();
+    reg_read(ADDR_DROPS, drops_before);
+    unseen_before = unseen_drops;
+    @(negedge clk_core);
+    ready_manual = 1'b1;
+    gnt_ready = 4'b1101;
+    cycles(45);
+    log_start = grant_channel_log.size();
+    moved = transfers_on[1];
+    config_enables(4'b1101);
+    cycles(20);
+    if (gnt_valid[1] !== 1'b1) fail("queued case not set up: no word waits on channel 1");
+    @(negedge clk_core);
+    ready_manual = 1'b0;
+    cycles(60);
+    moved = transfers_on[1] - moved;
+    note($sformatf("channel 1 disabled with %0d words waiting, all delivered after cfg_ack", moved));
+    if (moved < 2) fail($sformatf("queued case not set up: %0d words waited on channel 1, expected at least 2", moved));
+    lead = check_disabled_grants("channel 1 disabled with words queued", log_start, 4'b0010);
+    reg_read(ADDR_DROPS, value);
+    if (value != drops_before || unseen_drops != unseen_before)
+      fail($sformatf("DROP_COUNT %0d to %0d, %0d sequence numbers missing, while channel 1 was disabled",
+                     drops_before, value, unseen_drops - unseen_before));
+    start_pulses();
+
+    // Feedback on the disabled channel for two of its grants, one received
+    // and one missed, which is granted again on channel 0
+    stop_traffic();
+    wait_idle();
+    found = 0;
+    for (int i = grant_channel_log.size() - 1; i >= log_start && found < 2; i--)
+      if (grant_channel_log[i] == 1 && (found == 0 || grant_alloc_log[i] != feedback_id[0])) begin
+        feedback_id[found]   = grant_alloc_log[i];
+        feedback_size[found] = int'(grant_data_log[i][29:24]) + 1;
+        found++;
+      end
+    if (found < 2) fail("feedback case not set up: fewer than two Alloc-IDs were granted on channel 1");
+    else begin
+      log_start = grant_channel_log.size();
+      drive_feedback(1, feedback_id[0], feedback_size[0], 1'b0);
+      occupancy[feedback_id[0]] -= feedback_size[0];
+      drive_feedback(1, feedback_id[1], feedback_size[1], 1'b1);
+      cycles(60);
+      for (int k = 0; k < 2; k++) begin
+        reg_read(alloc_cfg_addr(feedback_id[k]) + 4, value);
+        if (int'(value[15:0]) != model.alloc[feedback_id[k]].outstanding)
+          fail($sformatf("Alloc-ID %0d outstanding %0d after feedback on disabled channel 1, model %0d",
+                         feedback_id[k], value[15:0], model.alloc[feedback_id[k]].outstanding));
+      end
+      wait_idle();
+      moved = 0;
+      for (int i = log_start; i < grant_alloc_log.size(); i++)
+        if (grant_alloc_log[i] == feedback_id[1]) begin
+          moved++;
+          if (grant_channel_log[i] != 0) fail($sformatf("missed burst of Alloc-ID %0d granted again on channel %0d",
+                                                        feedback_id[1], grant_channel_log[i]));
+        end
+      if (moved == 0) fail($sformatf("missed burst of Alloc-ID %0d on disabled channel 1 not granted again", feedback_id[1]));
+    end
+    config_enables(4'b1111);
   endtask
 
   // Tuning entry and last grant against the model
