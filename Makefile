@@ -413,6 +413,11 @@ GRADE_OUT     ?= build/grade_analysis
 SRAM_DERATES  := 0 10 20
 TYPICAL_LIBS  := $(call kit_libs,TT) $(MACRO_LIBS)
 
+# Static drop budget of each rail: 2.5% of the 0.63 V rail (Design
+# Specification, section 8.5), which is 2.25% of the 0.70 V rail of the drop
+# sessions and tighter than the locked bar there.
+DROP_BUDGET_MV := 15.75
+
 # One corner in each session. The grade file leaves aging out under the fast
 # role, which the fresh session at SS takes too.
 define grade_session
@@ -440,20 +445,21 @@ grade-analysis:
 	> $(GRADE_OUT)/clock_layers.log 2>&1 || status=$$?; echo $$status > $(GRADE_OUT)/clock_layers.status
 	python3 scripts/grade_report.py --dir $(GRADE_OUT) --odb $(GRADE_ODB) --spef $(GRADE_SPEF) \
 	  --def $(GRADE_ODB:.odb=.def) --grade-sdc $(GRADE_SDC) --generated-sdc $(GRADE_OUT)/grade.sdc \
-	  --limits signoff/$(DESIGN_TOP).limits.toml --power $(GRADE_SIGNOFF)/power/instances.tsv \
+	  --limits signoff/$(DESIGN_TOP).limits.toml --drop-budget-mv $(DROP_BUDGET_MV) \
+	  --power $(GRADE_SIGNOFF)/power/instances.tsv \
 	  --power-report $(GRADE_SIGNOFF)/report.json --modes func shift \
 	  --sram-derates $(SRAM_DERATES) --kit-libs $(SLOW_LIBS) $(FAST_LIBS)
 
 # Drop maps of the upper arm from the grade analysis's drop sessions, with
-# every SRAM at its workload power plus the limits' figure, red at 2.5% of
-# the 0.70 V rail.
+# every SRAM at its workload power plus the limits' figure, red at the
+# budget of 15.75 mV (2.25% of the 0.70 V rail).
 DROP_MAPS ?= $(GRADE_OUT)/maps
 
 drop-maps:
 	@mkdir -p $(DROP_MAPS)
 	for net in VDD VSS; do \
 	    python3 scripts/drop_map.py $(GRADE_OUT)/ir_added_$$net.csv --def $(GRADE_ODB:.odb=.def) --lef $(MACRO_LEFS) \
-	      --rail $$net --supply 0.70 --window 0 111.78 193.86 186.30 --limit 17.5 --out $(DROP_MAPS)/upper_arm_$$net.png \
+	      --rail $$net --supply 0.70 --window 0 111.78 193.86 186.30 --limit $(DROP_BUDGET_MV) --out $(DROP_MAPS)/upper_arm_$$net.png \
 	    || exit 1; \
 	done
 

@@ -153,7 +153,7 @@ def build(args, lines, misses, over_limit):
     if layout_hash not in report.get("inputs", {}).values():
         raise Unusable(f"the power table of {args.power_report} is of another layout than {args.def_file}")
     limits = tomllib.loads(read_text(args.limits))
-    ir_limit = limits["limits"]["ir_drop_pct"]
+    locked_pct = limits["limits"]["ir_drop_pct"]
 
     say("=" * 78)
     say("grade_analysis.rpt : grade figures of a routed layout")
@@ -293,6 +293,10 @@ def build(args, lines, misses, over_limit):
     logic = float(field(ir, "logic_mw", ir_path)[0])
     sram_count = int(field(ir, "sram_count", ir_path)[0])
     results = {(row[0], row[1]): row for row in field(ir, "ir", ir_path)}
+
+    # The block's share of the chip's drop budget (Design Specification,
+    # section 8.5) is tighter than the locked bar at this supply.
+    ir_limit_mv = min(locked_pct * supply * 10, args.drop_budget_mv)
     paragraph(f"Typical corner at {supply:.2f} V, {base}. The logic takes {logic:.2f} mW from the workload "
               f"of the sign-off power check, and the {sram_count} SRAMs take the power below.")
     say("")
@@ -306,10 +310,12 @@ def build(args, lines, misses, over_limit):
             total = logic + float(sram_mw)
             say(f"{label:<18}{float(sram_mw):>11.2f}{total:>11.2f}{net:>6}{float(drop_mv):>10.2f}"
                 f"{float(percent):>7.2f}%  {instance} ({float(x):.1f}, {float(y):.1f})")
-            if float(percent) > ir_limit:
+            if float(drop_mv) > ir_limit_mv:
                 over_limit.append(f"static drop on {net} at {label} per SRAM, {float(percent):.2f}%")
     say("")
-    paragraph(f"The limit is {ir_limit}% of the supply on each rail, set beside every case. In the first "
+    paragraph(f"The limit is {ir_limit_mv:.2f} mV on each rail ({ir_limit_mv / supply / 10:.2f}% of the "
+              f"supply), the smaller of the locked {locked_pct}% and the budget of {args.drop_budget_mv} mV, "
+              f"set beside every case. In the first "
               f"case each SRAM takes the workload power of its typical-only model, in the second the "
               f"limits' figure alone, and in the third both, which is how the sign-off command adds the "
               f"limits' figure. Every M9 strap is a source over its whole length. Layer resistance follows "
@@ -381,6 +387,7 @@ def main():
     parser.add_argument("--grade-sdc", required=True)
     parser.add_argument("--generated-sdc", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--drop-budget-mv", type=float, required=True)
     parser.add_argument("--power", required=True)
     parser.add_argument("--power-report", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
