@@ -258,12 +258,15 @@ alone             cycles clears every table and bitmap row. Until the sweep
 alone             0. An access in progress is finished by the core without
                   an acknowledge, and a new request waits until it is done.
                   The core keeps allocating.
-both              Both effects apply, as at power-up. The testbench releases
-                  ``rst_reg_n`` first and ``rst_core_n`` two ``clk_reg``
-                  cycles later, and the four-state simulation releases
-                  ``rst_core_n`` 20 ``clk_core`` cycles after ``rst_reg_n``
-                  (XCHECK PASS on the RTL of r12). No run releases them in
-                  the other order.
+both              Both effects apply, as at power-up. ``rst_core_n`` may be
+                  released only after ``clk_reg`` has run for two cycles
+                  with ``rst_reg_n`` low, because the register port clears
+                  its request flop only at a ``clk_reg`` edge. The testbench
+                  releases ``rst_reg_n`` first and ``rst_core_n`` two
+                  ``clk_reg`` cycles later, and the four-state simulation
+                  releases ``rst_core_n`` 20 ``clk_core`` cycles after
+                  ``rst_reg_n`` (XCHECK PASS on the RTL of r12). No run
+                  releases them in the other order.
 ================  ==========================================================
 
 No port accepts a transfer on the edge where its domain's reset arrives, and

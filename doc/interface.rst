@@ -174,7 +174,10 @@ closes frame f: it becomes clearing, its rows are cleared on every channel, and
 every stored last-grant end inside it is marked invalid. When both are done the
 frame opens again, as the farthest frame of the ring. The frame after the last
 pulse's frame is the next to close. A slot can be allocated only in an open
-frame that is not the next to close.
+frame that is not the next to close. A grant issued at a pulse's edge may lie
+in the frame that the pulse makes next to close. A job whose frame stops being
+allocatable before its grant is issued gets no sequence number. It is credited
+and counted in DROP_COUNT, and the ONU's last grant stays as it was.
 
 After a ``clk_core`` reset every frame is closed until its own pulse reopens
 it. The first frame that opens after a reset has its first 1,024 slots (rows 0
@@ -210,8 +213,8 @@ other channel, or an invalid last channel). Without a valid end every free
 slot of an allocatable frame qualifies.
 
 The grant is the run of S free slots inside one frame whose start has the
-least position over all channels that u may use. A tie goes to u's last
-channel, then to the lower channel number. The retune flag is 1 when the
+least position over all channels that u may use. A tie goes to u's valid
+last channel, then to the lower channel number. The retune flag is 1 when the
 granted channel differs from u's last channel or that channel is invalid. The
 grant then becomes u's last grant, and its slots become busy.
 
@@ -228,11 +231,12 @@ earliest start of any channel that u may use in which a run of S can end
 inside its frame. Rows that lie outside allocatable frames, or are full on
 every channel that u may use, are skipped and not counted. When no run is
 found within the search limit (register CONTROL), the search fails, the size
-is credited back, and FAIL_COUNT counts it. A job that follows a job for the
-same ONU within two picks may search one window more, because its first
-window was chosen before that result was known. That window counts against
-the search limit like any other, so a job whose count is already at the limit
-(with a limit of 1, in its first window) fails instead.
+is credited back, and FAIL_COUNT counts it. A job, or a retry of it, whose
+window is chosen while jobs for the same ONU are still in flight may search one
+window more for each of them, because its window was chosen before their
+results were known. Such a window counts against the search limit like any
+other, so a job whose count is already at the limit (with a limit of 1, in its
+first window) fails instead.
 
 An ONU that may use no channel, because none is allowed or none of its allowed
 channels is enabled, has no row to search. Its job fails in its first window
@@ -249,7 +253,8 @@ closes frame f:
 * queued grants for frame f are dropped, counted in DROP_COUNT and credited;
 * a grant for frame f that is offered on the stream and does not transfer on
   the pulse's edge stays offered until it transfers, but it is void: the framer
-  discards it, and the block counts and credits it at the pulse;
+  discards it, and the block counts and credits it at the pulse. A word that
+  enters the output register at the pulse's edge counts as offered;
 * a transfer on the pulse's edge itself is in time.
 
 A dropped grant makes its ONU's last channel invalid, so the ONU's next grant
@@ -293,8 +298,9 @@ Address        Name          Acc  Fields
                                   [19:16] the channel enables of CHANNEL_EN,
                                   read only here
 0x0008         STATUS        RO   [0] initialization running, [15:8] open
-                                  frames, [18:16] next frame to close, [19] a
-                                  pulse has arrived since reset
+                                  frames, bit 8 + f for frame f, [18:16] next
+                                  frame to close (0 until the first pulse),
+                                  [19] a pulse has arrived since reset
 0x000C         CHANNEL_EN    RW   [19:16] channel enables, bit 16 + c for
                                   channel c (reset 1111)
 0x0010         GRANT_COUNT   RO   grants issued, wrapping
@@ -510,7 +516,9 @@ rst_reg_n     The enables keep their value. A CHANNEL_EN write in progress is
 ========
 
 Each reset is asserted asynchronously and released synchronously to its own
-clock. The reset of one domain alone has the effects listed below.
+clock. When both are asserted, as at power-up, ``rst_core_n`` may be released
+only after ``clk_reg`` has run for two cycles with ``rst_reg_n`` low. The reset
+of one domain alone has the effects listed below.
 
 ============  ==============================================================
 Reset         Effect
@@ -520,8 +528,8 @@ rst_core_n    Clears the core. Then an initialization sweep of about 260
               ``req_ready`` is 0, no grant is valid, feedback words are
               dropped, and register accesses to the core are held without
               ``cfg_ack``. Every frame then stays closed until its pulse. A
-              register access that the core still sees when the reset ends
-              is run after the sweep.
+              pulse during the sweep is taken. A register access that the
+              core still sees when the reset ends is run after the sweep.
 rst_reg_n     Returns the register port to idle. A request that was in
               progress is finished by the core but not acknowledged, and a
               new request waits until that access is done. The core keeps
