@@ -265,6 +265,24 @@ check-views:
 	  --work $(CHECK_VIEWS_WORK) --jobs $(THREADS) 2>&1 | tee $(CHECK_VIEWS_WORK)/check_views.log
 
 # ------------------------------------------------------------------------------
+# Abstract footprint in a chip placement
+# ------------------------------------------------------------------------------
+# The abstract FIXED at (10.8, 10.8) um on the kit's rows, with the overlap
+# layer joined to the kit's technology LEF. check_placement must accept an
+# inverter in the notch and refuse one on each arm of the L as an overlap.
+.PHONY: check-abstract
+
+CHECK_ABSTRACT         ?= $(VIEWS)/$(DESIGN_TOP).lef
+CHECK_ABSTRACT_OVERLAP ?= $(dir $(CHECK_ABSTRACT))$(DESIGN_TOP)_overlap.lef
+CHECK_ABSTRACT_WORK    ?= $(BUILD)/check_abstract
+
+check-abstract:
+	@mkdir -p $(CHECK_ABSTRACT_WORK)
+	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef CELL_LEF=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	ABSTRACT=$(CHECK_ABSTRACT) OVERLAP_LEF=$(CHECK_ABSTRACT_OVERLAP) WORK=$(CHECK_ABSTRACT_WORK) \
+	$(PIN) openroad -no_init -exit scripts/abstract_notch.tcl 2>&1 | tee $(CHECK_ABSTRACT_WORK)/abstract_notch.log
+
+# ------------------------------------------------------------------------------
 # Pictures for the run records: the routed layout, and the congestion map of
 # global routing at the flow's layers and adjustments (flow/pre_route.tcl).
 PICTURES ?= build/pictures
@@ -503,6 +521,7 @@ signoff: $(RESULTS)/6_final.gds
 	tools/sim/xcheck.sh || status=1; \
 	$(call layout_checks,$(FINAL_ODB),$(FINAL_DEF),$(BUILD)) \
 	$(MAKE) --no-print-directory $(CHECK_CORES) check-views || status=1; \
+	$(MAKE) --no-print-directory $(CHECK_CORES) check-abstract || status=1; \
 	wait $$run || status=1; \
 	tail -n 1 $(BUILD)/signoff.log; \
 	[ $$status = 0 ] && echo "make signoff: passed every check" || echo "make signoff: failed a check"; \

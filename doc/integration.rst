@@ -67,6 +67,29 @@ feedback of the PCS. Channels 0 and 1 enter on the notch's left edge (x =
 deep, and it stands 0.096 um inside the die edge, so the PCS wire crosses that
 gap to reach it.
 
+The abstract leaves the notch free in the same way. Its blockages cover the L
+on every layer from the wells to Pad, and two rectangles on the OVERLAP layer
+give the L as its placement footprint, because a macro without OVERLAP shapes
+occupies its whole SIZE box (298.08 x 186.30 um). The kit's technology LEF
+holds the OVERLAP layer only as a comment, so ``make views`` writes the
+layer's definition into ``grant_scheduler_overlap.lef`` beside the abstract.
+The chip must read that definition as part of its technology LEF, and the
+abstract after it. OpenROAD adds no layer to a technology already read, so
+there the definition must stand in the technology LEF file itself
+(``make check-abstract`` adds it before ``END LIBRARY`` of a copy). A reader
+without the layer drops the footprint with a warning (ODB-0176 in OpenROAD)
+and takes the whole box.
+
+``make check-abstract`` places the abstract FIXED at (10.8, 10.8) um on the
+kit's rows in a small chip and runs ``check_placement`` on one
+``INVx2_ASAP7_75t_L`` at a time. In chip coordinates the cell is accepted in
+the notch at (219.996, 140.13) um and in its inner corner at (204.66, 122.58)
+um. It is refused as an overlap with the block (DPL-0005) one site into the
+upper arm at (204.606, 122.58) um and one row into the bottom arm at (204.66,
+122.31) um. The abstract of releases 1.1 to 1.3 has no footprint, and with it
+both notch placements are refused as overlaps too. The padding rule of
+``check_placement`` limits this result (section 9).
+
 The nearest block metal to each notch edge is listed below by layer, as the
 distance of its centre line from the edge in um (r12 DEF). Signal wires come
 close on M2 to M7 where they reach the burst pins and run along the edge. The
@@ -426,7 +449,19 @@ abstract LEF                   obstructs every layer from the wells to Pad over 
                                over the block, although M8, M9 and Pad have free
                                space there (section 8). The notch is free on every
                                layer, and ``clk_core`` and ``clk_reg`` are clock pins
-                               (r12 views)
+                               (r12 views). ``make views`` adds the OVERLAP footprint
+                               and the layer file that free the notch for placement
+                               (section 2.2)
+notch placement                ``check_placement`` of OpenROAD 26Q2 judges padding
+                               against the block's whole box, in order of instance
+                               name, so it refuses a notch cell whose name sorts
+                               before the block instance's name (DPL-0011 on the
+                               block). Its overlap check and the detailed placer keep
+                               to the L. ``make check-abstract`` names its cell to
+                               sort after the block, so it leaves that case out.
+                               ``check_placement`` compares no block with another
+                               block, so a hard PCS in the notch is not checked. A
+                               tool that ignores OVERLAP takes the whole box
 setup margin                   +142.5 ps at SS on the grant ready inputs with the
                                assumed 444.4 ps (r12, sign-off slack check)
 hold margin                    +7.0 ps at FF on ``scan_in[8]`` with 0 ps of minimum
