@@ -104,6 +104,18 @@ refuse floorplan_rules_bad_input \
     make check-floorplan CHECK_DEF=tests/cases/floorplan_bad.def CHECK_SETTINGS=tests/cases/floorplan_bad.mk
 
 # ------------------------------------------------------------------------------
+# Committed abstract
+# ------------------------------------------------------------------------------
+# The bad input is the abstract without its footprint, which the check must
+# refuse for that reason and no other.
+run abstract_footprint \
+    make check-abstract CHECK_ABSTRACT=views/grant_scheduler.lef CHECK_ABSTRACT_WORK=$out/check_abstract
+sed -f tests/cases/abstract_no_footprint.sed views/grant_scheduler.lef > "$out/no_footprint.lef"
+run abstract_footprint_bad_input bash -c "! make check-abstract CHECK_ABSTRACT=$out/no_footprint.lef \
+    CHECK_ABSTRACT_OVERLAP=views/grant_scheduler_overlap.lef CHECK_ABSTRACT_WORK=$out/check_abstract_bad \
+    > $out/check_abstract_bad.log 2>&1 && grep -q 'FAIL abstract: no OVERLAP footprint' $out/check_abstract_bad.log"
+
+# ------------------------------------------------------------------------------
 # Count
 # ------------------------------------------------------------------------------
 if [ $failed -gt 0 ]; then

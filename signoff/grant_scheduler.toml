@@ -22,6 +22,10 @@ committed = "views/grant_scheduler.lef"
 built     = "build/views/grant_scheduler.lef"
 
 [[rebuilt]]
+committed = "views/grant_scheduler_overlap.lef"
+built     = "build/views/grant_scheduler_overlap.lef"
+
+[[rebuilt]]
 committed = "views/grant_scheduler_slow.lib"
 built     = "build/views/grant_scheduler_slow.lib"
 
@@ -180,6 +184,13 @@ needs   = ["build/views/func.sdc", "build/views/shift.sdc", "build/views/grade.s
 build   = "make -f tests/cases/faults.mk views-damaged PLANT=yes"
 command = "make check-views BUILD=build THREADS=3 FIRST_CPU=12"
 says    = "worst setup of burst feedback is"
+
+[[fault]]
+name    = "abstract_no_footprint"
+needs   = ["build/views/grant_scheduler.lef", "build/views/grant_scheduler_overlap.lef"]
+build   = "make -f tests/cases/faults.mk abstract-no-footprint PLANT=yes"
+command = "make check-abstract BUILD=build THREADS=1 FIRST_CPU=12"
+says    = "FAIL abstract: no OVERLAP footprint"
 
 [[fault]]
 name    = "macro_turned"

@@ -20,7 +20,7 @@ FINAL     := build/flow/orfs/results/asap7/grant_scheduler/base
 ECO_FINAL := build/flow/orfs/results/asap7/grant_scheduler/eco
 
 .PHONY: reset-sync-no-clear scan-crossed-chains clock-late-register clock-trunk-off-layer \
-        hold-on-port views-damaged macro-turned notch-open slvt-heavy count-doubled \
+        hold-on-port views-damaged abstract-no-footprint macro-turned notch-open slvt-heavy count-doubled \
         trunk-spacing-squeezed base-layout-changed release-12-layout-changed gds-cell-moved \
         gds-filler-removed
 
@@ -51,6 +51,10 @@ hold-on-port:
 views-damaged:
 	sed -i -f tests/cases/views_damaged.sed build/views/func.sdc
 	grep -q -- '-max 400.0 \[get_ports {burst' build/views/func.sdc
+
+abstract-no-footprint:
+	sed -i -f tests/cases/abstract_no_footprint.sed build/views/grant_scheduler.lef
+	! grep -q 'LAYER OVERLAP' build/views/grant_scheduler.lef
 
 # ------------------------------------------------------------------------------
 # Final DEF
