@@ -76,7 +76,10 @@ edge where both are 1. A source never withdraws a word or changes it before it
 transfers. ``req_ready`` may depend on nothing but the block's state.
 
 The burst feedback buses have no ready. A word transfers on each rising edge
-where ``burst<c>_valid`` is 1.
+where ``burst<c>_valid`` is 1. A burst lasts at least one slot (27.5
+``clk_core`` cycles), so each channel carries at most one word a slot, and the
+block takes one word a slot on every channel whatever else waits. Words that
+come faster can find their queue full and are lost (LOST_COUNT).
 
 ``gnt_frame_start`` is a single-cycle pulse that carries
 ``gnt_frame_index``. Pulses must lie at least 2,048 ``clk_core`` cycles apart.
@@ -292,7 +295,7 @@ The registers are listed below.
 =============  ============  ===  ==============================================
 Address        Name          Acc  Fields
 =============  ============  ===  ==============================================
-0x0000         ID            RO   0x4753_0102
+0x0000         ID            RO   0x4753_0103
 0x0004         CONTROL       RW   [0] scheduling enable (reset 1), [15:8] search
                                   limit in windows (reset 128, 0 acts as 1),
                                   [19:16] the channel enables of CHANNEL_EN,
@@ -322,9 +325,9 @@ Every table entry is 0 after a ``clk_core`` reset, so no Alloc-ID is enabled and
 no ONU has an allowed channel. The one exception is an entry that a write run
 again after the reset sets (section 8).
 
-The low byte of ID is the revision. This document describes revision 0x02
-(release 1.3), which reads 0x4753_0102. Release 1.2 reads 0x4753_0101 and
-release 1.1 reads 0x4753_0100.
+The low byte of ID is the revision. This document describes revision 0x03
+(release 1.4), which reads 0x4753_0103. Release 1.3 reads 0x4753_0102,
+release 1.2 reads 0x4753_0101 and release 1.1 reads 0x4753_0100.
 
 7.3 Read data and unmapped addresses
 ------------------------------------
@@ -360,14 +363,21 @@ ALLOC_CFG leaves backlog and outstanding as they are. A write to TUNE_CFG
 leaves the last-grant fields as they are; allocation pauses while it is done,
 and the jobs already in flight finish with the old values. When a DBRu, a pick,
 a credit, feedback and a configuration write meet on one Alloc-ID word, each
-is applied in full, in an order that the block chooses, and none is lost.
+is applied in full and none is lost. A DBRu and a feedback word of one
+Alloc-ID are applied in the order in which they transfer at the ports, and a
+word that transfers at the DBRu's own edge is applied first. The block chooses
+every other order.
 
-``req_ready`` stays 0 while the DBRu ahead waits for its Alloc-ID word.
-Alloc-IDs with the same bit 0 share one update every 6 cycles. Search-failure
-credits of an Alloc-ID that fits nowhere take at most every second one of these
-updates while other updates wait, so they delay a DBRu by at most 6 cycles.
-Configuration writes, drop credits and feedback for those Alloc-IDs still go
-ahead of it.
+``req_ready`` stays 0 while the DBRu ahead waits for its Alloc-ID word, or for
+feedback of its Alloc-ID that transferred before it. Alloc-IDs with the same
+bit 0 share one update every 6 cycles. Feedback goes first, and a feedback word
+gives its turn only to the DBRu of its own Alloc-ID that transferred before it.
+After such a turn the next one goes to a waiting configuration write or credit.
+Configuration writes, failure credits, drop credits and DBRus take the turns
+that feedback leaves, in that order. Search-failure credits of an Alloc-ID that
+fits nowhere take at most every second one of these turns while a drop credit
+or a DBRu waits, so each waiting drop credit or DBRu is passed by at most one
+failure credit in a row, which adds 6 cycles to its wait.
 
 7.5 Channel enables
 -------------------
@@ -385,12 +395,13 @@ they are. Software written for release 1.1, which writes a constant such as
 0x0000_8001 to CONTROL, therefore keeps every channel enabled. The enables
 came into the block with revision 0x01 (release 1.2), which holds them in
 CONTROL [19:16], so that a CONTROL write sets them. Revision 0x02 (release
-1.3) moves them to CHANNEL_EN. A driver reads the revision in ID (section 7.2)
+1.3) moves them to CHANNEL_EN, and revision 0x03 (release 1.4) keeps them
+there. A driver reads the revision in ID (section 7.2)
 and writes the enables where that revision holds them. What each generation
 of driver gets on each revision is listed below.
 
 =========================  ==================  ==================  ==================
-Driver                     Revision 0x00       Revision 0x01       Revision 0x02
+Driver                     Revision 0x00       Revision 0x01       Revisions 0x02, 0x03
 =========================  ==================  ==================  ==================
 release 1.1, constant      every channel       every channel       every channel
 CONTROL writes             enabled, no field   disabled by each    stays enabled
@@ -407,19 +418,19 @@ CHANNEL_EN                 read as 0           read as 0; each
 =========================  ==================  ==================  ==================
 
 A release 1.2 driver that disables a channel through CONTROL has no effect on
-revision 0x02: the channel stays in allocation, and a read of CONTROL after
-the write shows its bit still 1, so only a driver that checks its write finds
-the difference. Such a driver must be updated. A driver tells the revisions
+revisions 0x02 and 0x03: the channel stays in allocation, and a read of
+CONTROL after the write shows its bit still 1, so only a driver that checks its
+write finds the difference. Such a driver must be updated. A driver tells the revisions
 apart by the exact revision in ID alone, since CHANNEL_EN reads 0 on every
 revision once all four channels are disabled.
 
 Every CONTROL write must still carry the wanted enables in [19:16], which
-revision 0x02 ignores: a constant such as 0x0000_8001 written to CONTROL on
-revision 0x01 disables every channel, whatever driver writes it. Software
-that must run on revisions 0x01 and 0x02 alike writes the enables to
+revisions 0x02 and 0x03 ignore: a constant such as 0x0000_8001 written to
+CONTROL on revision 0x01 disables every channel, whatever driver writes it. Software
+that must run on revisions 0x01 to 0x03 alike writes the enables to
 CHANNEL_EN and sets the same value in CONTROL [19:16] in every CONTROL write.
-Revision 0x01 ignores the write to 0x000C, and revision 0x02 ignores CONTROL
-[19:16].
+Revision 0x01 ignores the write to 0x000C, and revisions 0x02 and 0x03 ignore
+CONTROL [19:16].
 
 The rules below are those of a CHANNEL_EN write. On revision 0x01 they hold
 for a CONTROL write.

@@ -254,6 +254,25 @@ to the newest word. The pick's read in between sees memory that the update has
 not changed yet, and the update then applies its change on top of the pick's
 debit. Nothing is lost and each change is applied once.
 
+A DBRu and a feedback word of one Alloc-ID are applied in the order in which
+they transfer at the ports, and a word that transfers at the DBRu's own edge
+counts as the earlier. Every word on the way to the Alloc-ID banks (feedback
+unit input registers, queues and output register, and the request unit's held
+word) carries an older bit. When the request register takes a DBRu, the bit is
+set on every word on the way and on the words that transfer at that edge.
+Words that transfer later get 0. The DBRu waits, for its fold and for its
+update alike, while an older word of its Alloc-ID is on the way or an update of
+its word is in flight. A held word that is newer than a waiting DBRu of its own
+Alloc-ID waits until that DBRu has been applied. The feedback unit serves older
+words first (section 5.5), so a newer word is held only when no older word is
+left, and the DBRu that it waits for can always go. DBRus and feedback of
+different Alloc-IDs never wait for each other.
+
+The DBRu's wait is a flag registered at every edge from the words present
+before it, compared with the Alloc-ID in the request register, or with the new
+DBRu's Alloc-ID at a take. It is at most one cycle early and never late, and it
+keeps the compares (up to 26 words of 9 bits) off the bank enable of the fold.
+
 4.4 Frame close
 ---------------
 
@@ -332,24 +351,36 @@ allocatable frames. Without a valid end it is that first slot.
 
 The request register takes one DBRu when it is empty. ``req_ready`` is the
 register's empty flag, low in reset and during the initialization sweep.
-Update requests come from configuration, search-failure credits, drop credits,
-feedback and the request register. They are arbitrated at the phase-0 edge of
-each even slot, and both banks share one slot parity, so each bank takes one
-update every two slots. Configuration goes first and the others follow in the
-order listed, except that a failure credit yields once. After a bank takes a
-failure credit, its next update goes to a drop credit, feedback or the DBRu
-when one of them waits for that bank. An Alloc-ID that fits nowhere is picked
-again as soon as its credit lands, and without this turn its credits would take
-every update of the bank and hold the DBRu indefinitely. A waiting drop credit,
-feedback word or DBRu is thus passed by at most one failure credit in a row,
-which adds at most 6 cycles, and a failure credit waits for at most one other
-update before it goes.
+Update requests come from feedback, configuration, search-failure credits,
+drop credits and the request register, and rank in that order. They are
+arbitrated at the phase-0 edge of each even slot, and both banks share one slot
+parity, so each bank takes one update every two slots. Feedback has no ready,
+so it goes first. Two rules change the order:
+
+- A held feedback word that waits for the DBRu of its own Alloc-ID (section
+  4.3) gives its turn to that DBRu. After a bank has given such a turn, its next
+  contested one goes to configuration or a credit when one waits for that bank.
+- A failure credit yields once. After a bank takes a failure credit, its next
+  update goes to a drop credit or the DBRu when one of them waits for that
+  bank. An Alloc-ID that fits nowhere is picked again as soon as its credit
+  lands, and without this turn its credits would take every update that
+  feedback leaves and hold the DBRu indefinitely.
+
+Feedback takes one word an update (6 cycles), above the line rate of four
+words a slot (27.5 cycles) even when every word is for one bank. When the held
+register is empty at an update, at most four words are on the way, one for
+each channel. With at most one word a slot on each channel, it is therefore
+empty again after at most eight feedback updates in a row (48 cycles), and
+configuration, credits and the DBRu then take the bank in their order. A DBRu
+that a newer word waits for delays the feedback by one update, at most once
+for each DBRu.
 
 A DBRu folds into a pick when the round robin finds nothing pending, picks are
-allowed, and no update or held feedback for its Alloc-ID exists. It is then read
-by the pick port at the next phase-2 edge and its update folds into the debit
-write, which gives the latency of section 3.2. Otherwise the DBRu may take the
-update path from its first phase-2 edge on.
+allowed, no update of its Alloc-ID is in flight, and no older feedback word of
+its Alloc-ID is on the way (section 4.3). It is then read by the pick port at
+the next phase-2 edge and its update folds into the debit write, which gives
+the latency of section 3.2. Otherwise the DBRu may take the update path from
+its first phase-2 edge on, under the same wait.
 
 The pending vector (512 flops) holds enable AND backlog > 0 for each Alloc-ID. A
 pick's pending bit is written at the phase-1 edge after its debit, and an
@@ -360,10 +391,6 @@ Alloc-ID picked. A pick that reads a backlog of 0 makes no job. Picks stop
 while the loop holds the front end, a grant queue lacks room for the jobs in
 flight, more than four of the eight failure credit entries are in use,
 scheduling is disabled, or initialization runs.
-
-Feedback keeps its order with DBRus only once it reaches the request unit's
-input register. A DBRu that overtakes its burst's feedback inside the feedback
-unit grants that burst's size too little until the next report.
 
 5.4 Grant unit
 --------------
@@ -386,9 +413,18 @@ credited at the pulse and stays offered until it transfers.
 
 Each channel has an input register and a four-entry queue. A word that finds
 its queue full is lost. Up to four words can be lost in one cycle, so the losses
-wait in a count that saturates at 4,095 and enter LOST_COUNT one a cycle. The
-queues feed the request unit in round robin. Feedback is dropped while the core
-is in reset or initialization.
+wait in a count that saturates at 4,095 and enter LOST_COUNT one a cycle.
+Feedback is dropped while the core is in reset or initialization.
+
+The queues feed the request unit through an output register in round robin.
+Queues whose head word is older than the waiting DBRu (section 4.3) are served
+first, and the others only when no such head is left. A queue is in transfer
+order, so its older words lie at its front, and each queue keeps their count
+instead of a bit for each entry. The head flags are registered from that count
+so that the round robin starts from flops. The request unit
+takes one word every 6 cycles (section 5.3), so the four-entry queues absorb
+four words arriving in one edge, and no word is lost while each channel
+delivers at most one word a slot.
 
 5.6 Register port
 -----------------

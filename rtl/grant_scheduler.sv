@@ -232,7 +232,11 @@ module grant_scheduler #(
   logic [8:0] fb_alloc_id;
   logic [5:0] fb_size_m1;
   logic       fb_missed;
+  logic       fb_older;
   logic       fb_ready;
+  logic       dbru_take;
+  logic [8:0] dbru_alloc_id;
+  logic       dbru_wait;
   logic       job_valid;
   logic [8:0] job_alloc_id;
   logic [8:0] job_onu_id;
@@ -262,7 +266,11 @@ module grant_scheduler #(
     .fb_alloc_id    (fb_alloc_id),
     .fb_size_m1     (fb_size_m1),
     .fb_missed      (fb_missed),
+    .fb_older       (fb_older),
     .fb_ready       (fb_ready),
+    .dbru_take      (dbru_take),
+    .dbru_alloc_id  (dbru_alloc_id),
+    .dbru_wait      (dbru_wait),
     .acfg_req       (acfg_req),
     .acfg_write     (acfg_write),
     .acfg_alloc_id  (acfg_alloc_id),
@@ -278,17 +286,22 @@ module grant_scheduler #(
   );
 
   feedback_unit u_feedback (
-    .clk            (clk_core),
-    .reset          (reset),
-    .init_busy      (init_busy),
-    .burst_valid    ({burst3_valid, burst2_valid, burst1_valid, burst0_valid}),
-    .burst_data     ({burst3_data, burst2_data, burst1_data, burst0_data}),
-    .fb_valid       (fb_valid),
-    .fb_alloc_id    (fb_alloc_id),
-    .fb_size_m1     (fb_size_m1),
-    .fb_missed      (fb_missed),
-    .fb_ready       (fb_ready),
-    .lost_count_inc (lost_count_inc)
+    .clk                (clk_core),
+    .reset              (reset),
+    .init_busy          (init_busy),
+    .burst_valid        ({burst3_valid, burst2_valid, burst1_valid, burst0_valid}),
+    .burst_data         ({burst3_data, burst2_data, burst1_data, burst0_data}),
+    .fb_valid           (fb_valid),
+    .fb_alloc_id        (fb_alloc_id),
+    .fb_size_m1         (fb_size_m1),
+    .fb_missed          (fb_missed),
+    .fb_older           (fb_older),
+    .fb_ready           (fb_ready),
+    .dbru_take          (dbru_take),
+    .dbru_take_alloc_id (req_data[8:0]),
+    .dbru_alloc_id      (dbru_alloc_id),
+    .dbru_wait          (dbru_wait),
+    .lost_count_inc     (lost_count_inc)
   );
 
   // ==========================================================================

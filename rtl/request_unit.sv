@@ -35,7 +35,11 @@ module request_unit (
   input  logic [8:0]  fb_alloc_id,
   input  logic [5:0]  fb_size_m1,
   input  logic        fb_missed,
+  input  logic        fb_older,
   output logic        fb_ready,
+  output logic        dbru_take,
+  output logic [8:0]  dbru_alloc_id,
+  input  logic        dbru_wait,
 
   // Table access
   input  logic        acfg_req,
@@ -112,6 +116,8 @@ module request_unit (
 
   assign req_ready = ~request_full & ~reset & ~init_busy;
   assign request_take = req_valid & req_ready;
+  assign dbru_take = request_take;
+  assign dbru_alloc_id = request_alloc_id;
 
   // A DBRu first waits one phase-2 edge for the pick port, which folds it
   // into a debit when nothing else is pending; only then may an update take it.
@@ -157,6 +163,7 @@ module request_unit (
   logic [8:0]                       fb_held_alloc_id;
   logic [5:0]                       fb_held_size_m1;
   logic                             fb_held_missed;
+  logic                             fb_held_older;
   logic                             fb_to_update;
   logic                             cfg_waiting;
   logic                             cfg_to_update;
@@ -199,6 +206,34 @@ module request_unit (
       fb_held_missed <= fb_missed;
     end
   end
+
+  // Held word against the waiting DBRu, in port order
+  logic held_wait;
+  logic request_blocked;
+  logic fb_after_request;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fb_held_older <= 1'b0;
+    end else if (fb_valid && fb_ready) begin
+      fb_held_older <= fb_older | request_take;
+    end else if (request_take) begin
+      fb_held_older <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_wait <= 1'b0;
+    end else if (request_take) begin
+      held_wait <= fb_held & (fb_held_alloc_id == req_data[8:0]);
+    end else begin
+      held_wait <= fb_held & fb_held_older & (fb_held_alloc_id == request_alloc_id);
+    end
+  end
+
+  assign request_blocked = dbru_wait | held_wait;
+  assign fb_after_request = fb_held & ~fb_held_older & request_full & (fb_held_alloc_id == request_alloc_id);
 
   // Search failure credits arrive as pulses and wait in a queue
   logic [FAIL_DEPTH-1:0][14:0] fail_entry;
@@ -286,22 +321,35 @@ module request_unit (
   logic [1:0]            choose_request;
   logic [1:0]            choose_any;
 
+  logic [1:0]            fb_here;
+  logic [1:0]            request_here;
+  logic [1:0]            credit_here;
+  logic [1:0]            head_taken;
   logic [1:0]            other_waiting;
   logic [1:0]            fail_yield;
+  logic [1:0]            request_yield;
 
-  // Configuration, failure credits, drop credits, feedback, then DBRus. After
-  // a failure credit the bank's next update goes to any other waiting source,
-  // because an Alloc-ID that fits nowhere would otherwise take every update.
+  // Feedback, configuration, failure credits, drop credits, then DBRus.
+  // Feedback has no ready, so it goes first. A held word that waits for the
+  // DBRu of its own Alloc-ID gives its turn to that DBRu, and the next such
+  // turn goes to configuration or a credit if one waits, so that DBRus cannot
+  // take every turn that feedback leaves. After a failure credit the bank's
+  // next update goes to a waiting drop credit or DBRu, because an Alloc-ID
+  // that fits nowhere would otherwise take every update left over.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      other_waiting[b] = (drop_held & (drop_held_alloc_id[0] == b[0])) |
-                         (fb_held & (fb_held_alloc_id[0] == b[0])) |
-                         (request_full & request_late & (request_alloc_id[0] == b[0]));
-      choose_cfg[b] = cfg_waiting & (acfg_alloc_id[0] == b[0]);
-      choose_fail[b] = ~choose_cfg[b] & fail_waiting & (fail_head[0] == b[0]) & ~(fail_yield[b] & other_waiting[b]);
-      choose_drop[b] = ~choose_cfg[b] & ~choose_fail[b] & drop_held & (drop_held_alloc_id[0] == b[0]);
-      choose_fb[b] = ~choose_cfg[b] & ~choose_fail[b] & ~choose_drop[b] & fb_held & (fb_held_alloc_id[0] == b[0]);
-      choose_request[b] = ~choose_cfg[b] & ~choose_fail[b] & ~choose_drop[b] & ~choose_fb[b] & request_full & request_late & (request_alloc_id[0] == b[0]);
+      fb_here[b] = fb_held & (fb_held_alloc_id[0] == b[0]);
+      request_here[b] = request_full & request_late & ~request_blocked & (request_alloc_id[0] == b[0]);
+      credit_here[b] = (cfg_waiting & (acfg_alloc_id[0] == b[0])) |
+                       (fail_waiting & (fail_head[0] == b[0])) |
+                       (drop_held & (drop_held_alloc_id[0] == b[0]));
+      other_waiting[b] = (drop_held & (drop_held_alloc_id[0] == b[0])) | request_here[b];
+      choose_fb[b] = fb_here[b] & ~fb_after_request;
+      head_taken[b] = fb_here[b] & (~fb_after_request | (request_here[b] & ~(request_yield[b] & credit_here[b])));
+      choose_cfg[b] = ~head_taken[b] & cfg_waiting & (acfg_alloc_id[0] == b[0]);
+      choose_fail[b] = ~head_taken[b] & ~choose_cfg[b] & fail_waiting & (fail_head[0] == b[0]) & ~(fail_yield[b] & other_waiting[b]);
+      choose_drop[b] = ~head_taken[b] & ~choose_cfg[b] & ~choose_fail[b] & drop_held & (drop_held_alloc_id[0] == b[0]);
+      choose_request[b] = ~choose_fb[b] & ~choose_cfg[b] & ~choose_fail[b] & ~choose_drop[b] & request_here[b];
       choose_any[b] = choose_cfg[b] | choose_fail[b] | choose_drop[b] | choose_fb[b] | choose_request[b];
     end
   end
@@ -309,12 +357,18 @@ module request_unit (
   always_ff @(posedge clk) begin
     if (reset) begin
       fail_yield <= '0;
+      request_yield <= '0;
     end else if (edge_arbitrate) begin
       for (int b = 0; b < 2; b++) begin
         if (choose_fail[b]) begin
           fail_yield[b] <= 1'b1;
         end else if (choose_drop[b] || choose_fb[b] || choose_request[b]) begin
           fail_yield[b] <= 1'b0;
+        end
+        if (choose_request[b] && fb_here[b]) begin
+          request_yield[b] <= 1'b1;
+        end else if (choose_cfg[b] || choose_fail[b] || choose_drop[b]) begin
+          request_yield[b] <= 1'b0;
         end
       end
     end
@@ -468,9 +522,10 @@ module request_unit (
   assign pick_allowed = sched_enable & ~loop_hold & gq_room & fail_room & ~init_busy & ~reset;
   assign pick_go = edge_pick_read & pick_allowed & pick_valid;
 
-  // A DBRu folds only when no update of its own word is in flight or held,
-  // because a DBRu applied ahead of earlier feedback under-grants its slots
-  assign fold_safe = ~(update_valid[request_alloc_id[0]] & (update_addr[request_alloc_id[0]] == request_alloc_id[8:1])) & ~(fb_held & (fb_held_alloc_id == request_alloc_id));
+  // A DBRu folds only when no update of its own word is in flight and no
+  // older feedback word of its Alloc-ID is on the way, because a DBRu applied
+  // ahead of earlier feedback under-grants its slots
+  assign fold_safe = ~(update_valid[request_alloc_id[0]] & (update_addr[request_alloc_id[0]] == request_alloc_id[8:1])) & ~request_blocked;
   assign fold_go = edge_pick_read & pick_allowed & ~pick_valid & request_full & fold_safe;
   assign request_to_pick = fold_go;
   assign read_alloc_id = pick_valid ? pick_alloc_id : request_alloc_id;
@@ -649,7 +704,12 @@ module request_unit (
 
     always_ff @(posedge clk) begin
       if (edge_arbitrate && choose_any[b]) begin
-        if (choose_cfg[b]) begin
+        if (choose_fb[b]) begin
+          update_op[b] <= fb_held_missed ? OP_MISSED : OP_RECEIVED;
+          update_addr[b] <= fb_held_alloc_id[8:1];
+          update_operand[b] <= {10'd0, fb_held_size_m1};
+          update_sel[b] <= 1'b0;
+        end else if (choose_cfg[b]) begin
           update_op[b] <= acfg_write ? OP_CFG_WRITE : OP_CFG_READ;
           update_addr[b] <= acfg_alloc_id[8:1];
           update_operand[b] <= acfg_wdata;
@@ -663,11 +723,6 @@ module request_unit (
           update_op[b] <= OP_CREDIT;
           update_addr[b] <= drop_held_alloc_id[8:1];
           update_operand[b] <= {10'd0, drop_held_size_m1};
-          update_sel[b] <= 1'b0;
-        end else if (choose_fb[b]) begin
-          update_op[b] <= fb_held_missed ? OP_MISSED : OP_RECEIVED;
-          update_addr[b] <= fb_held_alloc_id[8:1];
-          update_operand[b] <= {10'd0, fb_held_size_m1};
           update_sel[b] <= 1'b0;
         end else begin
           update_op[b] <= OP_DBRU;
