@@ -241,6 +241,15 @@ results were known. Such a window counts against the search limit like any
 other, so a job whose count is already at the limit (with a limit of 1, in its
 first window) fails instead.
 
+A pulse for the next frame to close changes only which frame comes first, and
+a job that it passes goes on from its next window. When a pulse out of order
+changes the ring order while a job searches, the job goes on in the new ring
+order from the earliest window that it has not yet searched, at or after its
+earliest start as the pulse left it, and the windows that it searched before
+the pulse still count against the search limit. A pulse out of order also
+clears the record of full rows, so a row that was full is searched and counted
+again until a later grant in it finds it full.
+
 An ONU that may use no channel, because none is allowed or none of its allowed
 channels is enabled, has no row to search. Its job fails in its first window
 whatever the search limit, so each such pick costs one window (three cycles),

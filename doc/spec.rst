@@ -206,6 +206,33 @@ section 5.7). The first window counts as 1; a job fails when its count reaches
 ``search_limit`` (0 acts as 1), and a job with no usable row fails at once. A
 failed job credits its size back one cycle after L3.
 
+A pulse in order moves every row down one frame and closes the frame that no
+job may use, so a retry that it passes goes on from its next window, which W
+finds from that window's ring slot. A pulse out of order for frame f makes
+f + 1 the next frame to close, so the frames that came before f + 1 in the old
+ring order move behind the others, and f is clearing. A retry whose next
+window lies in one of these frames or in f therefore starts again in W from
+the earliest start of its entry in the new ring order, as a new job does,
+because frames that it has not searched now lie ahead of it, or its earliest
+start has moved because f held its ONU's last end. A job whose last window
+ended the old ring order is retried in the same way. Every retry that a pulse
+out of order passes keeps the rows that it has already searched out of its
+candidates for the rest of the job. These rows are one ring interval, from
+the first row of the frame of the job's first window up to its next window,
+which ``window_fetch`` carries round the loop with the job. When the search
+reaches the end of the interval and that end is the second window of a row, B
+takes that window. The job thus goes on at the earliest window that it has not
+searched, and it fails only when no run is found within the search limit in
+the allocatable frames.
+
+A pulse out of order also clears the full bits, so a retry that starts again
+searches and counts the full rows ahead of its interval, as a new job does
+after such a pulse. A second pulse out of order that passes the same job keeps
+the interval of the first, so windows searched between the two pulses can be
+searched again. Rows of the interval that lie in frame f stay out of the search
+after f reopens, which only a job still searching about 1,600 cycles after the
+pulse can see.
+
 The full bits (one for each row of each channel, 512 flops) are kept in ring
 order. They are set at L3 when a written row has no free slot, shift down one
 frame at a pulse for the next frame, and all clear at a pulse out of order. A
@@ -280,7 +307,8 @@ A pulse for frame f makes f clearing at once, so starts computed after it
 exclude f. Row clearing starts at the first phase-1 edge at least four cycles
 later, when no job that computed its starts before the pulse is left. L3 also
 drops a grant whose frame is no longer allocatable; it credits it through the
-failure credit, counts it as dropped, and gives it no sequence number. The
+failure credit, counts it as dropped, and gives it no sequence number. A retry
+that a pulse out of order passes goes on as section 3.4 describes. The
 tuning sweep marks every end in frame f invalid. The frame reopens only when
 both clearing and the sweep have finished, and an end in a frame that is not
 open counts as invalid from the pulse on. Tuning maintenance is one

@@ -412,6 +412,7 @@ module grant_scheduler #(
   logic [6:0]      l3_row;
   logic [6:0]      l3_position_row;
   logic [6:0]      l3_bypass_row;
+  logic            l3_cleared;
   logic [3:0][1:0] row_full;
 
   // A disabled channel counts as not allowed for every ONU in the search.
@@ -454,6 +455,7 @@ module grant_scheduler #(
     .l3_row          (l3_row),
     .l3_position_row (l3_position_row),
     .l3_bypass_row   (l3_bypass_row),
+    .l3_cleared      (l3_cleared),
     .row_full        (row_full)
   );
 
@@ -768,6 +770,7 @@ module grant_scheduler #(
     .l3_row           (l3_row),
     .l3_position_row  (l3_position_row),
     .l3_bypass_row    (l3_bypass_row),
+    .l3_cleared       (l3_cleared),
     .fit              (select_fit),
     .channel          (select_channel),
     .first            (select_first),

@@ -36,6 +36,7 @@ module grant_update #(
   input  logic [6:0]       l3_row,
   input  logic [6:0]       l3_position_row,
   input  logic [6:0]       l3_bypass_row,
+  input  logic             l3_cleared,
   input  logic             fit,
   input  logic [1:0]       channel,
   input  logic [7:0]       first,
@@ -130,9 +131,11 @@ module grant_update #(
   logic       next_in_row;
   logic       next_exists;
 
+  // After a pulse out of order the last position can have frames after it
+  // that the job has not searched, so the retry goes on from its earliest start
   assign window_limit = (search_limit == 8'd0) ? 8'd1 : search_limit;
   assign next_in_row  = TWO_WINDOWS & ~l3_second;
-  assign next_exists  = next_in_row | (l3_position_row != 7'd127);
+  assign next_exists  = next_in_row | (l3_position_row != 7'd127) | l3_cleared;
 
   assign l3_retry      = missed & l3_found & next_exists & (l3_windows < window_limit);
   assign l3_retry_slot = next_in_row ? {l3_row, SECOND_START} : {l3_row + 7'd1, 8'd0};

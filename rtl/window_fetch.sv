@@ -43,6 +43,7 @@ module window_fetch #(
   output logic [6:0]  l3_row,
   output logic [6:0]  l3_position_row,
   output logic [6:0]  l3_bypass_row,
+  output logic        l3_cleared,
 
   input  logic [3:0][1:0] row_full
 );
@@ -122,8 +123,36 @@ module window_fetch #(
   assign end_offset   = 11'(prefix_sum({9'd0, w_entry[22:15]}, {7'd0, tune_gap}, 1'b1));
   assign retry_row    = {w_retry_slot[14:12] - next_frame, w_retry_slot[11:8]};
 
+  // Retry state carried round the loop from the job's last W edge
+  logic       w_cleared;
+  logic [2:0] w_next;
+  logic [2:0] w_search_frame;
+  logic       w_skip_set;
+  logic [7:0] w_skip_end;
+
+  // A pulse out of order moves the frames that came before the new next
+  // frame behind the others. A retry whose next window lies in them or in the
+  // closed frame starts again from its earliest start, because frames that it
+  // has not searched are now ahead of it, and every retry that such a pulse
+  // passed keeps its searched rows out of the search. A pulse in order moves
+  // every row by one frame, which the ring slot already follows.
+  logic [2:0] retry_frame;
+  logic [2:0] retry_old_position;
+  logic [2:0] frames_moved;
+  logic       retry_restart;
+  logic       retry_skip;
+  logic [7:0] retry_skip_end;
+
+  assign retry_frame        = w_retry_slot[14:12];
+  assign retry_old_position = retry_frame - w_next;
+  assign frames_moved       = next_frame - w_next;
+  assign retry_restart      = w_retry & w_cleared
+                            & ((retry_old_position < frames_moved) | (retry_frame == next_frame - 3'd1));
+  assign retry_skip         = w_retry & (w_skip_set | w_cleared);
+  assign retry_skip_end     = w_skip_set ? w_skip_end : {w_retry_slot[14:8], w_retry_slot[7:0] != 8'd0};
+
   always_comb begin
-    if (w_retry) begin
+    if (w_retry & ~retry_restart) begin
       base_row    = retry_row;
       base_offset = {3'd0, w_retry_slot[7:0]};
     end else if (end_ok) begin
@@ -149,7 +178,30 @@ module window_fetch #(
   end
 
   assign from_earliest = from_base << row_step;
-  assign candidate     = usable & from_earliest;
+
+  // Searched rows, a ring interval from a frame start, in position order.
+  // The end is a window. When it is the second window of its row, B takes
+  // that window if the row comes first, because the first one was searched.
+  logic [6:0]   skip_start;
+  logic [6:0]   skip_stop;
+  logic         skip_wraps;
+  logic [127:0] skipped;
+
+  assign skip_start = {w_search_frame - next_frame, 4'd0};
+  assign skip_stop  = {retry_skip_end[7:5] - next_frame, retry_skip_end[4:1]};
+  assign skip_wraps = skip_stop < skip_start;
+
+  always_comb begin
+    for (int position = 0; position < 128; position++) begin
+      if (skip_wraps) begin
+        skipped[position] = retry_skip & ((7'(position) >= skip_start) | (7'(position) < skip_stop));
+      end else begin
+        skipped[position] = retry_skip & (7'(position) >= skip_start) & (7'(position) < skip_stop);
+      end
+    end
+  end
+
+  assign candidate = usable & ~skipped & from_earliest;
 
   logic         b_valid;
   logic [127:0] b_candidate;
@@ -157,6 +209,12 @@ module window_fetch #(
   logic [7:0]   b_earliest_row;
   logic [7:0]   b_earliest_offset;
   logic [5:0]   b_size_m1;
+  logic         b_retry;
+  logic [2:0]   b_search_frame;
+  logic         b_skip_set;
+  logic [7:0]   b_skip_end;
+  logic [6:0]   b_skip_stop;
+  logic         b_skip_second;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -166,6 +224,12 @@ module window_fetch #(
       b_earliest_row    <= '0;
       b_earliest_offset <= '0;
       b_size_m1         <= '0;
+      b_retry           <= 1'b0;
+      b_search_frame    <= '0;
+      b_skip_set        <= 1'b0;
+      b_skip_end        <= '0;
+      b_skip_stop       <= '0;
+      b_skip_second     <= 1'b0;
     end else begin
       b_valid <= w_valid;
       if (w_valid) begin
@@ -174,6 +238,12 @@ module window_fetch #(
         b_earliest_row    <= earliest_row;
         b_earliest_offset <= base_offset[7:0];
         b_size_m1         <= w_size_m1;
+        b_retry           <= w_retry;
+        b_search_frame    <= w_search_frame;
+        b_skip_set        <= retry_skip;
+        b_skip_end        <= retry_skip_end;
+        b_skip_stop       <= skip_stop;
+        b_skip_second     <= retry_skip & retry_skip_end[0];
       end
     end
   end
@@ -288,6 +358,7 @@ module window_fetch #(
   assign row          = {chosen_ring_frame, chosen_row};
 
   // The second window of a row is taken only in the row of the earliest start
+  // and in the row where a retry's searched rows end
   logic second;
 
   if (TWO_WINDOWS) begin : g_two
@@ -296,7 +367,7 @@ module window_fetch #(
 
     assign take_earliest   = ~b_earliest_row[7] & b_candidate[b_earliest_row[6:0]] & ~no_fit_in_row;
     assign earliest_second = b_earliest_offset >= SECOND_START;
-    assign second          = take_earliest & earliest_second;
+    assign second          = (take_earliest & earliest_second) | (b_skip_second & (position_row == b_skip_stop));
   end else begin : g_one
     assign second = 1'b0;
   end
@@ -336,11 +407,120 @@ module window_fetch #(
   logic        m_cleared;
   logic        l1_cleared;
   logic        l2_cleared;
-  logic        l3_cleared;
+  logic        r1_cleared;
+  logic        r2_cleared;
+  logic        r3_cleared;
   logic        after_cleared;
   logic        sequential;
 
   assign sequential = pulse_frame == next_frame;
+
+  // Next frame to close at W, frame of the first window and the searched
+  // rows of a retry, from B round to the job's next W edge, four edges
+  // after L3
+  logic [2:0] l1_next;
+  logic [2:0] l2_next;
+  logic [2:0] l3_next;
+  logic [2:0] r1_next;
+  logic [2:0] r2_next;
+  logic [2:0] r3_next;
+  logic [2:0] m_search_frame;
+  logic [2:0] l1_search_frame;
+  logic [2:0] l2_search_frame;
+  logic [2:0] l3_search_frame;
+  logic [2:0] r1_search_frame;
+  logic [2:0] r2_search_frame;
+  logic [2:0] r3_search_frame;
+  logic       m_skip_set;
+  logic       l1_skip_set;
+  logic       l2_skip_set;
+  logic       l3_skip_set;
+  logic       r1_skip_set;
+  logic       r2_skip_set;
+  logic       r3_skip_set;
+  logic [7:0] m_skip_end;
+  logic [7:0] l1_skip_end;
+  logic [7:0] l2_skip_end;
+  logic [7:0] l3_skip_end;
+  logic [7:0] r1_skip_end;
+  logic [7:0] r2_skip_end;
+  logic [7:0] r3_skip_end;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      l1_next         <= '0;
+      l2_next         <= '0;
+      l3_next         <= '0;
+      r1_next         <= '0;
+      r2_next         <= '0;
+      r3_next         <= '0;
+      w_next          <= '0;
+      m_search_frame  <= '0;
+      l1_search_frame <= '0;
+      l2_search_frame <= '0;
+      l3_search_frame <= '0;
+      r1_search_frame <= '0;
+      r2_search_frame <= '0;
+      r3_search_frame <= '0;
+      w_search_frame  <= '0;
+      m_skip_set      <= 1'b0;
+      l1_skip_set     <= 1'b0;
+      l2_skip_set     <= 1'b0;
+      l3_skip_set     <= 1'b0;
+      r1_skip_set     <= 1'b0;
+      r2_skip_set     <= 1'b0;
+      r3_skip_set     <= 1'b0;
+      w_skip_set      <= 1'b0;
+      m_skip_end      <= '0;
+      l1_skip_end     <= '0;
+      l2_skip_end     <= '0;
+      l3_skip_end     <= '0;
+      r1_skip_end     <= '0;
+      r2_skip_end     <= '0;
+      r3_skip_end     <= '0;
+      w_skip_end      <= '0;
+      r1_cleared      <= 1'b0;
+      r2_cleared      <= 1'b0;
+      r3_cleared      <= 1'b0;
+      w_cleared       <= 1'b0;
+    end else begin
+      l1_next         <= m_next;
+      l2_next         <= l1_next;
+      l3_next         <= l2_next;
+      r1_next         <= l3_next;
+      r2_next         <= r1_next;
+      r3_next         <= r2_next;
+      w_next          <= r3_next;
+      m_search_frame  <= b_retry ? b_search_frame : chosen_ring_frame;
+      l1_search_frame <= m_search_frame;
+      l2_search_frame <= l1_search_frame;
+      l3_search_frame <= l2_search_frame;
+      r1_search_frame <= l3_search_frame;
+      r2_search_frame <= r1_search_frame;
+      r3_search_frame <= r2_search_frame;
+      w_search_frame  <= r3_search_frame;
+      m_skip_set      <= b_skip_set;
+      l1_skip_set     <= m_skip_set;
+      l2_skip_set     <= l1_skip_set;
+      l3_skip_set     <= l2_skip_set;
+      r1_skip_set     <= l3_skip_set;
+      r2_skip_set     <= r1_skip_set;
+      r3_skip_set     <= r2_skip_set;
+      w_skip_set      <= r3_skip_set;
+      m_skip_end      <= b_skip_end;
+      l1_skip_end     <= m_skip_end;
+      l2_skip_end     <= l1_skip_end;
+      l3_skip_end     <= l2_skip_end;
+      r1_skip_end     <= l3_skip_end;
+      r2_skip_end     <= r1_skip_end;
+      r3_skip_end     <= r2_skip_end;
+      w_skip_end      <= r3_skip_end;
+      r1_cleared      <= l3_cleared | (pulse & ~sequential);
+      r2_cleared      <= r1_cleared | (pulse & ~sequential);
+      r3_cleared      <= r2_cleared | (pulse & ~sequential);
+      w_cleared       <= r3_cleared | (pulse & ~sequential);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
