@@ -39,19 +39,19 @@ source [file join [file dirname [file normalize [info script]]] grade.sdc]
 # register differs between SS and FF, and the fast role takes its own.
 # Arrivals at the pins in ps:
 #
-#   Clock     Corner   Register clock pin                             Early     Late
-#   clk_core  SS aged  u_feedback.entry[64]$_DFFE_PP_/CLK             250.2    307.8
-#   clk_core  FF       u_core_regs.lost_count[21]$_SDFFE_PP0P_/CLK    152.3    175.5
-#   clk_reg   SS aged  u_cfg_bridge.cfg_rdata[14]$_DFFE_PP_/CLK        58.8     74.2
-#   clk_reg   FF       u_cfg_bridge.hold_addr[13]$_DFFE_PP_/CLK        34.9     41.2
+#   Clock     Corner   Register clock pin                          Early     Late
+#   clk_core  SS aged  u_feedback.in_data[1]$_DFF_P_/CLK           248.8    304.8
+#   clk_core  FF       u_tuning.stage_valid[1]$_SDFF_PP0_/CLK      153.8    180.0
+#   clk_reg   SS aged  u_cfg_bridge.hold_write$_DFFE_PP_/CLK        60.5     76.0
+#   clk_reg   FF       u_cfg_bridge.hold_addr[14]$_DFFE_PP_/CLK     34.9     41.2
 set_propagated_clock [all_clocks]
 
 if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "fast"} {
-    set core_reference [get_pins {u_core_regs.lost_count[21]$_SDFFE_PP0P_/CLK}]
-    set reg_reference  [get_pins {u_cfg_bridge.hold_addr[13]$_DFFE_PP_/CLK}]
+    set core_reference [get_pins {u_tuning.stage_valid[1]$_SDFF_PP0_/CLK}]
+    set reg_reference  [get_pins {u_cfg_bridge.hold_addr[14]$_DFFE_PP_/CLK}]
 } else {
-    set core_reference [get_pins {u_feedback.entry[64]$_DFFE_PP_/CLK}]
-    set reg_reference  [get_pins {u_cfg_bridge.cfg_rdata[14]$_DFFE_PP_/CLK}]
+    set core_reference [get_pins {u_feedback.in_data[1]$_DFF_P_/CLK}]
+    set reg_reference  [get_pins {u_cfg_bridge.hold_write$_DFFE_PP_/CLK}]
 }
 
 set port_share [expr {0.4 * $shift_period}]
