@@ -18,9 +18,6 @@ module grant_scheduler_tb;
   localparam int     LATENCY_MIN     = 8;
   localparam int     SLOT_CYCLES     = 28;
   localparam int     CONFIG_SETTLE   = 40;
-  // A DBRu waits at most two Alloc-ID updates of 6 cycles for its word, and
-  // feedback reaches the request unit 2 cycles after its port
-  localparam int     FEEDBACK_OVERTAKE = 16;
   localparam longint WATCHDOG_CYCLES = 150000;
   localparam logic [31:0] ID_VALUE      = 32'h4753_0103;
   localparam logic [31:0] CONTROL_RESET = 32'h000F_8001;
@@ -166,12 +163,7 @@ module grant_scheduler_tb;
   longint offer_cycle_of[ALLOC_COUNT];
   longint last_dbru_cycle[ALLOC_COUNT];
   int     backlog_before_dbru[ALLOC_COUNT];
-  // Received feedback that may have reached the Alloc-ID word before the
-  // DBRu ahead of it: the backlog that the other order leaves on top of the
-  // model's, until a grant takes it or the next DBRu sets the backlog again
-  int     dbru_occupancy[ALLOC_COUNT];
-  int     dbru_outstanding[ALLOC_COUNT];
-  int     reorder_extra[ALLOC_COUNT];
+  longint feedback_cycle[ALLOC_COUNT];
   longint dbru_transfer_cycle = -1000;
   longint dbru_previous_cycle = -1000;
   longint reset_first_dbru    = 0;
@@ -298,6 +290,21 @@ module grant_scheduler_tb;
       if (gnt_valid !== 4'b0) fail($sformatf("gnt_valid %b during initialization", gnt_valid));
     end
 
+    // Feedback buses. A DBRu and feedback of one Alloc-ID are applied in
+    // their order at the ports, and feedback taken at the same edge as a
+    // DBRu counts first (Interface Specification, sections 4 and 7.4).
+    for (int c = 0; c < 4; c++) begin
+      if (burst_valid[c] && rst_core_n && init_done) begin
+        int alloc_id;
+        int size;
+        alloc_id = int'(burst_data[c][8:0]);
+        size = int'(burst_data[c][14:9]) + 1;
+        feedback_cycle[alloc_id] = cycle;
+        if (feedback_apply) model.feedback(alloc_id, size, burst_data[c][15]);
+        else feedback_unapplied[alloc_id] += size;
+      end
+    end
+
     // Request stream
     if (req_valid && req_ready === 1'b1 && rst_core_n) begin
       int alloc_id;
@@ -305,9 +312,6 @@ module grant_scheduler_tb;
       alloc_id = int'(req_data[8:0]);
       occupancy_value = int'(req_data[31:16]);
       backlog_before_dbru[alloc_id] = model.alloc[alloc_id].backlog;
-      dbru_occupancy[alloc_id] = occupancy_value;
-      dbru_outstanding[alloc_id] = model.alloc[alloc_id].outstanding;
-      reorder_extra[alloc_id] = 0;
       last_dbru_cycle[alloc_id] = cycle;
       dbru_previous_cycle = dbru_transfer_cycle;
       dbru_transfer_cycle = cycle;
@@ -318,29 +322,6 @@ module grant_scheduler_tb;
       req_fired = 1'b1;
     end else if (req_valid && rst_core_n) begin
       req_stall_cycles++;
-    end
-
-    // Feedback buses
-    for (int c = 0; c < 4; c++) begin
-      if (burst_valid[c] && rst_core_n && init_done) begin
-        int alloc_id;
-        int size;
-        alloc_id = int'(burst_data[c][8:0]);
-        size = int'(burst_data[c][14:9]) + 1;
-        // The block applies a DBRu and feedback that meet on one Alloc-ID
-        // word in either order (Interface Specification, section 7.4)
-        if (feedback_apply && !burst_data[c][15] && last_dbru_cycle[alloc_id] >= 0 &&
-            cycle - last_dbru_cycle[alloc_id] <= FEEDBACK_OVERTAKE) begin
-          int other;
-          other = dbru_occupancy[alloc_id] - (dbru_outstanding[alloc_id] > size ? dbru_outstanding[alloc_id] - size : 0);
-          if (other < 0) other = 0;
-          if (other > dbru_occupancy[alloc_id] - dbru_outstanding[alloc_id] && other > 0)
-            reorder_extra[alloc_id] = other - (dbru_occupancy[alloc_id] > dbru_outstanding[alloc_id] ?
-                                               dbru_occupancy[alloc_id] - dbru_outstanding[alloc_id] : 0);
-        end
-        if (feedback_apply) model.feedback(alloc_id, size, burst_data[c][15]);
-        else feedback_unapplied[alloc_id] += size;
-      end
     end
 
     // Grant streams
@@ -513,7 +494,6 @@ module grant_scheduler_tb;
     int          alloc_id;
     int          u;
     int          exact_size;
-    int          bound;
     bit          relaxed;
     bit          matched;
     int          pulses_after;
@@ -557,25 +537,28 @@ module grant_scheduler_tb;
     // Size. Retries can issue one Alloc-ID's grants out of pick order, which
     // moves the remainder of its backlog to an earlier grant.
     exact_size = model.grant_size(alloc_id);
-    if (word.size != exact_size && reorder_extra[alloc_id] > 0) begin
-      note($sformatf("grant seq %0d: Alloc-ID %0d took feedback before its DBRu, %0d slots more backlog",
-                     word.sequence_number, alloc_id, reorder_extra[alloc_id]));
-      model.alloc[alloc_id].backlog += reorder_extra[alloc_id];
-      reorder_extra[alloc_id] = 0;
-      exact_size = model.grant_size(alloc_id);
-    end
     if (model.alloc[alloc_id].backlog > exact_size && word.size == model.alloc[alloc_id].backlog % exact_size)
       exact_size = word.size;
+    // A pick and a DBRu that meet on one Alloc-ID word are applied in either
+    // order, so a grant soon after a DBRu may take the backlog from before
+    // it, and one soon after a configuration write the old maximum. Feedback
+    // has no such freedom, so no other size passes.
     relaxed = entry.offered - last_dbru_cycle[alloc_id] < CONFIG_SETTLE || may_old;
-    bound = exact_size;
-    if (relaxed) begin
-      int earlier;
-      earlier = backlog_before_dbru[alloc_id];
-      if (earlier > model.alloc[alloc_id].max_m1 + 1) earlier = model.alloc[alloc_id].max_m1 + 1;
-      if (earlier > bound) bound = earlier;
-      if (may_old && alloc_old[alloc_id].max_m1 + 1 > bound) bound = alloc_old[alloc_id].max_m1 + 1;
+    if (word.size != exact_size && relaxed) begin
+      int backlog_choice[2];
+      int maximum_choice[2];
+      backlog_choice[0] = model.alloc[alloc_id].backlog;
+      backlog_choice[1] = (entry.offered - last_dbru_cycle[alloc_id] < CONFIG_SETTLE) ? backlog_before_dbru[alloc_id] :
+                                                                                      backlog_choice[0];
+      maximum_choice[0] = model.alloc[alloc_id].max_m1 + 1;
+      maximum_choice[1] = may_old ? alloc_old[alloc_id].max_m1 + 1 : maximum_choice[0];
+      foreach (backlog_choice[i])
+        foreach (maximum_choice[j])
+          if (word.size == ((backlog_choice[i] < maximum_choice[j]) ? backlog_choice[i] : maximum_choice[j]) ||
+              (backlog_choice[i] > maximum_choice[j] && word.size == backlog_choice[i] % maximum_choice[j]))
+            exact_size = word.size;
     end
-    if (!(word.size == exact_size || (relaxed && word.size <= bound && word.size > 0)))
+    if (word.size != exact_size)
       fail($sformatf("grant seq %0d Alloc-ID %0d size %0d, expected %0d (backlog %0d, maximum %0d)",
                      word.sequence_number, alloc_id, word.size, exact_size,
                      model.alloc[alloc_id].backlog, model.alloc[alloc_id].max_m1 + 1));
@@ -906,6 +889,61 @@ module grant_scheduler_tb;
     seen = int'(dbru_transfer_cycle - dbru_previous_cycle);
   endtask
 
+  // Inputs for one edge. The drivers take queued words at the falling edge
+  // before the edge that samples them, so words are queued a quarter period
+  // after the falling edge ahead of that one.
+  task automatic before_edge(longint target, string label);
+    if (cycle >= target - 1) fail($sformatf("%s: edge %0d already passed at cycle %0d", label, target, cycle));
+    while (cycle < target - 1) @(negedge clk_core);
+    #(period_ns / 4.0);
+  endtask
+
+  // Queue a DBRu behind any waiting ones; returns its ticket
+  function automatic longint queue_dbru(int alloc_id, int occupancy_value);
+    alloc_used[alloc_id] = 1'b1;
+    req_queue.push_back(dbru_word(alloc_id, occupancy_value));
+    req_spacing.push_back(0);
+    req_pushed++;
+    return req_pushed - 1;
+  endfunction
+
+  task automatic wait_accepted(longint ticket, string label);
+    longint start;
+    start = cycle;
+    while (req_accept_total <= ticket && cycle - start < 5000) @(posedge clk_core);
+    if (req_accept_total <= ticket) begin
+      fail($sformatf("%s: DBRu not accepted within 5,000 cycles", label));
+      finish_run();
+    end
+  endtask
+
+  // Pulse for the given frame on the given edge
+  task automatic pulse_at(longint target, int frame);
+    while (cycle < target) @(negedge clk_core);
+    gnt_frame_index = frame[2:0];
+    gnt_frame_start = 1'b1;
+    @(negedge clk_core);
+    gnt_frame_start = 1'b0;
+    if (last_pulse_cycle != target)
+      fail($sformatf("pulse for frame %0d taken at cycle %0d, not %0d", frame, last_pulse_cycle, target));
+  endtask
+
+  // Grant sizes of one Alloc-ID from a log index on
+  function automatic string grant_sizes(int alloc_id, int log_start, output int count, output int total);
+    string text;
+    text = "";
+    count = 0;
+    total = 0;
+    for (int i = log_start; i < grant_alloc_log.size(); i++)
+      if (grant_alloc_log[i] == alloc_id) begin
+        text = {text, (count > 0) ? ", " : "", $sformatf("%0d", int'(grant_data_log[i][29:24]) + 1)};
+        count++;
+        total += int'(grant_data_log[i][29:24]) + 1;
+      end
+    if (count == 0) text = "none";
+    return text;
+  endfunction
+
   task automatic pulse_now();
     while (cycle - last_pulse_cycle < PULSE_SPACING + 2) @(posedge clk_core);
     @(negedge clk_core);
@@ -1130,7 +1168,6 @@ module grant_scheduler_tb;
     for (int a = 0; a < ALLOC_COUNT; a++) begin
       alloc_cfg_start[a] = 0;
       alloc_cfg_ack[a] = -1000;
-      reorder_extra[a] = 0;
     end
     for (int u = 0; u < ONU_COUNT; u++) begin
       tune_cfg_start[u] = 0;
@@ -2560,6 +2597,72 @@ module grant_scheduler_tb;
     final_checks(0, 0, 0);
   endtask
 
+  // One feedback word a slot on every channel while the even bank also takes
+  // the credits of an Alloc-ID that fails at every pick. ONUs 10 to 13 are
+  // each allowed one channel, and Alloc-IDs 100 to 162 (even, eight on each
+  // ONU) hold 1,280 one-slot grants. The feedback buses have no ready, so no
+  // word may be lost.
+  task automatic test_feedback_rate();
+    localparam int RATE_GRANTS = 1280;
+    logic [31:0] value;
+    int log_start;
+    int channel_grants[4][$];
+    int sent;
+    start_block();
+    for (int c = 0; c < 4; c++) config_onu(10 + c, 4'b0001 << c, 0);
+    for (int i = 0; i < 32; i++) config_alloc(100 + 2 * i, 10 + i % 4, 1, 1'b1);
+    config_onu(60, 4'b0000, 0);
+    config_alloc(2, 60, 64, 1'b1);
+    open_frames(8);
+    wait_reopened();
+
+    log_start = grant_alloc_log.size();
+    for (int i = 0; i < 32; i++) dbru(100 + 2 * i, 40);
+    dbru(2, 640);
+    for (int i = 0; i < 20000 && grant_alloc_log.size() - log_start < RATE_GRANTS; i++) @(posedge clk_core);
+    wait_quiet(50, 5000);
+    if (grant_alloc_log.size() - log_start != RATE_GRANTS)
+      fail($sformatf("feedback rate: %0d grants, expected %0d", grant_alloc_log.size() - log_start, RATE_GRANTS));
+    for (int i = log_start; i < grant_alloc_log.size(); i++) channel_grants[grant_channel_log[i]].push_back(i);
+
+    // Each channel's grants closed in order, one word every 28 cycles on all
+    // four channels at once, every fifth one missed
+    sent = 0;
+    for (int k = 0; k < RATE_GRANTS / 4; k++) begin
+      for (int c = 0; c < 4; c++)
+        if (k < channel_grants[c].size()) begin
+          int i;
+          i = channel_grants[c][k];
+          drive_feedback(c, grant_alloc_log[i], int'(grant_data_log[i][29:24]) + 1, (k % 5) == 4);
+          sent++;
+        end
+      cycles(SLOT_CYCLES);
+    end
+    cycles(200);
+    reg_read(ADDR_LOST, value);
+    if (value !== 32'h0)
+      fail($sformatf("feedback rate: LOST_COUNT %0d of %0d words at one a slot on each channel, with failing picks",
+                     value, sent));
+    else note($sformatf("feedback rate: no word lost of %0d at one a slot on each channel, with failing picks", sent));
+
+    // Lost words are taken out of the model, so that the tables still compare
+    lost_expected = int'(value);
+    if (lost_expected != 0) begin
+      wait_quiet(100, 5000);
+      for (int i = 0; i < 32; i++) begin
+        int a;
+        a = 100 + 2 * i;
+        reg_read(alloc_cfg_addr(a), value);
+        model.alloc[a].backlog = int'(value[31:16]);
+        reg_read(alloc_cfg_addr(a) + 4, value);
+        model.alloc[a].outstanding = int'(value[15:0]);
+      end
+    end
+    config_alloc(2, 60, 64, 1'b0);
+    wait_idle();
+    final_checks(1, 32'h7fff_ffff, 0);
+  endtask
+
   // Register map on a quiet block: every read against the model, and every
   // write's acknowledge data and its effect. Pulses stop meanwhile, so that
   // STATUS holds still between its read and its write.
@@ -3781,6 +3884,186 @@ module grant_scheduler_tb;
   endtask
 
   // ==========================================================================
+  // report_order: a DBRu and feedback of one Alloc-ID in port order
+  // ==========================================================================
+  // Alloc-ID 50 (ONU 50) is granted on channel 0 alone. Alloc-IDs 52, 54 and
+  // 56 share its bank and hold one-slot grants on channels 1, 2 and 3, so
+  // that a burst of each can end in the same slot as Alloc-ID 50's.
+  localparam int ORDER_ALLOC = 50;
+
+  task automatic test_report_order();
+    start_block();
+    config_onu(ORDER_ALLOC, 4'b0001, 0);
+    config_alloc(ORDER_ALLOC, ORDER_ALLOC, 64, 1'b1);
+    for (int c = 1; c < 4; c++) begin
+      config_onu(ORDER_ALLOC + 2 * c, 4'b0001 << c, 0);
+      config_alloc(ORDER_ALLOC + 2 * c, ORDER_ALLOC + 2 * c, 1, 1'b1);
+      occupancy[ORDER_ALLOC + 2 * c] = 0;
+    end
+    open_frames(8);
+    wait_reopened();
+    for (int c = 1; c < 4; c++) report(ORDER_ALLOC + 2 * c, 120);
+    wait_idle();
+
+    check_report_after_feedback();
+    check_feedback_after_report();
+    final_checks(1, 32'h7fff_ffff, 0);
+  endtask
+
+  // Brings Alloc-ID 50 to the given outstanding count with no backlog:
+  // bursts beyond it are received, or a DBRu of that count is granted. A
+  // count that the block holds apart from the model after a wrong trial is
+  // taken over first, so that it does not spoil the next trial.
+  task automatic order_restore(int outstanding, bit take_over, string label);
+    logic [31:0] value;
+    if (take_over) begin
+      wait_quiet(30, 5000);
+      reg_read(alloc_cfg_addr(ORDER_ALLOC), value);
+      model.alloc[ORDER_ALLOC].backlog = int'(value[31:16]);
+      reg_read(alloc_cfg_addr(ORDER_ALLOC) + 4, value);
+      model.alloc[ORDER_ALLOC].outstanding = int'(value[15:0]);
+    end
+
+    while (model.alloc[ORDER_ALLOC].outstanding > outstanding) begin
+      int size;
+      size = model.alloc[ORDER_ALLOC].outstanding - outstanding;
+      if (size > 64) size = 64;
+      drive_feedback(0, ORDER_ALLOC, size, 1'b0);
+      cycles(SLOT_CYCLES);
+    end
+    if (model.alloc[ORDER_ALLOC].outstanding < outstanding || model.alloc[ORDER_ALLOC].backlog > 0) begin
+      dbru(ORDER_ALLOC, outstanding);
+      for (int i = 0; i < 2000 && (model.alloc[ORDER_ALLOC].outstanding != outstanding || pool.num() > 0); i++)
+        @(posedge clk_core);
+    end
+    cycles(20);
+    if (model.alloc[ORDER_ALLOC].outstanding != outstanding || model.alloc[ORDER_ALLOC].backlog != 0)
+      fail($sformatf("%s: Alloc-ID %0d not brought to %0d outstanding, model holds %0d and backlog %0d", label,
+                     ORDER_ALLOC, outstanding, model.alloc[ORDER_ALLOC].outstanding, model.alloc[ORDER_ALLOC].backlog));
+  endtask
+
+  // Case A. Alloc-ID 50 holds one grant of 64. Its burst's feedback word is
+  // taken at edge t and a DBRu of 100 at t + delay (0 to 8), at every slot
+  // phase, alone and with a word for each of Alloc-IDs 52 to 56 in edge t.
+  // The 64 slots close first and the report sets a backlog of 100, which is
+  // granted as 64 and 36.
+  task automatic check_report_after_feedback();
+    string misses;
+    int    trials;
+    int    wrong;
+    bit    take_over;
+    misses = "";
+    trials = 0;
+    wrong = 0;
+    take_over = 1'b0;
+    for (int others = 0; others < 2; others++)
+      for (int delay = 0; delay <= 8; delay++)
+        for (int phase = 0; phase < 6; phase++) begin
+          string  label;
+          string  sizes;
+          longint t;
+          longint ticket;
+          int     log_start;
+          int     count;
+          int     total;
+          label = $sformatf("report %0d cycles after feedback, t mod 6 = %0d", delay, phase);
+          if (others) label = {label, ", three more words"};
+          order_restore(64, take_over, label);
+          t = cycle + 8;
+          t += (phase - t % 6 + 6) % 6;
+          log_start = grant_alloc_log.size();
+          before_edge(t, label);
+          drive_feedback(0, ORDER_ALLOC, 64, 1'b0);
+          if (others) for (int c = 1; c < 4; c++) drive_feedback(c, ORDER_ALLOC + 2 * c, 1, 1'b0);
+          if (delay > 0) before_edge(t + delay, label);
+          ticket = queue_dbru(ORDER_ALLOC, 100);
+          wait_accepted(ticket, label);
+          if (feedback_cycle[ORDER_ALLOC] != t || dbru_transfer_cycle != t + delay)
+            fail($sformatf("%s: case not set up, feedback at cycle %0d and DBRu at %0d, expected %0d and %0d", label,
+                           feedback_cycle[ORDER_ALLOC], dbru_transfer_cycle, t, t + delay));
+          for (int i = 0; i < 300 && grant_sizes(ORDER_ALLOC, log_start, count, total) != "64, 36"; i++)
+            @(posedge clk_core);
+          wait_quiet(30, 5000);
+          sizes = grant_sizes(ORDER_ALLOC, log_start, count, total);
+          trials++;
+          take_over = sizes != "64, 36";
+          if (take_over) begin
+            fail($sformatf("%s: Alloc-ID %0d granted %s, expected 64, 36 (outstanding 0 at the feedback, then backlog 100)",
+                           label, ORDER_ALLOC, sizes));
+            misses = {misses, $sformatf(" %0d/%0d%s", delay, phase, others ? "+" : "")};
+            wrong++;
+          end
+        end
+    note($sformatf("report after feedback: %0d of %0d trials granted other than 64 and 36 (delay/t mod 6, + with three more words):%s",
+                   wrong, trials, misses));
+  endtask
+
+  // Case B. Alloc-ID 2 of ONU 70, which may use no channel, fails at every
+  // pick, and its credits keep the even bank busy. Alloc-ID 50 holds two
+  // grants of 64. The first burst's word comes at t, a word for each of
+  // Alloc-IDs 52 to 56 at t + 198, a DBRu of 64 at t + 200 while the second
+  // burst is still at the ONU, and the second burst's word some slots later.
+  // The report comes first, so it leaves no backlog and nothing is granted.
+  task automatic check_feedback_after_report();
+    string misses;
+    int    trials;
+    int    wrong;
+    bit    take_over;
+    misses = "";
+    trials = 0;
+    wrong = 0;
+    take_over = 1'b0;
+    config_onu(70, 4'b0000, 0);
+    config_alloc(2, 70, 64, 1'b1);
+    dbru(2, 640);
+    for (int spacing = 28; spacing <= 80; spacing += 4)
+      for (int phase = 0; phase < 3; phase++) begin
+        string  label;
+        string  sizes;
+        longint t;
+        longint ticket;
+        int     residue;
+        int     log_start;
+        int     count;
+        int     total;
+        residue = (2 * phase + spacing / 4) % 6;
+        label = $sformatf("feedback %0d cycles after a report, t mod 6 = %0d", spacing, residue);
+        order_restore(128, take_over, label);
+        t = cycle + 8;
+        t += (residue - t % 6 + 6) % 6;
+        before_edge(t, label);
+        drive_feedback(0, ORDER_ALLOC, 64, 1'b0);
+        before_edge(t + 198, label);
+        for (int c = 1; c < 4; c++) drive_feedback(c, ORDER_ALLOC + 2 * c, 1, 1'b0);
+        before_edge(t + 200, label);
+        log_start = grant_alloc_log.size();
+        ticket = queue_dbru(ORDER_ALLOC, 64);
+        before_edge(t + 200 + spacing, label);
+        drive_feedback(0, ORDER_ALLOC, 64, 1'b0);
+        wait_accepted(ticket, label);
+        cycles(100);
+        if (dbru_transfer_cycle != t + 200 || feedback_cycle[ORDER_ALLOC] != t + 200 + spacing)
+          fail($sformatf("%s: case not set up, DBRu at cycle %0d and feedback at %0d, expected %0d and %0d", label,
+                         dbru_transfer_cycle, feedback_cycle[ORDER_ALLOC], t + 200, t + 200 + spacing));
+        sizes = grant_sizes(ORDER_ALLOC, log_start, count, total);
+        trials++;
+        take_over = count != 0;
+        if (take_over) begin
+          fail($sformatf("%s: Alloc-ID %0d granted %s, expected no grant (backlog 0 at the report, then outstanding 0)",
+                         label, ORDER_ALLOC, sizes));
+          misses = {misses, $sformatf(" %0d/%0d", spacing, residue)};
+          wrong++;
+        end
+      end
+    note($sformatf("feedback after a report: %0d of %0d trials made a grant (spacing/t mod 6):%s", wrong, trials, misses));
+
+    config_alloc(2, 70, 64, 1'b0);
+    cycles(200);
+    check_account(2, 640, 0, "Alloc-ID 2 after its failing picks");
+    order_restore(0, take_over, "end of the report order cases");
+  endtask
+
+  // ==========================================================================
   // frame_order: a pulse out of order on the W edge of a job that fills a row
   // ==========================================================================
   // Frame N+1 is full on channel 0 and ONU 61 holds row 0 of frame N+2 up to
@@ -3856,6 +4139,121 @@ module grant_scheduler_tb;
   endtask
 
   // ==========================================================================
+  // frame_retry: a window chosen in the frame that a pulse out of order closes
+  // ==========================================================================
+  // ONU 80 is alone on channel 1, and Alloc-ID 80 asks for 26 slots. Its
+  // earliest run lies in frame F, right after its grant of the trial before,
+  // which is in the first allocatable frame. Twice its grants for Alloc-ID 81
+  // fill the channel first, so that F lies two and then three frames after
+  // the next frame to close. The pulse for frame F comes 3 to 6 edges after
+  // the DBRu, at each slot phase, so that the window is chosen in F before
+  // the pulse and searched after it. The job must search on and be granted
+  // in the earliest run of the frames that are still allocatable, without a
+  // search failure.
+  //
+  // Frames that a pulse skips keep their grants, so only two trials fill
+  // the channel, and every F occurs over the twelve trials.
+  task automatic test_frame_retry();
+    string misses;
+    string dropped;
+    int    wrong;
+    if (model.open != 8'hFF) begin
+      start_block();
+      open_frames(8);
+    end
+    config_onu(80, 4'b0010, 0);
+    config_alloc(80, 80, 64, 1'b1);
+    config_alloc(81, 80, 64, 1'b1);
+    occupancy[81] = 0;
+    wait_reopened();
+
+    wrong = 0;
+    misses = "";
+    dropped = "";
+    for (int trial = 0; trial < 12; trial++) begin
+      string       label;
+      logic [31:0] fails_before;
+      logic [31:0] drops_before;
+      logic [31:0] value;
+      pick_t       pick;
+      pick_t       expected;
+      longint      pulse_edge;
+      longint      ticket;
+      int          lead;
+      int          phase;
+      int          frame;
+      int          log_start;
+      int          granted;
+      bit          placed;
+
+      lead   = 3 + trial % 4;
+      phase  = trial / 4;
+      frame  = (model.next_close + ((trial == 6) ? 2 : (trial == 11) ? 3 : 1)) % 8;
+      label  = $sformatf("frame retry: pulse for frame %0d (next to close %0d) %0d edges after the DBRu, pulse mod 3 = %0d",
+                         frame, model.next_close, lead, phase);
+
+      // ONU 80's grants up to slot 511 of frame F
+      placed = 1'b0;
+      for (int step = 0; step < 4 && !placed; step++) begin
+        int target;
+        pick = model.search(26, model.current_view(80));
+        if (!pick.found) break;
+        if (frame_of(pick.start) == frame) placed = 1'b1;
+        else begin
+          target = model.position(frame * FRAME_SLOTS + 512, model.next_close);
+          if (target <= model.position(pick.start, model.next_close)) break;
+          report(81, target - model.position(pick.start, model.next_close));
+          wait_idle();
+        end
+      end
+      if (!placed) begin
+        fail($sformatf("%s: case not set up, ONU 80's earliest run of 26 lies at %h", label, pick.start));
+        continue;
+      end
+
+      reg_read(ADDR_FAILS, fails_before);
+      reg_read(ADDR_DROPS, drops_before);
+      log_start = grant_alloc_log.size();
+      pulse_edge = cycle + 30;
+      if (pulse_edge < last_pulse_cycle + PULSE_SPACING + 2) pulse_edge = last_pulse_cycle + PULSE_SPACING + 2;
+      pulse_edge += (phase - pulse_edge % 3 + 3) % 3;
+      before_edge(pulse_edge - lead, label);
+      ticket = queue_dbru(80, model.alloc[80].outstanding + 26);
+      pulse_at(pulse_edge, frame);
+      if (dbru_transfer_cycle != pulse_edge - lead)
+        fail($sformatf("%s: case not set up, DBRu at cycle %0d, pulse at %0d", label, dbru_transfer_cycle, pulse_edge));
+      expected = model.search(26, model.current_view(80));
+      wait_accepted(ticket, label);
+      wait_idle();
+      wait_reopened();
+
+      // A job whose run lies in the closed frame may be credited as a drop
+      // and picked again
+      reg_read(ADDR_DROPS, value);
+      if (value != drops_before) dropped = {dropped, $sformatf(" %0d/%0d/%0d", frame, lead, phase)};
+      reg_read(ADDR_FAILS, value);
+      granted = 0;
+      for (int i = log_start; i < grant_alloc_log.size(); i++)
+        if (grant_alloc_log[i] == 80) begin
+          granted++;
+          if (grant_channel_log[i] != expected.channel || int'(grant_data_log[i][23:9]) != expected.start)
+            fail($sformatf("%s: granted on channel %0d at %h, the earliest run is on channel %0d at %h", label,
+                           grant_channel_log[i], grant_data_log[i][23:9], expected.channel, expected.start));
+        end
+      if (granted != 1) fail($sformatf("%s: %0d grants for Alloc-ID 80, expected 1", label, granted));
+      if (value != fails_before) begin
+        fail($sformatf("%s: FAIL_COUNT rose by %0d, though the allocatable frames hold a run", label,
+                       value - fails_before));
+        misses = {misses, $sformatf(" %0d/%0d/%0d", frame, lead, phase)};
+        wrong++;
+      end
+    end
+    note($sformatf("frame retry: %0d of 12 trials counted a search failure (frame/lead/pulse mod 3):%s", wrong, misses));
+    note($sformatf("frame retry: trials whose job was dropped and picked again:%s", dropped));
+    final_checks(0, 0, 12);
+  endtask
+
+  // ==========================================================================
   // Run selection and watchdog
   // ==========================================================================
   initial begin
@@ -3866,6 +4264,7 @@ module grant_scheduler_tb;
     model = new(WINDOW_SLOTS);
     for (int a = 0; a < ALLOC_COUNT; a++) begin
       last_dbru_cycle[a] = -1000;
+      feedback_cycle[a] = -1000;
       offer_cycle_of[a] = -1;
       occupancy[a] = 0;
       feedback_unapplied[a] = 0;
@@ -3877,20 +4276,30 @@ module grant_scheduler_tb;
       "latency":      test_latency();
       "resets":       test_resets();
       "backpressure": test_backpressure();
-      "feedback":     test_feedback();
-      // Sign-off allows twelve runs, so the pulse-order case follows the
-      // frame close cases after a reset of the block
+      "feedback":     begin
+                        test_feedback();
+                        test_feedback_rate();
+                      end
+      // Sign-off allows twelve runs, so later cases follow a run's own cases,
+      // most of them after a reset of the block
       "frame_close":  begin
                         test_frame_close();
                         test_frame_order();
+                        test_frame_retry();
                       end
       "search_limit": test_search_limit();
       "overload":     test_overload();
       "config":       test_config();
       "same_onu":     test_same_onu();
       "idle_onu":     test_idle_onu();
-      "hazard":       test_hazard();
+      "hazard":       begin
+                        test_hazard();
+                        test_report_order();
+                      end
       "frame_order":  test_frame_order();
+      "frame_retry":  test_frame_retry();
+      "report_order": test_report_order();
+      "feedback_rate": test_feedback_rate();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
