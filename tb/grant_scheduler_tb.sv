@@ -134,6 +134,7 @@ module grant_scheduler_tb;
   // Run state
   // ==========================================================================
   string  test_name;
+  bit     run_selected = 1'b0;
   int     seed;
   int     errors = 0;
   longint cycle  = 0;
@@ -4271,38 +4272,152 @@ module grant_scheduler_tb;
     end
     for (int u = 0; u < ONU_COUNT; u++) onu_unsure_until[u] = -1;
     $display("RUN test=%s seed=%0d period_ns=%0.3f window_slots=%0d", test_name, seed, period_ns, WINDOW_SLOTS);
-    case (test_name)
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "resets":       test_resets();
-      "backpressure": test_backpressure();
-      "feedback":     begin
-                        test_feedback();
-                        test_feedback_rate();
-                      end
-      // Sign-off allows twelve runs, so later cases follow a run's own cases,
-      // most of them after a reset of the block
-      "frame_close":  begin
-                        test_frame_close();
-                        test_frame_order();
-                        test_frame_retry();
-                      end
-      "search_limit": test_search_limit();
-      "overload":     test_overload();
-      "config":       test_config();
-      "same_onu":     test_same_onu();
-      "idle_onu":     test_idle_onu();
-      "hazard":       begin
-                        test_hazard();
-                        test_report_order();
-                      end
-      "frame_order":  test_frame_order();
-      "frame_retry":  test_frame_retry();
-      "report_order": test_report_order();
-      "feedback_rate": test_feedback_rate();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    run_selected = 1'b1;
+  end
+
+  // Each run is a process of its own. One process that called every run
+  // compiled into a single function of about 200,000 lines, whose build took
+  // about 40 minutes.
+  initial begin
+    wait (run_selected);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "latency") begin
+      test_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      finish_run();
+    end
+  end
+
+  // Sign-off allows twelve runs, so later cases follow a run's own cases,
+  // most of them after a reset of the block
+  initial begin
+    wait (run_selected);
+    if (test_name == "feedback") begin
+      test_feedback();
+      test_feedback_rate();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "frame_close") begin
+      test_frame_close();
+      test_frame_order();
+      test_frame_retry();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "search_limit") begin
+      test_search_limit();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "overload") begin
+      test_overload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "config") begin
+      test_config();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "same_onu") begin
+      test_same_onu();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "idle_onu") begin
+      test_idle_onu();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "hazard") begin
+      test_hazard();
+      test_report_order();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "frame_order") begin
+      test_frame_order();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "frame_retry") begin
+      test_frame_retry();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "report_order") begin
+      test_report_order();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "feedback_rate") begin
+      test_feedback_rate();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (!(test_name inside {"workload", "latency", "resets", "backpressure", "feedback", "frame_close", "search_limit", "overload", "config", "same_onu", "idle_onu", "hazard", "frame_order", "frame_retry", "report_order", "feedback_rate"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
   end
 
   initial begin
