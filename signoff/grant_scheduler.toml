@@ -137,6 +137,17 @@ to     = ["u_cfg_bridge.cfg_rdata"]
 reason = "held on clk_core while the done level is up; the port captures it when its synchronized done level rises"
 
 # ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+# The static drop budget of each rail is 2.5% of the 0.63 V rail, 15.75 mV
+# (Design Specification, section 8.5), which is 2.25% of the 0.70 V rail that
+# the drop check reads. A configuration cannot set a tighter ir_drop_pct than
+# the locked limits file, so the budget stands here as a goal.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.25
+
+# ------------------------------------------------------------------------------
 # Planted faults
 # ------------------------------------------------------------------------------
 # Each entry damages the input of one project check in the copy, then runs

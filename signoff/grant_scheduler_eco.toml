@@ -34,6 +34,16 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "spare cells, the twelve new registers as clock sinks, and the removed gates of the replaced cones"
 
 # ------------------------------------------------------------------------------
+# Static drop budget
+# ------------------------------------------------------------------------------
+# 2.5% of the 0.63 V rail, 15.75 mV (Design Specification, section 8.5), which
+# is 2.25% of the 0.70 V rail that the drop check reads. A configuration cannot
+# set a tighter ir_drop_pct than the locked limits file, so it is a goal.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.25
+
+# ------------------------------------------------------------------------------
 # ECO targets (Design Specification, section 9.5)
 # ------------------------------------------------------------------------------
 [[goal]]

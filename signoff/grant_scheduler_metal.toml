@@ -32,6 +32,16 @@ layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
 reason = "metal-only change on the spare cells of release 1.2"
 
 # ------------------------------------------------------------------------------
+# Static drop budget
+# ------------------------------------------------------------------------------
+# 2.5% of the 0.63 V rail, 15.75 mV (Design Specification, section 8.5), which
+# is 2.25% of the 0.70 V rail that the drop check reads. A configuration cannot
+# set a tighter ir_drop_pct than the locked limits file, so it is a goal.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.25
+
+# ------------------------------------------------------------------------------
 # Targets of the metal-only change (Design Specification, section 10.5)
 # ------------------------------------------------------------------------------
 [[goal]]
