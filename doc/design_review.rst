@@ -546,3 +546,73 @@ caught it with a CONTROL write as the last access before a core reset, which
 the release 1.3 bench had moved to CHANNEL_EN. The ``resets`` run now has
 that case again, and ``tests/cases/metal_mutants/control_write_stale.patch``
 is caught by it (run record r17, section 6).
+
+7 Review of the Release 1.4 Fixes
+=================================
+
+Release 1.4 changes the order of updates to an Alloc-ID word (Interface
+Specification, sections 2.1 and 7.4; Design Specification, sections 4.3, 5.3
+and 5.5) and the retry of a job that a pulse out of order passes (Interface
+Specification, section 5.5; Design Specification, sections 3.4 and 4.4). The
+RTL of both changes was reviewed by one reviewer who had no part in them,
+after the bench cases of the three faults passed and while the layout of run
+r18 was built. The reviewer traced both changes through the RTL and ran two
+directed simulations of the ordering change: a DBRu and a feedback word of one
+Alloc-ID 8 cycles before to 8 cycles after the DBRu's edge at six slot phases,
+with folds and through the update path (204 trials), and 26 runs of 8,000
+feedback words at one word a slot on every channel under failing picks, DBRus
+of the fed Alloc-IDs at every turn and configuration reads. The retry change
+was traced only. Findings L1 to L4 are listed below. The cases that showed no
+fault are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - Interface Specification 7.4 said that a feedback word gives its turn
+       only to the DBRu of its own Alloc-ID, while a waiting configuration
+       write or credit also takes a turn before that DBRu goes. Design
+       Specification 5.3 counted one update lost to feedback for each such
+       DBRu, where it is two, and its bound of eight feedback updates in a row
+       does not hold: with a failing Alloc-ID, one word a slot on every
+       channel and a DBRu of a fed Alloc-ID at every turn, up to 14 words were
+       on the way and a queue filled to its depth of four. No word was lost
+       in any of the 26 runs.
+     - low
+     - Both sections now state the rule and the two-update cost, and section
+       5.3 states why the line rate holds (a DBRu takes turns only from words
+       after it, which come only from the updates left over) and that the
+       margin at that load is one queue entry.
+     - The review's directed runs only; the project's bench does not run
+       that load (Release Notes, section A.3).
+   * - L2
+     - A job whose last window of the old ring order ends its search at the
+       edge of a pulse out of order fails, while the same pulse one edge
+       earlier gives it a retry in the new order. Section 5.5 did not say
+       which way that edge goes.
+     - low
+     - Section 5.5 says that such a job fails; it is credited and counted.
+     - not covered
+   * - L3
+     - A pulse out of order at the edge at which a retry's window is chosen
+       takes effect only from the next window, so that window is searched in
+       the old ring order and can grant in a frame that the pulse moved
+       behind others. A new job's first window at that edge behaves the same.
+     - low
+     - Section 5.5 says that a pulse at that edge takes effect from the
+       job's next window.
+     - not covered
+   * - L4
+     - The synthesized netlist's worst setup path, at ideal clocks, moved to
+       ``u_fetch.b_candidate`` from the tuning bank's output, -84.9 ps before
+       layout.
+     - low
+     - None needed: the path is met after layout (run r18, sign-off setup
+       slack +69.8 ps).
+     - sign-off slack check of run r18

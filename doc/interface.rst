@@ -248,7 +248,10 @@ order from the earliest window that it has not yet searched, at or after its
 earliest start as the pulse left it, and the windows that it searched before
 the pulse still count against the search limit. A pulse out of order also
 clears the record of full rows, so a row that was full is searched and counted
-again until a later grant in it finds it full.
+again until a later grant in it finds it full. A pulse at the edge at which a
+job's window is chosen takes effect from the job's next window, so that window
+is searched in the old ring order, and a job whose last window of the old ring
+order ends its search at the pulse's edge fails.
 
 An ONU that may use no channel, because none is allowed or none of its allowed
 channels is enabled, has no row to search. Its job fails in its first window
@@ -379,11 +382,12 @@ every other order.
 
 ``req_ready`` stays 0 while the DBRu ahead waits for its Alloc-ID word, or for
 feedback of its Alloc-ID that transferred before it. Alloc-IDs with the same
-bit 0 share one update every 6 cycles. Feedback goes first, and a feedback word
-gives its turn only to the DBRu of its own Alloc-ID that transferred before it.
-After such a turn the next one goes to a waiting configuration write or credit.
-Configuration writes, failure credits, drop credits and DBRus take the turns
-that feedback leaves, in that order. Search-failure credits of an Alloc-ID that
+bit 0 share one update every 6 cycles. Feedback goes first, apart from one
+case. A feedback word of an Alloc-ID whose DBRu transferred before it waits for
+that DBRu, and while it waits, the DBRu takes the bank's turns, each after a
+waiting configuration write or credit has taken one. Configuration writes,
+failure credits, drop credits and DBRus take the turns that feedback leaves,
+in that order. Search-failure credits of an Alloc-ID that
 fits nowhere take at most every second one of these turns while a drop credit
 or a DBRu waits, so each waiting drop credit or DBRu is passed by at most one
 failure credit in a row, which adds 6 cycles to its wait.

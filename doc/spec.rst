@@ -395,13 +395,19 @@ so it goes first. Two rules change the order:
   feedback leaves and hold the DBRu indefinitely.
 
 Feedback takes one word an update (6 cycles), above the line rate of four
-words a slot (27.5 cycles) even when every word is for one bank. When the held
-register is empty at an update, at most four words are on the way, one for
-each channel. With at most one word a slot on each channel, it is therefore
-empty again after at most eight feedback updates in a row (48 cycles), and
-configuration, credits and the DBRu then take the bank in their order. A DBRu
-that a newer word waits for delays the feedback by one update, at most once
-for each DBRu.
+words a slot (27.5 cycles) even when every word is for one bank, so about one
+update in eight is left over. A DBRu that a newer word waits for costs the
+feedback up to two updates, its own and, when a configuration write or credit
+waits, the one that goes to it. The DBRu can only take turns from a word that
+transferred after it, and older words are served first, so such turns come
+only when every word that was on the way at the DBRu's take has been applied,
+which limits them to the updates left over. The hardest load found, a failing
+Alloc-ID that keeps a credit waiting, one word a slot on every channel and a
+DBRu of a fed Alloc-ID at every turn, used every update left over in a
+directed simulation of 8,000 words (Design Review, finding L1), had up to 14
+words on the way, filled a queue to its depth of four and lost none. The margin
+at that load is therefore no more than one queue entry, and the project's bench
+does not run that load.
 
 A DBRu folds into a pick when the round robin finds nothing pending, picks are
 allowed, no update of its Alloc-ID is in flight, and no older feedback word of
