@@ -3947,7 +3947,8 @@ module grant_scheduler_tb;
   // taken at edge t and a DBRu of 100 at t + delay (0 to 8), at every slot
   // phase, alone and with a word for each of Alloc-IDs 52 to 56 in edge t.
   // The 64 slots close first and the report sets a backlog of 100, which is
-  // granted as 64 and 36.
+  // granted as 64 and 36. At delays 0 and 1 the word comes on each of the
+  // four feedback buses in turn, because each bus has its own compare.
   task automatic check_report_after_feedback();
     string misses;
     int    trials;
@@ -3959,43 +3960,44 @@ module grant_scheduler_tb;
     take_over = 1'b0;
     for (int others = 0; others < 2; others++)
       for (int delay = 0; delay <= 8; delay++)
-        for (int phase = 0; phase < 6; phase++) begin
-          string  label;
-          string  sizes;
-          longint t;
-          longint ticket;
-          int     log_start;
-          int     count;
-          int     total;
-          label = $sformatf("report %0d cycles after feedback, t mod 6 = %0d", delay, phase);
-          if (others) label = {label, ", three more words"};
-          order_restore(64, take_over, label);
-          t = cycle + 8;
-          t += (phase - t % 6 + 6) % 6;
-          log_start = grant_alloc_log.size();
-          before_edge(t, label);
-          drive_feedback(0, ORDER_ALLOC, 64, 1'b0);
-          if (others) for (int c = 1; c < 4; c++) drive_feedback(c, ORDER_ALLOC + 2 * c, 1, 1'b0);
-          if (delay > 0) before_edge(t + delay, label);
-          ticket = queue_dbru(ORDER_ALLOC, 100);
-          wait_accepted(ticket, label);
-          if (feedback_cycle[ORDER_ALLOC] != t || dbru_transfer_cycle != t + delay)
-            fail($sformatf("%s: case not set up, feedback at cycle %0d and DBRu at %0d, expected %0d and %0d", label,
-                           feedback_cycle[ORDER_ALLOC], dbru_transfer_cycle, t, t + delay));
-          for (int i = 0; i < 300 && grant_sizes(ORDER_ALLOC, log_start, count, total) != "64, 36"; i++)
-            @(posedge clk_core);
-          wait_quiet(30, 5000);
-          sizes = grant_sizes(ORDER_ALLOC, log_start, count, total);
-          trials++;
-          take_over = sizes != "64, 36";
-          if (take_over) begin
-            fail($sformatf("%s: Alloc-ID %0d granted %s, expected 64, 36 (outstanding 0 at the feedback, then backlog 100)",
-                           label, ORDER_ALLOC, sizes));
-            misses = {misses, $sformatf(" %0d/%0d%s", delay, phase, others ? "+" : "")};
-            wrong++;
+        for (int phase = 0; phase < 6; phase++)
+          for (int bus = 0; bus < (delay <= 1 ? 4 : 1); bus++) begin
+            string  label;
+            string  sizes;
+            longint t;
+            longint ticket;
+            int     log_start;
+            int     count;
+            int     total;
+            label = $sformatf("report %0d cycles after feedback, t mod 6 = %0d, bus %0d", delay, phase, bus);
+            if (others) label = {label, ", three more words"};
+            order_restore(64, take_over, label);
+            t = cycle + 8;
+            t += (phase - t % 6 + 6) % 6;
+            log_start = grant_alloc_log.size();
+            before_edge(t, label);
+            drive_feedback(bus, ORDER_ALLOC, 64, 1'b0);
+            if (others) for (int c = 1; c < 4; c++) drive_feedback((bus + c) % 4, ORDER_ALLOC + 2 * c, 1, 1'b0);
+            if (delay > 0) before_edge(t + delay, label);
+            ticket = queue_dbru(ORDER_ALLOC, 100);
+            wait_accepted(ticket, label);
+            if (feedback_cycle[ORDER_ALLOC] != t || dbru_transfer_cycle != t + delay)
+              fail($sformatf("%s: case not set up, feedback at cycle %0d and DBRu at %0d, expected %0d and %0d", label,
+                             feedback_cycle[ORDER_ALLOC], dbru_transfer_cycle, t, t + delay));
+            for (int i = 0; i < 300 && grant_sizes(ORDER_ALLOC, log_start, count, total) != "64, 36"; i++)
+              @(posedge clk_core);
+            wait_quiet(30, 5000);
+            sizes = grant_sizes(ORDER_ALLOC, log_start, count, total);
+            trials++;
+            take_over = sizes != "64, 36";
+            if (take_over) begin
+              fail($sformatf("%s: Alloc-ID %0d granted %s, expected 64, 36 (outstanding 0 at the feedback, then backlog 100)",
+                             label, ORDER_ALLOC, sizes));
+              misses = {misses, $sformatf(" %0d/%0d/%0d%s", delay, phase, bus, others ? "+" : "")};
+              wrong++;
+            end
           end
-        end
-    note($sformatf("report after feedback: %0d of %0d trials granted other than 64 and 36 (delay/t mod 6, + with three more words):%s",
+    note($sformatf("report after feedback: %0d of %0d trials granted other than 64 and 36 (delay/t mod 6/bus, + with three more words):%s",
                    wrong, trials, misses));
   endtask
 
