@@ -16,8 +16,9 @@ upstream burst-mode PCS. ``make views`` writes the views that the chip needs
 into ``build/views``: the GDS, an abstract LEF, timing models at SS and FF, the
 routed netlist, its SPEF and the constraints of both modes, which stand alone
 beside the grade file. The abstract, the timing models and the constraints of
-release 1.1 are also kept in ``views/`` with their checksums (Hand-off Views,
-section 1).
+release 1.4 are also kept in ``views/`` with their checksums (Hand-off Views,
+section 1), and those of releases 1.2 and 1.3 in ``views/eco`` and
+``views/metal``.
 
 Every figure below names its run and the check or file that gave it. Run r12
 is release 1.1, built by ``make signoff`` in a clean checkout. Figures marked
@@ -25,7 +26,9 @@ is release 1.1, built by ``make signoff`` in a clean checkout. Figures marked
 the hand-off views of that build, and appear in no run record. Figures marked
 "r12" without more come from the report of r12's sign-off command (slack,
 clocks, electrical, drc, lvs, power and ir checks) or from the project's own
-checks of that run.
+checks of that run. Release 1.4 is a new layout from the same outline, pin,
+macro, grid, clock and repair scripts, and section 12 lists its figures
+beside those of release 1.1.
 Coordinates are in um from the lower left corner of the die, with the block
 placed R0.
 
@@ -506,7 +509,7 @@ pin shapes, pin order, outline, the places of all cells of release 1.1 and the
 clock tree, which sign-off's ``frozen`` check compares with the release 1.1
 final DEF, so sections 2 to 8 hold for release 1.2 apart from the figures
 below. Its views stand in ``views/eco`` (Hand-off Views, section 1), and
-``make eco-views`` writes all of them into ``build/eco/views``. Figures marked
+``make eco-views`` at 07e5eca writes all of them into ``build/eco/views``. Figures marked
 "r15" come from the report of the sign-off command on the ECO configuration
 in run r15, or from the project's checks of that run, and figures marked
 "r15 DEF" were read for this section from its final DEF. Release 1.2 is not
@@ -603,7 +606,7 @@ release 1.2, and so are the ports, pin shapes, pin order, outline and clock
 tree, which sign-off's ``frozen`` check compares with the release 1.2 final
 DEF, so sections 2 to 8 and 10 hold for release 1.3 apart from the figures
 below. Its views stand in ``views/metal`` (Hand-off Views, section 1), and
-``make metal-views`` writes them into ``build/metal/views``. The abstract is
+``make metal-views`` at 07e5eca writes them into ``build/metal/views``. The abstract is
 the same file as that of releases 1.1 and 1.2.
 
 11.1 Registers and Software
@@ -634,7 +637,7 @@ The enables keep every rule of release 1.2 (Interface Specification, section
 11.2 Masks
 ----------
 
-The mask-change report (``make mask-diff``, ``scripts/mask_diff.py``) XORs
+The mask-change report (``make mask-diff`` at 07e5eca, ``scripts/mask_diff.py``) XORs
 every layer of the release 1.3 GDS against release 1.2's, across the whole
 hierarchy, and fails if a layer outside the fix's layers, M1 to M5 and V1 to
 V4, differs. The layers that differ, and so the masks to be made again, are
@@ -679,3 +682,66 @@ address input of the channel 3 bitmap bank. The synthesized netlist of the
 patched sources has 67 cells fewer than release 1.2's, but the layout keeps
 every cell of release 1.2; the equivalence check proves that the layout's
 netlist with the gate change equals it.
+
+12 Release 1.4
+==============
+
+Release 1.4 mends three faults of release 1.3 at the ports, in the RTL
+(Interface Specification, sections 2.1, 5.5 and 7.4), and is laid out anew
+from the same outline, pin, macro, power grid, clock and repair scripts as
+release 1.1 (run r18). The outline, the pins and their order, the macro
+places and the power grid are those of sections 2 to 8. Cell places, routing
+and every mask are new, and the layout holds no spare cells. Its views stand
+in ``views/`` (Hand-off Views, section 1), and ``make views`` writes them into
+``build/views``.
+
+12.1 Registers and Software
+---------------------------
+
+ID reads 0x4753_0103 (revision 0x03). The register map and the channel
+enables are those of release 1.3 (section 11.1). A DBRu and a feedback word of
+one Alloc-ID are applied in their order at the ports, so a PCS that sends a
+burst's DBRu right after its feedback word, as the Interface Specification,
+section 4 asks, is granted the report in full. ``req_ready`` can stay 0 for a
+few cycles more while a DBRu waits for earlier feedback of its Alloc-ID. The
+block takes one feedback word a slot on every channel whatever else waits, and
+LOST_COUNT counts only words that come faster. Drivers need no change.
+
+12.2 Views
+----------
+
+The abstract gives the L as its placement footprint with two OVERLAP
+rectangles, and ``grant_scheduler_overlap.lef`` defines the OVERLAP layer,
+which the chip's technology LEF must hold before the abstract is read
+(section 2.2). Scan patterns must be generated again for the new netlist:
+8,481 scan flops on 9 chains (r18, ``make scan-flush``).
+
+12.3 Figures
+------------
+
+The figures of release 1.4 are listed below beside those of release 1.1, from
+the sign-off command and the project's checks of run r18.
+
+=========================  ==================  ==================
+Figure                     Release 1.4         Release 1.1
+=========================  ==================  ==================
+setup slack, SS aged       +69.8 ps            +142.5 ps
+hold slack, FF             +2.5 ps             +7.0 ps
+power                      88.17 mW            88.0 mW
+static drop (sign-off)     0.77%               0.77%
+placed cells (sign-off)    74,507              72,348
+synthesized cells          60,272              not listed here
+clock skew (sign-off)      35.6 ps             39.2 ps
+port-register skew         15.3 ps             not listed here
+SLVT share                 1.66%               2.65%
+scan flops on chains       8,481               8,303
+wire length (sign-off)     602,795 um          not listed here
+=========================  ==================  ==================
+
+The worst setup path at SS runs from ``gnt3_ready`` to the clock gate of a
+channel 3 grant queue entry, and the next, +74.7 ps, inside the grant unit
+from a voided-word flag to a retune flag; release 1.4 changes neither unit.
+The worst hold path at FF runs from ``scan_in[8]``, with no minimum input
+delay, to ``u_cfg_bridge.cfg_rdata[19]``; that of release 1.1 also starts at
+``scan_in[8]`` (section 3).
+

@@ -9,7 +9,97 @@ Upstream Grant Scheduler: Release Notes
 The sections are lettered, so that their numbers are not read as release
 numbers.
 
-A Release 1.3
+A Release 1.4
+=============
+
+Release 1.4 mends three faults of release 1.3 at its ports: a DBRu and a feedback
+word of one Alloc-ID applied out of their order at the ports, feedback words
+lost at the line rate while an Alloc-ID of the same bank fails at every pick,
+and a retry across a pulse out of order that failed with room in the ring. Its
+abstract gives the chip the L as a placement footprint, and the drop checks
+hold the documented budget. The RTL holds the changes of releases 1.2 and 1.3,
+which were patches in ``eco/`` and ``metal/``, and the layout is a new run of
+the same floorplan, pins, grid, clock and repair scripts (run record r18), so
+every mask is new. The layouts of releases 1.1 to 1.3 are built at 07e5eca.
+
+A.1 Changes
+-----------
+
+The changes against release 1.3 are listed below.
+
+=============================  ===========================================================
+Change                         Effect
+=============================  ===========================================================
+DBRu and feedback order        a DBRu and a feedback word of one Alloc-ID are applied in
+                               their order at the ports, a word at the DBRu's own edge
+                               first; ``req_ready`` stays 0 while the DBRu waits for
+                               earlier feedback of its Alloc-ID (Interface Specification,
+                               section 7.4)
+feedback rate                  one word a slot on every channel is taken whatever else
+                               waits; feedback ranks first in the Alloc-ID bank updates
+                               (sections 2.1 and 7.4)
+retry across a pulse           a retry that a pulse out of order passes goes on in the new
+                               ring order from the earliest window that it has not
+                               searched (section 5.5)
+ID                             0x4753_0103
+abstract                       OVERLAP rectangles give the L as the placement footprint;
+                               ``grant_scheduler_overlap.lef`` defines the layer for the
+                               chip's technology LEF (Integration Notes, section 2.2)
+static drop budget             15.75 mV a rail (2.25% of the 0.70 V rail) in the sign-off
+                               goals, the grade analysis and the drop maps
+layout                         new run of the frozen outline and pins; no spare cells
+documents                      nine sentences of the Interface Specification and
+                               Integration Notes added or corrected (sections 5.1, 5.4,
+                               5.5, 6, 7.2, 8; Integration Notes 5)
+=============================  ===========================================================
+
+A.2 Closed
+----------
+
+Release 1.4 is signed off (run record r18). A clean checkout of 7dc5bca
+rebuilt the layout from an empty build folder, ``make signoff
+SIGNOFF_ARGS=--record`` gave ``SIGNOFF PASS`` with 30 checks and every own
+check passed, the release bars gave ``SIGNOFF PASS`` with 31 checks, and
+``make grade-analysis`` gave ``GRADE PASS``. Release 1.4's figures: setup
++69.8 ps and hold +2.5 ps; 88.17 mW; drop 0.77%; 74,519 placed instances;
+bench interval 3.0 and latency 10; coverage 99.4% and 97.7%; mutants 26 of 30
+and 19 of 20. Each fault has a bench case that fails on the
+release 1.3 sources and passes on release 1.4 (run record r18, section 1).
+The abstract passes ``make check-abstract``, and the static drop is 9.18 mV
+on VDD and 10.20 mV on VSS by the grade analysis, within the budget of
+15.75 mV. The Interface Specification and the Integration Notes carry the nine
+corrections listed above, and the design review of the fixes found four low
+faults of the documents, now corrected (Design Review, section 7).
+
+A.3 Open
+--------
+
+Nothing is on the list of open items (``signoff/pending`` is empty). These
+stay, besides the weaknesses of earlier releases:
+
+* Feedback at one word a slot on every channel is taken with no margin under
+  the hardest load found (Design Review, finding L1), which the project's
+  bench does not run.
+* A pulse out of order at the edge at which a job's window is chosen, or at
+  which its last window of the old ring order ends, leaves that window in the
+  old order or the job failed (Interface Specification, section 5.5).
+* ``check_placement``'s padding rule judges the block's whole box, in
+  instance-name order, and a tool that ignores OVERLAP takes the whole box.
+* The layout has no spare cells, and scan patterns must be generated again
+  for its netlist; the project has no pattern generator.
+* Sign-off's drop check holds the locked 2.5%; the documented 15.75 mV is a
+  sign-off goal, since a configuration cannot tighten the locked bar.
+* Five mutants of run r18's draw survive without a test (run record r18,
+  section 3).
+
+A.4 Not run
+-----------
+
+* A ``--seed`` draw of mutants or DRC windows.
+* Test pattern generation for the release 1.4 netlist.
+* The builds of releases 1.1 to 1.3 at 07e5eca in this session.
+
+B Release 1.3
 =============
 
 Release 1.3 moves the channel enables of release 1.2 into a register of their
@@ -17,14 +107,14 @@ own, CHANNEL_EN at 0x000C, so that software written for release 1.1, which
 writes a constant to CONTROL, no longer disables every channel. It is made in
 metal and vias alone on the routed layout of release 1.2, with six of its
 spare cells (Design Specification, section 10). Every cell, its place and
-the fill are those of release 1.2, whose layout ``make`` still rebuilds and
+the fill are those of release 1.2, whose layout ``make`` at 07e5eca rebuilds and
 checks against the checksums in ``metal/release_1_2.sha256``. The RTL change
 is the patch ``metal/channel_en_register.patch``, applied after release 1.2's
 to a copy of the sources, and ``signoff/grant_scheduler_metal.toml`` signs it
 off with the same limits, a frozen table held to release 1.2's final DEF and
 its own goals.
 
-A.1 Changes
+B.1 Changes
 -----------
 
 The changes against release 1.2 are listed below.
@@ -50,7 +140,7 @@ hand-off views                 ``views/metal``, with the abstract of releases 1.
 ``make signoff``               all three releases, their sign-off runs side by side
 =============================  ===========================================================
 
-A.2 Closed
+B.2 Closed
 ----------
 
 Release 1.3 is signed off (run record r17). A clean checkout of 2264da3
@@ -71,7 +161,7 @@ all ten caught. The mask-change report shows V1 to V4 and M2 to M5 changed
 and every other layer equal. Review findings M1, M3, M4, M5, M7 and M8 are
 closed (Design Review, section 6).
 
-A.3 Open
+B.3 Open
 --------
 
 Nothing is on the list of open items (``signoff/pending`` is empty). These
@@ -88,7 +178,7 @@ stay, besides the weaknesses of releases 1.1 and 1.2:
   read logic, so a later revision takes spare cells for each bit that goes
   from 0 to 1 (Design Specification, section 10.4).
 
-A.4 Not run
+B.4 Not run
 -----------
 
 * The whole sign-off command after the ``resets`` case of the control
@@ -99,19 +189,19 @@ A.4 Not run
 * Release 1.2's bench with the software recipe of finding M1: its bench is
   unchanged, and each half of the recipe is its specified behaviour.
 
-B Release 1.2
+C Release 1.2
 =============
 
 Release 1.2 adds the per-channel allocation enable of CONTROL [19:16] and the
 register port's wait for the core after a core reset to release 1.1, as a
 functional ECO on its routed layout (Design Specification, section 9). Release
-1.1's RTL, constraints and scripts are unchanged, and ``make`` still rebuilds
+1.1's RTL, constraints and scripts are unchanged, and ``make`` at 07e5eca rebuilds
 its layout, which ``make eco`` checks against the checksums of run r13. The
 change is the patch ``eco/channel_enable.patch`` to a copy of the RTL,
 testbench and model, and ``signoff/grant_scheduler_eco.toml`` signs it off with
 the same limits, a frozen table and its own goals.
 
-B.1 Changes
+C.1 Changes
 -----------
 
 The changes against release 1.1 are listed below.
@@ -140,7 +230,7 @@ scan checks                    the scan flush and floorplan checks count a scan 
                                every output open; the layout scripts are unchanged
 =============================  ===========================================================
 
-B.2 Closed
+C.2 Closed
 ----------
 
 Release 1.2 is signed off (run record r16). A clean checkout of 99f64eb
@@ -159,21 +249,21 @@ among them (least 0.066 um on M6, 0.071 um on M7), once the scan flush and
 floorplan checks counted the 29 tied spare flops apart (d41d44b, run again on
 the r16 layout).
 
-B.3 Open
+C.3 Open
 --------
 
 Nothing is on the list of open items (``signoff/pending`` is empty). The
 weaknesses of release 1.1 stay, and the README lists those of the change,
 among them that the spare scan flops are on no chain.
 
-B.4 Not run
+C.4 Not run
 -----------
 
 * The whole ``make signoff`` after d41d44b: only its two changed scan checks
   were run again, on the layouts of r16.
 * A ``--seed`` draw of mutants or DRC windows.
 
-C Release 1.1
+D Release 1.1
 =============
 
 Release 1.1 is commit 26f5c1c. Its layout, views and record come from run
@@ -189,7 +279,7 @@ RTL, the constraints and the outline are those of release 1.0. The commits
 after 26f5c1c add documents, run records, the drop maps and their make
 target.
 
-C.1 Changes
+D.1 Changes
 -----------
 
 The changes against release 1.0 are listed below, each with its run.
@@ -222,7 +312,7 @@ clock check                    ``make signoff`` runs the skew script on the extr
                                SPEF of the routed layout (r12, section 4)
 =============================  ===========================================================
 
-C.2 Closed
+D.2 Closed
 ----------
 
 The items below are closed in release 1.1, each with its figure from r12 or
@@ -249,7 +339,7 @@ r13.
 * The project's own checks, each with a planted fault that sign-off's
   ``faults`` check runs (ten in all).
 
-C.3 Open
+D.3 Open
 --------
 
 Nothing is on the list of open items (``signoff/pending`` is empty). The
@@ -272,7 +362,7 @@ weaknesses below stay, with their figures.
 * Write acknowledges of the register port return address-dependent read data
   (Interface Specification, section 7.3), as documented.
 
-C.4 Not run
+D.4 Not run
 -----------
 
 The items below were not run for release 1.1.
@@ -282,7 +372,7 @@ The items below were not run for release 1.1.
 * A top-level integration of the views.
 * A ``--seed`` draw of mutants or DRC windows.
 
-D Release 1.0
+E Release 1.0
 =============
 
 Release 1.0 is commit 5c6dc5e. Its layout, views and figures come from run
@@ -299,7 +389,7 @@ their tolerances. No bar failed. A release run compares the figures with the
 record, so it follows the recording run as a run of its own: the command
 refuses both flags in one run.
 
-D.1 Contents
+E.1 Contents
 ------------
 
 The release contains the items below.
@@ -322,7 +412,7 @@ Run records            ``runs/``, the run table and ``runs/signoff.csv``
 The GDS, the routed netlist and its SPEF are rebuilt by ``make views`` and
 are not committed.
 
-D.2 Closed
+E.2 Closed
 ----------
 
 The items below are closed in release 1.0, each with its figure from r09.
@@ -344,7 +434,7 @@ The items below are closed in release 1.0, each with its figure from r09.
 * The project's own checks, each with a planted fault that sign-off's
   ``faults`` check runs.
 
-D.3 Open
+E.3 Open
 --------
 
 Nothing is on the list of open items (``signoff/pending`` is empty). The
@@ -368,7 +458,7 @@ weaknesses below stay, with their figures.
 * Write acknowledges of the register port return address-dependent read data
   (Interface Specification, section 7.3), as documented.
 
-D.4 Not run
+E.4 Not run
 -----------
 
 The items below were not run for release 1.0.

@@ -631,6 +631,39 @@ the cell area of the synthesized netlist plus the macros.
      - 0
      - 0 (router), sign-off DRC passed
      - 9,327.7 (sign-off cell area)
+   * - r18a
+     - 4817e7c, clean checkout and empty build
+     - release 1.4: the fixes of 41fb7cb and 0ce8608, new layout
+     - make signoff stopped after the structure check failed on stale allowed
+       unread inputs (record r18)
+     - +69.8 ps (sign-off)
+     - 0
+     - +2.5 ps (sign-off)
+     - 0
+     - 0 (router)
+     - 9,368.7 (sign-off cell area)
+   * - r18b
+     - 765e2a7, build of r18a
+     - as r18a
+     - make signoff --record: SIGNOFF FAIL on mutants alone (25 of 30),
+       every own check passed (record r18)
+     - +69.8 ps (sign-off)
+     - 0
+     - +2.5 ps (sign-off)
+     - 0
+     - 0 (router), sign-off DRC passed
+     - 9,368.7 (sign-off cell area)
+   * - r18
+     - 7dc5bca, build of r18a
+     - as r18a
+     - make signoff --record: SIGNOFF PASS, 30 checks, every own check passed;
+       --release: SIGNOFF PASS, 31 checks; grade analysis GRADE PASS
+     - +69.8 ps (sign-off), +60.9 ps (grade analysis)
+     - 0
+     - +2.5 ps (sign-off)
+     - 0
+     - 0 (router), sign-off DRC passed
+     - 9,368.7 (sign-off cell area)
 
 2 Records
 =========
@@ -653,3 +686,4 @@ The records are listed below.
 * r15, Release 1.2 Build and Sign-off, First Pass
 * r16, Release 1.2 Sign-off, Release Bars and Grade Analysis
 * r17, Release 1.3 Build, Sign-off and Release Bars
+* r18, Release 1.4 Layout, Sign-off and Release Bars
