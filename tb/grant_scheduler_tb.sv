@@ -3908,6 +3908,7 @@ module grant_scheduler_tb;
 
     check_report_after_feedback();
     check_feedback_after_report();
+    check_report_before_queued_word();
     final_checks(1, 32'h7fff_ffff, 0);
   endtask
 
@@ -4064,6 +4065,84 @@ module grant_scheduler_tb;
     cycles(200);
     check_account(2, 640, 0, "Alloc-ID 2 after its failing picks");
     order_restore(0, take_over, "end of the report order cases");
+  endtask
+
+  // Case C. Alloc-ID 50 holds two grants of 64. The first burst's word comes
+  // on bus b + 1 at t, the edge of a DBRu of 64, and the second burst's word
+  // on bus b at t + 2, behind one word for an odd Alloc-ID (51 to 57). Each
+  // other bus carries three such words from t + 1. The odd bank takes them
+  // one an update (6 cycles), and the round robin serves the newer word of
+  // Alloc-ID 50 after seven of them, about 40 cycles after the DBRu. Each
+  // trial moves the queue of bus b by three words, so that over four trials
+  // that word lies in every entry.
+  //
+  // The DBRu waits for the older word only (Interface Specification, section
+  // 7.4), and the even bank has no other word, write or credit. The older
+  // word takes the even bank's next update and the DBRu the one after,
+  // because the newer word gives its turn to it. With up to 3 cycles into
+  // the feedback register, two updates of 6 cycles and 3 for the write and
+  // the register's flag (Design Specification, section 5.3), req_ready must
+  // be back within 18 cycles of the DBRu, and the report leaves no backlog.
+  localparam int ORDER_READY_BOUND = 18;
+
+  task automatic check_report_before_queued_word();
+    string misses;
+    int    trials;
+    int    wrong;
+    int    longest;
+    bit    take_over;
+    misses = "";
+    trials = 0;
+    wrong = 0;
+    longest = 0;
+    take_over = 1'b0;
+    for (int bus = 0; bus < 4; bus++)
+      for (int trial = 0; trial < 4; trial++) begin
+        string  label;
+        string  sizes;
+        longint t;
+        longint ticket;
+        int     residue;
+        int     log_start;
+        int     count;
+        int     total;
+        int     held;
+        residue = (4 * bus + trial) % 6;
+        label = $sformatf("report before its word on bus %0d, trial %0d, t mod 6 = %0d", bus, trial, residue);
+        drive_feedback(bus, 51 + 2 * trial, 1, 1'b0);
+        order_restore(128, take_over, label);
+        t = cycle + 8;
+        t += (residue - t % 6 + 6) % 6;
+        log_start = grant_alloc_log.size();
+        before_edge(t, label);
+        ticket = queue_dbru(ORDER_ALLOC, 64);
+        drive_feedback((bus + 1) % 4, ORDER_ALLOC, 64, 1'b0);
+        before_edge(t + 1, label);
+        for (int c = 0; c < 4; c++)
+          for (int i = 0; i < (c == bus ? 1 : 3); i++) drive_feedback(c, 51 + 2 * ((c + i) % 4), 1, 1'b0);
+        drive_feedback(bus, ORDER_ALLOC, 64, 1'b0);
+        wait_accepted(ticket, label);
+        while (req_ready !== 1'b1 && cycle < t + 400) @(negedge clk_core);
+        held = int'(cycle - dbru_transfer_cycle);
+        if (held > longest) longest = held;
+        cycles(10);
+        if (dbru_transfer_cycle != t || feedback_cycle[ORDER_ALLOC] != t + 2)
+          fail($sformatf("%s: case not set up, DBRu at cycle %0d and newer word at %0d, expected %0d and %0d", label,
+                         dbru_transfer_cycle, feedback_cycle[ORDER_ALLOC], t, t + 2));
+        wait_quiet(30, 5000);
+        sizes = grant_sizes(ORDER_ALLOC, log_start, count, total);
+        trials++;
+        take_over = count != 0;
+        if (held > ORDER_READY_BOUND || take_over) begin
+          fail($sformatf("%s: req_ready back %0d cycles after the DBRu (bound %0d), Alloc-ID %0d granted %s, expected none",
+                         label, held, ORDER_READY_BOUND, ORDER_ALLOC, count ? sizes : "nothing"));
+          misses = {misses, $sformatf(" %0d/%0d", bus, trial)};
+          wrong++;
+        end
+      end
+    note($sformatf("report before its word: %0d of %0d trials held req_ready over %0d cycles or made a grant, longest %0d (bus/trial):%s",
+                   wrong, trials, ORDER_READY_BOUND, longest, misses));
+    order_restore(0, take_over, "end of the report before its word");
   endtask
 
   // ==========================================================================
