@@ -89,8 +89,9 @@ stay, besides the weaknesses of earlier releases:
   for its netlist; the project has no pattern generator.
 * Sign-off's drop check holds the locked 2.5%; the documented 15.75 mV is a
   sign-off goal, since a configuration cannot tighten the locked bar.
-* Five mutants of run r18's draw survive without a test (run record r18,
-  section 3).
+* Two mutants of run r18's draw have no bench case: the end of a retry's
+  searched interval after a pulse out of order, and a reserved tuning bit
+  (run record r18, section 6).
 
 A.4 Not run
 -----------

@@ -113,8 +113,8 @@ from ``gnt3_ready`` to the clock gate of a channel 3 grant queue entry, and
 the worst hold path at FF from ``scan_in[8]`` to
 ``u_cfg_bridge.cfg_rdata[19]``.
 
-The five survivors got no test in this run, for the reasons below, and stay
-listed misses:
+The five survivors are described below. Section 6 gives what followed the
+run.
 
 * 5 and 32 lie in the retry across a pulse out of order: the end of the
   searched-rows interval, and the reset value of the next frame to close at
@@ -205,11 +205,32 @@ which shows the new comparison at work. The drop maps of the upper arm mark
 .. image:: r18_drop_VSS.png
    :width: 600
 
-6 Not run
+6 After the run
+===============
+
+Survivors 19 and 91 got a bench case after the run (9ba0098), case C of the
+report-order cases in the ``hazard`` run: a DBRu whose older word comes on
+one bus and whose next burst's word is queued behind odd-bank traffic on
+another must see ``req_ready`` again within 18 cycles and make no grant, with
+the newer word in every queue entry of every bus over sixteen trials. The
+clean sources pass it with a longest wait of 15 cycles, and each mutant fails
+it::
+
+    MISMATCH report before its word on bus 0, trial 0, t mod 6 = 0: req_ready back 43 cycles after the DBRu (bound 18), Alloc-ID 50 granted nothing, expected none
+
+Survivor 32 is equivalent: ``r3_next`` is loaded from ``r2_next`` at every
+edge after reset, and ``w_next`` is read only for a retry, which cannot run
+within the initialization sweep of at least 256 cycles. Survivors 5 and 17
+have no case. CI on 9ba0098 (``.ci/run`` with an empty HOME on a clean
+checkout, 11 of 11 passed in 14 minutes) ran the sign-off mutant check on
+the same draw: 27 of 30 and 20 of 20 caught, survivors 5, 17 and 32 left.
+
+7 Not run
 =========
 
 * A ``--seed`` draw of mutants or DRC windows.
 * Test pattern generation for the release 1.4 netlist.
 * The hardest feedback load of the design review (Design Review, finding L1)
   in the project's bench.
-* The survivors listed in section 3 beyond the one that got a test.
+* A bench case for survivors 5 and 17.
+* The whole sign-off command after 9ba0098, which changed the bench alone.
