@@ -335,7 +335,10 @@ module request_unit (
   // turn goes to configuration or a credit if one waits, so that DBRus cannot
   // take every turn that feedback leaves. After a failure credit the bank's
   // next update goes to a waiting drop credit or DBRu, because an Alloc-ID
-  // that fits nowhere would otherwise take every update left over.
+  // that fits nowhere would otherwise take every update left over. Only a
+  // drop credit or a DBRu ends that yield: feedback takes every turn between
+  // two left over, so clearing it there would give each left-over turn to the
+  // next failure credit.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       fb_here[b] = fb_held & (fb_held_alloc_id[0] == b[0]);
@@ -362,7 +365,7 @@ module request_unit (
       for (int b = 0; b < 2; b++) begin
         if (choose_fail[b]) begin
           fail_yield[b] <= 1'b1;
-        end else if (choose_drop[b] || choose_fb[b] || choose_request[b]) begin
+        end else if (choose_drop[b] || choose_request[b]) begin
           fail_yield[b] <= 1'b0;
         end
         if (choose_request[b] && fb_here[b]) begin
