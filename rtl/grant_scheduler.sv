@@ -190,6 +190,7 @@ module grant_scheduler #(
   logic [7:0] sweep_frames;
   logic       sweep_done;
   logic [7:0] sweep_done_frames;
+  logic [7:0] drop_frames;
 
   frame_control u_frame (
     .clk               (clk_core),
@@ -212,7 +213,8 @@ module grant_scheduler #(
     .clear_ones        (clear_ones),
     .sweep_frames      (sweep_frames),
     .sweep_done        (sweep_done),
-    .sweep_done_frames (sweep_done_frames)
+    .sweep_done_frames (sweep_done_frames),
+    .drop_frames       (drop_frames)
   );
 
   // ==========================================================================
@@ -310,6 +312,7 @@ module grant_scheduler #(
 
   logic        drop_onu_valid;
   logic [8:0]  drop_onu_id;
+  logic [2:0]  drop_onu_frame;
   logic        drop_onu_ready;
   logic        w_valid;
   logic        w_retry;
@@ -333,6 +336,7 @@ module grant_scheduler #(
   logic [7:0]  l3_windows;
   logic        l3_last_valid;
   logic [1:0]  l3_last_channel;
+  logic [2:0]  l3_last_frame;
   logic        l3_grant;
   logic [14:0] l3_end;
   logic        l3_retry;
@@ -375,6 +379,7 @@ module grant_scheduler #(
     .l3_windows        (l3_windows),
     .l3_last_valid     (l3_last_valid),
     .l3_last_channel   (l3_last_channel),
+    .l3_last_frame     (l3_last_frame),
     .l3_grant          (l3_grant),
     .l3_channel        (select_channel),
     .l3_end            (l3_end),
@@ -385,6 +390,7 @@ module grant_scheduler #(
     .sweep_done_frames (sweep_done_frames),
     .drop_onu_valid    (drop_onu_valid),
     .drop_onu_id       (drop_onu_id),
+    .drop_onu_frame    (drop_onu_frame),
     .drop_onu_ready    (drop_onu_ready),
     .tcfg_req          (tcfg_req),
     .tcfg_write        (tcfg_write),
@@ -807,6 +813,7 @@ module grant_scheduler #(
     .gu_valid          (gu_valid),
     .gu_channel        (gu_channel),
     .gu_word           (gu_word),
+    .l3_last_frame     (l3_last_frame),
     .gnt_valid         (gnt_valid),
     .gnt_data          (gnt_data),
     .gnt_ready         ({gnt3_ready, gnt2_ready, gnt1_ready, gnt0_ready}),
@@ -819,8 +826,10 @@ module grant_scheduler #(
     .drop_ready        (drop_ready),
     .drop_onu_valid    (drop_onu_valid),
     .drop_onu_id       (drop_onu_id),
+    .drop_onu_frame    (drop_onu_frame),
     .drop_onu_ready    (drop_onu_ready),
-    .drop_count_inc    (queue_drop_inc)
+    .drop_count_inc    (queue_drop_inc),
+    .drop_frames       (drop_frames)
   );
 
   assign gnt0_valid = gnt_valid[0];

@@ -12,6 +12,7 @@ module grant_unit (
   input  logic             gu_valid,
   input  logic [1:0]       gu_channel,
   input  logic [47:0]      gu_word,
+  input  logic [2:0]       l3_last_frame,
 
   // Grant streams
   output logic [3:0]       gnt_valid,
@@ -33,9 +34,13 @@ module grant_unit (
   // Last channel clear to the tuning table
   output logic             drop_onu_valid,
   output logic [8:0]       drop_onu_id,
+  output logic [2:0]       drop_onu_frame,
   input  logic             drop_onu_ready,
 
-  output logic             drop_count_inc
+  output logic             drop_count_inc,
+
+  // Frames with a voided word still on its way
+  output logic [7:0]       drop_frames
 );
 
   localparam int DEPTH = 8;
@@ -51,12 +56,16 @@ module grant_unit (
   logic [3:0][DEPTH-1:0][47:0]  entry;
   logic [3:0][DEPTH-1:0]        entry_retune;
   logic [3:0][DEPTH-1:0]        entry_void;
+  logic [3:0][DEPTH-1:0][1:0]   entry_age;
+  logic [3:0][DEPTH-1:0][1:0]   entry_void_age;
   logic [3:0][3:0]              count;
 
   logic [3:0]                   record_valid;
   logic [3:0][8:0]              record_alloc_id;
   logic [3:0][5:0]              record_size_m1;
   logic [3:0][8:0]              record_onu_id;
+  logic [3:0][2:0]              record_frame;
+  logic [3:0][1:0]              record_void_age;
 
   // Queue words with the retune flag kept in its own flops
   function automatic logic [47:0] stored_word(input logic [47:0] word, input logic retune);
@@ -66,6 +75,11 @@ module grant_unit (
 
   function automatic logic closes(input logic [2:0] frame, input logic close, input logic [2:0] index);
     closes = close & (frame == index);
+  endfunction
+
+  // Closes counted up to three
+  function automatic logic [1:0] count_close(input logic [1:0] seen, input logic close);
+    count_close = (close && seen != 2'd3) ? seen + 2'd1 : seen;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -81,6 +95,8 @@ module grant_unit (
   logic [8:0]       next_alloc_id;
   logic [5:0]       next_size_m1;
   logic [8:0]       next_onu_id;
+  logic [2:0]       next_frame;
+  logic [1:0]       next_void_age;
   logic [3:0][2:0]  first_void;
   logic [3:0]       any_void;
 
@@ -111,10 +127,14 @@ module grant_unit (
       next_alloc_id = record_alloc_id[drop_channel];
       next_size_m1 = record_size_m1[drop_channel];
       next_onu_id = record_onu_id[drop_channel];
+      next_frame = record_frame[drop_channel];
+      next_void_age = record_void_age[drop_channel];
     end else begin
       next_alloc_id = entry[drop_channel][drop_index][8:0];
       next_size_m1 = entry[drop_channel][drop_index][29:24];
       next_onu_id = entry[drop_channel][drop_index][39:31];
+      next_frame = entry[drop_channel][drop_index][23:21];
+      next_void_age = entry_void_age[drop_channel][drop_index];
     end
   end
 
@@ -142,15 +162,17 @@ module grant_unit (
     end
   end
 
-  // A clear that the tuning table has taken is written three edges later
-  // (the next maintenance write). Until then, a job that read the ONU's entry
-  // before the write still sees its last channel valid, so a word of that ONU
-  // that leaves L3 while a clear is waiting or in flight takes the retune flag
-  // here.
+  // A word that leaves L3 while a voided word of its ONU waits, or while that
+  // word's clear is on its way to the tuning bank, was placed on a last
+  // channel that the clear will make invalid when the ONU's last grant lies
+  // in the voided word's frame (the tuning table clears only then). Such a
+  // word takes the retune flag here. A clear that the tuning table has taken
+  // is written three edges later (the next maintenance write).
   logic       clear_valid;
   logic [1:0] clear_wait;
   logic [8:0] clear_onu_id;
-  logic       clear_pending;
+  logic [2:0] clear_frame;
+  logic       stale_last;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -169,21 +191,68 @@ module grant_unit (
   always_ff @(posedge clk) begin
     if (drop_onu_valid & drop_onu_ready) begin
       clear_onu_id <= drop_onu_id;
+      clear_frame <= drop_onu_frame;
     end
   end
 
-  assign clear_pending = (drop_onu_valid & (gu_word[39:31] == drop_onu_id))
-                       | (clear_valid & (gu_word[39:31] == clear_onu_id));
+  function automatic logic voids_last(input logic valid, input logic [8:0] onu_id, input logic [2:0] frame);
+    voids_last = valid & (onu_id == gu_word[39:31]) & (frame == l3_last_frame);
+  endfunction
+
+  always_comb begin
+    stale_last = voids_last(drop_onu_valid, drop_onu_id, drop_onu_frame)
+               | voids_last(clear_valid, clear_onu_id, clear_frame);
+    for (int c = 0; c < 4; c++) begin
+      stale_last |= voids_last(record_valid[c], record_onu_id[c], record_frame[c]);
+      for (int i = 0; i < DEPTH; i++) begin
+        stale_last |= voids_last(entry_void[c][i], entry[c][i][39:31], entry[c][i][23:21]);
+      end
+    end
+  end
+
+  // A frame reopens only when none of its voided words is left, so that a
+  // grant in its next turn round the ring never meets a drop of the same index
+  logic [7:0] waiting_frames;
+
+  always_comb begin
+    waiting_frames = '0;
+    if (drop_onu_valid) begin
+      waiting_frames[drop_onu_frame] = 1'b1;
+    end
+    if (clear_valid) begin
+      waiting_frames[clear_frame] = 1'b1;
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (record_valid[c]) begin
+        waiting_frames[record_frame[c]] = 1'b1;
+      end
+      for (int i = 0; i < DEPTH; i++) begin
+        if (entry_void[c][i]) begin
+          waiting_frames[entry[c][i][23:21]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drop_frames <= '0;
+    end else begin
+      drop_frames <= waiting_frames;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       drop_alloc_id <= '0;
       drop_size_m1 <= '0;
       drop_onu_id <= '0;
+      drop_onu_frame <= '0;
     end else if (sequence_step) begin
       drop_alloc_id <= next_alloc_id;
       drop_size_m1 <= next_size_m1;
       drop_onu_id <= next_onu_id;
+      drop_onu_frame <= next_frame;
     end
   end
 
@@ -210,6 +279,8 @@ module grant_unit (
     logic             push_retune;
     logic [DEPTH-1:0] void_now;
     logic [DEPTH-1:0] retune_now;
+    logic [DEPTH-1:0][1:0] age_now;
+    logic [DEPTH-1:0][1:0] void_age_now;
     logic [DEPTH-1:0] shift;
     logic [DEPTH-1:0] load_input;
     logic [DEPTH-1:0] entry_clock;
@@ -233,14 +304,19 @@ module grant_unit (
     assign remove = from_queue | (drop_here & ~take_record);
     assign remove_index = from_queue ? 3'd0 : drop_index;
     assign push_position = count[c] - {3'd0, remove};
-    assign push_retune = gu_word[RETUNE] | clear_pending | (drop_here & (gu_word[39:31] == next_onu_id));
+    assign push_retune = gu_word[RETUNE] | stale_last;
     assign head_word = stored_word(entry[c][0], entry_retune[c][0]);
 
+    // A drop flags the later words of its ONU that were queued at its close.
+    // Each word counts the closes it has seen, and each voided word the closes
+    // since its own, so words issued after that close are left alone.
     always_comb begin
       for (int i = 0; i < DEPTH; i++) begin
         void_now[i] = entry_void[c][i] | (closes(entry[c][i][23:21], frame_close, frame_close_index) & (4'(i) < count[c]));
         retune_now[i] = entry_retune[c][i];
-        if (drop_here && (take_record || 3'(i) > drop_index) && entry[c][i][39:31] == next_onu_id) begin
+        age_now[i] = count_close(entry_age[c][i], frame_close);
+        void_age_now[i] = entry_void[c][i] ? count_close(entry_void_age[c][i], frame_close) : 2'd1;
+        if (drop_here && entry_age[c][i] >= next_void_age && (take_record || 3'(i) > drop_index) && entry[c][i][39:31] == next_onu_id) begin
           retune_now[i] = 1'b1;
         end
         shift[i] = remove & (3'(i) >= remove_index);
@@ -278,17 +354,25 @@ module grant_unit (
       if (reset) begin
         entry_void[c] <= '0;
         entry_retune[c] <= '0;
+        entry_age[c] <= '0;
+        entry_void_age[c] <= '0;
       end else begin
         for (int i = 0; i < DEPTH; i++) begin
           if (load_input[i]) begin
             entry_void[c][i] <= closes(gu_word[23:21], frame_close, frame_close_index);
             entry_retune[c][i] <= push_retune;
+            entry_age[c][i] <= {1'b0, frame_close};
+            entry_void_age[c][i] <= 2'd1;
           end else if (shift[i]) begin
             entry_void[c][i] <= (i == DEPTH - 1) ? 1'b0 : void_now[(i + 1) % DEPTH];
             entry_retune[c][i] <= (i == DEPTH - 1) ? 1'b0 : retune_now[(i + 1) % DEPTH];
+            entry_age[c][i] <= (i == DEPTH - 1) ? 2'd0 : age_now[(i + 1) % DEPTH];
+            entry_void_age[c][i] <= (i == DEPTH - 1) ? 2'd0 : void_age_now[(i + 1) % DEPTH];
           end else begin
             entry_void[c][i] <= void_now[i];
             entry_retune[c][i] <= retune_now[i];
+            entry_age[c][i] <= age_now[i];
+            entry_void_age[c][i] <= void_age_now[i];
           end
         end
       end
@@ -322,7 +406,7 @@ module grant_unit (
       if (reset) begin
         offered <= '0;
       end else begin
-        offered <= from_queue ? head_word : stored_word(gu_word, gu_word[RETUNE] | clear_pending);
+        offered <= from_queue ? head_word : stored_word(gu_word, gu_word[RETUNE] | stale_last);
       end
     end
 
@@ -368,6 +452,17 @@ module grant_unit (
         record_alloc_id[c] <= out_word[c][8:0];
         record_size_m1[c] <= out_word[c][29:24];
         record_onu_id[c] <= out_word[c][39:31];
+        record_frame[c] <= out_word[c][23:21];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        record_void_age[c] <= '0;
+      end else if (offered_closes) begin
+        record_void_age[c] <= 2'd1;
+      end else if (record_valid[c]) begin
+        record_void_age[c] <= count_close(record_void_age[c], frame_close);
       end
     end
 

@@ -41,6 +41,7 @@ module tuning_table (
   output logic [7:0]  l3_windows,
   output logic        l3_last_valid,
   output logic [1:0]  l3_last_channel,
+  output logic [2:0]  l3_last_frame,
 
   input  logic        l3_grant,
   input  logic [1:0]  l3_channel,
@@ -54,6 +55,7 @@ module tuning_table (
 
   input  logic        drop_onu_valid,
   input  logic [8:0]  drop_onu_id,
+  input  logic [2:0]  drop_onu_frame,
   output logic        drop_onu_ready,
 
   input  logic        tcfg_req,
@@ -331,6 +333,7 @@ module tuning_table (
   assign l3_windows  = stage_windows[L3];
   assign l3_last_valid   = stage_entry[L3][CHANNEL_VALID];
   assign l3_last_channel = stage_entry[L3][CHANNEL_LSB +: 2];
+  assign l3_last_frame   = stage_entry[L3][END_LSB+12 +: 3];
 
   // ==========================================================================
   // Job write
@@ -367,6 +370,7 @@ module tuning_table (
   logic [1:0]       maint_op;
   logic [1:0]       maint_banks;
   logic [1:0][33:0] held_word;
+  logic [2:0]       drop_frame;
 
   // Configuration request
   logic        cfg_pending;
@@ -415,8 +419,13 @@ module tuning_table (
           changed_word[bank][END_VALID] = held_word[bank][END_VALID]
                                         & ~sweep_set[held_word[bank][END_LSB+12 +: 3]];
         end
+        // A drop makes the last channel invalid only while the ONU's last
+        // grant lies in the dropped word's frame. A grant made after the
+        // close lies in a later frame and stays the last grant.
         OP_DROP: begin
-          changed_word[bank][CHANNEL_VALID] = 1'b0;
+          if (held_word[bank][END_LSB+12 +: 3] == drop_frame) begin
+            changed_word[bank][CHANNEL_VALID] = 1'b0;
+          end
         end
         OP_WRITE: begin
           if (~cfg_sel) begin
@@ -475,7 +484,11 @@ module tuning_table (
       maint_banks      <= '0;
       maint_held_index <= '0;
       held_word        <= '0;
+      drop_frame       <= '0;
     end else begin
+      if (start_drop) begin
+        drop_frame <= drop_onu_frame;
+      end
       if (start_any) begin
         maint_busy       <= 1'b1;
         maint_held       <= 1'b0;
