@@ -514,10 +514,17 @@ package grant_model_pkg;
       alloc[alloc_id].outstanding = saturate(alloc[alloc_id].outstanding + size);
     endfunction
 
-    function void drop(int alloc_id, int onu_id, int size);
+    // A grant of a later frame, issued before the close or after it, stays
+    // the ONU's last grant, so only a last grant in the closed frame loses
+    // its channel
+    function void drop_last_channel(int onu_id, int frame);
+      if (frame_of(onu[onu_id].last_end) == frame) onu[onu_id].ch_valid = 1'b0;
+    endfunction
+
+    function void drop(int alloc_id, int onu_id, int size, int frame);
       alloc[alloc_id].backlog     = saturate(alloc[alloc_id].backlog + size);
       alloc[alloc_id].outstanding = saturate(alloc[alloc_id].outstanding - size);
-      onu[onu_id].ch_valid = 1'b0;
+      drop_last_channel(onu_id, frame);
     endfunction
 
     // ------------------------------------------------------------------------

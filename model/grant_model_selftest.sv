@@ -147,9 +147,20 @@ module grant_model_selftest;
     expect_int("missed backlog", model.alloc[1].backlog, 52);
     model.feedback(1, 60, 1'b0);
     expect_int("received saturates", model.alloc[1].outstanding, 0);
-    model.drop(1, 2, 8);
+    model.onu[2].last_end = 4 * 4096 + 2000;
+    model.onu[2].ch_valid = 1'b1;
+    model.drop(1, 2, 8, 4);
     expect_int("drop backlog", model.alloc[1].backlog, 60);
-    expect_int("drop clears last channel", model.onu[2].ch_valid, 0);
+    expect_int("drop in the last grant's frame clears last channel", model.onu[2].ch_valid, 0);
+
+    // A last grant in a later frame than the dropped one keeps its channel
+    model.onu[2].last_end = 5 * 4096 + 10;
+    model.onu[2].ch_valid = 1'b1;
+    model.drop(3, 2, 8, 4);
+    expect_int("drop backlog of a second Alloc-ID", model.alloc[3].backlog, 8);
+    expect_int("drop before the last grant's frame keeps last channel", model.onu[2].ch_valid, 1);
+    model.onu[2].last_end = 4 * 4096 + 2000;
+    model.onu[2].ch_valid = 1'b0;
 
     // ------------------------------------------------------------------------
     // A pulse ends every stored end in its frame

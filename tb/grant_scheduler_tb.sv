@@ -18,7 +18,7 @@ module grant_scheduler_tb;
   localparam int     LATENCY_MIN     = 8;
   localparam int     SLOT_CYCLES     = 28;
   localparam int     CONFIG_SETTLE   = 40;
-  localparam longint WATCHDOG_CYCLES = 150000;
+  localparam longint WATCHDOG_CYCLES = 200000;
   localparam logic [31:0] ID_VALUE      = 32'h4753_0103;
   localparam logic [31:0] CONTROL_RESET = 32'h000F_8001;
   localparam logic [31:0] ENABLES_RESET = 32'h000F_0000;
@@ -181,7 +181,7 @@ module grant_scheduler_tb;
   longint tune_cfg_start[ONU_COUNT];
   longint tune_cfg_ack[ONU_COUNT];
   onu_entry_t onu_old[ONU_COUNT];
-  longint onu_unsure_until[ONU_COUNT];
+  bit     onu_unsure[ONU_COUNT];
   bit     onu_force_retune[ONU_COUNT];
   bit     onu_after_drop[ONU_COUNT];
   int     void_channel[ONU_COUNT];
@@ -191,6 +191,7 @@ module grant_scheduler_tb;
   longint framer_abs        = 0;
   longint last_pulse_cycle  = -100000;
   int     last_pulse_frame  = 0;
+  bit     pulse_disorder    = 1'b0;
   int     pulse_count       = 0;
   int     stall_pulses[4];
   int     idle_cycles[4];
@@ -313,6 +314,7 @@ module grant_scheduler_tb;
       alloc_id = int'(req_data[8:0]);
       occupancy_value = int'(req_data[31:16]);
       backlog_before_dbru[alloc_id] = model.alloc[alloc_id].backlog;
+      if (alloc_id == watched_alloc_id) watched_transfers.push_back(cycle);
       last_dbru_cycle[alloc_id] = cycle;
       dbru_previous_cycle = dbru_transfer_cycle;
       dbru_transfer_cycle = cycle;
@@ -404,6 +406,7 @@ module grant_scheduler_tb;
       pulse_count++;
       // A pulse out of order skips the frames before it, which the framer
       // then maps a lap later
+      if (int'(gnt_frame_index) != framer_next_index) pulse_disorder = 1'b1;
       framer_abs += ((int'(gnt_frame_index) - framer_next_index + 8) % 8) + 1;
       framer_next_index = (int'(gnt_frame_index) + 1) % 8;
       if (rst_core_n && init_done) begin
@@ -449,12 +452,16 @@ module grant_scheduler_tb;
   endfunction
 
   // A sequence number that never arrives belongs to a dropped grant. Its ONU
-  // is not known here, so every ONU's last channel is taken as unsure for a
-  // while.
+  // is not known here, so the last channel of every ONU that may own it is
+  // taken as unsure up to that ONU's next grant. The drop changes no later
+  // grant (Interface Specification, section 6). With pulses in order, an ONU
+  // whose end is still valid cannot own it, because the dropped grant lies
+  // behind that end and in a closed frame.
   function automatic void resolve_gap();
     note($sformatf("sequence %0d never arrived, taken as dropped", expected_sequence & 255));
     unseen_drops++;
-    for (int u = 0; u < ONU_COUNT; u++) onu_unsure_until[u] = cycle + 2 * PULSE_PERIOD;
+    for (int u = 0; u < ONU_COUNT; u++)
+      if (pulse_disorder || !model.onu[u].end_valid) onu_unsure[u] = 1'b1;
     expected_sequence++;
     process_pool();
   endfunction
@@ -571,7 +578,7 @@ module grant_scheduler_tb;
     // Start, channel and retune flag, against every view that the block's
     // timing allows
     may_closed = entry.offered - last_pulse_cycle < PULSE_SPACING;
-    may_unsure = entry.offered <= onu_unsure_until[u];
+    may_unsure = onu_unsure[u];
     may_old    = recent(tune_cfg_start[u], tune_cfg_ack[u], entry.offered);
     // A word that waited in its queue was issued before it was offered
     issued_cycle = entry.offered;
@@ -645,12 +652,15 @@ module grant_scheduler_tb;
     end
 
     // Apply, then the framer's view. A void word was issued before the pulse
-    // that cleared its rows and its ONU's end, so it leaves only its channel.
+    // that cleared its rows and its ONU's end. It is the ONU's last grant so
+    // far, and it lies in the closed frame, so its drop leaves the last
+    // channel invalid.
     if (entry.void_word) begin
       model.onu[u].last_end  = word.start + word.size - 1;
       model.onu[u].last_ch   = entry.channel;
       model.onu[u].end_valid = 1'b0;
-      model.onu[u].ch_valid  = 1'b0;
+      model.onu[u].ch_valid  = 1'b1;
+      model.drop_last_channel(u, frame_of(word.start));
       onu_force_retune[u] = 1'b1;
       onu_after_drop[u]   = 1'b1;
       void_channel[u]     = entry.channel;
@@ -663,14 +673,20 @@ module grant_scheduler_tb;
                        word.sequence_number, u));
       model.issue(alloc_id, entry.channel, word.start, word.size);
       place_burst(entry, word, u, matched_tune);
-      // Issued before a pulse that closed its frame or dropped its ONU's
-      // earlier grant: the sweep and the drop came after this write
-      if (model.closed_since(word.start, matched_back)) model.onu[u].end_valid = 1'b0;
-      if (onu_force_retune[u] && (matched_back > 0 || entry.stale ||
-                                  (onu_after_drop[u] && entry.stall_back > 0 && entry.channel == void_channel[u])))
-        model.onu[u].ch_valid = 1'b0;
-      else onu_force_retune[u] = 1'b0;
+      // Issued before a pulse that closed its frame: the sweep came after
+      // this write. When that pulse also dropped an earlier grant of the
+      // ONU, this grant is its last one in the closed frame and loses its
+      // channel as well. Any other grant becomes the last grant with its
+      // channel valid, so the ONU's later grants carry no flag that the
+      // model does not give.
+      if (model.closed_since(word.start, matched_back)) begin
+        model.onu[u].end_valid = 1'b0;
+        if (onu_force_retune[u]) model.onu[u].ch_valid = 1'b0;
+      end else begin
+        onu_force_retune[u] = 1'b0;
+      end
       onu_after_drop[u] = 1'b0;
+      onu_unsure[u]     = 1'b0;
     end
     prior_onu[1] = prior_onu[0];
     prior_onu[0] = u;
@@ -1175,7 +1191,9 @@ module grant_scheduler_tb;
       tune_cfg_ack[u] = -1000;
       onu_force_retune[u] = 1'b0;
       onu_after_drop[u] = 1'b0;
+      onu_unsure[u] = 1'b0;
     end
+    pulse_disorder = 1'b0;
     reset_first_dbru = -1;
     enables_start = 0;
     enables_ack = -1000;
@@ -1360,7 +1378,7 @@ module grant_scheduler_tb;
       expected = model.read_tune_cfg(u);
       if (value[13:0] !== expected[13:0])
         fail($sformatf("TUNE_CFG %0d reads %h, model %h", u, value, expected));
-      if (cycle > onu_unsure_until[u]) begin
+      if (!onu_unsure[u]) begin
         if (value[17] !== expected[17] || (expected[17] && value[16:15] !== expected[16:15]))
           fail($sformatf("TUNE_CFG %0d last channel reads %h, model %h", u, value, expected));
         if (value[14] !== expected[14])
@@ -2664,6 +2682,131 @@ module grant_scheduler_tb;
     final_checks(1, 32'h7fff_ffff, 0);
   endtask
 
+  // Grants closed in issue order, one feedback word a slot on each channel,
+  // each channel at its own phase, every burst received
+  int close_order[4][$];
+  int close_phase[4] = '{0, 9, 17, 24};
+  int close_left     = 0;
+
+  function automatic void order_grants(int log_start);
+    for (int c = 0; c < 4; c++) close_order[c].delete();
+    for (int i = log_start; i < grant_alloc_log.size(); i++) close_order[grant_channel_log[i]].push_back(i);
+    close_left = 0;
+    for (int c = 0; c < 4; c++) close_left += close_order[c].size();
+  endfunction
+
+  task automatic close_in_order(longint start);
+    int next[4] = '{0, 0, 0, 0};
+    while (cycle < start) @(posedge clk_core);
+    while (close_left > 0) begin
+      for (int c = 0; c < 4; c++)
+        if (cycle >= start + close_phase[c] && (cycle - start - close_phase[c]) % SLOT_CYCLES == 0 &&
+            next[c] < close_order[c].size()) begin
+          int i;
+          i = close_order[c][next[c]];
+          drive_feedback(c, grant_alloc_log[i], int'(grant_data_log[i][29:24]) + 1, 1'b0);
+          next[c]++;
+          close_left--;
+        end
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Transfer edges of one Alloc-ID's DBRus
+  int     watched_alloc_id = -1;
+  longint watched_transfers[$];
+
+  // DBRus of Alloc-ID 300 under the same load, three back to back every 701
+  // cycles, so that they meet the feedback at a new phase each time. A DBRu
+  // waits at the port while the one ahead of it waits for its update, so the
+  // second and third waits show the updates of the first two. Feedback leaves
+  // the even bank about one update in seven, and a failure credit of
+  // Alloc-ID 2 waits at every one of them. Failure credits take at most
+  // every second of those updates while a DBRu waits (Interface
+  // Specification, section 7.4), so each DBRu goes at the first or second of
+  // them. Two of them lie at most 56 cycles apart (in two slots of 28 cycles
+  // the even bank has at least nine updates for eight words), and the
+  // request register adds a few cycles, so no DBRu may wait more than
+  // REPORT_WAIT_LIMIT cycles.
+  localparam int REPORT_WAIT_LIMIT = 120;
+  localparam int REPORT_GROUPS     = 13;
+  localparam int REPORT_SPACING    = 701;
+
+  task automatic test_report_under_feedback();
+    localparam int RATE_GRANTS = 1280;
+    logic [31:0] value;
+    longint t0;
+    longint target;
+    int log_start;
+    int waits[$];
+    int wait_max;
+    int groups;
+    string text;
+    config_onu(20, 4'b0001, 0);
+    config_alloc(300, 20, 64, 1'b0);
+
+    log_start = grant_alloc_log.size();
+    for (int i = 0; i < 32; i++) dbru(100 + 2 * i, model.alloc[100 + 2 * i].outstanding + 40);
+    config_alloc(2, 60, 64, 1'b1);
+    for (int i = 0; i < 20000 && grant_alloc_log.size() - log_start < RATE_GRANTS; i++) @(posedge clk_core);
+    wait_quiet(50, 5000);
+    if (grant_alloc_log.size() - log_start != RATE_GRANTS)
+      fail($sformatf("report under feedback: %0d grants, expected %0d", grant_alloc_log.size() - log_start, RATE_GRANTS));
+    order_grants(log_start);
+
+    // Feedback from t0, DBRus from t0 + 300
+    watched_alloc_id = 300;
+    watched_transfers.delete();
+    t0 = cycle + 20;
+    close_phase = '{0, 9, 17, 24};
+    fork
+      close_in_order(t0);
+    join_none
+    groups = 0;
+    wait_max = 0;
+    for (int k = 0; k < REPORT_GROUPS; k++) begin
+      longint last_ticket;
+      longint start;
+      target = t0 + 300 + REPORT_SPACING * k;
+      if (cycle >= target - 1) begin
+        fail($sformatf("report under feedback: DBRus due at cycle %0d not sent, those before them were taken later",
+                       target));
+        break;
+      end
+      before_edge(target, "report under feedback");
+      for (int j = 0; j < 3; j++) last_ticket = queue_dbru(300, 3 * k + j + 100);
+      start = cycle;
+      while (req_accept_total <= last_ticket && cycle - start < 15000) @(posedge clk_core);
+      if (req_accept_total <= last_ticket) begin
+        fail($sformatf("report under feedback: DBRus of Alloc-ID 300 offered at cycle %0d not taken within 15,000 cycles",
+                       target));
+        finish_run();
+      end
+      for (int j = 3 * k; j < 3 * k + 3; j++) begin
+        waits.push_back(int'(watched_transfers[j] - ((j == 3 * k) ? target : watched_transfers[j - 1] + 1)));
+        if (waits[j] > wait_max) wait_max = waits[j];
+        if (waits[j] > REPORT_WAIT_LIMIT)
+          fail($sformatf("report under feedback: DBRu %0d of Alloc-ID 300 (even bank) waited %0d cycles for req_ready, over %0d, while Alloc-ID 2 of the same bank fails at every pick under line-rate feedback",
+                         j, waits[j], REPORT_WAIT_LIMIT));
+      end
+      groups++;
+    end
+    while (close_left > 0) @(posedge clk_core);
+    cycles(200);
+    watched_alloc_id = -1;
+    text = "";
+    foreach (waits[j]) text = {text, $sformatf(" %0d", waits[j])};
+    note($sformatf("report under feedback: %0d DBRus, waits in cycles:%s; longest %0d, limit %0d", 3 * groups, text,
+                   wait_max, REPORT_WAIT_LIMIT));
+    reg_read(ADDR_LOST, value);
+    if (value !== 32'h0)
+      fail($sformatf("report under feedback: LOST_COUNT %0d at one word a slot on each channel", value));
+
+    config_alloc(2, 60, 64, 1'b0);
+    wait_idle();
+    final_checks(1, 32'h7fff_ffff, 0);
+  endtask
+
   // Register map on a quiet block: every read against the model, and every
   // write's acknowledge data and its effect. Pulses stop meanwhile, so that
   // STATUS holds still between its read and its write.
@@ -2914,8 +3057,9 @@ module grant_scheduler_tb;
     ready_manual = 1'b0;
     if (void_grants != 2) fail($sformatf("%0d void words seen, expected 2", void_grants));
 
-    // S3: ONU 5's frame 4 word queued behind the void one, and its next grant
-    // after the drop, carry the retune flag
+    // S3: ONU 5's frame 4 word queued behind the void one carries the retune
+    // flag. That word, issued before the pulse, stays ONU 5's last grant, so
+    // the next grant on the same channel carries none.
     found = 1'b0;
     foreach (grant_alloc_log[i])
       if (grant_alloc_log[i] == 5 && int'(grant_data_log[i][23:21]) == (int'(gnt_frame_index) + 1) % 8) begin
@@ -2928,7 +3072,8 @@ module grant_scheduler_tb;
     wait_idle();
     if (grant_alloc_log.size() != log_start + 1 || grant_alloc_log[log_start] != 5)
       fail("ONU 5 was not granted once after the drop");
-    else if (!grant_data_log[log_start][30]) fail("ONU 5's first grant after the drop has no retune flag");
+    else if (grant_data_log[log_start][30])
+      fail("ONU 5's grant after its frame 4 word carries the retune flag, though that word is its last grant and was not dropped");
     check_moved_void();
     check_drop_retune(1'b0);
     final_checks(0, 0, 6 + 1 + 10);
@@ -4336,6 +4481,158 @@ module grant_scheduler_tb;
   endtask
 
   // ==========================================================================
+  // close_retune: grants of an ONU issued while its voided words wait
+  // ==========================================================================
+  // ONU 31 is alone on channel 1 with a tuning time of 40 slots. Its eight
+  // grants of 64 slots for frame N + 1 are held on channel 1 (one offered,
+  // seven queued) when the pulse for N + 1 closes it. Its credits return its
+  // backlog, so it is granted again in the frame after N + 2 while its voided
+  // words still wait to leave the queue. Alloc-IDs 2 and 4, whose ONU may use
+  // no channel, fail at every pick, and the 640 one-slot grants of ONUs 40 to
+  // 43 are closed at one feedback word a slot on every channel, all in the
+  // even bank with Alloc-ID 6, so the drop credits get few updates.
+  //
+  // The first grant of ONU 31 after the close carries the retune flag. It is
+  // then ONU 31's last grant, and the later drops leave it (Interface
+  // Specification, section 6), so each later grant on channel 1 carries no
+  // flag and starts right after the end of the one before it (section 5.4).
+  localparam int CLOSE_CHANNEL = 1;
+  localparam int CLOSE_SIZE    = 64;
+  localparam int CLOSE_GRANTS  = 12;
+  localparam int CLOSE_TUNE    = 40;
+
+  task automatic test_close_retune();
+    logic [31:0] value;
+    logic [31:0] drops_before;
+    logic [31:0] grants_before;
+    logic [31:0] drops_seen;
+    longint pulse_cycle;
+    int closing;
+    int log_start;
+    int after_close[$];
+    int previous_end;
+    string steps;
+    start_block();
+    for (int c = 0; c < 4; c++) config_onu(40 + c, 4'b0001 << c, 0);
+    for (int k = 0; k < 32; k++) begin
+      config_alloc(100 + 2 * k, 40 + k % 4, 1, 1'b1);
+      occupancy[100 + 2 * k] = 0;
+    end
+    occupancy[2] = 0;
+    occupancy[4] = 0;
+    occupancy[6] = 0;
+    config_onu(31, 4'b0001 << CLOSE_CHANNEL, CLOSE_TUNE);
+    config_alloc(6, 31, CLOSE_SIZE, 1'b1);
+    config_onu(30, 4'b0000, 0);
+    config_alloc(2, 30, 64, 1'b1);
+    config_alloc(4, 30, 64, 1'b1);
+    open_frames(8);
+    wait_reopened();
+    closing = (model.next_close + 1) % 8;
+
+    // Grants to be closed by feedback
+    log_start = grant_alloc_log.size();
+    for (int k = 0; k < 32; k++) report(100 + 2 * k, 20);
+    wait_idle();
+    if (grant_alloc_log.size() - log_start != 640)
+      fail($sformatf("close retune: %0d one-slot grants, expected 640", grant_alloc_log.size() - log_start));
+    order_grants(log_start);
+
+    // Eight grants of ONU 31 held on channel 1
+    reg_read(ADDR_GRANTS, grants_before);
+    @(negedge clk_core);
+    ready_manual = 1'b1;
+    gnt_ready = 4'b1111 & ~(4'b0001 << CLOSE_CHANNEL);
+    log_start = grant_alloc_log.size();
+    report(6, CLOSE_GRANTS * CLOSE_SIZE);
+    cycles(300);
+    reg_read(ADDR_GRANTS, value);
+    if (value - grants_before != 8 || gnt_valid[CLOSE_CHANNEL] !== 1'b1 ||
+        int'(gnt_data[CLOSE_CHANNEL][8:0]) != 6 || int'(gnt_data[CLOSE_CHANNEL][23:21]) != closing)
+      fail($sformatf("close retune: case not set up, %0d grants held, channel %0d offers %h, expected 8 of Alloc-ID 6 in frame %0d",
+                     value - grants_before, CLOSE_CHANNEL, gnt_data[CLOSE_CHANNEL], closing));
+    pulse_now();
+    pulse_cycle = last_pulse_cycle + 2100;
+
+    // Feedback from P - 100, failing picks from P - 400
+    close_phase = '{0, 0, 0, 0};
+    fork
+      close_in_order(pulse_cycle - 100);
+    join_none
+    reg_read(ADDR_DROPS, drops_before);
+    while (cycle < pulse_cycle - 400) @(posedge clk_core);
+    report(2, 640);
+    report(4, 640);
+    pulse_at(pulse_cycle, closing);
+    fork
+      begin
+        while (cycle < pulse_cycle + 400) @(posedge clk_core);
+        @(negedge clk_core);
+        gnt_ready = 4'b1111;
+      end
+    join_none
+
+    // DROP_COUNT as the register port sees it, one read every ten clk_reg
+    // cycles. Each voided word waits for its credit, which failure credits
+    // pass at most once, so it leaves within REPORT_WAIT_LIMIT cycles of the
+    // one before it, as a DBRu does.
+    steps = "";
+    drops_seen = 0;
+    while (drops_seen < 8 && cycle < pulse_cycle + 4000) begin
+      reg_read(ADDR_DROPS, value);
+      if (value - drops_before != drops_seen) begin
+        drops_seen = value - drops_before;
+        steps = {steps, $sformatf(" %0d by P + %0d,", drops_seen, reg_ack_cycle - pulse_cycle)};
+      end
+    end
+    note($sformatf("close retune: DROP_COUNT after the pulse at cycle %0d:%s", pulse_cycle, steps));
+    if (drops_seen != 8)
+      fail($sformatf("close retune: DROP_COUNT rose by %0d by P + 4,000, expected 8", drops_seen));
+    else if (reg_ack_cycle - pulse_cycle > 8 * REPORT_WAIT_LIMIT + 100)
+      fail($sformatf("close retune: the eighth voided word was counted only by P + %0d, over %0d cycles a word while failure credits of the same bank wait",
+                     reg_ack_cycle - pulse_cycle, REPORT_WAIT_LIMIT));
+
+    while (close_left > 0) @(posedge clk_core);
+    cycles(200);
+    reg_read(ADDR_LOST, value);
+    if (value !== 32'h0) fail($sformatf("close retune: LOST_COUNT %0d at one word a slot on each channel", value));
+    config_alloc(2, 30, 64, 1'b0);
+    config_alloc(4, 30, 64, 1'b0);
+    wait_idle();
+    @(negedge clk_core);
+    ready_manual = 1'b0;
+
+    // ONU 31 after the close
+    for (int i = log_start; i < grant_alloc_log.size(); i++)
+      if (grant_alloc_log[i] == 6 && int'(grant_data_log[i][23:21]) != closing) after_close.push_back(i);
+    if (after_close.size() != CLOSE_GRANTS)
+      fail($sformatf("close retune: %0d grants of ONU 31 after the close, expected %0d", after_close.size(), CLOSE_GRANTS));
+    foreach (after_close[j]) begin
+      int i;
+      int start;
+      i = after_close[j];
+      start = int'(grant_data_log[i][23:9]);
+      note($sformatf("close retune: ONU 31 grant seq %0d at slot %0d, size %0d, retune %0d, offered at P + %0d",
+                     grant_data_log[i][47:40], start, int'(grant_data_log[i][29:24]) + 1, grant_data_log[i][30],
+                     grant_offered_log[i] - pulse_cycle));
+      if (j == 0) begin
+        if (!grant_data_log[i][30])
+          fail($sformatf("close retune: ONU 31's first grant after the close (seq %0d at slot %0d) has no retune flag",
+                         grant_data_log[i][47:40], start));
+      end else begin
+        if (grant_data_log[i][30])
+          fail($sformatf("close retune: ONU 31's grant seq %0d at slot %0d carries the retune flag, though its last grant, issued after the close, is on the same channel",
+                         grant_data_log[i][47:40], start));
+        if (grant_channel_log[i] != CLOSE_CHANNEL || start != previous_end + 1)
+          fail($sformatf("close retune: ONU 31's grant seq %0d starts at slot %0d on channel %0d, %0d slots after the end of its grant before it, expected right after it on channel %0d",
+                         grant_data_log[i][47:40], start, grant_channel_log[i], start - previous_end - 1, CLOSE_CHANNEL));
+      end
+      previous_end = start + int'(grant_data_log[i][29:24]);
+    end
+    final_checks(1, 32'h7fff_ffff, 8);
+  endtask
+
+  // ==========================================================================
   // Run selection and watchdog
   // ==========================================================================
   initial begin
@@ -4351,7 +4648,7 @@ module grant_scheduler_tb;
       occupancy[a] = 0;
       feedback_unapplied[a] = 0;
     end
-    for (int u = 0; u < ONU_COUNT; u++) onu_unsure_until[u] = -1;
+    for (int u = 0; u < ONU_COUNT; u++) onu_unsure[u] = 1'b0;
     $display("RUN test=%s seed=%0d period_ns=%0.3f window_slots=%0d", test_name, seed, period_ns, WINDOW_SLOTS);
     run_selected = 1'b1;
   end
@@ -4398,6 +4695,7 @@ module grant_scheduler_tb;
     if (test_name == "feedback") begin
       test_feedback();
       test_feedback_rate();
+      test_report_under_feedback();
       finish_run();
     end
   end
@@ -4408,6 +4706,7 @@ module grant_scheduler_tb;
       test_frame_close();
       test_frame_order();
       test_frame_retry();
+      test_close_retune();
       finish_run();
     end
   end
@@ -4495,7 +4794,25 @@ module grant_scheduler_tb;
 
   initial begin
     wait (run_selected);
-    if (!(test_name inside {"workload", "latency", "resets", "backpressure", "feedback", "frame_close", "search_limit", "overload", "config", "same_onu", "idle_onu", "hazard", "frame_order", "frame_retry", "report_order", "feedback_rate"})) begin
+    if (test_name == "report_under_feedback") begin
+      test_feedback_rate();
+      test_report_under_feedback();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "close_retune") begin
+      test_close_retune();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (!(test_name inside {"workload", "latency", "resets", "backpressure", "feedback", "frame_close", "search_limit", "overload", "config", "same_onu", "idle_onu", "hazard", "frame_order", "frame_retry", "report_order", "feedback_rate",
+                          "report_under_feedback", "close_retune"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
