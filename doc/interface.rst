@@ -174,8 +174,9 @@ that burst.
 
 Each ring frame is closed, clearing or open. ``gnt_frame_start`` with index f
 closes frame f: it becomes clearing, its rows are cleared on every channel, and
-every stored last-grant end inside it is marked invalid. When both are done the
-frame opens again, as the farthest frame of the ring. The frame after the last
+every stored last-grant end inside it is marked invalid. When both are done and
+every grant of the frame dropped at the close has left its queue (section 6),
+the frame opens again, as the farthest frame of the ring. The frame after the last
 pulse's frame is the next to close. A slot can be allocated only in an open
 frame that is not the next to close. A grant issued at a pulse's edge may lie
 in the frame that the pulse makes next to close. A job whose frame stops being
@@ -202,7 +203,7 @@ Each ONU has allowed channels, a tuning time T (0 to 1,023 slots), and the
 channel and end slot of its last grant, each with its own valid bit. The end is
 valid only while its frame is open. The channel stays valid when the end
 expires; it becomes invalid at a reset, and when a grant of that ONU is
-dropped.
+dropped while its last grant lies in the closed frame (section 6).
 
 5.4 The grant
 -------------
@@ -272,9 +273,25 @@ closes frame f:
   enters the output register at the pulse's edge counts as offered;
 * a transfer on the pulse's edge itself is in time.
 
-A dropped grant makes its ONU's last channel invalid, so the ONU's next grant
-carries the retune flag, and any later grant of that ONU still queued behind it
-on the same channel gets the flag too.
+A dropped grant of ONU u makes u's last channel invalid when u's last grant
+(section 5.4) lies in the closed frame. The grants of u that are queued behind
+the dropped one on the same channel, up to the edge after the pulse's edge, get
+the retune flag too. A grant of u issued after that edge carries the flag while
+u's last grant lies in the closed frame, even before the drop has reached it.
+u's last grant lies in a later frame when u had a grant in such a frame issued
+before the pulse, which carries the flag where it needs one, or once u's first
+grant after the pulse is issued. Later drops of that close leave such a last
+grant as it is, so u's grants follow section 5.4 alone, however long the
+dropped grants take to leave their queues.
+
+Dropped grants leave their queues one at a time over all channels, offered
+grants first. Each needs the tuning table, which takes one every 6 cycles, and
+room for its credit, which is applied at an update that feedback leaves
+(section 7.4). A dropped grant therefore leaves every 6 cycles at best. Under
+line-rate feedback for the credit's bank it leaves at each update that
+feedback and configuration writes leave, or at every second one while a
+failure credit of that bank waits. A channel's stream pauses until its dropped
+grants have left, and grants issued meanwhile queue behind them.
 
 The block issues no new allocation while any grant queue has fewer than four
 free entries, so a stalled stream stops allocation on every channel.
@@ -307,7 +324,7 @@ The registers are listed below.
 =============  ============  ===  ==============================================
 Address        Name          Acc  Fields
 =============  ============  ===  ==============================================
-0x0000         ID            RO   0x4753_0103
+0x0000         ID            RO   0x4753_0104
 0x0004         CONTROL       RW   [0] scheduling enable (reset 1), [15:8] search
                                   limit in windows (reset 128, 0 acts as 1),
                                   [19:16] the channel enables of CHANNEL_EN,
@@ -337,9 +354,10 @@ Every table entry is 0 after a ``clk_core`` reset, so no Alloc-ID is enabled and
 no ONU has an allowed channel. The one exception is an entry that a write run
 again after the reset sets (section 8).
 
-The low byte of ID is the revision. This document describes revision 0x03
-(release 1.4), which reads 0x4753_0103. Release 1.3 reads 0x4753_0102,
-release 1.2 reads 0x4753_0101 and release 1.1 reads 0x4753_0100.
+The low byte of ID is the revision. This document describes revision 0x04
+(release 1.5), which reads 0x4753_0104. Release 1.4 reads 0x4753_0103,
+release 1.3 reads 0x4753_0102, release 1.2 reads 0x4753_0101 and release 1.1
+reads 0x4753_0100.
 
 7.3 Read data and unmapped addresses
 ------------------------------------
@@ -390,7 +408,7 @@ failure credits, drop credits and DBRus take the turns that feedback leaves,
 in that order. Search-failure credits of an Alloc-ID that
 fits nowhere take at most every second one of these turns while a drop credit
 or a DBRu waits, so each waiting drop credit or DBRu is passed by at most one
-failure credit in a row, which adds 6 cycles to its wait.
+failure credit in a row, which adds one such turn to its wait.
 
 7.5 Channel enables
 -------------------
@@ -408,13 +426,13 @@ they are. Software written for release 1.1, which writes a constant such as
 0x0000_8001 to CONTROL, therefore keeps every channel enabled. The enables
 came into the block with revision 0x01 (release 1.2), which holds them in
 CONTROL [19:16], so that a CONTROL write sets them. Revision 0x02 (release
-1.3) moves them to CHANNEL_EN, and revision 0x03 (release 1.4) keeps them
-there. A driver reads the revision in ID (section 7.2)
+1.3) moves them to CHANNEL_EN, and revisions 0x03 and 0x04 (releases 1.4 and
+1.5) keep them there. A driver reads the revision in ID (section 7.2)
 and writes the enables where that revision holds them. What each generation
 of driver gets on each revision is listed below.
 
 =========================  ==================  ==================  ==================
-Driver                     Revision 0x00       Revision 0x01       Revisions 0x02, 0x03
+Driver                     Revision 0x00       Revision 0x01       Revisions 0x02-0x04
 =========================  ==================  ==================  ==================
 release 1.1, constant      every channel       every channel       every channel
 CONTROL writes             enabled, no field   disabled by each    stays enabled
@@ -431,18 +449,18 @@ CHANNEL_EN                 read as 0           read as 0; each
 =========================  ==================  ==================  ==================
 
 A release 1.2 driver that disables a channel through CONTROL has no effect on
-revisions 0x02 and 0x03: the channel stays in allocation, and a read of
+revisions 0x02 to 0x04: the channel stays in allocation, and a read of
 CONTROL after the write shows its bit still 1, so only a driver that checks its
 write finds the difference. Such a driver must be updated. A driver tells the revisions
 apart by the exact revision in ID alone, since CHANNEL_EN reads 0 on every
 revision once all four channels are disabled.
 
 Every CONTROL write must still carry the wanted enables in [19:16], which
-revisions 0x02 and 0x03 ignore: a constant such as 0x0000_8001 written to
+revisions 0x02 to 0x04 ignore: a constant such as 0x0000_8001 written to
 CONTROL on revision 0x01 disables every channel, whatever driver writes it. Software
-that must run on revisions 0x01 to 0x03 alike writes the enables to
+that must run on revisions 0x01 to 0x04 alike writes the enables to
 CHANNEL_EN and sets the same value in CONTROL [19:16] in every CONTROL write.
-Revision 0x01 ignores the write to 0x000C, and revisions 0x02 and 0x03 ignore
+Revision 0x01 ignores the write to 0x000C, and revisions 0x02 to 0x04 ignore
 CONTROL [19:16].
 
 The rules below are those of a CHANNEL_EN write. On revision 0x01 they hold
@@ -500,8 +518,9 @@ the same rule. The channel's bitmap has kept its grants. An ONU whose last
 grant lies on the channel keeps it as its valid last channel while it has no
 further grant and none of its grants is dropped, so its next grant there
 carries no retune flag. A grant still queued on the disabled channel and
-dropped at a frame close makes the last channel invalid (section 6), and the
-next grant there then carries the flag.
+dropped at a frame close makes the last channel invalid when the ONU's last
+grant lies in the closed frame (section 6), and the next grant there then
+carries the flag.
 
 With all four enables 0 no ONU may use a channel. Every pick made after the
 write then fails in its first window, is credited and counts in FAIL_COUNT

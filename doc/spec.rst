@@ -310,12 +310,15 @@ drops a grant whose frame is no longer allocatable; it credits it through the
 failure credit, counts it as dropped, and gives it no sequence number. A retry
 that a pulse out of order passes goes on as section 3.4 describes. The
 tuning sweep marks every end in frame f invalid. The frame reopens only when
-both clearing and the sweep have finished, and an end in a frame that is not
-open counts as invalid from the pulse on. Tuning maintenance is one
-read-modify-write every two slots, in the order configuration, drop, sweep,
+both clearing and the sweep have finished and no voided word of f is left in a
+grant queue or on its way to the tuning table (5.4), and an end in a frame
+that is not open counts as invalid from the pulse on. A last end in f
+therefore never meets a drop of f after f has come round the ring again.
+Tuning maintenance is one read-modify-write every two slots, in the order configuration, drop, sweep,
 and its write is applied on the newest word, as in 4.3. A sweep takes about
 1,540 cycles plus about 6 for each drop, so a frame reopens about 1,600 cycles
-after its pulse, within the pulse spacing of 2,048 cycles.
+after its pulse, within the pulse spacing of 2,048 cycles, unless its voided
+words leave later.
 
 4.5 Configuration
 -----------------
@@ -389,10 +392,13 @@ so it goes first. Two rules change the order:
   4.3) gives its turn to that DBRu. After a bank has given such a turn, its next
   contested one goes to configuration or a credit when one waits for that bank.
 - A failure credit yields once. After a bank takes a failure credit, its next
-  update goes to a drop credit or the DBRu when one of them waits for that
-  bank. An Alloc-ID that fits nowhere is picked again as soon as its credit
-  lands, and without this turn its credits would take every update that
-  feedback leaves and hold the DBRu indefinitely.
+  update left over by feedback and configuration goes to a drop credit or the
+  DBRu when one of them waits for that bank. The yield ends only when a drop
+  credit or the DBRu takes an update of that bank, so feedback turns in between
+  leave it in place. An Alloc-ID that fits nowhere is picked again as soon as
+  its credit lands, and without this turn its credits would take every update
+  that feedback leaves and hold the DBRu and drop credits until the feedback
+  stops.
 
 Feedback takes one word an update (6 cycles), above the line rate of four
 words a slot (27.5 cycles) even when every word is for one bank, so about one
@@ -432,15 +438,44 @@ scheduling is disabled, or initialization runs.
 Each channel has an eight-entry queue and an output register. L3 writes at most
 one word a slot, straight into the output register when the queue is empty. A
 frame close voids the queued words of its frame, and a word arriving from L3 in
-the close cycle for that frame is voided too. The drop sequencer removes one
-voided word a cycle over all channels, offered words first. For each it sends a
-credit to the request unit, counts it, sends its ONU to the tuning table to
-clear the last channel, and sets the retune flag of any later word of that ONU
-in the same queue. The clear reaches the tuning bank only at the next
-maintenance write, so a word of that ONU that leaves L3 from the edge after the
-drop up to that write also takes the retune flag in the grant unit. A channel with drops waiting loads nothing into its output
-register, so its stream pauses briefly after a close. A voided offered word is
-credited at the pulse and stays offered until it transfers.
+the close cycle for that frame is voided too. Each entry also counts the
+closes that it has seen in the queue, up to three, a word that arrives in the
+close cycle counting that close, and a voided word counts the closes since its
+own.
+
+The drop sequencer removes one voided word at a time over all channels,
+offered words first. For each it sends a credit to the request unit's
+one-entry drop-credit register, counts it, sends its ONU and frame to the
+tuning table, and sets the retune flag of every later word of that ONU in the
+same queue that has seen at least as many closes as the voided word has since
+its own, that is, every one queued at that close. It takes the next word only
+when both the drop-credit register and the tuning table's clear port are free.
+The tuning table takes a clear at a maintenance turn (every 6 cycles), and the
+drop-credit register empties at
+the bank update that feedback, configuration and failure credits leave to it
+(section 5.3). A voided word therefore leaves every 6 cycles at best. Under
+line-rate feedback for the credit's bank it leaves at each update that
+feedback leaves, or at every second one while a failure credit of that bank
+waits (every 84 cycles in the bench's close-retune case).
+
+The tuning table's clear makes the last channel invalid only when the entry's
+last end lies in the voided word's frame, since a grant of the ONU issued after
+the close lies in a later frame and stays its last grant. The clear reaches the
+tuning bank at a maintenance write, after the job that reads the entry may
+have passed L3. A word that leaves L3 while a voided word of its ONU is queued,
+offered, or on its way to that write, and whose entry's last end lies in that
+voided word's frame, therefore takes the retune flag in the grant unit. That
+end lies in a closed frame, so it no longer gives a retuning gap, and the flag
+is all that the word needs. Words issued after the close have seen fewer
+closes than the voided words of that close, so its later drops leave their
+flags alone, even when a second close comes before they have left. A frame
+reopens only after its voided words have left (4.4), so a last end in a frame
+that has come round the ring again is never taken for one in the closed frame.
+
+A channel with drops waiting loads nothing into its output register, so its
+stream pauses after a close until its voided words have left, and words issued
+meanwhile queue behind them. A voided offered word is credited at the pulse and
+stays offered until it transfers.
 
 5.5 Feedback unit
 -----------------

@@ -25,7 +25,7 @@ package grant_model_pkg;
   // --------------------------------------------------------------------------
   // Register map
   // --------------------------------------------------------------------------
-  localparam logic [31:0] REGISTER_ID = 32'h4753_0103;
+  localparam logic [31:0] REGISTER_ID = 32'h4753_0104;
   localparam int REGION_LOCAL = 0;
   localparam int REGION_ALLOC = 1;
   localparam int REGION_TUNE  = 2;

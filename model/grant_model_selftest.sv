@@ -265,7 +265,7 @@ module grant_model_selftest;
     model.alloc[1].outstanding = 10;
     model.onu[2].last_end = 5 * 4096 + 10;
     expect_int("ID read", int'(model.read_register('h0003, value)), 1);
-    expect_int("ID value", int'(value), 'h4753_0103);
+    expect_int("ID value", int'(value), 'h4753_0104);
     expect_int("CONTROL read", int'(model.read_register('h0004, value)), 1);
     expect_int("CONTROL value", int'(value), 'hF8001);
     expect_int("STATUS not modelled", int'(model.read_register('h0008, value)), 0);

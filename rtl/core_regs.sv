@@ -54,7 +54,7 @@ module core_regs (
   output logic [3:0]  channel_enable
 );
 
-  localparam logic [31:0] IDENTITY = 32'h4753_0103;
+  localparam logic [31:0] IDENTITY = 32'h4753_0104;
 
   localparam logic [3:0] REGION_LOCAL = 4'h0;
   localparam logic [3:0] REGION_ALLOC = 4'h1;

@@ -19,7 +19,7 @@ module grant_scheduler_tb;
   localparam int     SLOT_CYCLES     = 28;
   localparam int     CONFIG_SETTLE   = 40;
   localparam longint WATCHDOG_CYCLES = 200000;
-  localparam logic [31:0] ID_VALUE      = 32'h4753_0103;
+  localparam logic [31:0] ID_VALUE      = 32'h4753_0104;
   localparam logic [31:0] CONTROL_RESET = 32'h000F_8001;
   localparam logic [31:0] ENABLES_RESET = 32'h000F_0000;
   localparam real    REG_PERIOD_NS   = 10.0;
