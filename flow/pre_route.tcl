@@ -14,12 +14,8 @@ route_clock_nets
 # 10 um tile's track length: M2 13.3%, M3 7.8%, M4 7.1%, M5 4.7%, M6 5.8% and
 # M7 2.4%. The power stacks are blockages that the router counts already.
 # M2 keeps the platform's quarter, and the layers above keep a tenth, which
-# covers their landings with room to spare. M6 keeps 0.07: it also carries the
-# clock trunks at double spacing, and a tenth left one gcell edge beside a
-# gated-clock trunk over its derated capacity with real tracks free (run r19a).
-set_global_routing_layer_adjustment M3-M5 0.10
-set_global_routing_layer_adjustment M6 0.07
-set_global_routing_layer_adjustment M7 0.10
+# covers their landings with room to spare.
+set_global_routing_layer_adjustment M3-M7 0.10
 
 # ------------------------------------------------------------------------------
 # Repair after global routing
