@@ -175,8 +175,8 @@ that burst.
 Each ring frame is closed, clearing or open. ``gnt_frame_start`` with index f
 closes frame f: it becomes clearing, its rows are cleared on every channel, and
 every stored last-grant end inside it is marked invalid. When both are done and
-every grant of the frame dropped at the close has left its queue (section 6),
-the frame opens again, as the farthest frame of the ring. The frame after the last
+no dropped grant is left in a queue (section 6), the frame opens again, as the
+farthest frame of the ring. The frame after the last
 pulse's frame is the next to close. A slot can be allocated only in an open
 frame that is not the next to close. A grant issued at a pulse's edge may lie
 in the frame that the pulse makes next to close. A job whose frame stops being

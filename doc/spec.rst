@@ -310,9 +310,9 @@ drops a grant whose frame is no longer allocatable; it credits it through the
 failure credit, counts it as dropped, and gives it no sequence number. A retry
 that a pulse out of order passes goes on as section 3.4 describes. The
 tuning sweep marks every end in frame f invalid. The frame reopens only when
-both clearing and the sweep have finished and no voided word of f is left in a
-grant queue or on its way to the tuning table (5.4), and an end in a frame
-that is not open counts as invalid from the pulse on. A last end in f
+both clearing and the sweep have finished and no voided word of any frame is
+left in a grant queue or on its way to the tuning table (5.4), and an end in a
+frame that is not open counts as invalid from the pulse on. A last end in f
 therefore never meets a drop of f after f has come round the ring again.
 Tuning maintenance is one read-modify-write every two slots, in the order configuration, drop, sweep,
 and its write is applied on the newest word, as in 4.3. A sweep takes about
@@ -440,8 +440,8 @@ one word a slot, straight into the output register when the queue is empty. A
 frame close voids the queued words of its frame, and a word arriving from L3 in
 the close cycle for that frame is voided too. Each entry also counts the
 closes that it has seen in the queue, up to three, a word that arrives in the
-close cycle counting that close, and a voided word counts the closes since its
-own.
+close cycle counting that close. A voided word's count starts again at 1 at
+its own close, so that it counts the closes since then.
 
 The drop sequencer removes one voided word at a time over all channels,
 offered words first. For each it sends a credit to the request unit's
@@ -468,9 +468,11 @@ voided word's frame, therefore takes the retune flag in the grant unit. That
 end lies in a closed frame, so it no longer gives a retuning gap, and the flag
 is all that the word needs. Words issued after the close have seen fewer
 closes than the voided words of that close, so its later drops leave their
-flags alone, even when a second close comes before they have left. A frame
-reopens only after its voided words have left (4.4), so a last end in a frame
-that has come round the ring again is never taken for one in the closed frame.
+flags alone, even when a second close comes before they have left. Only a
+count of three is ambiguous, so a drop that waits through three more closes
+can flag a word issued after its own. A frame reopens only when no voided word
+is left (4.4), so a last end in a frame that has come round the ring again is
+never taken for one in the closed frame.
 
 A channel with drops waiting loads nothing into its output register, so its
 stream pauses after a close until its voided words have left, and words issued

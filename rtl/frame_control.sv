@@ -31,7 +31,7 @@ module frame_control (
   input  logic       sweep_done,
   input  logic [7:0] sweep_done_frames,
 
-  input  logic [7:0] drop_frames
+  input  logic       drops_waiting
 );
 
   // ==========================================================================
@@ -69,7 +69,7 @@ module frame_control (
 
   assign closing     = gnt_frame_start ? (8'd1 << gnt_frame_index) : 8'd0;
   assign pulse_first = ~pulse_seen;
-  assign reopen      = clearing & ~rows_pending & ~sweep_frames & ~drop_frames & ~closing;
+  assign reopen      = clearing & ~rows_pending & ~sweep_frames & ~{8{drops_waiting}} & ~closing;
   assign allocatable = frame_open & ~(8'd1 << next_frame);
 
   // State after this edge, for stages that register a frame check

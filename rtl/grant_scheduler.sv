@@ -190,7 +190,7 @@ module grant_scheduler #(
   logic [7:0] sweep_frames;
   logic       sweep_done;
   logic [7:0] sweep_done_frames;
-  logic [7:0] drop_frames;
+  logic       drops_waiting;
 
   frame_control u_frame (
     .clk               (clk_core),
@@ -214,7 +214,7 @@ module grant_scheduler #(
     .sweep_frames      (sweep_frames),
     .sweep_done        (sweep_done),
     .sweep_done_frames (sweep_done_frames),
-    .drop_frames       (drop_frames)
+    .drops_waiting     (drops_waiting)
   );
 
   // ==========================================================================
@@ -829,7 +829,7 @@ module grant_scheduler #(
     .drop_onu_frame    (drop_onu_frame),
     .drop_onu_ready    (drop_onu_ready),
     .drop_count_inc    (queue_drop_inc),
-    .drop_frames       (drop_frames)
+    .drops_waiting     (drops_waiting)
   );
 
   assign gnt0_valid = gnt_valid[0];

@@ -39,8 +39,8 @@ module grant_unit (
 
   output logic             drop_count_inc,
 
-  // Frames with a voided word still on its way
-  output logic [7:0]       drop_frames
+  // A voided word still on its way
+  output logic             drops_waiting
 );
 
   localparam int DEPTH = 8;
@@ -57,7 +57,6 @@ module grant_unit (
   logic [3:0][DEPTH-1:0]        entry_retune;
   logic [3:0][DEPTH-1:0]        entry_void;
   logic [3:0][DEPTH-1:0][1:0]   entry_age;
-  logic [3:0][DEPTH-1:0][1:0]   entry_void_age;
   logic [3:0][3:0]              count;
 
   logic [3:0]                   record_valid;
@@ -134,7 +133,7 @@ module grant_unit (
       next_size_m1 = entry[drop_channel][drop_index][29:24];
       next_onu_id = entry[drop_channel][drop_index][39:31];
       next_frame = entry[drop_channel][drop_index][23:21];
-      next_void_age = entry_void_age[drop_channel][drop_index];
+      next_void_age = entry_age[drop_channel][drop_index];
     end
   end
 
@@ -210,35 +209,13 @@ module grant_unit (
     end
   end
 
-  // A frame reopens only when none of its voided words is left, so that a
-  // grant in its next turn round the ring never meets a drop of the same index
-  logic [7:0] waiting_frames;
-
-  always_comb begin
-    waiting_frames = '0;
-    if (drop_onu_valid) begin
-      waiting_frames[drop_onu_frame] = 1'b1;
-    end
-    if (clear_valid) begin
-      waiting_frames[clear_frame] = 1'b1;
-    end
-    for (int c = 0; c < 4; c++) begin
-      if (record_valid[c]) begin
-        waiting_frames[record_frame[c]] = 1'b1;
-      end
-      for (int i = 0; i < DEPTH; i++) begin
-        if (entry_void[c][i]) begin
-          waiting_frames[entry[c][i][23:21]] = 1'b1;
-        end
-      end
-    end
-  end
-
+  // Frames reopen only when no voided word is left, so that a grant in a
+  // frame's next turn round the ring never meets a drop of the same index
   always_ff @(posedge clk) begin
     if (reset) begin
-      drop_frames <= '0;
+      drops_waiting <= 1'b0;
     end else begin
-      drop_frames <= waiting_frames;
+      drops_waiting <= (|drop_waiting) | drop_onu_valid | clear_valid;
     end
   end
 
@@ -280,7 +257,6 @@ module grant_unit (
     logic [DEPTH-1:0] void_now;
     logic [DEPTH-1:0] retune_now;
     logic [DEPTH-1:0][1:0] age_now;
-    logic [DEPTH-1:0][1:0] void_age_now;
     logic [DEPTH-1:0] shift;
     logic [DEPTH-1:0] load_input;
     logic [DEPTH-1:0] entry_clock;
@@ -308,14 +284,13 @@ module grant_unit (
     assign head_word = stored_word(entry[c][0], entry_retune[c][0]);
 
     // A drop flags the later words of its ONU that were queued at its close.
-    // Each word counts the closes it has seen, and each voided word the closes
-    // since its own, so words issued after that close are left alone.
+    // Each word counts the closes it has seen, and a voided word counts again
+    // from its own, so words issued after that close are left alone.
     always_comb begin
       for (int i = 0; i < DEPTH; i++) begin
         void_now[i] = entry_void[c][i] | (closes(entry[c][i][23:21], frame_close, frame_close_index) & (4'(i) < count[c]));
         retune_now[i] = entry_retune[c][i];
-        age_now[i] = count_close(entry_age[c][i], frame_close);
-        void_age_now[i] = entry_void[c][i] ? count_close(entry_void_age[c][i], frame_close) : 2'd1;
+        age_now[i] = (void_now[i] & ~entry_void[c][i]) ? 2'd1 : count_close(entry_age[c][i], frame_close);
         if (drop_here && entry_age[c][i] >= next_void_age && (take_record || 3'(i) > drop_index) && entry[c][i][39:31] == next_onu_id) begin
           retune_now[i] = 1'b1;
         end
@@ -355,24 +330,20 @@ module grant_unit (
         entry_void[c] <= '0;
         entry_retune[c] <= '0;
         entry_age[c] <= '0;
-        entry_void_age[c] <= '0;
       end else begin
         for (int i = 0; i < DEPTH; i++) begin
           if (load_input[i]) begin
             entry_void[c][i] <= closes(gu_word[23:21], frame_close, frame_close_index);
             entry_retune[c][i] <= push_retune;
             entry_age[c][i] <= {1'b0, frame_close};
-            entry_void_age[c][i] <= 2'd1;
           end else if (shift[i]) begin
             entry_void[c][i] <= (i == DEPTH - 1) ? 1'b0 : void_now[(i + 1) % DEPTH];
             entry_retune[c][i] <= (i == DEPTH - 1) ? 1'b0 : retune_now[(i + 1) % DEPTH];
             entry_age[c][i] <= (i == DEPTH - 1) ? 2'd0 : age_now[(i + 1) % DEPTH];
-            entry_void_age[c][i] <= (i == DEPTH - 1) ? 2'd0 : void_age_now[(i + 1) % DEPTH];
           end else begin
             entry_void[c][i] <= void_now[i];
             entry_retune[c][i] <= retune_now[i];
             entry_age[c][i] <= age_now[i];
-            entry_void_age[c][i] <= void_age_now[i];
           end
         end
       end
