@@ -439,9 +439,14 @@ module grant_scheduler_tb;
 
   // Queues are in issue order, so a missing sequence number can no longer
   // arrive once every stream has been empty for a few cycles or offers a
-  // later word that it has not yet handed over.
+  // later word that it has not yet handed over. A stream also pauses while
+  // its voided words wait to leave, with later words queued behind them, so
+  // a run holds the gaps while it knows that drops are slow.
+  bit gaps_held = 1'b0;
+
   function automatic bit gap_closed();
     int key;
+    if (gaps_held) return 1'b0;
     for (int c = 0; c < 4; c++) begin
       if (idle_cycles[c] >= 4) continue;
       if (!was_valid[c] || was_transfer[c]) return 1'b0;
@@ -4633,6 +4638,297 @@ module grant_scheduler_tb;
   endtask
 
   // ==========================================================================
+  // Drops that outlast a close: a voided word that leaves late
+  // ==========================================================================
+  // The load of close_retune slows the drops: one-slot grants of ONUs 40 to 43
+  // closed by feedback on every channel, and Alloc-IDs 2 and 4, which fit
+  // nowhere, all in the even bank. Here the feedback words come at the slot
+  // rate itself (27 and 28 cycles apart in turn, as one-slot bursts end), and
+  // ALLOC_CFG writes of Alloc-ID 4 take the bank turns that feedback leaves
+  // ahead of the drop credits (Interface Specification, section 7.4).
+  //
+  // Every stream is held when the grants of frame F are issued. Channels 0
+  // to 2 offer a word of ONUs 44 to 46 with four more queued, and channel 3
+  // offers a word of ONU 47 with one more and D, the word of ONU 31 on
+  // Alloc-ID 6, queued behind it. Every queue keeps four free entries, so
+  // allocation goes on. Drops leave offered words first and then by channel,
+  // so D is the last of the 18 to leave. After the pulse for F, ONU 31 is
+  // granted N1 and N2 on Alloc-ID 7, which queue behind D, and D's credit
+  // gives N3 once D has left. Channel 3 pauses until D has left, so N1 is
+  // offered right after it.
+  localparam int SLOW_ONU      = 31;
+  localparam int SLOW_CHANNEL  = 3;
+  localparam int SLOW_PROBE    = 48;
+  localparam int SLOW_PROBE_ID = 9;
+
+  int slow_ahead_ids[4] = '{10, 12, 14, 16};
+
+  // Grants closed in issue order, one feedback word a slot on each channel
+  task automatic close_at_slot_rate(longint start);
+    int next[4] = '{0, 0, 0, 0};
+    while (cycle < start) @(posedge clk_core);
+    while (close_left > 0) begin
+      for (int c = 0; c < 4; c++)
+        if (next[c] < close_order[c].size() && cycle >= start + (55 * next[c] + 1) / 2) begin
+          int i;
+          i = close_order[c][next[c]];
+          drive_feedback(c, grant_alloc_log[i], int'(grant_data_log[i][29:24]) + 1, 1'b0);
+          next[c]++;
+          close_left--;
+        end
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic slow_drop_case(bit second_close);
+    string       label;
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] drops_before;
+    logic [31:0] drops_seen;
+    logic [31:0] grants_before;
+    longint      pulse_cycle;
+    longint      second_pulse;
+    longint      waiting_read;
+    longint      checkpoint;
+    longint      left_by;
+    int          closing;
+    int          voided;
+    int          log_start;
+    int          onu_grants[$];
+    int          previous_end;
+    int          reopened_index;
+
+    label = second_close ? "close before drop" : "reopen after drop";
+    start_block();
+
+    // Reports count from zero, whatever earlier cases of the run left
+    foreach (slow_ahead_ids[c]) occupancy[slow_ahead_ids[c]] = 0;
+    occupancy[2] = 0;
+    occupancy[4] = 0;
+    occupancy[6] = 0;
+    occupancy[7] = 0;
+    occupancy[SLOW_PROBE_ID] = 0;
+
+    for (int c = 0; c < 4; c++) config_onu(40 + c, 4'b0001 << c, 0);
+    for (int k = 0; k < 32; k++) begin
+      config_alloc(100 + 2 * k, 40 + k % 4, 1, 1'b1);
+      occupancy[100 + 2 * k] = 0;
+    end
+    config_onu(30, 4'b0000, 0);
+    config_alloc(2, 30, 64, 1'b1);
+    config_alloc(4, 30, 64, 1'b1);
+    for (int c = 0; c < 4; c++) begin
+      config_onu(44 + c, 4'b0001 << c, 0);
+      config_alloc(slow_ahead_ids[c], 44 + c, 16, 1'b1);
+    end
+    config_onu(SLOW_ONU, 4'b0001 << SLOW_CHANNEL, 40);
+    config_alloc(6, SLOW_ONU, 64, 1'b1);
+    config_alloc(7, SLOW_ONU, 64, 1'b1);
+    open_frames(8);
+    wait_reopened();
+    closing = (model.next_close + 1) % 8;
+
+    // Grants to be closed by feedback
+    log_start = grant_alloc_log.size();
+    for (int k = 0; k < 32; k++) report(100 + 2 * k, 20);
+    wait_idle();
+    if (grant_alloc_log.size() - log_start != 640)
+      fail($sformatf("%s: %0d one-slot grants, expected 640", label, grant_alloc_log.size() - log_start));
+    order_grants(log_start);
+
+    // Words of frame F held in the queues, four queued at most on a channel
+    reg_read(ADDR_GRANTS, grants_before);
+    @(negedge clk_core);
+    ready_manual = 1'b1;
+    gnt_ready = 4'b0000;
+    report(slow_ahead_ids[3], 32);
+    cycles(20);
+    report(6, 64);
+    cycles(20);
+    for (int c = 0; c < 3; c++) report(slow_ahead_ids[c], 80);
+    cycles(200);
+    reg_read(ADDR_GRANTS, value);
+    voided = int'(value - grants_before);
+    note($sformatf("%s: %0d words of frame %0d held, D the last of them", label, voided, closing));
+    if (voided != 18) fail($sformatf("%s: case not set up, %0d words held, expected 18", label, voided));
+    for (int c = 0; c < 4; c++)
+      if (gnt_valid[c] !== 1'b1 || int'(gnt_data[c][23:21]) != closing || int'(gnt_data[c][8:0]) != slow_ahead_ids[c])
+        fail($sformatf("%s: case not set up, channel %0d offers %h, expected a word of Alloc-ID %0d in frame %0d",
+                       label, c, gnt_data[c], slow_ahead_ids[c], closing));
+    for (int c = 0; c < 4; c++) config_alloc(slow_ahead_ids[c], 44 + c, 16, 1'b0);
+    pulse_now();
+    pulse_cycle = last_pulse_cycle + PULSE_SPACING + 50;
+
+    // Feedback from P - 100, failing picks from P - 400
+    fork
+      close_at_slot_rate(pulse_cycle - 100);
+    join_none
+    reg_read(ADDR_DROPS, drops_before);
+    while (cycle < pulse_cycle - 400) @(posedge clk_core);
+    report(2, 640);
+    report(4, 640);
+    log_start = grant_alloc_log.size();
+    second_pulse = -1;
+    offer_cycle_of[7] = -1;
+    gaps_held = 1'b1;
+    pulse_at(pulse_cycle, closing);
+    fork
+      begin
+        cycles(50);
+        report(7, 2 * 64);
+      end
+      if (second_close) begin
+        pulse_at(pulse_cycle + PULSE_SPACING + 2, (closing + 1) % 8);
+        second_pulse = last_pulse_cycle;
+      end
+      begin
+        while (cycle < pulse_cycle + 400) @(posedge clk_core);
+        @(negedge clk_core);
+        gnt_ready = 4'b1111;
+      end
+    join_none
+
+    // ALLOC_CFG writes keep the bank busy until D has left. Without a second
+    // pulse, one check past the time at which a frame without drops reopens
+    // must find D still waiting and frame F still closed in STATUS. With
+    // one, DROP_COUNT is read as the pulse passes.
+    checkpoint = pulse_cycle + (second_close ? PULSE_SPACING + 4 : 1700);
+    waiting_read = -1;
+    while (offer_cycle_of[7] < 0 && cycle < pulse_cycle + 12000) begin
+      if (waiting_read < 0 && cycle >= checkpoint) begin
+        waiting_read = cycle;
+        if (!second_close) reg_read(ADDR_STATUS, status);
+        reg_read(ADDR_DROPS, value);
+        drops_seen = value - drops_before;
+        if (second_close)
+          note($sformatf("%s: from P + %0d, DROP_COUNT shows %0d of %0d drops", label, waiting_read - pulse_cycle,
+                         drops_seen, voided));
+        else begin
+          note($sformatf("%s: from P + %0d, STATUS open %b, DROP_COUNT shows %0d of %0d drops", label,
+                         waiting_read - pulse_cycle, status[15:8], drops_seen, voided));
+          if (drops_seen >= voided)
+            fail($sformatf("%s: case not set up, every voided word had left by P + %0d", label, waiting_read - pulse_cycle));
+          else if (status[8 + closing])
+            fail($sformatf("%s: frame %0d open in STATUS at P + %0d, while %0d of its voided words wait", label, closing,
+                           waiting_read - pulse_cycle, voided - drops_seen));
+        end
+      end else if (waiting_read >= 0 || cycle + 150 < checkpoint) begin
+        config_alloc(4, 30, 64, 1'b1);
+      end else begin
+        @(posedge clk_core);
+      end
+    end
+    left_by = offer_cycle_of[7];
+    if (left_by < 0) fail($sformatf("%s: no grant of ONU %0d offered by P + 12,000", label, SLOW_ONU));
+    note($sformatf("%s: D left at about P + %0d, where N1 is offered on channel %0d", label, left_by - pulse_cycle,
+                   SLOW_CHANNEL));
+    if (waiting_read < 0 || waiting_read >= left_by)
+      fail($sformatf("%s: case not set up, D left at P + %0d, before P + %0d", label, left_by - pulse_cycle,
+                     checkpoint - pulse_cycle));
+    // N1 is offered at the edge at which D leaves, because nothing else is
+    // queued ahead of it (Interface Specification, section 3.2)
+    if (second_close) begin
+      if (second_pulse < 0 || second_pulse >= left_by)
+        fail($sformatf("%s: case not set up, the pulse for frame %0d did not come before D left", label, (closing + 1) % 8));
+      else
+        note($sformatf("%s: pulse for frame %0d at P + %0d", label, (closing + 1) % 8, second_pulse - pulse_cycle));
+    end
+    cycles(300);
+    gaps_held = 1'b0;
+    reg_read(ADDR_DROPS, value);
+    if (value - drops_before != voided)
+      fail($sformatf("%s: DROP_COUNT rose by %0d, expected %0d", label, value - drops_before, voided));
+    if (!second_close) begin
+      reg_read(ADDR_STATUS, status);
+      if (!status[8 + closing])
+        fail($sformatf("%s: frame %0d still closed in STATUS at P + %0d, after its voided words left", label, closing,
+                       reg_ack_cycle - pulse_cycle));
+    end
+
+    while (close_left > 0) @(posedge clk_core);
+    cycles(200);
+    reg_read(ADDR_LOST, value);
+    if (value !== 32'h0) fail($sformatf("%s: LOST_COUNT %0d at one feedback word a slot on each channel", label, value));
+    config_alloc(2, 30, 64, 1'b0);
+    config_alloc(4, 30, 64, 1'b0);
+    wait_idle();
+
+    // Frame F takes grants again, once the frames ahead of it are full for
+    // ONU 48 on channel 2, and took none while D waited
+    if (!second_close) begin
+      config_onu(SLOW_PROBE, 4'b0100, 0);
+      config_alloc(SLOW_PROBE_ID, SLOW_PROBE, 64, 1'b1);
+      report(SLOW_PROBE_ID, 7 * FRAME_SLOTS);
+      wait_idle();
+      reopened_index = -1;
+      for (int i = log_start; i < grant_alloc_log.size(); i++)
+        if (int'(grant_data_log[i][23:21]) == closing && grant_offered_log[i] > pulse_cycle) begin
+          if (grant_offered_log[i] <= left_by)
+            fail($sformatf("%s: grant seq %0d of Alloc-ID %0d lies in frame %0d, offered at P + %0d while D still waited",
+                           label, grant_data_log[i][47:40], grant_alloc_log[i], closing, grant_offered_log[i] - pulse_cycle));
+          if (reopened_index < 0) reopened_index = i;
+        end
+      if (reopened_index < 0)
+        fail($sformatf("%s: no grant in frame %0d after D left", label, closing));
+      else begin
+        note($sformatf("%s: first grant in frame %0d is for Alloc-ID %0d at slot %h, offered at P + %0d", label, closing,
+                       grant_alloc_log[reopened_index], grant_data_log[reopened_index][23:9],
+                       grant_offered_log[reopened_index] - pulse_cycle));
+        if (grant_alloc_log[reopened_index] != SLOW_PROBE_ID || int'(grant_data_log[reopened_index][23:9]) != closing * FRAME_SLOTS)
+          fail($sformatf("%s: first grant in frame %0d is for Alloc-ID %0d at %h, expected ONU %0d's at its first slot",
+                         label, closing, grant_alloc_log[reopened_index], grant_data_log[reopened_index][23:9], SLOW_PROBE));
+      end
+    end
+    @(negedge clk_core);
+    ready_manual = 1'b0;
+
+    // ONU 31 after the close: N1 carries the retune flag, and every later
+    // grant follows its last grant on the same channel without one, also
+    // after D has left (Interface Specification, section 6). After a second
+    // pulse the frame of N2 is the next to close, so N3 opens the frame
+    // after it.
+    for (int i = log_start; i < grant_alloc_log.size(); i++)
+      if (grant_alloc_log[i] == 6 || grant_alloc_log[i] == 7) onu_grants.push_back(i);
+    if (onu_grants.size() != 3)
+      fail($sformatf("%s: %0d grants of ONU %0d after the close, expected 3", label, onu_grants.size(), SLOW_ONU));
+    foreach (onu_grants[j]) begin
+      int i;
+      int start;
+      i = onu_grants[j];
+      start = int'(grant_data_log[i][23:9]);
+      note($sformatf("%s: ONU %0d grant seq %0d Alloc-ID %0d at slot %h, retune %0d, offered at P + %0d", label, SLOW_ONU,
+                     grant_data_log[i][47:40], grant_alloc_log[i], start, grant_data_log[i][30],
+                     grant_offered_log[i] - pulse_cycle));
+      if (j == 0) begin
+        if (!grant_data_log[i][30])
+          fail($sformatf("%s: ONU %0d's first grant after the close has no retune flag", label, SLOW_ONU));
+      end else begin
+        int expected;
+        expected = previous_end + 1;
+        if (second_close && grant_alloc_log[i] == 6 && frame_of(previous_end) == (closing + 2) % 8)
+          expected = ((closing + 3) % 8) * FRAME_SLOTS;
+        if (grant_data_log[i][30])
+          fail($sformatf("%s: ONU %0d's grant seq %0d of Alloc-ID %0d carries the retune flag, though its last grant lies in a later frame on the same channel",
+                         label, SLOW_ONU, grant_data_log[i][47:40], grant_alloc_log[i]));
+        if (grant_channel_log[i] != SLOW_CHANNEL || start != expected)
+          fail($sformatf("%s: ONU %0d's grant seq %0d starts at %h on channel %0d, expected %h on channel %0d", label,
+                         SLOW_ONU, grant_data_log[i][47:40], start, grant_channel_log[i], expected, SLOW_CHANNEL));
+      end
+      previous_end = start + int'(grant_data_log[i][29:24]);
+    end
+    final_checks(1, 32'h7fff_ffff, voided);
+  endtask
+
+  task automatic test_close_before_drop();
+    slow_drop_case(1'b1);
+  endtask
+
+  task automatic test_reopen_after_drop();
+    slow_drop_case(1'b0);
+  endtask
+
+  // ==========================================================================
   // Run selection and watchdog
   // ==========================================================================
   initial begin
@@ -4684,6 +4980,7 @@ module grant_scheduler_tb;
     wait (run_selected);
     if (test_name == "backpressure") begin
       test_backpressure();
+      test_close_before_drop();
       finish_run();
     end
   end
@@ -4747,6 +5044,7 @@ module grant_scheduler_tb;
     wait (run_selected);
     if (test_name == "idle_onu") begin
       test_idle_onu();
+      test_reopen_after_drop();
       finish_run();
     end
   end
@@ -4811,8 +5109,25 @@ module grant_scheduler_tb;
 
   initial begin
     wait (run_selected);
+    if (test_name == "close_before_drop") begin
+      test_close_before_drop();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "reopen_after_drop") begin
+      test_reopen_after_drop();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
     if (!(test_name inside {"workload", "latency", "resets", "backpressure", "feedback", "frame_close", "search_limit", "overload", "config", "same_onu", "idle_onu", "hazard", "frame_order", "frame_retry", "report_order", "feedback_rate",
-                          "report_under_feedback", "close_retune"})) begin
+                          "report_under_feedback", "close_retune",
+                          "close_before_drop", "reopen_after_drop"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
