@@ -46,19 +46,19 @@ source [file join [file dirname [file normalize [info script]]] grade.sdc]
 # register differs between SS and FF, and the fast role takes its own.
 # Arrivals at the pins in ps:
 #
-#   Clock     Corner   Register clock pin                                      Early     Late
-#   clk_core  SS aged  u_grant.g_channel[3].g_entry[0].word[17]$_DFF_P_/CLK    250.4    310.8
-#   clk_core  FF       u_feedback.entry[92]$_DFFE_PP_/CLK                      157.1    181.7
-#   clk_reg   SS aged  u_cfg_bridge.hold_write$_DFFE_PP_/CLK                    60.5     76.0
-#   clk_reg   FF       u_cfg_bridge.hold_addr[14]$_DFFE_PP_/CLK                 34.9     41.2
+#   Clock     Corner   Register clock pin                                     Early     Late
+#   clk_core  SS aged  u_request.pending[178]$_SDFFE_PP0P_/CLK                252.8    309.3
+#   clk_core  FF       u_grant.g_channel[3].g_entry[5].word[5]$_DFF_P_/CLK    156.4    183.2
+#   clk_reg   SS aged  u_cfg_bridge.cfg_rdata[0]$_DFFE_PP_/CLK                 77.5     97.0
+#   clk_reg   FF       u_cfg_bridge.hold_addr[6]$_DFFE_PP_/CLK                 47.1     55.2
 set_propagated_clock [all_clocks]
 
 if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "fast"} {
-    set core_reference [get_pins {u_feedback.entry[92]$_DFFE_PP_/CLK}]
-    set reg_reference  [get_pins {u_cfg_bridge.hold_addr[14]$_DFFE_PP_/CLK}]
+    set core_reference [get_pins {u_grant.g_channel[3].g_entry[5].word[5]$_DFF_P_/CLK}]
+    set reg_reference  [get_pins {u_cfg_bridge.hold_addr[6]$_DFFE_PP_/CLK}]
 } else {
-    set core_reference [get_pins {u_grant.g_channel[3].g_entry[0].word[17]$_DFF_P_/CLK}]
-    set reg_reference  [get_pins {u_cfg_bridge.hold_write$_DFFE_PP_/CLK}]
+    set core_reference [get_pins {u_request.pending[178]$_SDFFE_PP0P_/CLK}]
+    set reg_reference  [get_pins {u_cfg_bridge.cfg_rdata[0]$_DFFE_PP_/CLK}]
 }
 
 set core_share [expr {0.4 * $core_period}]

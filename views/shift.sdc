@@ -39,19 +39,19 @@ source [file join [file dirname [file normalize [info script]]] grade.sdc]
 # register differs between SS and FF, and the fast role takes its own.
 # Arrivals at the pins in ps:
 #
-#   Clock     Corner   Register clock pin                          Early     Late
-#   clk_core  SS aged  u_feedback.in_data[1]$_DFF_P_/CLK           248.8    304.8
-#   clk_core  FF       u_tuning.stage_valid[1]$_SDFF_PP0_/CLK      153.8    180.0
-#   clk_reg   SS aged  u_cfg_bridge.hold_write$_DFFE_PP_/CLK        60.5     76.0
-#   clk_reg   FF       u_cfg_bridge.hold_addr[14]$_DFFE_PP_/CLK     34.9     41.2
+#   Clock     Corner   Register clock pin                         Early     Late
+#   clk_core  SS aged  u_request.fail_entry[10]$_DFFE_PP_/CLK     249.8    306.8
+#   clk_core  FF       u_frame.rows_pending[5]$_SDFF_PP0_/CLK     154.0    180.6
+#   clk_reg   SS aged  u_cfg_bridge.cfg_rdata[0]$_DFFE_PP_/CLK     77.5     97.0
+#   clk_reg   FF       u_cfg_bridge.hold_addr[6]$_DFFE_PP_/CLK     47.1     55.2
 set_propagated_clock [all_clocks]
 
 if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "fast"} {
-    set core_reference [get_pins {u_tuning.stage_valid[1]$_SDFF_PP0_/CLK}]
-    set reg_reference  [get_pins {u_cfg_bridge.hold_addr[14]$_DFFE_PP_/CLK}]
+    set core_reference [get_pins {u_frame.rows_pending[5]$_SDFF_PP0_/CLK}]
+    set reg_reference  [get_pins {u_cfg_bridge.hold_addr[6]$_DFFE_PP_/CLK}]
 } else {
-    set core_reference [get_pins {u_feedback.in_data[1]$_DFF_P_/CLK}]
-    set reg_reference  [get_pins {u_cfg_bridge.hold_write$_DFFE_PP_/CLK}]
+    set core_reference [get_pins {u_request.fail_entry[10]$_DFFE_PP_/CLK}]
+    set reg_reference  [get_pins {u_cfg_bridge.cfg_rdata[0]$_DFFE_PP_/CLK}]
 }
 
 set port_share [expr {0.4 * $shift_period}]
