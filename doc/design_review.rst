@@ -590,7 +590,7 @@ fault are not listed.
        after it, which come only from the updates left over) and that the
        margin at that load is one queue entry.
      - The review's directed runs only; the project's bench does not run
-       that load (Release Notes, section A.3).
+       that load (Release Notes, section B.3).
    * - L2
      - A job whose last window of the old ring order ends its search at the
        edge of a pulse out of order fails, while the same pulse one edge
@@ -616,3 +616,81 @@ fault are not listed.
      - None needed: the path is met after layout (run r18, sign-off setup
        slack +69.8 ps).
      - sign-off slack check of run r18
+
+8 Review of the Release 1.5 Fixes
+=================================
+
+Release 1.5 changes when a failure credit yields its bank's update (Interface
+Specification, section 7.4; Design Specification, section 5.3) and what a
+frame close's drops do to an ONU's last channel and queued grants (Interface
+Specification, sections 5.1, 5.3 and 6; Design Specification, sections 4.4
+and 5.4). One reviewer who had no part in the changes traced the first version
+of both through the RTL, ran unit simulations of the grant unit and the tuning
+table (a grant of the ONU leaving L3 at every cycle from 0 to 120 after the
+close, 484 runs, and the two cases below), and ran the project's bench on a
+copy of the tree. That version had a one-bit mark on every word queued at a
+close and let a frame reopen while its voided words waited. Findings M1 and M2
+led to the close counts and the reopening rule, which the reviewer did not
+see; bench cases written afterwards from the Interface Specification fail
+with each of them taken out. The cases that showed no fault are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - A voided word D of ONU u waits past the next pulse, which the drop
+       pace allows under line-rate feedback with 15 to 22 drops ahead of it.
+       u's grants N1 and N2, issued after the first close and queued behind
+       D, were marked as queued at the second close, so D's drop flagged N2,
+       which follows N1 on the same channel and needs no flag.
+     - medium
+     - Each entry counts the closes that it has seen, and a voided word's
+       count starts again at its own close; a drop flags only words whose
+       count is at least the voided word's, which are those queued at its
+       close (Design Specification, section 5.4).
+     - bench ``backpressure`` run, close-before-drop case (the voided word
+       leaves 111 cycles after the second pulse)
+   * - M2
+     - Frame F reopened about 1,600 cycles after its pulse while D (frame F)
+       still waited. u's grant N1 in frame F + 8 has the same ring index, so
+       D's drop took it for a last grant in the closed frame and cleared the
+       last channel, and u's next grant took the flag and a tuning gap.
+     - medium
+     - A frame reopens only when no voided word is left in a queue or on its
+       way to the tuning table (Interface Specification, section 5.1; Design
+       Specification, section 4.4).
+     - bench ``idle_onu`` run, reopen-after-drop case (STATUS shows the
+       frame closed while its voided words wait)
+   * - M3
+     - Interface Specification 5.3 still said that a drop always makes the
+       last channel invalid.
+     - low
+     - Section 5.3 now refers to the rule of section 6.
+     - not applicable
+   * - M4
+     - Section 6 said that u's first grant after a close carries the flag,
+       which is not so when u has a later-frame grant queued before the
+       pulse, and did not say whether a grant issued one edge after the pulse
+       counts as queued at the pulse.
+     - low
+     - Section 6 now names the edge after the pulse's edge, and states when
+       u's last grant lies in a later frame.
+     - bench ``frame_close`` run (ONU 5's grant after its queued later-frame
+       grant carries no flag)
+   * - M5
+     - Section 7.4 gave 6 cycles as the cost of a failure credit that passes
+       a waiting DBRu, which holds only without feedback; under line-rate
+       feedback it is one left-over update, about 48 cycles. Section 6 gave
+       the drop pace only roughly.
+     - low
+     - Section 7.4 gives the cost as one such turn, and section 6 and Design
+       Specification 5.4 give the drop pace, with the 84 cycles a drop of
+       the bench's close-retune case.
+     - bench ``feedback`` run (longest DBRu wait 83 cycles against a bound
+       of 120)
