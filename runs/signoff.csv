@@ -2,19 +2,19 @@ name,figure,value
 grant_scheduler,bench_grant_interval_cycles,3
 grant_scheduler,bench_grant_latency_cycles,10
 grant_scheduler,bench_interval_one_disabled,3.282
-grant_scheduler,cell_area_um2,9368.73
+grant_scheduler,cell_area_um2,9413.75
 grant_scheduler,core_area_um2,47987.6
 grant_scheduler,die_area_um2,55532.3
 grant_scheduler,excepted_endpoints,296
 grant_scheduler,exceptions,20
-grant_scheduler,hold_slack_ns,0.002466
+grant_scheduler,hold_slack_ns,0.007378
 grant_scheduler,max_delays_ns,11.111
 grant_scheduler,period_ns,1.111
-grant_scheduler,power_mw,88.1726
-grant_scheduler,setup_slack_ns,0.069775
-grant_scheduler,synth_cells,60272
-grant_scheduler,timed_endpoints,39138
-grant_scheduler,wire_length_um,602795
+grant_scheduler,power_mw,88.2792
+grant_scheduler,setup_slack_ns,0.060539
+grant_scheduler,synth_cells,61435
+grant_scheduler,timed_endpoints,39514
+grant_scheduler,wire_length_um,609800
 grant_scheduler-eco,bench_grant_interval_cycles,3
 grant_scheduler-eco,bench_grant_latency_cycles,10
 grant_scheduler-eco,bench_interval_one_disabled,3.282
