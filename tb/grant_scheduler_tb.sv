@@ -4488,8 +4488,8 @@ module grant_scheduler_tb;
   // ==========================================================================
   // close_retune: grants of an ONU issued while its voided words wait
   // ==========================================================================
-  // ONU 31 is alone on channel 1 with a tuning time of 40 slots. Its eight
-  // grants of 64 slots for frame N + 1 are held on channel 1 (one offered,
+  // ONU 31 is alone on one channel with a tuning time of 40 slots. Its eight
+  // grants of 64 slots for frame N + 1 are held on that channel (one offered,
   // seven queued) when the pulse for N + 1 closes it. Its credits return its
   // backlog, so it is granted again in the frame after N + 2 while its voided
   // words still wait to leave the queue. Alloc-IDs 2 and 4, whose ONU may use
@@ -4499,14 +4499,15 @@ module grant_scheduler_tb;
   //
   // The first grant of ONU 31 after the close carries the retune flag. It is
   // then ONU 31's last grant, and the later drops leave it (Interface
-  // Specification, section 6), so each later grant on channel 1 carries no
+  // Specification, section 6), so each later grant on the channel carries no
   // flag and starts right after the end of the one before it (section 5.4).
-  localparam int CLOSE_CHANNEL = 1;
+  // Every channel keeps its own queue and drop logic, so the case is run on
+  // each of them.
   localparam int CLOSE_SIZE    = 64;
   localparam int CLOSE_GRANTS  = 12;
   localparam int CLOSE_TUNE    = 40;
 
-  task automatic test_close_retune();
+  task automatic test_close_retune(int channel);
     logic [31:0] value;
     logic [31:0] drops_before;
     logic [31:0] grants_before;
@@ -4526,7 +4527,7 @@ module grant_scheduler_tb;
     occupancy[2] = 0;
     occupancy[4] = 0;
     occupancy[6] = 0;
-    config_onu(31, 4'b0001 << CLOSE_CHANNEL, CLOSE_TUNE);
+    config_onu(31, 4'b0001 << channel, CLOSE_TUNE);
     config_alloc(6, 31, CLOSE_SIZE, 1'b1);
     config_onu(30, 4'b0000, 0);
     config_alloc(2, 30, 64, 1'b1);
@@ -4540,22 +4541,22 @@ module grant_scheduler_tb;
     for (int k = 0; k < 32; k++) report(100 + 2 * k, 20);
     wait_idle();
     if (grant_alloc_log.size() - log_start != 640)
-      fail($sformatf("close retune: %0d one-slot grants, expected 640", grant_alloc_log.size() - log_start));
+      fail($sformatf("close retune on channel %0d: %0d one-slot grants, expected 640", channel, grant_alloc_log.size() - log_start));
     order_grants(log_start);
 
-    // Eight grants of ONU 31 held on channel 1
+    // Eight grants of ONU 31 held on its channel
     reg_read(ADDR_GRANTS, grants_before);
     @(negedge clk_core);
     ready_manual = 1'b1;
-    gnt_ready = 4'b1111 & ~(4'b0001 << CLOSE_CHANNEL);
+    gnt_ready = 4'b1111 & ~(4'b0001 << channel);
     log_start = grant_alloc_log.size();
     report(6, CLOSE_GRANTS * CLOSE_SIZE);
     cycles(300);
     reg_read(ADDR_GRANTS, value);
-    if (value - grants_before != 8 || gnt_valid[CLOSE_CHANNEL] !== 1'b1 ||
-        int'(gnt_data[CLOSE_CHANNEL][8:0]) != 6 || int'(gnt_data[CLOSE_CHANNEL][23:21]) != closing)
-      fail($sformatf("close retune: case not set up, %0d grants held, channel %0d offers %h, expected 8 of Alloc-ID 6 in frame %0d",
-                     value - grants_before, CLOSE_CHANNEL, gnt_data[CLOSE_CHANNEL], closing));
+    if (value - grants_before != 8 || gnt_valid[channel] !== 1'b1 ||
+        int'(gnt_data[channel][8:0]) != 6 || int'(gnt_data[channel][23:21]) != closing)
+      fail($sformatf("close retune on channel %0d: case not set up, %0d grants held, channel %0d offers %h, expected 8 of Alloc-ID 6 in frame %0d", channel,
+                     value - grants_before, channel, gnt_data[channel], closing));
     pulse_now();
     pulse_cycle = last_pulse_cycle + 2100;
 
@@ -4590,17 +4591,17 @@ module grant_scheduler_tb;
         steps = {steps, $sformatf(" %0d by P + %0d,", drops_seen, reg_ack_cycle - pulse_cycle)};
       end
     end
-    note($sformatf("close retune: DROP_COUNT after the pulse at cycle %0d:%s", pulse_cycle, steps));
+    note($sformatf("close retune on channel %0d: DROP_COUNT after the pulse at cycle %0d:%s", channel, pulse_cycle, steps));
     if (drops_seen != 8)
-      fail($sformatf("close retune: DROP_COUNT rose by %0d by P + 4,000, expected 8", drops_seen));
+      fail($sformatf("close retune on channel %0d: DROP_COUNT rose by %0d by P + 4,000, expected 8", channel, drops_seen));
     else if (reg_ack_cycle - pulse_cycle > 8 * REPORT_WAIT_LIMIT + 100)
-      fail($sformatf("close retune: the eighth voided word was counted only by P + %0d, over %0d cycles a word while failure credits of the same bank wait",
+      fail($sformatf("close retune on channel %0d: the eighth voided word was counted only by P + %0d, over %0d cycles a word while failure credits of the same bank wait", channel,
                      reg_ack_cycle - pulse_cycle, REPORT_WAIT_LIMIT));
 
     while (close_left > 0) @(posedge clk_core);
     cycles(200);
     reg_read(ADDR_LOST, value);
-    if (value !== 32'h0) fail($sformatf("close retune: LOST_COUNT %0d at one word a slot on each channel", value));
+    if (value !== 32'h0) fail($sformatf("close retune on channel %0d: LOST_COUNT %0d at one word a slot on each channel", channel, value));
     config_alloc(2, 30, 64, 1'b0);
     config_alloc(4, 30, 64, 1'b0);
     wait_idle();
@@ -4611,26 +4612,26 @@ module grant_scheduler_tb;
     for (int i = log_start; i < grant_alloc_log.size(); i++)
       if (grant_alloc_log[i] == 6 && int'(grant_data_log[i][23:21]) != closing) after_close.push_back(i);
     if (after_close.size() != CLOSE_GRANTS)
-      fail($sformatf("close retune: %0d grants of ONU 31 after the close, expected %0d", after_close.size(), CLOSE_GRANTS));
+      fail($sformatf("close retune on channel %0d: %0d grants of ONU 31 after the close, expected %0d", channel, after_close.size(), CLOSE_GRANTS));
     foreach (after_close[j]) begin
       int i;
       int start;
       i = after_close[j];
       start = int'(grant_data_log[i][23:9]);
-      note($sformatf("close retune: ONU 31 grant seq %0d at slot %0d, size %0d, retune %0d, offered at P + %0d",
+      note($sformatf("close retune on channel %0d: ONU 31 grant seq %0d at slot %0d, size %0d, retune %0d, offered at P + %0d", channel,
                      grant_data_log[i][47:40], start, int'(grant_data_log[i][29:24]) + 1, grant_data_log[i][30],
                      grant_offered_log[i] - pulse_cycle));
       if (j == 0) begin
         if (!grant_data_log[i][30])
-          fail($sformatf("close retune: ONU 31's first grant after the close (seq %0d at slot %0d) has no retune flag",
+          fail($sformatf("close retune on channel %0d: ONU 31's first grant after the close (seq %0d at slot %0d) has no retune flag", channel,
                          grant_data_log[i][47:40], start));
       end else begin
         if (grant_data_log[i][30])
-          fail($sformatf("close retune: ONU 31's grant seq %0d at slot %0d carries the retune flag, though its last grant, issued after the close, is on the same channel",
+          fail($sformatf("close retune on channel %0d: ONU 31's grant seq %0d at slot %0d carries the retune flag, though its last grant, issued after the close, is on the same channel", channel,
                          grant_data_log[i][47:40], start));
-        if (grant_channel_log[i] != CLOSE_CHANNEL || start != previous_end + 1)
-          fail($sformatf("close retune: ONU 31's grant seq %0d starts at slot %0d on channel %0d, %0d slots after the end of its grant before it, expected right after it on channel %0d",
-                         grant_data_log[i][47:40], start, grant_channel_log[i], start - previous_end - 1, CLOSE_CHANNEL));
+        if (grant_channel_log[i] != channel || start != previous_end + 1)
+          fail($sformatf("close retune on channel %0d: ONU 31's grant seq %0d starts at slot %0d on channel %0d, %0d slots after the end of its grant before it, expected right after it on channel %0d", channel,
+                         grant_data_log[i][47:40], start, grant_channel_log[i], start - previous_end - 1, channel));
       end
       previous_end = start + int'(grant_data_log[i][29:24]);
     end
@@ -4980,6 +4981,7 @@ module grant_scheduler_tb;
     wait (run_selected);
     if (test_name == "backpressure") begin
       test_backpressure();
+      test_close_retune(2);
       test_close_before_drop();
       finish_run();
     end
@@ -5003,7 +5005,7 @@ module grant_scheduler_tb;
       test_frame_close();
       test_frame_order();
       test_frame_retry();
-      test_close_retune();
+      test_close_retune(1);
       finish_run();
     end
   end
@@ -5012,6 +5014,7 @@ module grant_scheduler_tb;
     wait (run_selected);
     if (test_name == "search_limit") begin
       test_search_limit();
+      test_close_retune(3);
       finish_run();
     end
   end
@@ -5020,6 +5023,7 @@ module grant_scheduler_tb;
     wait (run_selected);
     if (test_name == "overload") begin
       test_overload();
+      test_close_retune(0);
       finish_run();
     end
   end
@@ -5102,7 +5106,7 @@ module grant_scheduler_tb;
   initial begin
     wait (run_selected);
     if (test_name == "close_retune") begin
-      test_close_retune();
+      for (int c = 0; c < 4; c++) test_close_retune(c);
       finish_run();
     end
   end
