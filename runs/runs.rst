@@ -664,6 +664,49 @@ the cell area of the synthesized netlist plus the macros.
      - 0
      - 0 (router), sign-off DRC passed
      - 9,368.7 (sign-off cell area)
+   * - r19a
+     - 5d88674, clean checkout and empty build
+     - release 1.5: the fixes of 44c44f1 and 7e0ff33, new layout
+     - route gate: one M6 gcell edge one track over, detailed routing not
+       started (record r19)
+     - +36.3 ps (global route)
+     - not measured
+     - not measured
+     - 1 track
+     - not run
+     - 21,915.4 (synthesis)
+   * - r19b
+     - c0b692e, clean checkout and empty build
+     - as r19a
+     - route gate: the same edge with M6 derated by 0.07 (record r19)
+     - +36.3 ps (global route)
+     - not measured
+     - not measured
+     - 1 track
+     - not run
+     - 21,915.4 (synthesis)
+   * - r19c
+     - fde49ad, clean checkout and empty build
+     - as r19a
+     - make signoff --record: SIGNOFF FAIL on rebuilt and faults; floorplan
+       check failed at 52.1% utilization (record r19)
+     - +61.7 ps (sign-off)
+     - 0
+     - +3.7 ps (sign-off)
+     - 0
+     - 0 (router), sign-off DRC passed
+     - 9,570.9 (sign-off cell area)
+   * - r19
+     - 752f6fb, clean checkout and empty build
+     - release 1.5: as r19a with the close counts and reopening of a29665e
+     - make signoff --record: SIGNOFF PASS, 30 checks, every own check passed;
+       --release at 4d9a453: SIGNOFF PASS, 31 checks; grade analysis GRADE PASS
+     - +60.5 ps (sign-off), +50.1 ps (grade analysis)
+     - 0
+     - +7.4 ps (sign-off)
+     - 0
+     - 0 (router), sign-off DRC passed
+     - 9,413.8 (sign-off cell area)
 
 2 Records
 =========
@@ -687,3 +730,4 @@ The records are listed below.
 * r16, Release 1.2 Sign-off, Release Bars and Grade Analysis
 * r17, Release 1.3 Build, Sign-off and Release Bars
 * r18, Release 1.4 Layout, Sign-off and Release Bars
+* r19, Release 1.5 Layout, Sign-off and Release Bars
