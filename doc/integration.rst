@@ -16,7 +16,7 @@ upstream burst-mode PCS. ``make views`` writes the views that the chip needs
 into ``build/views``: the GDS, an abstract LEF, timing models at SS and FF, the
 routed netlist, its SPEF and the constraints of both modes, which stand alone
 beside the grade file. The abstract, the timing models and the constraints of
-release 1.4 are also kept in ``views/`` with their checksums (Hand-off Views,
+release 1.5 are also kept in ``views/`` with their checksums (Hand-off Views,
 section 1), and those of releases 1.2 and 1.3 in ``views/eco`` and
 ``views/metal``.
 
@@ -28,7 +28,8 @@ the hand-off views of that build, and appear in no run record. Figures marked
 clocks, electrical, drc, lvs, power and ir checks) or from the project's own
 checks of that run. Release 1.4 is a new layout from the same outline, pin,
 macro, grid, clock and repair scripts, and section 12 lists its figures
-beside those of release 1.1.
+beside those of release 1.1. Release 1.5 is another, and section 13 lists its
+figures beside those of release 1.4.
 Coordinates are in um from the lower left corner of the die, with the block
 placed R0.
 
@@ -745,3 +746,63 @@ The worst hold path at FF runs from ``scan_in[8]``, with no minimum input
 delay, to ``u_cfg_bridge.cfg_rdata[19]``; that of release 1.1 also starts at
 ``scan_in[8]`` (section 3).
 
+13 Release 1.5
+==============
+
+Release 1.5 mends two faults of release 1.4 in the RTL (Interface
+Specification, sections 5.1, 5.3, 6 and 7.4) and is laid out anew from the
+same outline, pin, macro, power grid and repair scripts (run r19). The clock
+tree step now moves every cell on a clock trunk net out of the rows of the M8
+strap pairs before its detailed placement (Design Specification, section 8).
+The outline, the pins and their order, the macro places and the power grid
+are those of sections 2 to 8. Cell places, routing and every mask are new,
+and the layout holds no spare cells. The abstract is release 1.4's file, byte
+for byte, and the other views stand in ``views/`` (Hand-off Views, section 1).
+
+13.1 Registers and Software
+---------------------------
+
+ID reads 0x4753_0104 (revision 0x04). The register map and the channel
+enables are those of release 1.4 (section 12.1). Under line-rate feedback and
+an Alloc-ID that fits nowhere, DBRus and drop credits again get the updates
+that feedback leaves, so ``req_ready`` no longer stays 0 until the feedback
+stops. After a frame close an ONU's first grant carries the retune flag and
+its later grants follow the usual rule, so no tuning time is lost behind its
+own grants. A closed frame reopens only after the dropped grants have left
+their queues, which under heavy feedback can be later than about 1,600
+cycles after its pulse. Drivers need no change.
+
+13.2 Views
+----------
+
+The timing models and mode constraints are new; their checksums are listed
+in the Hand-off Views, section 1. Scan patterns must be generated again for
+the new netlist: 8,579 scan flops on 9 chains (r19, ``make scan-flush``).
+
+13.3 Figures
+------------
+
+The figures of release 1.5 are listed below beside those of release 1.4, from
+the sign-off command and the project's checks of runs r19 and r18.
+
+=========================  ==================  ==================
+Figure                     Release 1.5         Release 1.4
+=========================  ==================  ==================
+setup slack, SS aged       +60.5 ps            +69.8 ps
+hold slack, FF             +7.4 ps             +2.5 ps
+power                      88.28 mW            88.17 mW
+static drop (sign-off)     0.77%               0.77%
+placed cells (sign-off)    73,199              74,507
+synthesized cells          61,435              60,272
+clock skew (sign-off)      29.5 ps             35.6 ps
+port-register skew         16.1 ps             15.3 ps
+SLVT share                 1.25%               1.66%
+scan flops on chains       8,579               8,481
+wire length (sign-off)     609,800 um          602,795 um
+=========================  ==================  ==================
+
+The worst setup path at SS runs from ``gnt_frame_start`` to a full bit of the
+window fetch, and the worst hold path at FF from ``cfg_write`` to
+``u_cfg_bridge.hold_write``. The worst grant-ready
+endpoint of the interface report, +53.5 ps, is a close count of a grant
+queue (``u_grant.entry_age``), which release 1.5 adds.

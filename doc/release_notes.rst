@@ -9,7 +9,106 @@ Upstream Grant Scheduler: Release Notes
 The sections are lettered, so that their numbers are not read as release
 numbers.
 
-A Release 1.4
+A Release 1.5
+=============
+
+Release 1.5 mends two faults of release 1.4 in its bank arbitration and frame
+close: a DBRu, or a drop credit, that waited until line-rate feedback stopped
+while an Alloc-ID of its bank failed at every pick, and grants issued after a
+frame close that carried the retune flag and a tuning gap behind the ONU's own
+previous grant while its voided words waited for their credits. The layout is
+a new run of the same floorplan, pins, grid and repair scripts, with the
+cells on clock trunk nets kept out of the rows of the M8 strap pairs (run
+record r19), so every mask is new. Release 1.4's layout builds at 7435925.
+
+A.1 Changes
+-----------
+
+The changes against release 1.4 are listed below.
+
+=============================  ===========================================================
+Change                         Effect
+=============================  ===========================================================
+failure-credit yield           after a failure credit, a bank's next left-over update goes
+                               to a waiting drop credit or DBRu, however many feedback
+                               turns come between (Interface Specification, section 7.4)
+drop and last channel          a drop makes the ONU's last channel invalid only while its
+                               last grant lies in the closed frame; a grant issued after
+                               the close stays the last grant (sections 5.3 and 6)
+queued grants at a close       a drop flags only the later grants of its ONU that were
+                               queued at its close, also when a second close comes first
+                               (section 6)
+grants during the drops        a grant issued while a voided grant of its ONU waits takes
+                               the retune flag only when the ONU's last grant lies in that
+                               grant's frame (section 6)
+frame reopening                a closed frame reopens only when no dropped grant is left
+                               in a queue (section 5.1)
+ID                             0x4753_0104
+layout                         new run of the frozen outline and pins; trunk cells kept
+                               out of the M8 strap rows; no spare cells
+=============================  ===========================================================
+
+A.2 Closed
+----------
+
+Release 1.5 is signed off (run record r19). A clean checkout of 752f6fb
+rebuilt the layout from an empty build folder, ``make signoff
+SIGNOFF_ARGS=--record`` gave ``SIGNOFF PASS`` with 30 checks and every own
+check passed, the release bars at 4d9a453 gave ``SIGNOFF PASS`` with 31
+checks, and ``make grade-analysis`` gave ``GRADE PASS``. Release 1.5's
+figures: setup +60.5 ps and hold +7.4 ps; 88.28 mW; drop 0.77%; 73,211 placed
+instances; bench interval 3.0 and latency 10; coverage 99.4% and 97.7%;
+mutants 27 of 30 and 19 of 20. Each fault has a bench case that fails on the
+release 1.4 sources and passes on release 1.5 (run record r19, section 1).
+The static drop is 9.18 mV on VDD and 10.20 mV on VSS by the grade analysis,
+within the budget of 15.75 mV. The design review of the fixes found two
+medium faults of the first version of the frame-close fix, now mended and
+covered by bench cases, and three low faults of the documents, now corrected
+(Design Review, section 8).
+
+A.3 Open
+--------
+
+Nothing is on the list of open items (``signoff/pending`` is empty). These
+stay, besides the weaknesses of earlier releases:
+
+* Dropped grants leave their queues at one every 6 cycles at best, and under
+  line-rate feedback for the credits' bank at one for every one or two updates
+  that feedback leaves (84 to about 120 cycles in the bench), so a stalled
+  channel's stream pauses that long after a close (Interface Specification,
+  section 6).
+* A drop that waits through three more closes can flag a grant issued after
+  its own close, since the close counts stop at three (Design Specification,
+  section 5.4).
+* The bench's reference model reopens a frame at its pulse, not when the
+  dropped grants have left; no case searches a reopened frame during that
+  wait, and the reopening is checked through STATUS alone.
+* Feedback at one word a slot on every channel is taken with no margin under
+  the hardest load found (Design Review, finding L1), which the bench does not
+  run.
+* ``check_placement``'s padding rule judges the block's whole box, in
+  instance-name order, and a tool that ignores OVERLAP takes the whole box.
+* The layout has no spare cells, and scan patterns must be generated again
+  for its netlist; the project has no pattern generator.
+* Sign-off's drop check holds the locked 2.5%; the documented 15.75 mV is a
+  sign-off goal, since a configuration cannot tighten the locked bar.
+* Two mutants of run r19's draw have no bench case, as in release 1.4: the
+  end of a retry's searched interval after a pulse out of order, and a
+  reserved tuning bit. A third, the close count of channel 1's voided offered
+  word, is equivalent under the pulse spacing of the Interface Specification,
+  section 2.1 (run record r19, section 6), so that count serves only pulses
+  closer than the specification allows.
+
+A.4 Not run
+-----------
+
+* A ``--seed`` draw of mutants or DRC windows.
+* Test pattern generation for the release 1.5 netlist.
+* The builds of releases 1.1 to 1.4 at 07e5eca and 7435925 in this session.
+* A re-review of the close counts and the reopening rule by the reviewer of
+  Design Review, section 8.
+
+B Release 1.4
 =============
 
 Release 1.4 mends three faults of release 1.3 at its ports: a DBRu and a feedback
@@ -22,7 +121,7 @@ which were patches in ``eco/`` and ``metal/``, and the layout is a new run of
 the same floorplan, pins, grid, clock and repair scripts (run record r18), so
 every mask is new. The layouts of releases 1.1 to 1.3 are built at 07e5eca.
 
-A.1 Changes
+B.1 Changes
 -----------
 
 The changes against release 1.3 are listed below.
@@ -53,7 +152,7 @@ documents                      nine sentences of the Interface Specification and
                                5.5, 6, 7.2, 8; Integration Notes 5)
 =============================  ===========================================================
 
-A.2 Closed
+B.2 Closed
 ----------
 
 Release 1.4 is signed off (run record r18). A clean checkout of 7dc5bca
@@ -71,7 +170,7 @@ on VDD and 10.20 mV on VSS by the grade analysis, within the budget of
 corrections listed above, and the design review of the fixes found four low
 faults of the documents, now corrected (Design Review, section 7).
 
-A.3 Open
+B.3 Open
 --------
 
 Nothing is on the list of open items (``signoff/pending`` is empty). These
@@ -93,14 +192,14 @@ stay, besides the weaknesses of earlier releases:
   searched interval after a pulse out of order, and a reserved tuning bit
   (run record r18, section 6).
 
-A.4 Not run
+B.4 Not run
 -----------
 
 * A ``--seed`` draw of mutants or DRC windows.
 * Test pattern generation for the release 1.4 netlist.
 * The builds of releases 1.1 to 1.3 at 07e5eca in this session.
 
-B Release 1.3
+C Release 1.3
 =============
 
 Release 1.3 moves the channel enables of release 1.2 into a register of their
@@ -115,7 +214,7 @@ to a copy of the sources, and ``signoff/grant_scheduler_metal.toml`` signs it
 off with the same limits, a frozen table held to release 1.2's final DEF and
 its own goals.
 
-B.1 Changes
+C.1 Changes
 -----------
 
 The changes against release 1.2 are listed below.
@@ -141,7 +240,7 @@ hand-off views                 ``views/metal``, with the abstract of releases 1.
 ``make signoff``               all three releases, their sign-off runs side by side
 =============================  ===========================================================
 
-B.2 Closed
+C.2 Closed
 ----------
 
 Release 1.3 is signed off (run record r17). A clean checkout of 2264da3
@@ -162,7 +261,7 @@ all ten caught. The mask-change report shows V1 to V4 and M2 to M5 changed
 and every other layer equal. Review findings M1, M3, M4, M5, M7 and M8 are
 closed (Design Review, section 6).
 
-B.3 Open
+C.3 Open
 --------
 
 Nothing is on the list of open items (``signoff/pending`` is empty). These
@@ -179,7 +278,7 @@ stay, besides the weaknesses of releases 1.1 and 1.2:
   read logic, so a later revision takes spare cells for each bit that goes
   from 0 to 1 (Design Specification, section 10.4).
 
-B.4 Not run
+C.4 Not run
 -----------
 
 * The whole sign-off command after the ``resets`` case of the control
@@ -190,7 +289,7 @@ B.4 Not run
 * Release 1.2's bench with the software recipe of finding M1: its bench is
   unchanged, and each half of the recipe is its specified behaviour.
 
-C Release 1.2
+D Release 1.2
 =============
 
 Release 1.2 adds the per-channel allocation enable of CONTROL [19:16] and the
@@ -202,7 +301,7 @@ change is the patch ``eco/channel_enable.patch`` to a copy of the RTL,
 testbench and model, and ``signoff/grant_scheduler_eco.toml`` signs it off with
 the same limits, a frozen table and its own goals.
 
-C.1 Changes
+D.1 Changes
 -----------
 
 The changes against release 1.1 are listed below.
@@ -231,7 +330,7 @@ scan checks                    the scan flush and floorplan checks count a scan 
                                every output open; the layout scripts are unchanged
 =============================  ===========================================================
 
-C.2 Closed
+D.2 Closed
 ----------
 
 Release 1.2 is signed off (run record r16). A clean checkout of 99f64eb
@@ -250,21 +349,21 @@ among them (least 0.066 um on M6, 0.071 um on M7), once the scan flush and
 floorplan checks counted the 29 tied spare flops apart (d41d44b, run again on
 the r16 layout).
 
-C.3 Open
+D.3 Open
 --------
 
 Nothing is on the list of open items (``signoff/pending`` is empty). The
 weaknesses of release 1.1 stay, and the README lists those of the change,
 among them that the spare scan flops are on no chain.
 
-C.4 Not run
+D.4 Not run
 -----------
 
 * The whole ``make signoff`` after d41d44b: only its two changed scan checks
   were run again, on the layouts of r16.
 * A ``--seed`` draw of mutants or DRC windows.
 
-D Release 1.1
+E Release 1.1
 =============
 
 Release 1.1 is commit 26f5c1c. Its layout, views and record come from run
@@ -280,7 +379,7 @@ RTL, the constraints and the outline are those of release 1.0. The commits
 after 26f5c1c add documents, run records, the drop maps and their make
 target.
 
-D.1 Changes
+E.1 Changes
 -----------
 
 The changes against release 1.0 are listed below, each with its run.
@@ -313,7 +412,7 @@ clock check                    ``make signoff`` runs the skew script on the extr
                                SPEF of the routed layout (r12, section 4)
 =============================  ===========================================================
 
-D.2 Closed
+E.2 Closed
 ----------
 
 The items below are closed in release 1.1, each with its figure from r12 or
@@ -340,7 +439,7 @@ r13.
 * The project's own checks, each with a planted fault that sign-off's
   ``faults`` check runs (ten in all).
 
-D.3 Open
+E.3 Open
 --------
 
 Nothing is on the list of open items (``signoff/pending`` is empty). The
@@ -363,7 +462,7 @@ weaknesses below stay, with their figures.
 * Write acknowledges of the register port return address-dependent read data
   (Interface Specification, section 7.3), as documented.
 
-D.4 Not run
+E.4 Not run
 -----------
 
 The items below were not run for release 1.1.
@@ -373,7 +472,7 @@ The items below were not run for release 1.1.
 * A top-level integration of the views.
 * A ``--seed`` draw of mutants or DRC windows.
 
-E Release 1.0
+F Release 1.0
 =============
 
 Release 1.0 is commit 5c6dc5e. Its layout, views and figures come from run
@@ -390,7 +489,7 @@ their tolerances. No bar failed. A release run compares the figures with the
 record, so it follows the recording run as a run of its own: the command
 refuses both flags in one run.
 
-E.1 Contents
+F.1 Contents
 ------------
 
 The release contains the items below.
@@ -413,7 +512,7 @@ Run records            ``runs/``, the run table and ``runs/signoff.csv``
 The GDS, the routed netlist and its SPEF are rebuilt by ``make views`` and
 are not committed.
 
-E.2 Closed
+F.2 Closed
 ----------
 
 The items below are closed in release 1.0, each with its figure from r09.
@@ -435,7 +534,7 @@ The items below are closed in release 1.0, each with its figure from r09.
 * The project's own checks, each with a planted fault that sign-off's
   ``faults`` check runs.
 
-E.3 Open
+F.3 Open
 --------
 
 Nothing is on the list of open items (``signoff/pending`` is empty). The
@@ -459,7 +558,7 @@ weaknesses below stay, with their figures.
 * Write acknowledges of the register port return address-dependent read data
   (Interface Specification, section 7.3), as documented.
 
-E.4 Not run
+F.4 Not run
 -----------
 
 The items below were not run for release 1.0.

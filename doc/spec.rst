@@ -998,6 +998,17 @@ runs r11a and r11b), so that a switching neighbour moves a trunk edge about
 40% less, at the same resistance. The clock layer report counts the trunk
 wire that carries the rule and fails when more than 2% of it is taper.
 
+The M5 straps reach the M8 mesh through stacked vias at every crossing of
+an M5 and an M8 strap of one net, and each stack's M6 pad takes the M6
+tracks of its spot (section 8.5). A horizontal M6 run inside the rows of an
+M8 strap pair therefore meets a pad every 5.4 um. A trunk cell there must land
+and lead out its double-spaced wire on M6 among the pads: in runs r19a and
+r19b the clock gate of a bitmap row group stood there and left one gcell edge
+one track over capacity. After the post-tree repair has sized the clock
+gates, every cell on a trunk net that overlaps those rows, widened by 0.3 um,
+moves to the nearest row clear of them, and the detailed placement legalizes
+it (246 cells in run r19).
+
 After the tree is built the constraints are read again with propagated
 clocks, so that the port budgets follow the tree's mean arrival. One repair
 pass then runs with ``test_mode`` released from its constant, so that the net
