@@ -54,8 +54,8 @@ A.2 Closed
 Release 1.5 is signed off (run record r19). A clean checkout of 752f6fb
 rebuilt the layout from an empty build folder, ``make signoff
 SIGNOFF_ARGS=--record`` gave ``SIGNOFF PASS`` with 30 checks and every own
-check passed, the release bars at 4d9a453 gave ``SIGNOFF PASS`` with 31
-checks, and ``make grade-analysis`` gave ``GRADE PASS``. Release 1.5's
+check passed, the release bars at 4d9a453 and again at 30caac6 gave
+``SIGNOFF PASS`` with 31 checks, and ``make grade-analysis`` gave ``GRADE PASS``. Release 1.5's
 figures: setup +60.5 ps and hold +7.4 ps; 88.28 mW; drop 0.77%; 73,211 placed
 instances; bench interval 3.0 and latency 10; coverage 99.4% and 97.7%;
 mutants 27 of 30 and 19 of 20. Each fault has a bench case that fails on the
@@ -92,9 +92,10 @@ stay, besides the weaknesses of earlier releases:
   for its netlist; the project has no pattern generator.
 * Sign-off's drop check holds the locked 2.5%; the documented 15.75 mV is a
   sign-off goal, since a configuration cannot tighten the locked bar.
-* Two mutants of run r19's draw have no bench case, as in release 1.4: the
-  end of a retry's searched interval after a pulse out of order, and a
-  reserved tuning bit. A third, the close count of channel 1's voided offered
+* Three mutants of run r19's draw have no bench case: the close count of
+  queue entry 1 of channel 2, and, as in release 1.4, the end of a retry's
+  searched interval after a pulse out of order and a reserved tuning bit. A
+  fourth, the close count of channel 1's voided offered
   word, is equivalent under the pulse spacing of the Interface Specification,
   section 2.1 (run record r19, section 6), so that count serves only pulses
   closer than the specification allows.

@@ -1093,8 +1093,8 @@ trees carry the synchronous reset (903 buffers in r09) and the scan enable
 
 Sections 9 and 10 describe how releases 1.2 and 1.3 were made on the layouts
 of the releases before them. Their scripts, patches and configurations run at
-07e5eca. Release 1.4 holds both changes in its RTL and is laid out anew, with
-no spare cells.
+07e5eca. Releases 1.4 and 1.5 hold both changes in their RTL and are laid out
+anew, with no spare cells.
 
 9.1 Method
 ----------

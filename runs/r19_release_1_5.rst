@@ -185,7 +185,9 @@ In the same checkout, with the record of section 3 committed in
     SIGNOFF PASS grant_scheduler: 31 passed; not applicable: frozen, antenna, levels
 
 The run took 33 minutes on ten cores. Its mutant draw is that of section 3,
-with the same four survivors.
+with the same four survivors. The same command in the same build at 30caac6,
+after the bench and document commits of section 6, gave ``SIGNOFF PASS`` with
+31 checks, ``record`` 18 of 18, and the same four survivors, in 33 minutes.
 
 
 ``make grade-analysis`` on the layout of run r19, with the power table of its
@@ -214,12 +216,18 @@ mark 15.75 mV:
 6 After the run
 ===============
 
-Survivor 100 got a better test after the run (656675b): the close-retune case
-now runs on every channel (channel 1 in ``frame_close``, 2 in
-``backpressure``, 3 in ``search_limit``, 0 in ``overload``), and with bit 0
-of channel 2's close count stuck at 1 the ``backpressure`` run fails::
+After the run the close-retune case was made to run on every channel
+(656675b): channel 1 in ``frame_close``, 2 in ``backpressure``, 3 in
+``search_limit`` and 0 in ``overload``. A copy of the RTL with bit 0 of every
+close count of channel 2 forced to 1 fails the ``backpressure`` run::
 
     MISMATCH close retune on channel 2: ONU 31's grant seq 137 at slot 12352 carries the retune flag, though its last grant, issued after the close, is on the same channel
+
+Survivor 100 itself still survives: sign-off's mutant forces the bit in the
+count of queue entry 1 of channel 2 alone (read from the mutated netlist), and
+in that case entry 1 holds, at every drop, the ONU's first grant after the
+close, which carries the flag anyway. The release bars of 30caac6 (below)
+report it again.
 
 Survivor 21 is equivalent under the Interface Specification. The voided
 offered word of a channel is dropped ahead of every queued one, lowest

@@ -700,7 +700,8 @@ the cell area of the synthesized netlist plus the macros.
      - 752f6fb, clean checkout and empty build
      - release 1.5: as r19a with the close counts and reopening of a29665e
      - make signoff --record: SIGNOFF PASS, 30 checks, every own check passed;
-       --release at 4d9a453: SIGNOFF PASS, 31 checks; grade analysis GRADE PASS
+       --release at 4d9a453 and at 30caac6: SIGNOFF PASS, 31 checks; grade
+       analysis GRADE PASS
      - +60.5 ps (sign-off), +50.1 ps (grade analysis)
      - 0
      - +7.4 ps (sign-off)
