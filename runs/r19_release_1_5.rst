@@ -227,7 +227,12 @@ Survivor 100 itself still survives: sign-off's mutant forces the bit in the
 count of queue entry 1 of channel 2 alone (read from the mutated netlist), and
 in that case entry 1 holds, at every drop, the ONU's first grant after the
 close, which carries the flag anyway. The release bars of 30caac6 (below)
-report it again.
+report it again. A directed case built afterwards in a side copy of the bench,
+with channel 2's voided offered word held behind the offered words of channels
+0 and 1 and the ONU's next two grants issued during that wait, passed on both
+the clean and the mutated RTL, probably because the voided word was dropped
+before the second grant reached entry 1; it was not added, and survivor 100
+has no case.
 
 Survivor 21 is equivalent under the Interface Specification. The voided
 offered word of a channel is dropped ahead of every queued one, lowest
@@ -241,6 +246,10 @@ word's close count is 1 whenever a drop reads it, and the mutant, which holds
 it at 1, behaves the same. The count's other values serve only pulses closer
 than the specification allows. Survivors 5 and 17 have no case, as in
 release 1.4 (run record r18, section 6).
+
+CI on afb42bf (``.ci/run`` with an empty HOME on a clean checkout) passed 11 of
+11 in 24 minutes, its mutant check with 27 of 30 and 19 of 20 caught and the
+same four survivors.
 
 7 Not run
 =========
